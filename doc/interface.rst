@@ -1,0 +1,250 @@
+Gniezno-TWM interface
+=====================
+
+This page gives what is seen at the ports and registers of ``twm_top``, fully enough to verify the block from. The function behind it is in the specification (:doc:`plan`).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Range
+     - Meaning
+   * - ``L0_SLOTS``
+     - 256
+     - 128 to 384, a multiple of 64
+     - level-0 slots; sets the horizon only
+   * - ``SCAN_CHAINS``
+     - 9
+     - 9
+     - scan chains, eight on ``clk`` and one on ``hclk``
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - west
+     - AHB-Lite clock, 500 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - west
+     - AHB-Lite reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static
+     - west
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - ``clk`` (bits 7:0), ``hclk`` (bit 8)
+     - west
+     - scan chains, used in ``shift`` only
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - in, in, out
+     - 1, 64, 1
+     - ``clk``
+     - west
+     - descriptor ingress
+   * - ``rel_valid``, ``rel_data``, ``rel_ready``
+     - out, out, in
+     - 1, 64, 1
+     - ``clk``
+     - east
+     - release to transmit DMA
+   * - ``ts_now``
+     - in
+     - 48
+     - ``clk``
+     - east
+     - time in nanoseconds
+   * - ``ptn_data``, ``ptn_side``, ``ptn_credit``
+     - in, in, out
+     - 512, 64, 16
+     - ``clk``
+     - north
+     - pass-through bus and credit return, north side
+   * - ``pts_data``, ``pts_side``, ``pts_credit``
+     - out, out, in
+     - 512, 64, 16
+     - ``clk``
+     - south
+     - pass-through bus and credit return, south side
+   * - ``ahb_*``
+     - 
+     - 
+     - ``hclk``
+     - west
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hresp``, ``hrdata[31:0]`` out
+
+Descriptor ingress and release
+------------------------------
+
+Both links transfer on a rising edge of ``clk`` at which valid and ready are both high. ``desc_ready`` and ``rel_valid`` come from registers. ``rel_valid`` never falls, and ``rel_data`` never changes, until the transfer is taken. ``desc_valid`` may fall without a transfer. ``rel_ready`` may change in any cycle.
+
+``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
+
+A parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. It leaves within a few cycles of that tick when nothing else is due and ``rel_ready`` is high, except during a cascade, which can delay it by up to 512 cycles.
+
+Timestamp
+---------
+
+``ts_now`` must not decrease and must advance by less than 2^19 ticks between any two cycles. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
+
+Pass-through
+------------
+
+``pts_data`` and ``pts_side`` equal ``ptn_data`` and ``ptn_side`` delayed by exactly two ``clk`` edges. ``ptn_credit`` equals ``pts_credit`` delayed by exactly two edges. The stages have no reset and keep running through a core reset. Their value before the second edge after power-up is unknown.
+
+AHB-Lite slave
+--------------
+
+The slave takes word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) with ``htrans`` NONSEQ or SEQ while ``hsel`` and ``hready`` are high. Every access has at least one wait state, because it crosses to the core and back. Other sizes or misaligned addresses get an ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low then high) and change nothing. IDLE and BUSY transfers get a zero-wait OKAY. An address that is not in the table below reads 0 and ignores writes, with OKAY.
+
+An access during a core reset, or one in progress when the core reset takes effect, ends with ERROR. ``hresetn`` drops an access in progress without a response, since the master is in reset too. After ``hresetn`` ends, the first access can start on the third ``hclk`` edge. After ``rst_n`` ends, register accesses work at once, and configuration accesses wait (with ``hreadyout`` low) until the initialization sweep is done.
+
+Registers
+---------
+
+All registers are 32 bits, in the core domain. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7477_0100 + ``L0_SLOTS``
+     - bits 31:16 0x7477, bits 15:0 0x0100 plus ``L0_SLOTS``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 early release enable, reserved: reads 0 and ignores writes in this revision
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``INIT_DONE``; bit 1 ``HOLD_SEEN`` (sticky, write 1 to clear); bit 2 ``CASCADE`` (page change or cascade in progress); bit 3 ``PARK_FULL`` (no reservation left); bits 25:16 entries in use (0 to 512)
+   * - 0x00C
+     - ``HOLD_COUNT``
+     - RO
+     - 0
+     - descriptors that waited in the horizon hold
+   * - 0x010
+     - ``ADMIT_COUNT``
+     - RO
+     - 0
+     - descriptors accepted
+   * - 0x014
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - descriptors that passed
+   * - 0x018
+     - ``PARK_COUNT``
+     - RO
+     - 0
+     - descriptors that parked
+   * - 0x01C
+     - ``RELEASE_COUNT``
+     - RO
+     - 0
+     - descriptors transferred on the release link
+   * - 0x020
+     - ``CFG_FLOW``
+     - RW
+     - 0
+     - bits 7:0 flow for configuration access
+   * - 0x024
+     - ``CFG_LO``
+     - RW
+     - 0
+     - write: stage bits 31:0 of the word. Read: read the word of ``CFG_FLOW`` from memory, return bits 31:0 and keep bits 63:32 for ``CFG_HI``
+   * - 0x028
+     - ``CFG_HI``
+     - RW
+     - 0
+     - write: store {written value, staged low half} at ``CFG_FLOW``. Read: bits 63:32 kept by the last ``CFG_LO`` read
+   * - 0x02C
+     - ``TICK``
+     - RO
+     -
+     - bits 19:0 the tick register
+   * - 0x030
+     - ``PAGE_BASE``
+     - RO
+     -
+     - bits 19:0 the calendar's page base
+
+Counters count modulo 2^32 and clear only with the core reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Configuration write or read against the meter's read of the same or another flow
+     - The access takes the next cycle in which M1 is empty, stalling ingress for one cycle. Descriptors metered before it see the old word, after it the new word, never a mix.
+   * - Two register writes of ``CFG_LO`` before a ``CFG_HI`` write
+     - The later low half is stored.
+   * - ``CFG_HI`` write with no ``CFG_LO`` write since the last commit
+     - The staged low half from before is used again.
+   * - Two parked descriptors into one list in back-to-back cycles
+     - Both are linked, in the order they were metered.
+   * - An insert against a drain start on one slot
+     - Cannot happen: inserts target ticks at least two past the current tick, and the drain works only up to the current tick and below every pending insert.
+   * - A cascade against a parked descriptor due in the new page
+     - The parked descriptor waits in the insert queue until the cascade ends, and is linked after the cascaded entries.
+   * - A descriptor when the park buffer is full
+     - ``desc_ready`` is low from the edge after the 512th reservation, so the descriptor is not accepted.
+   * - A wait beyond the horizon
+     - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it.
+   * - An AHB-Lite access during or cut by a core reset
+     - ERROR response; a write may or may not have taken effect if the reset came after the request reached the core.
+   * - An AHB-Lite access in the first cycle after ``hresetn`` ends
+     - Not accepted before the third ``hclk`` edge; ``ahb_hreadyout`` is low until then.
+   * - A descriptor in the first cycle after ``rst_n`` ends
+     - Not accepted: ``desc_ready`` stays low until the initialization sweep is done.
+   * - A release transfer on the edge at which the core reset takes effect
+     - Completed: ``rel_valid`` was high before that edge.
+   * - A descriptor transfer on the edge at which the core reset takes effect
+     - Taken by the link and lost with the reset.

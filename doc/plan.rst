@@ -1,0 +1,384 @@
+Gniezno-TWM specification
+=========================
+
+Gniezno-TWM meters the descriptors of one 400GbE transmit port against 256 token buckets. A descriptor that conforms goes to transmit DMA within ten cycles. One that does not conform is parked in a 512-entry buffer and linked into a two-level timer wheel, which releases it once its bucket will have refilled. Order is kept within a flow and nowhere else. The block also carries the host interface's transmit payload bus from its north edge to its south edge through two register stages.
+
+The block runs on the core clock ``clk`` at 900 MHz (1.111 ns) and the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. It is implemented flat as the sign-off level ``twm``, with top module ``twm_top``. Ports and registers are specified in the interface description (:doc:`interface`). This document gives the function, the formats, the pipeline, the clocking, and the floorplan with its budgets.
+
+Units and formats
+-----------------
+
+Time
+~~~~
+
+``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
+
+The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. Normally the two are equal. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 7:0
+     - flow
+     - bucket and configuration index
+   * - 23:8
+     - length
+     - bytes charged to the bucket, 0 to 65,535
+   * - 63:24
+     - other
+     - carried unchanged
+
+Flow configuration word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One 64-bit word per flow in the configuration memory (fakeram_256x64, address = flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 23:0
+     - rate
+     - bytes per tick, unsigned, 12 integer and 12 fraction bits (resolution 0.031 Mb/s, maximum 512 Gb/s)
+   * - 47:24
+     - inverse rate
+     - ticks per byte, unsigned, 8 integer and 16 fraction bits
+   * - 63:48
+     - burst
+     - bytes, unsigned
+
+Software writes the inverse rate as ``round(2^28 / rate)`` (both fields read as integers), saturated at 2^24 - 1. The block does not check that the two agree. A rate of zero leaves the inverse rate free. The slowest useful rate is 1/256 byte per tick (0.49 Mb/s), where the inverse rate saturates.
+
+Bucket word
+~~~~~~~~~~~
+
+One 64-bit word per flow in two fakeregfile_128x64 macros, bank ``flow[7]``, address ``flow[6:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 25:0
+     - tokens
+     - signed, in 1/256 byte (range -131,072 to +131,072 bytes)
+   * - 45:26
+     - t_last
+     - tick of the last update, modulo 2^20
+   * - 62:46
+     - park offset
+     - unsigned ticks from t_last to the flow's last parked tick
+   * - 63
+     - park valid
+     - the last parked tick is valid
+
+The last parked tick is ``t_last + park offset``. The offset never goes negative: when a write-back finds the last parked tick behind the new ``t_last``, it stores offset 0 and keeps the valid bit. The flow then counts as parked slightly longer, which keeps order and loses nothing.
+
+Park buffer fields
+~~~~~~~~~~~~~~~~~~
+
+An entry pointer is 9 bits (0 to 511). Entry ``p`` keeps its descriptor in descriptor macro ``p[8:7]`` at address ``p[6:0]``. The next-pointer, free-pointer, head and tail memories each hold 512 fields of 16 bits, four to a 64-bit word: field ``i`` is bits ``16*i[1:0] +: 16`` of word ``i[8:2]``, written through the write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits 15:7
+     - Bits 6:0
+   * - next (entry ``p``)
+     - pointer of the entry after ``p``
+     - that entry's tick within its 128-tick list
+   * - head (list ``l``)
+     - pointer of the list's first entry
+     - that entry's tick within its list (level 1 only)
+   * - tail (list ``l``)
+     - pointer of the list's last entry
+     - unused, written 0
+   * - free (FIFO place ``i``)
+     - a free entry pointer
+     - unused, written 0
+
+Metering
+--------
+
+Rule
+~~~~
+
+Descriptors are metered in the order in which they are accepted. For a descriptor of flow ``f`` and length ``L``, metered at meter tick ``t`` against the state that the previous descriptor of ``f`` left (tokens ``T``, ``t_last``, last parked tick ``lp`` and its valid bit ``v``), with the configuration ``rate``, ``inv`` and ``burst`` of ``f``:
+
+.. code-block:: text
+
+   elapsed  = (t - t_last) mod 2^20
+   refill   = min(elapsed * rate / 16, 2^25 - 1)              truncated, 1/256 byte
+   avail    = min(T + refill, burst * 256)
+   floor    = -min(2^25, rate * 4096)                          the debt limit
+   T'       = max(avail - 256 * L, floor)
+   entry    = v and lp is at or after the drain position
+   park     = (avail < 256 * L) or entry
+   deficit  = max(0, -T')                                      only when parked
+   wait     = min(ceil(deficit * inv / 2^24), 65535)           ticks
+   tick     = max(t + wait, lp if entry, tick_now + 2)         only when parked
+
+The state written back is ``T'``, ``t_last = t``, valid ``park or entry``, and last parked tick ``tick`` when parked or ``lp`` when only ``entry`` held. ``tick_now`` is the tick register as the write-back stage sees it. Every descriptor is charged its length whether it passes or parks, so a flow that parks runs a debt and its later descriptors park later. The debt is limited to 2^16 ticks of the flow's rate (4.19 ms), or 131,072 bytes where that is less, so the token field never wraps.
+
+A descriptor that parks leaves at tick ``tick`` or later. It never leaves before its bucket has refilled, never before an earlier parked descriptor of its flow, and never earlier than two ticks after it is metered. A conforming descriptor of a flow with no entry in the calendar passes.
+
+Limits of the rule
+~~~~~~~~~~~~~~~~~~
+
+* The debt limit caps ``wait`` at 2^16 ticks (4.19 ms). A descriptor longer than ``rate * 4.19 ms`` leaves sooner than its rate would allow. The slowest rate that a length supports without that cap is ``length / 4.19 ms``: 2.9 Mb/s at 1,500 bytes, 17.2 Mb/s at 9,000 bytes and 125 Mb/s at 65,535 bytes.
+* A wait beyond the calendar's horizon is not clamped. The descriptor is held (see `Horizon hold`_), which stalls admission for every flow until the horizon reaches its tick. A flow that is offered far more than its rate therefore slows the whole port, and software should keep offered load near the configured rates.
+* The modular arithmetic holds while ``rel_ready`` stays low for less than 2^19 ticks (33.5 ms) with entries in the calendar.
+* An unconfigured flow (all fields zero, the state after reset) parks every descriptor with ``wait = 0``, so each leaves two to three ticks (128 to 192 ns) after it was metered.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - M0
+     - ingress register (skid buffer output)
+   * - M1
+     - read the configuration word and the bucket word at the flow (read edge at the end of M1)
+   * - M2
+     - take the read data; forward newer state of the same flow from M6 to M9; latch the meter tick; elapsed ticks
+   * - M3, M4
+     - refill product, elapsed ticks times rate; find same-flow descriptors one to three stages ahead
+   * - M5
+     - token loop: tokens from the newest same-flow descriptor in M6 to M8 (refilled by its 0 to 3 tick difference) or from M2's forwarded state; avail, ``T'``, park decision
+   * - M6
+     - a passed descriptor goes to the release unit; deficit for a parked one
+   * - M6, M7
+     - wait product, deficit times inverse rate
+   * - M8
+     - final tick: rounded up, raised to the last parked tick and to ``tick_now + 2``; bucket write-back; a parked descriptor goes to the insert queue or the horizon hold
+   * - M9 to M11
+     - hold the write-back and the final tick for forwarding
+
+The bucket memory returns the old word when a read and a write of one address meet on one edge. A descriptor read at the end of M1 therefore misses the write-back of the descriptor seven stages ahead, which is in M9 when the reader is in M2, so M2 forwards from M6 to M9. Descriptors one to three stages ahead have not computed their tokens when the reader is in M2, so M5 takes their result directly from M6, M7 or M8. The same holds for the last parked tick, which M8 takes from M9 to M11 when a same-flow descriptor one to three stages ahead parked. The token loop at M5 and the maximum at M8 are one cycle each, so back-to-back descriptors of one flow are accepted every cycle and metered exactly as the rule says.
+
+The drain position that M5 compares against is the calendar's register of the same cycle (see `Drain`_).
+
+Sweeps
+~~~~~~
+
+After the core reset ends, the initialization sweep writes every configuration word to zero and every bucket word to tokens 0, ``t_last`` from the tick register, valid 0. It takes 256 cycles, during which ``desc_ready`` stays low.
+
+The refresh sweep sends one flow, in turn, through the pipeline with length 0 every 2^16 cycles. It takes a cycle in which no descriptor enters M0, or after 1,024 cycles without one, stalls ingress for one cycle. A refresh never parks and never leaves the block. It updates ``T``, ``t_last`` and the park fields like any descriptor, clearing the valid bit once the drain has passed the last parked tick. Every flow is refreshed within 2^24 cycles (18.6 ms, 291,000 ticks), so ``t_last`` never ages past half its range.
+
+Configuration access
+~~~~~~~~~~~~~~~~~~~~
+
+The configuration memory is single-ported. A register access to it takes one cycle in which M1 holds no descriptor, so ingress stalls for that cycle. A 64-bit word is written in two register writes: the low half is staged, and the write of the high half stores the whole word in one memory cycle. A descriptor that is in M1 before that cycle is metered with the old word, and one after it with the new word. No descriptor is metered with a mixed word.
+
+Horizon hold
+~~~~~~~~~~~~
+
+The calendar can represent ticks up to ``page base + horizon - 1`` (see `Calendar`_). A parked descriptor whose final tick lies beyond that goes from M8 into the horizon hold register instead of the insert queue, and the whole meter pipeline stalls while the register is full. Its bucket has been written back with the true tick. The drain, the cascades and the insert queue keep running. Each time the page base moves, the held descriptor is tested again, and it enters the insert queue, as the youngest entry, once its tick fits. The hold is counted in ``HOLD_COUNT`` and sets the sticky status bit ``HOLD_SEEN``.
+
+Park buffer
+-----------
+
+Entries and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The park buffer holds 512 descriptors. Ingress reserves an entry for every descriptor that it accepts, and the reservation returns when the descriptor passes or, for a parked one, when its entry is freed after the drain. ``desc_ready`` is low while no reservation is left, so a descriptor that parks always finds a free entry and the insert path never waits for one. The reservation count includes the skid buffer.
+
+Allocation takes never-used entries from a counter after reset (0 to 511), then pointers from the free FIFO. The free FIFO keeps 512 pointers in the free-pointer macro, four to a word, pushed through the write mask and read one word ahead into a prefetch register.
+
+Insert queue
+~~~~~~~~~~~~
+
+Parked descriptors leave M8 into a 16-entry insert queue with their final tick. The queue covers every descriptor that can be in the pipeline when ``desc_ready`` falls (skid buffer and M0 to M8).
+
+Calendar
+--------
+
+Wheels
+~~~~~~
+
+The level-0 wheel holds the current page of ``L0_SLOTS`` ticks, starting at the page base. Slot ``i`` holds the tick ``page base + i``. The level-1 wheel holds the following pages. Each level-1 page is split into ``ceil(L0_SLOTS / 128)`` lists of 128 ticks (the last one shorter where ``L0_SLOTS`` is not a multiple of 128), and each level-1 entry stores its 7-bit tick within its list. The head and tail memories hold 512 lists, so the level-1 page count is the smaller of 64 and ``floor((512 - L0_SLOTS) / ceil(L0_SLOTS / 128))``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L0_SLOTS``
+     - Lists per page
+     - Level-1 pages
+     - Lists used
+     - Horizon (ticks)
+     - Horizon
+   * - 128
+     - 1
+     - 64
+     - 192
+     - 8,320
+     - 532 us
+   * - 192
+     - 2
+     - 64
+     - 320
+     - 12,480
+     - 799 us
+   * - 256
+     - 2
+     - 64
+     - 384
+     - 16,640
+     - 1.065 ms
+   * - 320
+     - 3
+     - 64
+     - 512
+     - 20,800
+     - 1.331 ms
+   * - 384
+     - 3
+     - 42
+     - 510
+     - 16,512
+     - 1.057 ms
+
+The horizon is ``L0_SLOTS * (pages + 1)`` ticks from the page base. List numbers 0 to ``L0_SLOTS - 1`` are the level-0 slots. The level-1 lists follow them as a ring of ``pages * lists per page`` lists, whose start moves by one page's lists each time the page base moves. Level-0 and level-1 occupancy bitmaps are flops.
+
+Insert path
+~~~~~~~~~~~
+
+One entry per cycle, in three steps:
+
+1. Take a cascade step, the head of the insert queue, or nothing, with cascades first. A parked descriptor takes a free entry from the allocator.
+2. From the entry's final tick and the current page base, choose the list: level-0 slot ``tick - base`` if that is below ``L0_SLOTS``, else the level-1 list that holds it. Read the list's tail.
+3. If the bitmap shows the list empty, write the head (pointer and 7-bit tick). Otherwise write the old tail's next field (pointer and 7-bit tick) through the write mask. Write the tail. Write the descriptor for a parked entry. Set the bitmap bit.
+
+A back-to-back insert into the same list takes the tail and the bitmap bit from step 3 of the insert ahead of it, since the tail memory returns the old word on that edge. The insert path never changes the tick, so the tick that M8 wrote back is exactly the slot that the entry is linked into.
+
+Drain
+~~~~~
+
+The drain position is the tick of the slot that the drain works on, or, while it is idle, the first slot that it has not searched. A flow has an entry in the calendar while its last parked tick is valid and at or after the drain position.
+
+1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick, and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. The search takes the bitmap's updates of the same cycle and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched.
+2. Read the slot's head and tail. The tail read takes the cycle from insert step 2, which waits.
+3. Read the next field and the descriptor of the current entry. The next pointer and its word select form the next read address in the following cycle, so the drain moves one entry per cycle. It moves only with a free place reserved in the 4-entry expired queue. Each drained entry's pointer is pushed to the free FIFO.
+4. When the current entry is the slot's tail, clear the slot's bit and search again.
+
+Because inserts target ticks of at least ``tick_now + 2`` and the drain works only up to the current tick, no insert ever targets a slot that the drain works on. The bound keeps the drain from passing a slot that a pending insert will link into, so a flow's entry is never counted as drained before it is.
+
+Page change and cascade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A page ends when the current tick has passed its last slot, the level-0 bitmap is empty and no pending insert targets it. Then:
+
+1. ``desc_ready`` falls, and the insert queue stops issuing.
+2. Once insert steps 1 to 3 are empty, whichever page they target, the page base moves on by ``L0_SLOTS`` and the level-1 ring start by one page's lists.
+3. The lists of the new page cascade, one entry per cycle, through the insert path: read the level-1 list's head and tail, then walk its next fields, inserting each entry into level-0 slot ``128 * list + tick``. Each list's bitmap bit is cleared when its tail has been read.
+4. The insert queue issues again, the drain starts the new page, and ``desc_ready`` may rise.
+
+Waiting for every insert step to empty keeps an insert chosen against the old base from being lost, and keeps a descriptor from entering a level-0 slot ahead of an older entry of its flow that is still to cascade. A cascade takes at most 512 cycles per 14,746-cycle page (at 256 slots), so an entry due in the first ticks of a page can leave up to 512 cycles late, never early. After a long idle period the page base catches up with the current tick at one page per few cycles, with ``desc_ready`` low.
+
+Release
+-------
+
+The release unit keeps a 16-entry passed queue and a 4-entry expired queue. It merges them oldest first by the cycle in which each entered its queue, expired first on a tie. The order is kept under any ``rel_ready`` pattern. A flow's parked entry is always queued before any later descriptor of that flow can pass, because that descriptor passes only once the drain position has moved beyond the entry's slot, which happens after the entry's read. A two-entry output buffer drives ``rel_valid`` and ``rel_data`` from registers, and ``rel_ready`` reaches only its load enables, so one descriptor can leave every cycle.
+
+Ingress holds ``desc_ready`` low while the passed queue could not take every descriptor in the skid buffer and M0 to M6.
+
+A conforming descriptor accepted on edge ``k`` with nothing ahead of it is offered on ``rel_valid`` by edge ``k + 9``.
+
+Registers and clock crossing
+----------------------------
+
+All registers and counters are in the core domain. The AHB-Lite slave, in the ``hclk`` domain, sends one request at a time to the core through a toggle handshake with a held bundle, and holds ``ahb_hreadyout`` low until the response returns the same way. The request toggle and the response toggle each pass a two-flop synchronizer, and the bundle is sampled only after its toggle has been synchronized. Each side's handshake state is also cleared by the other domain's reset, through a reset synchronizer in its own domain.
+
+Resets
+------
+
+Each reset passes through a two-flop synchronizer in its own domain, which asserts and releases on the clock. The logic uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In ``shift`` mode ``test_mode`` bypasses both synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Takes effect
+     - Clears
+     - Leaves running
+   * - ``rst_n``
+     - on the second rising edge of ``clk`` at which it is low
+     - the whole core: every descriptor held in the block, the calendar, counters, registers, the core side of the crossing
+     - the pass-through stages, the AHB-Lite side apart from its crossing state
+   * - ``hresetn``
+     - on the second rising edge of ``hclk`` at which it is low
+     - the AHB-Lite slave and, through the core's copy of the reset, the core side of the crossing
+     - the core and all its descriptors
+
+From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access during a core reset, or one in progress when either reset takes effect, ends with an ERROR response (or, for ``hresetn``, is dropped with the slave's reset). Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done, about 260 cycles later, and the registers accept accesses from the third ``clk`` edge.
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk`` and ``hclk`` each have one tree. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. The pass-through registers have no reset and no gate.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Scan chains are per clock domain: eight on ``clk`` and one on ``hclk`` (``scan_in[8]``, ``scan_out[8]``), stitched by placement. ASAP7's scan flop has only QN, so each chain inverts between flops. No synchronizer flop is on a chain.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North band
+     - pass-through stage 1 of data and sideband, stage 2 of the credit
+   * - South band
+     - pass-through stage 2 of data and sideband, stage 1 of the credit
+   * - West
+     - ingress, AHB-Lite slave, registers, meter; configuration and bucket macros with their pins facing the meter
+   * - Middle
+     - descriptor macros in the north row; next, free, head and tail macros in the south row; calendar and park control between the rows, with the next-pointer macro beside the drain control
+   * - East
+     - release unit, tick register
+
+Each pass-through bit has its north and south pins at the same x, spread evenly along the edges, so that its wires run straight on M5 and M7 over the macros, whose obstructions end at M4. Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 straps over the macros' M4 rails, M6 and M7 straps, and an M8 and M9 mesh that carries the block's supply pins.
+
+The outline is twice as wide as tall at 50% starting utilization. Its derivation from the first synthesis, and the choice of ``L0_SLOTS``, are recorded with the run that made them and summarized in the project README.
+
+Timing budget
+-------------
+
+At the slow corner a cycle is 1,111 ps, less 33 ps of setup uncertainty and the 5% derate, which leaves about 1,025 ps of logic and wire. The macros' only view is typical, so their 218 ps clock-to-output is taken as 240 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Path
+     - Estimate
+   * - Drain
+     - macro clock to output (240 ps), 4:1 field select, next read address, macro setup (50 ps)
+     - about 500 ps
+   * - Due-slot search
+     - bitmap register, same-cycle update, masked search over ``L0_SLOTS`` bits (about 16 gate levels at 256), slot register
+     - about 780 ps
+   * - Token loop
+     - forwarded tokens, three-input add, saturate, compare with length, select
+     - about 600 ps
+
+The due-slot search keeps at least 60 ps of slack at the chosen ``L0_SLOTS``, for a later change that widens its mask by one slot.
+
+IR-drop budget
+--------------
+
+The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's.
