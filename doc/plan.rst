@@ -13,7 +13,7 @@ Time
 
 ``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
 
-The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. Normally the two are equal. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
+The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. It is loaded from the tick register every cycle during reset and the initialization sweep, so normally the two are equal. A descriptor is metered at the meter tick of its M2 cycle. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
 
 Descriptor
 ~~~~~~~~~~
@@ -169,14 +169,16 @@ Pipeline
 
 The bucket memory returns the old word when a read and a write of one address meet on one edge. A descriptor read at the end of M1 therefore misses the write-back of the descriptor seven stages ahead, which is in M9 when the reader is in M2, so M2 forwards from M6 to M9. Descriptors one to three stages ahead have not computed their tokens when the reader is in M2, so M5 takes their result directly from M6, M7 or M8. The same holds for the last parked tick, which M8 takes from M9 to M11 when a same-flow descriptor one to three stages ahead parked. The token loop at M5 and the maximum at M8 are one cycle each, so back-to-back descriptors of one flow are accepted every cycle and metered exactly as the rule says.
 
-The drain position that M5 compares against is the calendar's register of the same cycle (see `Drain`_).
+The drain position that M5 compares against is the calendar's register in the cycle in which the descriptor leaves M5 (see `Drain`_), and ``tick_now`` is taken in the cycle in which it leaves M8. A same-flow descriptor that parked and is still in M6 to M8 counts as an entry without a compare, since its final tick is at least ``tick_now + 2`` while the drain position never passes ``tick_now + 1``.
+
+Into M1, a configuration access goes first, then a refresh, then the descriptor in M0. Memory reads and writes happen only in cycles in which the pipeline advances.
 
 Sweeps
 ~~~~~~
 
 After the core reset ends, the initialization sweep writes every configuration word to zero and every bucket word to tokens 0, ``t_last`` from the tick register, valid 0. It takes 256 cycles, during which ``desc_ready`` stays low.
 
-The refresh sweep sends one flow, in turn, through the pipeline with length 0 every 2^16 cycles. It takes a cycle in which no descriptor enters M0, or after 1,024 cycles without one, stalls ingress for one cycle. A refresh never parks and never leaves the block. It updates ``T``, ``t_last`` and the park fields like any descriptor, clearing the valid bit once the drain has passed the last parked tick. Every flow is refreshed within 2^24 cycles (18.6 ms, 291,000 ticks), so ``t_last`` never ages past half its range.
+The refresh sweep sends one flow, in turn from flow 0, through the pipeline with length 0 every 2^16 advancing cycles after the initialization sweep. It takes a cycle in which no descriptor enters M0, or after 1,024 cycles without one, stalls ingress for one cycle. A refresh never parks and never leaves the block. It updates ``T``, ``t_last`` and the park fields like any descriptor, clearing the valid bit once the drain has passed the last parked tick. Every flow is refreshed within 2^24 cycles (18.6 ms, 291,000 ticks), so ``t_last`` never ages past half its range.
 
 Configuration access
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +188,7 @@ The configuration memory is single-ported. A register access to it takes one cyc
 Horizon hold
 ~~~~~~~~~~~~
 
-The calendar can represent ticks up to ``page base + horizon - 1`` (see `Calendar`_). A parked descriptor whose final tick lies beyond that goes from M8 into the horizon hold register instead of the insert queue, and the whole meter pipeline stalls while the register is full. Its bucket has been written back with the true tick. The drain, the cascades and the insert queue keep running. Each time the page base moves, the held descriptor is tested again, and it enters the insert queue, as the youngest entry, once its tick fits. The hold is counted in ``HOLD_COUNT`` and sets the sticky status bit ``HOLD_SEEN``.
+The calendar can represent ticks up to ``page base + horizon - 1`` (see `Calendar`_). A parked descriptor whose final tick lies beyond that goes from M8 into the horizon hold instead of the insert queue, and the whole meter pipeline stalls while the hold is occupied. The hold has two entries, because the meter can deliver one more parked descriptor in the cycle after the stall is raised. A later arrival that fits may pass the held entry into the insert queue only while the held entry does not fit, which shows that it belongs to another flow. Its bucket has been written back with the true tick. The drain, the cascades and the insert queue keep running. Each time the page base moves, the held descriptor is tested again, and it enters the insert queue, as the youngest entry, once its tick fits. The hold is counted in ``HOLD_COUNT`` and sets the sticky status bit ``HOLD_SEEN``.
 
 Park buffer
 -----------
@@ -196,7 +198,7 @@ Entries and reservations
 
 The park buffer holds 512 descriptors. Ingress reserves an entry for every descriptor that it accepts, and the reservation returns when the descriptor passes or, for a parked one, when its entry is freed after the drain. ``desc_ready`` is low while no reservation is left, so a descriptor that parks always finds a free entry and the insert path never waits for one. The reservation count includes the skid buffer.
 
-Allocation takes never-used entries from a counter after reset (0 to 511), then pointers from the free FIFO. The free FIFO keeps 512 pointers in the free-pointer macro, four to a word, pushed through the write mask and read one word ahead into a prefetch register.
+Allocation takes never-used entries from a counter after reset (0 to 511), then freed pointers. Freed pointers gather in a three-entry stack of flops and go to the free-pointer macro four at a time as whole words. Words are read back into an eight-entry queue of flops ahead of allocation. Allocation takes from the counter first, then the queue, then the gathering stack. The order in which freed entries are used again is free. Whole-word writes avoid a read and a masked write of one word meeting on an edge.
 
 Insert queue
 ~~~~~~~~~~~~
@@ -256,11 +258,13 @@ The horizon is ``L0_SLOTS * (pages + 1)`` ticks from the page base. List numbers
 Insert path
 ~~~~~~~~~~~
 
-One entry per cycle, in three steps:
+One entry per cycle, in three steps, the first of which is pipelined over three cycles:
 
-1. Take a cascade step, the head of the insert queue, or nothing, with cascades first. A parked descriptor takes a free entry from the allocator.
-2. From the entry's final tick and the current page base, choose the list: level-0 slot ``tick - base`` if that is below ``L0_SLOTS``, else the level-1 list that holds it. Read the list's tail.
-3. If the bitmap shows the list empty, write the head (pointer and 7-bit tick). Otherwise write the old tail's next field (pointer and 7-bit tick) through the write mask. Write the tail. Write the descriptor for a parked entry. Set the bitmap bit.
+1. Take a cascade step, the head of the insert queue, or nothing, with cascades first. A parked descriptor takes a free entry from the allocator, and its descriptor is written at once (nothing reads it before it is linked). Then, from the entry's final tick and the current page base, choose the list: level-0 slot ``tick - base`` if that is below ``L0_SLOTS``, else the level-1 list that holds it. The page within the level-1 wheel is ``((offset >> 6) * ceil(4096 / C)) >> 12`` with ``C = L0_SLOTS / 64``, which is exact over the horizon at every size.
+2. Read the list's tail and test its bitmap bit.
+3. If the bit shows the list empty, write the head (pointer and 7-bit tick). Otherwise write the old tail's next field (pointer and 7-bit tick) through the write mask. Write the tail and set the bitmap bit.
+
+The level-1 list for page ``j`` (1 to the page count) and sub-list ``k`` is ``L0_SLOTS + k * pages + ((j - 1 + ring) mod pages)``, where the ring start moves by one at each page change. That layout needs no modulo over the number of lists.
 
 A back-to-back insert into the same list takes the tail and the bitmap bit from step 3 of the insert ahead of it, since the tail memory returns the old word on that edge. The insert path never changes the tick, so the tick that M8 wrote back is exactly the slot that the entry is linked into.
 
@@ -269,8 +273,8 @@ Drain
 
 The drain position is the tick of the slot that the drain works on, or, while it is idle, the first slot that it has not searched. A flow has an entry in the calendar while its last parked tick is valid and at or after the drain position.
 
-1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick, and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. The search takes the bitmap's updates of the same cycle and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched.
-2. Read the slot's head and tail. The tail read takes the cycle from insert step 2, which waits.
+1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick, and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. It is a pipelined minimum over the queue, the hold, arrivals and the insert steps, four cycles behind its sources, and the search's upper end uses a tick lagged to match, so an insert that has just arrived is never inside the window. After the base moves, the drain waits six cycles with the insert steps empty before it searches. The search takes the bitmap's updates of the same cycle (the clear of a finished slot) and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched. The drain position given to the meter is one cycle late, which errs toward parking.
+2. Read the slot's head and tail. The tail read takes the cycle from insert step 2, which waits, unless the insert queue holds eight entries or more, in which case the insert goes first.
 3. Read the next field and the descriptor of the current entry. The next pointer and its word select form the next read address in the following cycle, so the drain moves one entry per cycle. It moves only with a free place reserved in the 4-entry expired queue. Each drained entry's pointer is pushed to the free FIFO.
 4. When the current entry is the slot's tail, clear the slot's bit and search again.
 
@@ -281,8 +285,8 @@ Page change and cascade
 
 A page ends when the current tick has passed its last slot, the level-0 bitmap is empty and no pending insert targets it. Then:
 
-1. ``desc_ready`` falls, and the insert queue stops issuing.
-2. Once insert steps 1 to 3 are empty, whichever page they target, the page base moves on by ``L0_SLOTS`` and the level-1 ring start by one page's lists.
+1. Once the insert queue holds two entries or fewer, the change starts: ``desc_ready`` falls, and the insert queue stops issuing. The limit leaves room in the queue for every descriptor still in the meter.
+2. Once insert steps 1 to 3 are empty, whichever page they target, the page base moves on by ``L0_SLOTS`` and the level-1 ring start by one page.
 3. The lists of the new page cascade, one entry per cycle, through the insert path: read the level-1 list's head and tail, then walk its next fields, inserting each entry into level-0 slot ``128 * list + tick``. Each list's bitmap bit is cleared when its tail has been read.
 4. The insert queue issues again, the drain starts the new page, and ``desc_ready`` may rise.
 

@@ -193,7 +193,6 @@ module twm_top #(
     ) u_calendar (
         .clk               (clk),
         .rst               (rst),
-        .scan_en           (scan_en),
         .ts_now            (ts_now),
         .tick_now          (tick_now),
         .park_valid        (park_valid),
