@@ -14,7 +14,7 @@ Parameters
      - Range
      - Meaning
    * - ``L0_SLOTS``
-     - 256
+     - 384
      - 128 to 384, a multiple of 64
      - level-0 slots; sets the horizon only
    * - ``SCAN_CHAINS``

@@ -357,7 +357,9 @@ Floorplan
 
 Each pass-through bit has its north and south pins at the same x, spread evenly along the edges, so that its wires run straight on M5 and M7 over the macros, whose obstructions end at M4. Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 straps over the macros' M4 rails, M6 and M7 straps, and an M8 and M9 mesh that carries the block's supply pins.
 
-The outline is twice as wide as tall at 50% starting utilization. Its derivation from the first synthesis, and the choice of ``L0_SLOTS``, are recorded with the run that made them and summarized in the project README.
+The outline is twice as wide as tall at 50% starting utilization. Its derivation from the first synthesis is recorded with the run that made it and summarized in the project README.
+
+The planned 48,000 cells were an estimate. The first synthesis gave 29,107 cells at 256 slots and 31,266 at 384, so ``L0_SLOTS`` is 384, the setting nearest the estimate. It changes only the horizon (1.057 ms, 42 level-1 pages).
 
 Timing budget
 -------------

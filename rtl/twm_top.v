@@ -1,6 +1,6 @@
 // Gniezno-TWM top level
 module twm_top #(
-    parameter L0_SLOTS = 256,
+    parameter L0_SLOTS = 384,
     parameter SCAN_CHAINS = 9
 ) (
     // Clocks, resets and test
