@@ -1,0 +1,21 @@
+# Team tool invocations
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+EQUIV_TOOL   := eqcheck
+IMAGE_TOOL   := openroad
+
+THREADS      ?= 8
+
+# Synthesis: the script reads its settings from the environment
+SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# Place and route: one Tcl script a step, run from the project root
+PNR_RUN       = $(PNR_TOOL) -no_init -exit
+
+# Reference for equivalence, and the check itself
+EQUIV_REF     = $(SYNTH_TOOL) ref --top $(TOP) --remove-port scan_out
+EQUIV_RUN     = $(EQUIV_TOOL) --config
+
+# Pictures need the open tool's GUI library, which the router lacks
+IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -exit
