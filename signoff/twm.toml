@@ -1,0 +1,76 @@
+# Gniezno-TWM sign-off, flat block twm
+include = "signoff/twm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/twm.v"
+def = "build/flow/final/twm.def"
+gds = "build/flow/final/twm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros with the project's own behavioural models; views are the kit's
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# Scan is stitched after synthesis; the functional netlist is compared with shift off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, scan_out is tied low in the RTL"
+
+# Resets: each port enters a two-flop synchronizer in each domain that it clears
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, synchronized on both clocks before use"
+
+# In shift, test_mode routes the reset ports past the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester holds the resets static"
+
+# AHB-Lite request into the core: toggle through a synchronizer, then the held bundle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle_q"]
+reason = "request toggle of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr_q", "u_ahb.req_write_q", "u_ahb.req_wdata_q"]
+reason = "request bundle, held from the toggle until the response returns"
+
+# Core response back to the AHB-Lite side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle_q"]
+reason = "response toggle of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+reason = "response data, held from the toggle until the next request"
+
+# Port environment, and the scan ports and shift mode that the specification's budgets leave out
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
