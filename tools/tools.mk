@@ -19,3 +19,6 @@ EQUIV_RUN     = $(EQUIV_TOOL) --config
 
 # Pictures need the open tool's GUI library, which the router lacks
 IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -exit
+
+# Simulation: the team simulator takes Verilator's options for its two-state build
+SIM_VERILATE  = poppy verilate
