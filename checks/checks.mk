@@ -1,0 +1,130 @@
+# Project checks of the layout and scan chains
+
+CHECKS_OUT    := build/checks
+FINAL_DIR     ?= $(BUILD)/final
+
+# Judge the routed layout once it exists, else the placed one
+CHECK_STAGE   ?= $(if $(wildcard $(FINAL_DIR)/$(DESIGN).def),$(FINAL_DIR),$(PLACE_DIR))
+CHECK_DEF     ?= $(CHECK_STAGE)/$(DESIGN).def
+CHECK_NETLIST ?= $(CHECK_STAGE)/$(DESIGN).v
+START_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS)
+PIN_ORDER     ?= signoff/pins.csv
+SCAN_OUT      ?= $(CHECKS_OUT)/scan
+SIM_VERILATE  ?= verilator
+
+# Further checks of the Makefile, run by own-checks where they are defined.
+# They run on the layout as it stands, because their prerequisites would
+# otherwise rebuild any stale stage of the flow.
+MORE_CHECKS   ?= clock-report xcheck
+KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
+
+OWN_CHECKS    := check-scan check-vt check-outline check-pins
+CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS))
+RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES)
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	    echo "own-checks: $$target"; \
+	    $(RECURSE) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(MORE_CHECKS); do \
+	    if $(RECURSE) -pRrq : 2>/dev/null | grep -q "^$$target:"; then \
+	        echo "own-checks: $$target"; \
+	        $(RECURSE) $(KEEP_BUILT) $$target || failed="$$failed $$target"; \
+	    else \
+	        echo "own-checks: $$target is not defined, left out"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "own-checks: pass"
+
+# Show that each check fails on its bad case
+check-cases:
+	@failed=""; \
+	for target in $(CHECK_CASES); do $(RECURSE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "check-cases: FAIL in$$failed"; exit 1; fi; \
+	echo "check-cases: pass, every check failed on its bad case"
+
+# ---- Scan shift through every chain ----
+
+# Cell models from the slow-corner Liberty. Liberty gives the ICG cell no
+# function, so its model is kept in checks/models.
+$(CHECKS_OUT)/cells.v: $(SS_LIBS)
+	@mkdir -p $(@D)
+	@echo "scan: cell models from $(words $(SS_LIBS)) Liberty files"
+	@yosys -q -l $(CHECKS_OUT)/cells.log -p "$(foreach lib,$(SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	    > /dev/null || { tail -5 $(CHECKS_OUT)/cells.log; exit 1; }
+
+# Drop the taps and fill, which have no ports and no model, then trace, build and shift
+check-scan: $(CHECK_NETLIST) $(CHECKS_OUT)/cells.v
+	@mkdir -p $(SCAN_OUT)
+	@echo "scan: netlist $(CHECK_NETLIST)"
+	@sed -E '/^ *[A-Za-z_][A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(CHECK_NETLIST) > $(SCAN_OUT)/netlist.v
+	@python3 checks/scan_chains.py $(SCAN_OUT)/netlist.v -o $(SCAN_OUT)/chains.svh
+	@echo "scan: building the shift testbench, log in $(SCAN_OUT)/build.log"
+	@rm -rf $(SCAN_OUT)/obj
+	@$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) \
+	    --top-module scan_shift_tb -o scan_shift -Mdir $(SCAN_OUT)/obj -I$(SCAN_OUT) \
+	    checks/scan_shift_tb.sv $(SCAN_OUT)/netlist.v $(CHECKS_OUT)/cells.v checks/models/*.v rtl/macros/*.v \
+	    > $(SCAN_OUT)/build.log 2>&1 || { grep -m 5 Error $(SCAN_OUT)/build.log; echo "scan shift: FAIL, the testbench did not build"; exit 1; }
+	@$(SCAN_OUT)/obj/scan_shift +verilator+rand+reset+2 > $(SCAN_OUT)/sim.log 2>&1; status=$$?; \
+	grep -E '^(scan|\[)' $(SCAN_OUT)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan shift: pass' $(SCAN_OUT)/sim.log; then echo "scan shift: FAIL, log in $(SCAN_OUT)/sim.log"; exit 1; fi
+
+SCAN_CASES := $(wildcard tests/cases/scan_*.sed)
+check-scan-fails: $(CHECK_NETLIST)
+	@for case in $(SCAN_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    mkdir -p $(CHECKS_OUT)/cases/$$name; \
+	    sed -f $$case $(CHECK_NETLIST) > $(CHECKS_OUT)/cases/$$name/$(DESIGN).v; \
+	    if cmp -s $(CHECK_NETLIST) $(CHECKS_OUT)/cases/$$name/$(DESIGN).v; then echo "check-scan-fails: $$name changed nothing"; exit 1; fi; \
+	    echo "check-scan-fails: $$name"; \
+	    if $(RECURSE) check-scan CHECK_NETLIST=$(CHECKS_OUT)/cases/$$name/$(DESIGN).v SCAN_OUT=$(CHECKS_OUT)/cases/$$name \
+	        > $(CHECKS_OUT)/cases/$$name/check.log 2>&1; then \
+	        echo "check-scan-fails: FAIL, $$name passed"; exit 1; \
+	    fi; \
+	    grep -E 'FAIL|wrong bit' $(CHECKS_OUT)/cases/$$name/check.log; \
+	done; \
+	echo "check-scan-fails: pass, $(words $(SCAN_CASES)) bad cases failed"
+
+# ---- Layout checks on the DEF, each with a bad copy made by its case ----
+
+check-vt: $(CHECK_DEF)
+	@python3 checks/vt_share.py $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+check-outline: $(CHECK_DEF) $(START_NETLIST)
+	@python3 checks/outline.py $(CHECK_DEF) --netlist $(START_NETLIST) --lef $(CHECK_LEFS)
+
+check-pins: $(CHECK_DEF)
+	@python3 checks/pins.py $(CHECK_DEF) --order $(PIN_ORDER) --ports doc/interface.rst
+
+# Run check $(1) on a copy of the DEF changed by case $(2), which must fail
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)/cases
+	@sed -f tests/cases/$(2).sed $(CHECK_DEF) > $(CHECKS_OUT)/cases/$(2).def
+	@if cmp -s $(CHECK_DEF) $(CHECKS_OUT)/cases/$(2).def; then echo "$(1)-fails: $(2) changed nothing"; exit 1; fi
+	@echo "$(1)-fails: $(2)"
+	@if $(RECURSE) $(1) CHECK_DEF=$(CHECKS_OUT)/cases/$(2).def > $(CHECKS_OUT)/cases/$(2).log 2>&1; then \
+	    echo "$(1)-fails: FAIL, $(2) passed"; exit 1; fi
+	@grep FAIL $(CHECKS_OUT)/cases/$(2).log
+	@echo "$(1)-fails: pass, $(2) failed"
+endef
+
+check-vt-fails: $(CHECK_DEF)
+	$(call expect_failure,check-vt,slvt_swapped)
+
+check-outline-fails: $(CHECK_DEF)
+	$(call expect_failure,check-outline,outline_stretched)
+
+check-pins-fails: $(CHECK_DEF)
+	$(call expect_failure,check-pins,pins_moved)
+
+# ---- Pin order for the neighbouring blocks ----
+
+pin-order: $(CHECK_DEF)
+	@python3 checks/pin_order.py $(CHECK_DEF) -o $(PIN_ORDER)
