@@ -1,0 +1,31 @@
+#!/bin/sh
+# Simulator runs for the bench and the tests: sim_run.sh bench|xcheck [PLUSARGS...]
+set -e
+cd "$(dirname "$0")/.."
+kind=$1
+shift
+out=build/tb/sim
+mkdir -p "$out"
+
+# Source list
+list=$out/files.f
+ls tb/models/*.v rtl/macros/*.v rtl/*.v > "$list"
+
+case "$kind" in
+    bench)
+        echo "sim_run: bench $*"
+        poppy sim -f "$list" tb/twm_model.sv tb/twm_tb.sv -I tb --top twm_tb --seed 1 "$@" +period_ns=1.111
+        ;;
+    xcheck)
+        echo "sim_run: four-state check after reset"
+        poppy sim -f "$list" tests/twm_xcheck_tb.sv --top twm_xcheck_tb --seed 1 "$@"
+        ;;
+    random_start)
+        echo "sim_run: bench from a random start state $*"
+        poppy sim -f "$list" tb/twm_model.sv tb/twm_tb.sv -I tb --top twm_tb -initreg random:7 --seed 7 "$@" +period_ns=1.111
+        ;;
+    *)
+        echo "sim_run: unknown kind $kind" >&2
+        exit 2
+        ;;
+esac
