@@ -131,7 +131,7 @@ AHB-Lite slave
 
 The slave takes word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) with ``htrans`` NONSEQ or SEQ while ``hsel`` and ``hready`` are high. Every access has at least one wait state, because it crosses to the core and back. Other sizes or misaligned addresses get an ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low then high) and change nothing. IDLE and BUSY transfers get a zero-wait OKAY. An address that is not in the table below reads 0 and ignores writes, with OKAY.
 
-An access during a core reset, or one in progress when the core reset takes effect, ends with ERROR. ``hresetn`` drops an access in progress without a response, since the master is in reset too. After ``hresetn`` ends, the first access can start on the third ``hclk`` edge. After ``rst_n`` ends, register accesses work at once, and configuration accesses wait (with ``hreadyout`` low) until the initialization sweep is done.
+The slave sees the core reset through a two-flop synchronizer on ``hclk``, so it sees ``rst_n`` fall and rise two ``hclk`` edges late. An access whose address phase is taken while the slave sees the core in reset ends with ERROR. That covers every access during a core reset and those on the first and second ``hclk`` edges after ``rst_n`` rises, so an access in the first cycle after the core reset ends gets ERROR and one from the third edge on gets OKAY. An access in progress when the slave sees the core reset begin ends with ERROR, unless the core's response has already reached the slave, in which case it ends OKAY with that response. A write cut by the core reset may or may not have taken effect. ``hresetn`` drops an access in progress without a response, since the master is in reset too. After ``hresetn`` ends, the first access can start on the third ``hclk`` edge. After the core reset ends, configuration accesses wait (with ``hreadyout`` low) until the initialization sweep is done.
 
 Registers
 ---------
@@ -239,7 +239,9 @@ Where requests meet
    * - A wait beyond the horizon
      - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it.
    * - An AHB-Lite access during or cut by a core reset
-     - ERROR response; a write may or may not have taken effect if the reset came after the request reached the core.
+     - ERROR response, unless the core's response reached the slave before the slave saw the reset (then OKAY with that response); a cut write may or may not have taken effect.
+   * - An AHB-Lite access in the first cycle after ``rst_n`` ends
+     - ERROR on the first and second ``hclk`` edges after ``rst_n`` rises, OKAY from the third.
    * - An AHB-Lite access in the first cycle after ``hresetn`` ends
      - Not accepted before the third ``hclk`` edge; ``ahb_hreadyout`` is low until then.
    * - A descriptor in the first cycle after ``rst_n`` ends

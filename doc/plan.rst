@@ -327,7 +327,7 @@ Each reset passes through a two-flop synchronizer in its own domain, which asser
      - the AHB-Lite slave and, through the core's copy of the reset, the core side of the crossing
      - the core and all its descriptors
 
-From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access during a core reset, or one in progress when either reset takes effect, ends with an ERROR response (or, for ``hresetn``, is dropped with the slave's reset). Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done, about 260 cycles later, and the registers accept accesses from the third ``clk`` edge.
+From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access that the slave takes while it sees the core in reset ends with an ERROR response, and so does one in progress when it sees the core reset begin, unless the core has already answered it. The slave sees ``rst_n`` through its own two-flop synchronizer, two ``hclk`` edges late. An access in progress when ``hresetn`` takes effect is dropped with the slave's reset. Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done, about 260 cycles later, and the AHB-Lite slave answers OKAY from the third ``hclk`` edge.
 
 Clocks, clock gating and scan
 -----------------------------
