@@ -112,14 +112,14 @@ Descriptor ingress and release
 
 Both links transfer on a rising edge of ``clk`` at which valid and ready are both high. ``desc_ready`` and ``rel_valid`` come from registers. ``rel_valid`` never falls, and ``rel_data`` never changes, until the transfer is taken. ``desc_valid`` may fall without a transfer. ``rel_ready`` may change in any cycle.
 
-``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
+``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue or the insert queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
 
 A parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. It leaves within a few cycles of that tick when nothing else is due and ``rel_ready`` is high, except during a cascade, which can delay it by up to 512 cycles.
 
 Timestamp
 ---------
 
-``ts_now`` must not decrease and must advance by less than 2^19 ticks between any two cycles. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
+``ts_now`` must not decrease, and must advance by at most 64 ns (one tick) per ``clk`` cycle while ``rst_n`` is high. A real nanosecond counter advances by about 1.1 ns per cycle. A larger step can make a parked descriptor's slot due before the search bound covers it, so the order within its flow could be lost. While ``rst_n`` is low, ``ts_now`` may change freely. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
 
 Pass-through
 ------------
@@ -235,7 +235,7 @@ Where requests meet
    * - A cascade against a parked descriptor due in the new page
      - The parked descriptor waits in the insert queue until the cascade ends, and is linked after the cascaded entries.
    * - A descriptor when the park buffer is full
-     - ``desc_ready`` is low from the edge after the 512th reservation, so the descriptor is not accepted.
+     - ``desc_ready`` is low from the edge after the 512th reservation, so the descriptor is not accepted. The same holds for the 16 passed-queue and 16 insert-queue credits.
    * - A wait beyond the horizon
      - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it.
    * - An AHB-Lite access during or cut by a core reset

@@ -11,7 +11,7 @@ Units and formats
 Time
 ~~~~
 
-``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
+``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. The timestamp may advance by at most one tick per cycle (see the interface description), which the floor of ``tick_now + 2`` relies on. ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
 
 The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. It is loaded from the tick register every cycle during reset and the initialization sweep, so normally the two are equal. A descriptor is metered at the meter tick of its M2 cycle. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
 
@@ -203,7 +203,7 @@ Allocation takes never-used entries from a counter after reset (0 to 511), then 
 Insert queue
 ~~~~~~~~~~~~
 
-Parked descriptors leave M8 into a 16-entry insert queue with their final tick. The queue covers every descriptor that can be in the pipeline when ``desc_ready`` falls (skid buffer and M0 to M8).
+Parked descriptors leave M8 into a 16-entry insert queue with their final tick. Ingress keeps 16 insert-queue credits in the same way as the passed-queue credits: accepting a descriptor takes one, and it returns when the descriptor passes or when its queue entry issues into the insert path. ``desc_ready`` is low while no credit is left, so the queue never overflows, even when the drain takes the tail port from the insert path for many cycles or a page change stops the queue.
 
 Calendar
 --------
@@ -332,7 +332,66 @@ From the edge at which a reset takes effect until it ends, the handshake outputs
 Clocks, clock gating and scan
 -----------------------------
 
-``clk`` and ``hclk`` each have one tree. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. The pass-through registers have no reset and no gate.
+Clock trees
+~~~~~~~~~~~
+
+``clk`` and ``hclk`` each have one tree. Both enter on M4 at the west edge, ``clk`` 8.4 um above the south-west corner and ``hclk`` 76.2 um up, beside the AHB-Lite slave. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. Each gate drives the root buffer of its own subtree, so the flow replaces the RTL's ICGx1 by an ICGx3 before the tree is built. The pass-through registers have no reset and no gate. They stay in the 5.13 um bands along the north and south edges, together with their port buffers, and are leaves of the ``clk`` tree like any other register.
+
+The trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the root). A leaf drives at most 24 clock pins within 40 um. Clock nets are routed on M4 to M7, and while the tree is built their wires are estimated with the values of M5, because the kit's default clock wire is almost three times as resistive.
+
+The eleven macros do not take part in the tree builder. Their clock pins are disconnected before the tree is built, since the builder would give them a tree of their own, clocked well ahead of the registers. Afterwards you will find each macro hung on the parent net of the leaf nearest to its clock pins, through a BUFx12f of its own, with the parent's driver one size larger. A macro clock pin loads 25 fF, as much as forty register clock pins, and two of them on a leaf raised its slew to 150 ps. Through the parent and its own buffer the macro gets about the latency of the registers around it.
+
+The bounds on the tree follow from the port budgets and the one-cycle loops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Reason
+   * - Registers on port paths
+     - within 5% of the period of the mean register arrival (55.6 ps on ``clk``), at every corner
+     - the port budgets count from the mean arrival, so only the spread around it costs budget
+   * - Skew of the tree
+     - 30 ps
+     - the due-slot search has 93 ps of slack with ideal clocks, and 60 ps of it is kept for the early-release change
+   * - Clock-pin slew
+     - 60 ps at every pin of the tree, at every corner
+     - the kit's sign-off bar at the typical corner, also held at the slow corner, where the builder aims at 50 ps
+
+The drain loop starts and ends at the next-pointer macro's own clock pin, so the tree adds no skew to it. The token loop had 95 ps of slack before the tree and needs no tighter bound.
+
+``make clock-report`` measures the final layout in both modes at the slow, typical and fast corners, and fails where a bound is broken. The figures for ``clk`` in ``func`` were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register insertion (ps)
+     - Skew (ps)
+     - Macros (ps)
+     - Port registers from the mean (ps)
+     - Worst slew (ps)
+   * - SS
+     - 196.9 to 223.5
+     - 26.6
+     - 207.2 to 225.8
+     - 13.7
+     - 59.7
+   * - TT
+     - 146.8 to 167.3
+     - 20.5
+     - 155.4 to 170.7
+     - 11.1
+     - 51.1
+   * - FF
+     - 118.8 to 137.9
+     - 19.1
+     - 126.8 to 140.3
+     - 9.5
+     - 47.8
+
+The ``hclk`` tree has 87 registers, 57.5 ps of insertion and under 1 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Scan chains are per clock domain: eight on ``clk`` and one on ``hclk`` (``scan_in[8]``, ``scan_out[8]``), stitched by placement. ASAP7's scan flop has only QN, so each chain inverts between flops. No synchronizer flop is on a chain.
 

@@ -20,6 +20,7 @@ module twm_calendar #(
     output reg         cascade_busy,
     output wire [19:0] page_base,
     output reg         hold_pulse,
+    output reg         queue_issue,
 
     // Drained descriptors
     output wire        exp_valid,
@@ -213,6 +214,15 @@ module twm_calendar #(
     wire cascade_read = page_state == P_CASCADE && cascade_step == C_READ && !sb_valid;
     wire cascade_issue = walk_issue && !walk_drain;
     wire queue_pop = page_state == P_RUN && queue_count != 5'd0 && !insert_stall && alloc_ready;
+
+    // Return an insert-queue credit to ingress per issue
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_issue <= 1'b0;
+        end else begin
+            queue_issue <= queue_pop;
+        end
+    end
     wire steps_empty = !s1_valid && !sa_valid && !sb_valid && !s3_valid;
 
     twm_cal_queue u_queue (

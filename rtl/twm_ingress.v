@@ -19,6 +19,7 @@ module twm_ingress (
     input  wire        res_return_free,
     input  wire        pcredit_return_park,
     input  wire        pcredit_return_pop,
+    input  wire        qcredit_return_issue,
 
     output wire        admit_pulse,
     output wire        park_full,
@@ -27,6 +28,7 @@ module twm_ingress (
 
     localparam [9:0] PARK_ENTRIES   = 10'd512;
     localparam [4:0] PASSED_CREDITS = 5'd16;
+    localparam [4:0] QUEUE_CREDITS  = 5'd16;
 
     reg        ready_q;
     reg        m0_valid_q;
@@ -35,6 +37,7 @@ module twm_ingress (
     reg [63:0] skid_data_q;
     reg [9:0]  res_used_q;
     reg [4:0]  credits_q;
+    reg [4:0]  qcredits_q;
     reg        admit_q;
 
     wire accept = desc_valid & desc_ready;
@@ -44,21 +47,25 @@ module twm_ingress (
     // from registers and the accept only picks between two of them.
     wire [9:0] res_base    = res_used_q - {9'd0, res_return_pass} - {9'd0, res_return_free};
     wire [4:0] credit_base = credits_q + {4'd0, pcredit_return_park} + {4'd0, pcredit_return_pop};
+    wire [4:0] qcredit_base = qcredits_q + {4'd0, res_return_pass} + {4'd0, qcredit_return_issue};
     wire [1:0] fill_base   = {1'b0, m0_valid_q} + {1'b0, skid_valid_q} - {1'b0, m0_take};
 
     wire [9:0] res_next    = accept ? res_base + 10'd1 : res_base;
     wire [4:0] credit_next = accept ? credit_base - 5'd1 : credit_base;
+    wire [4:0] qcredit_next = accept ? qcredit_base - 5'd1 : qcredit_base;
 
     // Check room for one more descriptor after this cycle
     wire res_ok_idle    = res_base < PARK_ENTRIES;
     wire res_ok_accept  = res_base < PARK_ENTRIES - 10'd1;
     wire credit_ok_idle   = credit_base != 5'd0;
     wire credit_ok_accept = credit_base > 5'd1;
+    wire qcredit_ok_idle   = qcredit_base != 5'd0;
+    wire qcredit_ok_accept = qcredit_base > 5'd1;
     wire skid_ok_idle   = fill_base != 2'd2;
     wire skid_ok_accept = fill_base == 2'd0;
 
-    wire room = accept ? (res_ok_accept & credit_ok_accept & skid_ok_accept)
-                       : (res_ok_idle & credit_ok_idle & skid_ok_idle);
+    wire room = accept ? (res_ok_accept & credit_ok_accept & qcredit_ok_accept & skid_ok_accept)
+                       : (res_ok_idle & credit_ok_idle & qcredit_ok_idle & skid_ok_idle);
 
     wire held = block_admit | cascade_busy | hold_full;
 
@@ -68,11 +75,13 @@ module twm_ingress (
             ready_q    <= 1'b0;
             res_used_q <= 10'd0;
             credits_q  <= PASSED_CREDITS;
+            qcredits_q <= QUEUE_CREDITS;
             admit_q    <= 1'b0;
         end else begin
             ready_q    <= room & ~held;
             res_used_q <= res_next;
             credits_q  <= credit_next;
+            qcredits_q <= qcredit_next;
             admit_q    <= accept;
         end
     end

@@ -116,6 +116,7 @@ module twm_top #(
     wire [63:0] exp_data;
     wire        res_return_free;
     wire        hold_pulse;
+    wire        queue_issue;
 
     // Release returns
     wire        pcredit_return_pop;
@@ -154,6 +155,7 @@ module twm_top #(
         .res_return_free     (res_return_free),
         .pcredit_return_park (pcredit_return_park),
         .pcredit_return_pop  (pcredit_return_pop),
+        .qcredit_return_issue (queue_issue),
         .admit_pulse         (admit_pulse),
         .park_full           (park_full),
         .res_in_use          (res_in_use)
@@ -206,7 +208,8 @@ module twm_top #(
         .exp_data          (exp_data),
         .exp_credit_return (exp_credit_return),
         .res_return_free   (res_return_free),
-        .hold_pulse        (hold_pulse)
+        .hold_pulse        (hold_pulse),
+        .queue_issue       (queue_issue)
     );
 
     twm_release u_release (
