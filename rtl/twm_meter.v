@@ -61,7 +61,8 @@ module twm_meter #(
 
     // Control state
     reg  [7:0]  init_count;
-    reg  [19:0] meter_tick;
+    reg  [19:0] last_meter_tick;
+    reg         meter_behind;
     reg  [REFRESH_PERIOD_BITS-1:0] refresh_timer;
     reg  [REFRESH_WAIT_BITS-1:0]   refresh_wait;
     reg         refresh_pending;
@@ -234,7 +235,7 @@ module twm_meter #(
     wire [63:0] bucket_wdata;
     wire [6:0]  bucket_waddr = init_write ? init_count[6:0] : m8_data[6:0];
     wire        bucket_wbank = init_write ? init_count[7] : m8_data[7];
-    wire [63:0] bucket_init_word = {18'd0, meter_tick, 26'd0};
+    wire [63:0] bucket_init_word = {18'd0, last_meter_tick, 26'd0};
     wire [63:0] bucket_wword = init_write ? bucket_init_word : bucket_wdata;
 
     twm_sram_1p_256x64 u_cfg_ram (
@@ -284,12 +285,23 @@ module twm_meter #(
     end
 
     // Meter tick
+    // Follow the tick register within the same cycle, at most one tick per advancing cycle. A registered copy would
+    // meter one cycle behind every tick edge. The tick register moves at most one tick per cycle, so after a level
+    // cycle bit 0 alone shows the step, which keeps a 20-bit compare off the bucket read path.
+    wire        meter_step = meter_behind | (tick_now[0] ^ last_meter_tick[0]);
+    wire [19:0] next_meter_tick = last_meter_tick + 20'd1;
+    wire [19:0] meter_tick = meter_step ? next_meter_tick : last_meter_tick;
+
     // Load the tick register directly until the sweep ends, so that every t_last written by the sweep is at or before the meter tick.
     always @(posedge clk) begin
         if (rst | ~init_done) begin
-            meter_tick <= tick_now;
-        end else if (advance & (meter_tick != tick_now)) begin
-            meter_tick <= meter_tick + 20'd1;
+            last_meter_tick <= tick_now;
+            meter_behind <= 1'b0;
+        end else if (advance) begin
+            last_meter_tick <= meter_tick;
+            meter_behind <= meter_tick != tick_now;
+        end else begin
+            meter_behind <= last_meter_tick != tick_now;
         end
     end
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/rtl_meter"
+build=${BUILD_DIR:-"$root/build/rtl_meter"}
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 

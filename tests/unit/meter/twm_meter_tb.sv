@@ -96,6 +96,8 @@ module twm_meter_tb;
     int          stage [1:11];
     bit          stage6_new = 0;
     bit          stage9_new = 0;
+    logic [19:0] model_last_tick;
+    bit          model_behind = 0;
     logic [19:0] model_meter_tick;
     longint      cycle = 0;
     int          errors = 0;
@@ -112,6 +114,8 @@ module twm_meter_tb;
     int          config_writes = 0;
     int          config_reads = 0;
     int          frozen_cycles = 0;
+    int          step_meters = 0;
+    int          step_same_flow = 0;
     int          same_flow_distance [1:11];
 
     // Stimulus queues
@@ -257,8 +261,17 @@ module twm_meter_tb;
             for (int k = 1; k <= 11; k++) stage[k] = -1;
             stage6_new = 0;
             stage9_new = 0;
-            model_meter_tick = tick_now;
+            model_last_tick = tick_now;
+            model_behind = 0;
         end else begin
+
+            // Take the meter tick of this cycle
+            // The tick register here can jump by several ticks, where the block may hold one cycle before it steps.
+            if (model_behind || tick_now[0] != model_last_tick[0]) begin
+                model_meter_tick = model_last_tick + 20'd1;
+            end else begin
+                model_meter_tick = model_last_tick;
+            end
 
             // Sample outputs against the shadow pipeline
             if (stage6_new && stage[6] >= 0) begin
@@ -297,7 +310,18 @@ module twm_meter_tb;
             if (!freeze) begin
 
                 // Record the ticks each stage uses
-                if (stage[2] >= 0) event_tick[stage[2]] = model_meter_tick;
+                if (stage[2] >= 0) begin
+                    event_tick[stage[2]] = model_meter_tick;
+                    if (model_meter_tick != model_last_tick) begin
+                        step_meters++;
+                        for (int k = 3; k <= 9; k++) begin
+                            if (stage[k] >= 0 && event_data[stage[k]][7:0] == event_data[stage[2]][7:0]) begin
+                                step_same_flow++;
+                                break;
+                            end
+                        end
+                    end
+                end
                 if (stage[5] >= 0) event_drain[stage[5]] = drain_pos;
                 if (stage[8] >= 0) begin
                     event_tick_now[stage[8]] = tick_now;
@@ -341,12 +365,13 @@ module twm_meter_tb;
                 stage9_new = 0;
             end
 
-            // Follow the tick register as the meter does
+            // Keep the meter tick of advancing cycles
             if (!init_done) begin
-                model_meter_tick = tick_now;
-            end else if (!freeze && model_meter_tick != tick_now) begin
-                model_meter_tick = model_meter_tick + 20'd1;
+                model_last_tick = tick_now;
+            end else if (!freeze) begin
+                model_last_tick = model_meter_tick;
             end
+            model_behind = init_done && (model_last_tick != tick_now);
         end
     end
 
@@ -564,6 +589,17 @@ module twm_meter_tb;
         end
         report("round robin over 1 to 10 flows");
 
+        // Round robin at 256 bytes per tick with a 512-byte burst, so that tick edges fall between same-flow descriptors
+        for (int flow = 48; flow < 58; flow++) configure(8'(flow), make_config(256 * 4096, 512, 0));
+        wait_idle(4);
+        tick_period = 16;
+        for (int flows = 1; flows <= 10; flows++) begin
+            for (int n = 0; n < 24 * flows; n++) send(8'(48 + n % flows), 16'd128, 0);
+            wait_idle(8);
+        end
+        tick_period = 4;
+        report("round robin across tick edges");
+
         // Random traffic with freezes and configuration changes
         freeze_rate = 150;
         for (int block = 0; block < 40; block++) begin
@@ -619,8 +655,9 @@ module twm_meter_tb;
                  entries, refresh_near, refresh_kept);
         $display("coverage: debt floor %0d, wait cap %0d, configuration writes %0d, reads %0d, frozen cycles %0d",
                  floor_hits, wait_caps, config_writes, config_reads, frozen_cycles);
+        $display("coverage: metered on a tick step %0d, with the same flow in flight %0d", step_meters, step_same_flow);
         for (int k = 1; k <= 10; k++) $display("coverage: same flow at distance %0d: %0d", k, same_flow_distance[k]);
-        if (passes == 0 || parks == 0 || refreshes == 0 || entries == 0 || refresh_near == 0) begin
+        if (passes == 0 || parks == 0 || refreshes == 0 || entries == 0 || refresh_near == 0 || step_same_flow == 0) begin
             fail("a required case was not reached");
         end
         if (errors == 0) begin
