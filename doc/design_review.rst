@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading it against the requirements alone, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each row below is a fault shown with a concrete failing case. The first ten came from the first review, the last four from the second. Every fix is in the specification, and each row names the test or run that covers it. Test names are those of the testbench runs and the project's own tests, listed in the verification notes of the README.
+The plan was reviewed twice, by reading it against the requirements alone, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each row below is a fault shown with a concrete failing case. The first ten came from the first review and the next four from the second. The last three were found by the protocol models (:doc:`models`) after the plan was fixed, and were reviewed in the same way. Every fix is in the specification, and each row names the test or run that covers it. Test names are those of the testbench runs and the project's own tests, listed in the verification notes of the README.
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +16,17 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - A parked descriptor of flow F is written back with tick c+1, but the insert path raised it to c+2 because the drain was already on c+1. Once the drain moves to c+2, F's stored tick lies behind the drain position, F looks empty, and a conforming descriptor of F passes and leaves first.
      - critical
      - The tick is final at M8, at least two past the current tick, and the insert path never changes it. The drain never searches at or above a slot that a pending insert targets, and a page never ends with such an insert pending.
-     - pipeline model; bench run ``test=ordering`` (park in the last cycles of a tick while the drain is busy, then a conforming descriptor of the flow)
+     - pipeline model; bench runs ``test=tick_edge`` (park in the last cycles of a tick while the drain is busy, then a conforming descriptor of the flow) and ``test=model_cases``
    * - R2
      - Descriptor A of F parks at M5 in the last cycle of a tick, and C of F follows one cycle later with enough refill. A's last parked tick exists only at A's M8, so C sees no entry and passes ahead of A.
      - critical
      - Forwarding carries each in-flight descriptor's park decision and last parked tick as well as its tokens, at every distance up to the write-back.
-     - bench run ``test=ordering`` (one flow parked then conforming at every spacing from 1 to 10 cycles)
+     - bench run ``test=tick_edge`` (one flow parked then conforming at every spacing from 1 to 10 cycles)
    * - R3
      - A descriptor reads its bucket on the edge at which the descriptor seven stages ahead writes back, and the macro returns the old word. With seven flows in round robin every read misses one charge and each flow passes at twice its rate.
      - critical
      - The read edge is the end of M1, and M2 forwards from M6 to M9, where M9 holds the write-back one more cycle. The macro model returns the old word on a same-edge read and write.
-     - bench run ``test=rates`` (round robin over 1 to 10 flows, each flow's bytes against its rate, order within each flow)
+     - bench run ``test=round_robin`` (round robin over 1 to 10 flows, each flow's bytes against its rate, order within each flow)
    * - R4
      - A flow offered ten times its rate has waits beyond the horizon. Clamping each to the horizon lets the flow leave at the offered rate, and its growing debt wraps the token field.
      - critical
@@ -36,12 +36,12 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - With a registered ``rel_ready`` the single output register learns of a transfer one cycle late and can release only every other cycle.
      - major
      - A two-entry output buffer drives ``rel_valid`` and ``rel_data`` from registers, and ``rel_ready`` reaches only its load enables.
-     - bench run ``test=workload`` (``FIGURE release_per_cycle``) and ``test=backpressure`` (``rel_ready`` toggled at random)
+     - bench run ``test=workload`` (``FIGURE release_per_cycle``) and ``test=ready_toggle`` (``rel_ready`` toggled at random)
    * - R6
      - The initialization sweep cleared ``t_last`` and the last parked tick to 0. With ``ts_now[25]`` set, tick 0 lies less than half a range ahead of the drain position, so every flow looked parked and the park buffer filled.
      - major
      - The last parked tick has a valid bit, which the sweep clears, and the sweep loads ``t_last`` from the tick register. Any write-back clears the bit once the drain has passed the tick.
-     - bench run ``test=resets`` (core reset with ``ts_now`` in each half of the 2^20-tick range)
+     - bench run ``test=ts_halves`` (core reset with ``ts_now`` in each half of the 2^20-tick range)
    * - R7
      - ``rst_n`` falls just after an edge with a descriptor transfer pending. The synchronizer asserted at once while ``desc_ready`` was still 1, so a transfer was counted on the edge that cleared the skid buffer, and the asynchronous assertion reached synchronous reset inputs at an untimed moment.
      - major
@@ -51,7 +51,7 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - At 384 level-0 slots the calendar needs 576 lists, but the head and tail memories hold 512 fields each.
      - major
      - The level-1 page count is the smaller of 64 and ``floor((512 - L0_SLOTS) / ceil(L0_SLOTS / 128))``, 42 pages at 384 slots.
-     - project test ``slots`` (calendar at 128, 256 and 384 slots, each with a cascade and a horizon hold)
+     - project test ``make slots`` (calendar at 128, 256 and 384 slots, each with a cascade and a horizon hold)
    * - R9
      - Raising an insert against the old drain position lets an insert and a drain start meet on one slot: the drain reads the old tail, clears the bit, and the new entry is linked but never released. Raising against the same cycle's search result costs about 250 ps in the search loop.
      - major
@@ -66,7 +66,7 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - 511 entries are parked in late slots. A parked descriptor takes the last entry, and the next, of another flow and due first, waits for an entry. As a pending insert it bounds the search below its slot, where nothing is due, so nothing drains, no entry is freed and the block hangs.
      - critical
      - Ingress reserves a park entry for every descriptor it accepts and holds ``desc_ready`` low when none is left. A parked descriptor always finds an entry.
-     - entry model; bench run ``test=parkfull``
+     - entry model; bench run ``test=park_full``
    * - S2
      - A flow limited to 100 Mb/s is offered 1 Gb/s. Once its waits pass the horizon every descriptor is clamped, and the flow leaves at ten times its rate while only about 87 entries are in use.
      - critical
@@ -76,9 +76,24 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - At a page change an insert already in step 2 chose its list against the old base. The cascade then reads the list's tail in the same cycle as the insert writes it, gets the old word, and the entry is lost. An insert still in step 1 instead enters its level-0 slot ahead of an older entry of its flow that is yet to cascade.
      - critical
      - Before the base moves, the insert queue stops issuing and every insert step must be empty, whichever page it targets. Then the base moves and the cascade starts.
-     - pipeline model; bench run ``test=pages``
+     - pipeline model; bench run ``test=page_change``
    * - S4
      - A refresh of a flow whose last entry is overdue (``rel_ready`` held low) moves ``t_last`` past the last parked tick. An unsigned offset then wraps to about 32,763 ticks, and the flow's next conforming descriptor leaves about 1 ms late.
      - major
      - A write-back that finds the last parked tick behind the new ``t_last`` stores offset 0 and keeps the valid bit, so the flow counts as parked slightly longer.
-     - entry model; bench run ``test=refresh``
+     - entry model; bench run ``test=refresh_overdue``
+   * - M1
+     - The timestamp steps by two ticks in the cycle in which M8 computes a final tick of ``tick_now + 2``. The drain passes that slot before the search bound covers the insert, and a conforming descriptor of the flow leaves first.
+     - major
+     - The interface allows the timestamp to advance by at most one tick per cycle while the core is out of reset, which a nanosecond counter at 900 MHz always does.
+     - calendar model (``tick_jump`` variant)
+   * - M2
+     - Nothing held ``desc_ready`` low when the 16-entry insert queue was full. It overflows during a page change, or when the drain takes the tail port every third cycle while descriptors park every cycle.
+     - critical
+     - Ingress keeps 16 insert-queue credits, returned when a descriptor passes or its entry issues from the queue.
+     - calendar model; bench run ``test=model_cases``
+   * - M3
+     - The drain starts in the cycle after the last cascade step, before the registered bound includes that entry, and can pass its slot.
+     - major
+     - After the last cascade step the drain waits until the insert steps have been empty for six cycles, which covers the bound's four-cycle lag.
+     - calendar model; bench run ``test=model_cases``
