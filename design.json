@@ -74,7 +74,8 @@
       "+test=config",
       "+test=park_full",
       "+test=page_change",
-      "+test=refresh_overdue"
+      "+test=refresh_overdue",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",
