@@ -20,5 +20,8 @@ EQUIV_RUN     = $(EQUIV_TOOL) --config
 # Pictures need the open tool's GUI library, which the router lacks
 IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -exit
 
+# Heat maps are filled only with the GUI running, so the script ends with exit
+IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -gui -no_init -no_splash
+
 # Simulation: the team simulator takes Verilator's options for its two-state build
 SIM_VERILATE  = poppy verilate
