@@ -34,12 +34,18 @@ SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_DIR := $(BUILD)/synth
 FP_DIR    := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 CHECK_DIR := $(BUILD)/checks
 EQUIV_DIR := $(BUILD)/equiv
+HANDOFF_DIR := build/handoff
+SIGNOFF_DIR := build/signoff
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan place picture ci-flow equiv early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place picture ci-flow equiv early check-floorplan check-floorplan-fails clean FORCE \
+	cts global-route route final clock-report pictures handoff signoff
 all: place
 
 # Content stamps: each stage's inputs.sha256 is rewritten only when the content of
@@ -88,6 +94,104 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	@grep -E '^(place|scan|timing):' $(PLACE_DIR)/place.log
 
 place: $(PLACE_DIR)/$(DESIGN).odb
+
+# ---- Clock trees, with repair after them ----
+CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl $(SDC_FILES)
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))
+
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
+	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(CTS_DIR)/$(DESIGN) \
+	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^(ports|cts|timing):' $(CTS_DIR)/cts.log | grep -v ' on clknet'
+
+cts: $(CTS_DIR)/$(DESIGN).odb
+
+# ---- Global routing, with repair on its estimates ----
+GROUTE_INPUTS := $(CTS_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl $(SDC_FILES)
+$(ROUTE_DIR)/global.sha256: $(GROUTE_INPUTS) FORCE
+	$(call content_stamp,$(GROUTE_INPUTS),$(SS_LIBS) $(FF_LIBS))
+
+$(ROUTE_DIR)/$(DESIGN).global.odb: $(ROUTE_DIR)/global.sha256
+	FLOW_INPUT=$(CTS_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).global \
+	$(PNR_RUN) -log $(ROUTE_DIR)/global_route.log flow/global_route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/global_route.log; exit 1; }
+	@grep -E 'GRT-9010|GRT-9011|^(route|timing):' $(ROUTE_DIR)/global_route.log
+
+global-route: $(ROUTE_DIR)/$(DESIGN).global.odb
+
+# ---- Detailed routing, then repair on extracted wires in each mode ----
+ROUTE_INPUTS := $(ROUTE_DIR)/$(DESIGN).global.odb $(FLOW_COMMON) flow/route.tcl flow/eco_hold.tcl flow/report.tcl $(SDC_FILES)
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(SS_LIBS) $(FF_LIBS))
+
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
+	FLOW_INPUT=$(ROUTE_DIR)/$(DESIGN).global.odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).detail \
+	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E 'DRT-0199|^(route|timing):' $(ROUTE_DIR)/route.log | tail -6
+	@input=$(ROUTE_DIR)/$(DESIGN).detail.odb; for mode in func shift; do \
+	    echo "route: repair in $$mode on extracted wires"; \
+	    FLOW_INPUT=$$input FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).eco_$$mode \
+	    $(PNR_RUN) -log $(ROUTE_DIR)/eco_$$mode.log flow/eco_hold.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/eco_$$mode.log; exit 1; }; \
+	    grep -E 'DRT-0199|^(eco|timing):' $(ROUTE_DIR)/eco_$$mode.log | tail -8; \
+	    input=$(ROUTE_DIR)/$(DESIGN).eco_$$mode.odb; \
+	done; cp $$input $@
+
+route: $(ROUTE_DIR)/$(DESIGN).odb
+
+# ---- Fill, final views and the GDS merge ----
+# The kit's fake macros have no layout, so their cells stay empty in the GDS
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINAL_INPUTS := $(ROUTE_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/finish.tcl flow/report.tcl flow/gds_merge.py $(SDC_FILES)
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(SS_LIBS) $(FF_LIBS) $(CELL_GDS))
+
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
+	FLOW_INPUT=$(ROUTE_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(FINAL_DIR)/$(DESIGN) \
+	$(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
+	@grep -E '^(finish|timing):' $(FINAL_DIR)/finish.log
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -E '^gds: (wrote|.*empty|ERROR)' $(FINAL_DIR)/gds.log
+
+final: $(FINAL_DIR)/$(DESIGN).gds
+
+# ---- Clock skew, insertion delay and clock-pin slew on the final layout ----
+TT_LIBS := $(call lib_set,TT)
+clock-report: $(FINAL_DIR)/$(DESIGN).odb
+	@status=0; for mode in func shift; do for corner in ss tt ff; do \
+	    case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
+	    FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_MODE=$$mode \
+	    FLOW_SDC=constraints/$$mode.sdc FLOW_CORNER=$$corner CORNER_LIBS="$$libs" \
+	    $(PNR_RUN) -log $(FINAL_DIR)/clock_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+	    grep -E '^(clock|CLOCK)' $(FINAL_DIR)/clock_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# ---- Pictures of the routed layout and of the first global route ----
+pictures: $(FINAL_DIR)/$(DESIGN).odb
+	FLOW_DEF=$(FINAL_DIR)/$(DESIGN).def FLOW_IMAGE=$(FINAL_DIR)/$(DESIGN)_routed.png FLOW_RESOLUTION=0.15 \
+	$(IMAGE_RUN) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	FLOW_DEF=$(ROUTE_DIR)/$(DESIGN).global.first.def FLOW_IMAGE=$(ROUTE_DIR)/congestion.png FLOW_RESOLUTION=0.15 \
+	$(IMAGE_GUI_RUN) flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
+	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(ROUTE_DIR)/congestion.png"
+
+# ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC ----
+handoff: $(FINAL_DIR)/$(DESIGN).gds
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	@for corner in ss ff; do \
+	    case $$corner in ss) libs="$(SS_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
+	    echo "handoff: views at $$corner"; \
+	    FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(FUNC_SDC)" \
+	    FLOW_CORNER=$$corner CORNER_LIBS="$$libs" FLOW_OUTPUT=$(HANDOFF_DIR)/$(DESIGN) \
+	    $(PNR_RUN) -log $(HANDOFF_DIR)/views_$$corner.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF_DIR)
 
 # ---- Picture of the placed layout ----
 $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).odb flow/picture.tcl
@@ -145,10 +249,62 @@ check-floorplan-fails: $(PLACE_DIR)/$(DESIGN).odb
 	else grep -E '^FAIL' $(CHECK_DIR)/floorplan_check_bad.log; echo "check-floorplan-fails: failed as expected"; fi
 
 # ---- Simulation: sim, bench ----
+BENCH_DIR := build/bench
+
+# The sign-off bench, as sign-off runs it: every run of design.json in Verilator
+bench:
+	signoff run signoff/twm.toml --only design,bench --out $(BENCH_DIR)/signoff
+
+# The calendar at 128, 256 and 384 slots, which the sign-off bench cannot set
+slots:
+	tests/run_l0_slots.sh
+
+# No control output is unknown after reset, in four-state simulation
+xcheck:
+	tools/sim_run.sh xcheck
+
+# Unit tests of the meter, the calendar and the top
+unit:
+	tests/unit/meter/run.sh
+	tests/unit/calendar/run.sh
+	tests/unit/top/run.sh
+
 
 # ---- Models: model ----
+-include model/model.mk
+
+# ---- Continuous integration ----
+# Each step logs to build/ci; the last line counts the steps that passed and failed.
+CI_DIR   := build/ci
+CI_STEPS ?= ci-function ci-flow equiv early
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED, end of $(CI_DIR)/$$step.log:"; tail -25 $(CI_DIR)/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off's function checks on the sources
+ci-function:
+	signoff run signoff/twm.toml --only lock,design,bench --out $(CI_DIR)/function
+
 
 # ---- Sign-off: signoff ----
+# The whole run takes about 20 minutes and up to 36 GB, so run one at a time
+-include checks/checks.mk
+signoff: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; signoff run signoff/twm.toml -j 4 --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	if [ -f checks/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
+	else $(MAKE) --no-print-directory clock-report || status=1; fi; \
+	echo "signoff: exit $$status"; exit $$status
 
 clean:
 	rm -rf $(BUILD)

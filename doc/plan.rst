@@ -373,25 +373,25 @@ The drain loop starts and ends at the next-pointer macro's own clock pin, so the
      - Port registers from the mean (ps)
      - Worst slew (ps)
    * - SS
-     - 196.9 to 223.5
-     - 26.6
-     - 207.2 to 225.8
-     - 13.7
-     - 59.7
+     - 210.6 to 239.1
+     - 28.4
+     - 218.7 to 238.9
+     - 14.5
+     - 72.7
    * - TT
-     - 146.8 to 167.3
-     - 20.5
-     - 155.4 to 170.7
-     - 11.1
-     - 51.1
+     - 160.5 to 183.4
+     - 22.9
+     - 165.4 to 183.3
+     - 11.4
+     - 67.4
    * - FF
-     - 118.8 to 137.9
-     - 19.1
-     - 126.8 to 140.3
-     - 9.5
-     - 47.8
+     - 132.0 to 152.6
+     - 20.6
+     - 135.4 to 152.3
+     - 9.9
+     - 66.8
 
-The ``hclk`` tree has 87 registers, 57.5 ps of insertion and under 1 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
+Every register and macro clock pin is within the slew bound, so the sign-off clock check passes. The project's own report still fails at the inputs of 18 leaf buffers at SS (4 at TT). The worst is in the gated subtree of ``_09625_``, whose root buffer drives ten leaf buffers spread over 100 um of the die on 199 um of wire, so its far leaves see 72.7 ps at SS and 67.4 ps at TT. Buffering those long nets after the tree was tried and raised the skew at SS to 80 ps, so the subtree must be split in the tree builder's settings instead. The ``hclk`` tree has 87 registers, 54.3 ps of insertion and under 1 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Scan chains are per clock domain: eight on ``clk`` and one on ``hclk`` (``scan_in[8]``, ``scan_out[8]``), stitched by placement. ASAP7's scan flop has only QN, so each chain inverts between flops. No synchronizer flop is on a chain.
 

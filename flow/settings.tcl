@@ -68,3 +68,49 @@ set flow(loops) {
     drain_next_pointer {*u_next_ram.u_macro/raddr_in*}
     token_loop {u_meter.m5_*tokens*}
 }
+
+# Clock tree
+set flow(port_buffer) BUFx4_ASAP7_75t_R
+
+# Clock wires are estimated on M5, where the tree is routed, because the kit's
+# default of about 51 ohm/um is nearly three times M5's
+set flow(clock_wire_layer) M5
+set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_L
+set flow(clock_gate_cell) ICGx3_ASAP7_75t_L
+set flow(clock_max_skew) 30
+set flow(clock_max_slew) 50
+set flow(clock_cluster_size) 24
+set flow(clock_cluster_diameter) 40
+set flow(setup_margin) 10
+set flow(hold_margin) 10
+
+# Routing
+# Capacity is cut by a share on each layer to leave room for the router's pin
+# access, most on M2 and M3 where the cells' pins crowd
+set flow(route_adjustments) {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+set flow(route_iterations) 100
+set flow(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Repair on the routed database
+set flow(eco_setup_margin) 5
+set flow(eco_hold_margin) 5
+set flow(eco_rounds) 3
+
+# Clock drivers are grown one size where a tree pin is slower than the aim
+set flow(eco_clock_slew) 55
+set flow(clock_growth) {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+
+# Clock report limits
+# Clock-pin slew is held to the kit's sign-off bar at every corner, and registers
+# on port paths to a share of the period around the mean arrival
+set flow(clock_slew_limit) 60
+set flow(port_skew_share) 0.05
+set flow(unbudgeted_ports) {clk hclk rst_n hresetn scan_en test_mode}

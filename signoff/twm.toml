@@ -67,6 +67,23 @@ scheme = "qualified"
 from = ["u_regs.rdata_q"]
 reason = "response data, held from the toggle until the next request"
 
+# Timestamp bits that the calendar never reads
+[[allow]]
+what = "unread_input"
+names = ["ts_now[0]", "ts_now[1]", "ts_now[2]", "ts_now[3]", "ts_now[4]", "ts_now[5]"]
+reason = "a wheel tick is 64 ns, so the tick number starts at ts_now[6]"
+
+[[allow]]
+what = "unread_input"
+names = ["ts_now[26]", "ts_now[27]", "ts_now[28]", "ts_now[29]", "ts_now[30]", "ts_now[31]", "ts_now[32]", "ts_now[33]", "ts_now[34]", "ts_now[35]", "ts_now[36]", "ts_now[37]", "ts_now[38]", "ts_now[39]", "ts_now[40]", "ts_now[41]", "ts_now[42]", "ts_now[43]", "ts_now[44]", "ts_now[45]", "ts_now[46]", "ts_now[47]"]
+reason = "ticks are kept modulo 2^20 and compared modulo 2^20, and the refresh sweep keeps every stored tick within half that range"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ (10) and SEQ (11) are both transfers and IDLE (00) and BUSY (01) are not, so only ahb_htrans[1] decides"
+
 # Port environment, and the scan ports and shift mode that the specification's budgets leave out
 [[timing.port]]
 name = "*"
@@ -74,3 +91,10 @@ input_ns = [0.0, 0.390]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Static drop: the sustained workload, fed at the middle of each M9 supply strap,
+# where the chip's bumps land on the block's pins
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 7.68, 46.71], ["M9", 29.28, 46.71], ["M9", 50.88, 46.71], ["M9", 72.48, 46.71], ["M9", 94.08, 46.71], ["M9", 115.68, 46.71], ["M9", 137.28, 46.71], ["M9", 158.88, 46.71], ["M9", 180.48, 46.71]]
+sources.VSS = [["M9", 5.08, 46.71], ["M9", 26.68, 46.71], ["M9", 48.28, 46.71], ["M9", 69.88, 46.71], ["M9", 91.48, 46.71], ["M9", 113.08, 46.71], ["M9", 134.68, 46.71], ["M9", 156.28, 46.71], ["M9", 177.88, 46.71]]

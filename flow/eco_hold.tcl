@@ -1,0 +1,128 @@
+# Repair on the routed database
+source flow/setup.tcl
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set block [ord::get_db_block]
+set mode $::env(FLOW_MODE)
+
+# Give each net's pins and their places as one string
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# Extract the routed wires and give the worst setup and hold slack over both corners
+proc extract_and_time {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(FLOW_OUTPUT).spef
+    foreach corner $::flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+    list [worst_slack -max] [worst_slack -min]
+}
+
+# Collect the drivers in a clock tree whose loads see more slew than the bound
+proc slow_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach port {clk hclk} {
+        set nets [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            set driver ""
+            set slow 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    set driver $inst
+                    continue
+                }
+                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[get_property $pin slew_max] > $limit} { set slow 1 }
+                if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+                    }
+                }
+            }
+            if {$slow && $driver ne ""} { lappend drivers $driver }
+        }
+    }
+    return $drivers
+}
+
+lassign [extract_and_time] setup hold
+puts [format "eco: %s before repair, setup %.1f ps, hold %.1f ps" $mode $setup $hold]
+
+# Repair at least once for slew and load, and again while setup misses its margin
+# Sign-off's extraction reads a few picoseconds off this one, so a path left at
+# +1 ps here failed there.
+for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow(eco_setup_margin) || $hold < 0)} {incr round} {
+    # Repair slew, setup and hold, then legalize
+    set old_shapes [net_shapes]
+    set instances [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_design
+
+    # Grow each clock driver whose loads are slow, by one size
+    set grown 0
+    foreach driver [slow_clock_drivers $flow(eco_clock_slew)] {
+        set name [[$driver getMaster] getName]
+        if {![dict exists $flow(clock_growth) $name]} continue
+        $driver swapMaster [[ord::get_db] findMaster [dict get $flow(clock_growth) $name]]
+        incr grown
+    }
+    puts "eco: $mode round $round grew $grown clock drivers"
+
+    # Swap the cells of every failing path to the fastest threshold
+    # Setup repair here may only grow cells and add buffers, because its threshold
+    # swaps and downsizing are made for this mode alone and slowed the other mode's
+    # paths by up to 300 ps.
+    set swapped 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200] {
+        foreach pin [[$end path] pins] {
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL"} continue
+            set name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} fast]} continue
+            set master [[ord::get_db] findMaster $fast]
+            if {$master ne "NULL" && [$inst swapMaster $master]} { incr swapped }
+        }
+    }
+    puts "eco: $mode round $round swapped $swapped cells to SLVT"
+    repair_timing -setup -setup_margin $flow(eco_setup_margin) -skip_size_down -skip_vt_swap -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $flow(eco_hold_margin)
+    detailed_placement
+    check_placement -verbose
+
+    # Take the wires off every net whose pins changed or moved, and route them again
+    # The router keeps wires that still reach their old pin places, which would
+    # leave opens on a net whose cell was resized or moved.
+    set changed 0
+    foreach {name pins} [net_shapes] {
+        if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file dirname $::env(FLOW_OUTPUT)]/eco_${mode}_drc.rpt -verbose 1
+
+    lassign [extract_and_time] setup hold
+    puts [format "eco: %s round %d added %d instances, routed %d nets again, setup %.1f ps, hold %.1f ps" $mode $round \
+        [expr {[llength [$block getInsts]] - $instances}] $changed $setup $hold]
+}
+
+# Save the stage
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

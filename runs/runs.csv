@@ -1,0 +1,5 @@
+run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+03,55562c2,2026-12-23,signoff timing and layout,-0.042,-0.042,0.010,0,0,6245.4,39574,first route; shift misses hresetn to ahb_hreadyout; port buffers missing; clock slew 142 ps at TT from macros on leaves
+04,55562c2,2026-12-23,signoff timing,0.004,0.000,0.005,0,0,,,repair in both modes on the routed database; shift repair first slowed func to -0.287 ns; clocks still fail
+05,55562c2,2026-12-23,final,0.015,0.000,0.011,0,0,,,own buffer for each macro clock and ICGx3 gates; clock report passes in both modes at SS TT FF
+06,2ada3af,2026-12-24,signoff,0.005,0.000,0.010,0,0,6348.9,40313,whole run; all but IR pass (VDD 7.09% and VSS 5.32% against 3%); own clock report fails at 18 leaf-buffer inputs (72.7 ps at SS)
