@@ -211,7 +211,15 @@ ci-flow: $(PLACE_DIR)/$(DESIGN).odb
 	    grep -E '^(check|CHECK)' $(CHECK_DIR)/ci_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails ci-flow-fails
+
+# The flow checks must fail on a constraint that matches nothing
+ci-flow-fails: $(PLACE_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	@if FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_MODE=func FLOW_SDC="$(FUNC_SDC) tests/cases/ci_unmatched.sdc" \
+	    $(PNR_RUN) -log $(CHECK_DIR)/ci_bad.log flow/ci_checks.tcl > /dev/null; then \
+	    echo "ci-flow-fails: the bad case passed"; exit 1; \
+	else grep -E '^CHECK FAIL' $(CHECK_DIR)/ci_bad.log; echo "ci-flow-fails: failed as expected"; fi
 
 # ---- Equivalence of the placed netlist against the RTL ----
 comma := ,
@@ -293,7 +301,7 @@ ci:
 
 # Sign-off's function checks on the sources
 ci-function:
-	signoff run signoff/twm.toml --only lock,design,bench --out $(CI_DIR)/function
+	signoff run signoff/twm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 
 # ---- Sign-off: signoff ----

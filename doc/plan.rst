@@ -337,7 +337,7 @@ Clock trees
 
 ``clk`` and ``hclk`` each have one tree. Both enter on M4 at the west edge, ``clk`` 8.4 um above the south-west corner and ``hclk`` 76.2 um up, beside the AHB-Lite slave. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. Each gate drives the root buffer of its own subtree, so the flow replaces the RTL's ICGx1 by an ICGx3 before the tree is built. The pass-through registers have no reset and no gate. They stay in the 5.13 um bands along the north and south edges, together with their port buffers, and are leaves of the ``clk`` tree like any other register.
 
-The trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the root). A leaf drives at most 24 clock pins within 40 um. Clock nets are routed on M4 to M7, and while the tree is built their wires are estimated with the values of M5, because the kit's default clock wire is almost three times as resistive.
+The trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the root). A leaf drives at most 24 clock pins within 40 um, and the builder puts a buffer at least every 60 um of clock wire. Without that limit the root of one gated subtree drove 199 um of wire, and the inputs of its buffers reached 73 ps at the slow corner. Clock nets are routed on M4 to M7, and while the tree is built their wires are estimated with the values of M5, because the kit's default clock wire is almost three times as resistive.
 
 The eleven macros do not take part in the tree builder. Their clock pins are disconnected before the tree is built, since the builder would give them a tree of their own, clocked well ahead of the registers. Afterwards you will find each macro hung on the parent net of the leaf nearest to its clock pins, through a BUFx12f of its own, with the parent's driver one size larger. A macro clock pin loads 25 fF, as much as forty register clock pins, and two of them on a leaf raised its slew to 150 ps. Through the parent and its own buffer the macro gets about the latency of the registers around it.
 
@@ -446,4 +446,6 @@ The due-slot search keeps at least 60 ps of slack at the chosen ``L0_SLOTS``, fo
 IR-drop budget
 --------------
 
-The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's.
+The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's, and it is measured from the block's supply pins, its M9 straps, where the chip's grid feeds it. The chip's own drop down to those straps is the chip's budget.
+
+The grid carries the current down through every layer from M9 to the M1 and M2 rails, so the via stacks matter as much as the straps. M8 and M9 carry no signals, so their straps are twice as dense as those on M7 (10.8 um pitch, 1.6 um wide), which doubles the cuts between the top layers. A first grid at 21.6 um, fed at only the middle of each M9 strap, dropped 7.1% on VDD.

@@ -53,7 +53,8 @@ puts "cts: $gates clock gates resized to $flow(clock_gate_cell)"
 # Build both trees
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
     -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
-    -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) -apply_ndr none
+    -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) -apply_ndr none \
+    -distance_between_buffers $flow(clock_buffer_distance)
 
 # Collect the leaf nets of a clock tree, with the centre of their register pins
 proc leaf_nets {root} {

@@ -8,10 +8,11 @@ set flow(corners) {ss ff}
 
 # Floorplan
 # With core_width empty the core is sized from the netlist, twice as wide as tall
-# at 50% of cells and macros over the core. Set it at RTL freeze to fix the outline.
+# at 50% of cells and macros over the core. The outline was frozen with the RTL:
+# 182.52 um gives 338 rows and a die of 186.84 x 93.42 um.
 set flow(utilization) 0.50
 set flow(aspect) 2.0
-set flow(core_width) {}
+set flow(core_width) 182.52
 set flow(core_margin) 1.08
 set flow(band_height) 5.13
 set flow(macro_halo) 1.08
@@ -83,6 +84,8 @@ set flow(clock_max_skew) 30
 set flow(clock_max_slew) 50
 set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 40
+# Buffer long clock wires, since a gated subtree's root drove 199 um and slowed its buffers' inputs
+set flow(clock_buffer_distance) 60
 set flow(setup_margin) 10
 set flow(hold_margin) 10
 

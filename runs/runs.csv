@@ -1,4 +1,7 @@
 run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+01,c1d5783,2026-12-23,synthesis,0.000,0.000,,,,8033.1,29107,L0_SLOTS 256 trial; synthesis estimate
+01b,c1d5783,2026-12-23,synthesis,0.005,0.000,,,,8329.2,31266,L0_SLOTS 384 trial; chosen
+02,91cee4e,2026-12-23,placement,0.0175,0.000,-0.0097,,,4889.4,33710,first placement; ideal clocks; due-slot search +93.3 ps
 03,55562c2,2026-12-23,signoff timing and layout,-0.042,-0.042,0.010,0,0,6245.4,39574,first route; shift misses hresetn to ahb_hreadyout; port buffers missing; clock slew 142 ps at TT from macros on leaves
 04,55562c2,2026-12-23,signoff timing,0.004,0.000,0.005,0,0,,,repair in both modes on the routed database; shift repair first slowed func to -0.287 ns; clocks still fail
 05,55562c2,2026-12-23,final,0.015,0.000,0.011,0,0,,,own buffer for each macro clock and ICGx3 gates; clock report passes in both modes at SS TT FF
