@@ -66,11 +66,14 @@ check-scan: $(CHECK_NETLIST) $(CHECKS_OUT)/cells.v
 	@echo "scan: netlist $(CHECK_NETLIST)"
 	@sed -E '/^ *[A-Za-z_][A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(CHECK_NETLIST) > $(SCAN_OUT)/netlist.v
 	@python3 checks/scan_chains.py $(SCAN_OUT)/netlist.v -o $(SCAN_OUT)/chains.svh
+	@# Give every clock-gate size in the netlist the one model, since layout resizes the gates
+	@rm -f $(SCAN_OUT)/model_*.v; for cell in $$(grep -oE '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+' $(SCAN_OUT)/netlist.v | sort -u); do \
+	    sed "s/ICGx1_ASAP7_75t_R/$$cell/" checks/models/ICGx1_ASAP7_75t_R.v > $(SCAN_OUT)/model_$$cell.v; echo "scan: clock gate model $$cell"; done
 	@echo "scan: building the shift testbench, log in $(SCAN_OUT)/build.log"
 	@rm -rf $(SCAN_OUT)/obj
 	@$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) \
 	    --top-module scan_shift_tb -o scan_shift -Mdir $(SCAN_OUT)/obj -I$(SCAN_OUT) \
-	    checks/scan_shift_tb.sv $(SCAN_OUT)/netlist.v $(CHECKS_OUT)/cells.v checks/models/*.v rtl/macros/*.v \
+	    checks/scan_shift_tb.sv $(SCAN_OUT)/netlist.v $(CHECKS_OUT)/cells.v $(SCAN_OUT)/model_*.v rtl/macros/*.v \
 	    > $(SCAN_OUT)/build.log 2>&1 || { grep -m 5 Error $(SCAN_OUT)/build.log; echo "scan shift: FAIL, the testbench did not build"; exit 1; }
 	@$(SCAN_OUT)/obj/scan_shift +verilator+rand+reset+2 > $(SCAN_OUT)/sim.log 2>&1; status=$$?; \
 	grep -E '^(scan|\[)' $(SCAN_OUT)/sim.log; \

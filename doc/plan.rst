@@ -335,7 +335,7 @@ Clocks, clock gating and scan
 Clock trees
 ~~~~~~~~~~~
 
-``clk`` and ``hclk`` each have one tree. Both enter on M4 at the west edge, ``clk`` 8.4 um above the south-west corner and ``hclk`` 76.2 um up, beside the AHB-Lite slave. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. Each gate drives the root buffer of its own subtree, so the flow replaces the RTL's ICGx1 by an ICGx3 before the tree is built. The pass-through registers have no reset and no gate. They stay in the 5.13 um bands along the north and south edges, together with their port buffers, and are leaves of the ``clk`` tree like any other register.
+``clk`` and ``hclk`` each have one tree. Both enter on M4 at the west edge, ``clk`` near the south-west corner (14.5 um up in the layout of run 08) and ``hclk`` about 76 um up, beside the AHB-Lite slave. The pin positions of each layout are in ``signoff/pins.csv``. Clock gates (the wrapper ``twm_clock_gate`` around the kit's ICG cell, test enable on ``scan_en``) cover registers that share a load enable: meter stages, release queues, registers and counters. Each gate drives the root buffer of its own subtree, so the flow replaces the RTL's ICGx1 by an ICGx3 before the tree is built. The pass-through registers have no reset and no gate. They stay in the 5.13 um bands along the north and south edges, together with their port buffers, and are leaves of the ``clk`` tree like any other register.
 
 The trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the root). A leaf drives at most 24 clock pins within 40 um, and the builder puts a buffer at least every 60 um of clock wire. Without that limit the root of one gated subtree drove 199 um of wire, and the inputs of its buffers reached 73 ps at the slow corner. Clock nets are routed on M4 to M7, and while the tree is built their wires are estimated with the values of M5, because the kit's default clock wire is almost three times as resistive.
 

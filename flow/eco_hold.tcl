@@ -61,6 +61,41 @@ proc slow_clock_drivers {limit} {
     return $drivers
 }
 
+# Collect the buffers and inverters whose loads see more slew than the bound
+proc slow_data_drivers {limit} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set slow 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] && [get_property $pin slew_max] > $limit} { set slow 1 }
+        }
+        if {$slow && $driver ne "" && [regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} { lappend drivers $driver }
+    }
+    return $drivers
+}
+
+# Give a buffer or inverter the next drive strength of its kind
+proc grow_cell {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_(ASAP7_75t_.*)$} $name all kind size tail suffix]} { return 0 }
+    foreach next {2 3 4 5 6 8 10 11 12 13 16 24} {
+        if {$next <= $size} continue
+        foreach candidate [list ${kind}x${next}${tail}_$suffix ${kind}x${next}_$suffix ${kind}x${next}f_$suffix] {
+            set master [[ord::get_db] findMaster $candidate]
+            if {$master ne "NULL" && [$inst swapMaster $master]} { return 1 }
+        }
+    }
+    return 0
+}
+
 lassign [extract_and_time] setup hold
 puts [format "eco: %s before repair, setup %.1f ps, hold %.1f ps" $mode $setup $hold]
 
@@ -72,7 +107,24 @@ for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow
     set old_shapes [net_shapes]
     set instances [llength [$block getInsts]]
     global_route -start_incremental
-    repair_design
+
+    # Free the test inputs while repairing slew and load
+    # Case analysis holds scan_en and test_mode constant in each mode, so timing
+    # sees no slew on their trees, but they switch on the tester around every
+    # shift and sign-off holds those nets to Liberty's limit too.
+    set test_value [expr {$mode eq "shift" ? 1 : 0}]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
+
+    # Grow the drivers of nets that are still near Liberty's slew limit
+    set grown 0
+    for {set step 0} {$step < 4} {incr step} {
+        set slow [slow_data_drivers $flow(eco_data_slew)]
+        if {![llength $slow]} break
+        foreach driver $slow { incr grown [grow_cell $driver] }
+    }
+    puts "eco: $mode round $round grew data drivers $grown times"
+    set_case_analysis $test_value [get_ports {scan_en test_mode}]
 
     # Grow each clock driver whose loads are slow, by one size
     set grown 0
@@ -102,6 +154,7 @@ for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow
     puts "eco: $mode round $round swapped $swapped cells to SLVT"
     repair_timing -setup -setup_margin $flow(eco_setup_margin) -skip_size_down -skip_vt_swap -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $flow(eco_hold_margin)
+
     detailed_placement
     check_placement -verbose
 

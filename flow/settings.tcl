@@ -99,6 +99,10 @@ set flow(filler_masters) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_
 # Repair on the routed database
 set flow(eco_setup_margin) 5
 set flow(eco_hold_margin) 5
+# Repair slew and load with some room below Liberty's limits (320 ps of slew)
+set flow(eco_slew_margin) 20
+set flow(eco_cap_margin) 10
+set flow(eco_data_slew) 256
 set flow(eco_rounds) 3
 
 # Clock drivers are grown one size where a tree pin is slower than the aim
