@@ -175,6 +175,8 @@ clock-report: $(FINAL_DIR)/$(DESIGN).odb
 pictures: $(FINAL_DIR)/$(DESIGN).odb
 	FLOW_DEF=$(FINAL_DIR)/$(DESIGN).def FLOW_IMAGE=$(FINAL_DIR)/$(DESIGN)_routed.png FLOW_RESOLUTION=0.15 \
 	$(IMAGE_RUN) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	FLOW_DEF=$(FINAL_DIR)/$(DESIGN).def FLOW_IMAGE=$(FINAL_DIR)/$(DESIGN)_routed_small.png FLOW_RESOLUTION=0.4 \
+	$(IMAGE_RUN) flow/route_picture.tcl > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(FINAL_DIR)/picture_small.log; exit 1; }
 	FLOW_DEF=$(ROUTE_DIR)/$(DESIGN).global.first.def FLOW_IMAGE=$(ROUTE_DIR)/congestion.png FLOW_RESOLUTION=0.15 \
 	$(IMAGE_GUI_RUN) flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(ROUTE_DIR)/congestion.png"

@@ -361,7 +361,7 @@ The bounds on the tree follow from the port budgets and the one-cycle loops:
 
 The drain loop starts and ends at the next-pointer macro's own clock pin, so the tree adds no skew to it. The token loop had 95 ps of slack before the tree and needs no tighter bound.
 
-``make clock-report`` measures the final layout in both modes at the slow, typical and fast corners, and fails where a bound is broken. The figures for ``clk`` in ``func`` were:
+``make clock-report`` measures the final layout in both modes at the slow, typical and fast corners, and fails where a bound is broken. The figures for ``clk`` in ``func`` (run 09, the same in ``shift``) were:
 
 .. list-table::
    :header-rows: 1
@@ -373,25 +373,25 @@ The drain loop starts and ends at the next-pointer macro's own clock pin, so the
      - Port registers from the mean (ps)
      - Worst slew (ps)
    * - SS
-     - 210.6 to 239.1
-     - 28.4
-     - 218.7 to 238.9
-     - 14.5
-     - 72.7
+     - 241.7 to 270.7
+     - 29.0
+     - 254.5 to 273.7
+     - 17.2
+     - 54.7
    * - TT
-     - 160.5 to 183.4
-     - 22.9
-     - 165.4 to 183.3
-     - 11.4
-     - 67.4
+     - 178.9 to 201.8
+     - 22.8
+     - 189.4 to 202.5
+     - 11.6
+     - 43.4
    * - FF
-     - 132.0 to 152.6
-     - 20.6
-     - 135.4 to 152.3
-     - 9.9
-     - 66.8
+     - 143.3 to 163.5
+     - 20.2
+     - 153.7 to 163.3
+     - 8.4
+     - 38.7
 
-Every register and macro clock pin is within the slew bound, so the sign-off clock check passes. The project's own report still fails at the inputs of 18 leaf buffers at SS (4 at TT). The worst is in the gated subtree of ``_09625_``, whose root buffer drives ten leaf buffers spread over 100 um of the die on 199 um of wire, so its far leaves see 72.7 ps at SS and 67.4 ps at TT. Buffering those long nets after the tree was tried and raised the skew at SS to 80 ps, so the subtree must be split in the tree builder's settings instead. The ``hclk`` tree has 87 registers, 54.3 ps of insertion and under 1 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
+Every pin of both trees is within the slew bound at every corner. The ``hclk`` tree has 87 registers, about 58 ps of insertion and under 2 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Scan chains are per clock domain: eight on ``clk`` and one on ``hclk`` (``scan_in[8]``, ``scan_out[8]``), stitched by placement. ASAP7's scan flop has only QN, so each chain inverts between flops. No synchronizer flop is on a chain.
 

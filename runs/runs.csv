@@ -6,3 +6,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 04,55562c2,2026-12-23,signoff timing,0.004,0.000,0.005,0,0,,,repair in both modes on the routed database; shift repair first slowed func to -0.287 ns; clocks still fail
 05,55562c2,2026-12-23,final,0.015,0.000,0.011,0,0,,,own buffer for each macro clock and ICGx3 gates; clock report passes in both modes at SS TT FF
 06,2ada3af,2026-12-24,signoff,0.005,0.000,0.010,0,0,6348.9,40313,whole run; all but IR pass (VDD 7.09% and VSS 5.32% against 3%); own clock report fails at 18 leaf-buffer inputs (72.7 ps at SS)
+07,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6356.8,40404,whole run; M8/M9 straps at 10.8 um and feed at the block's supply pins: IR 1.06%; clock wire buffered every 60 um: tree pins 54.7 ps at SS; electrical fails on 13 scan_en tree pins (359 ps)
+08,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,,,20% slew margin in the routed repair; same 13 pins, so the repair never saw the scan_en tree (case analysis); whole run stopped after the electrical result
+09,b98ee7c,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,whole run; test-input trees repaired; every check passes, failures only on two stale pending rows; own checks pass
