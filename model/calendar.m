@@ -146,7 +146,7 @@ type
 var
   s : state_t;
 
--- Helpers
+-- Shared functions
 
 function released_count(o : state_t; expired : boolean) : 0 .. RQ_DEPTH;
 var n : 0 .. RQ_DEPTH;

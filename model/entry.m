@@ -110,7 +110,7 @@ type
 var
   s : state_t;
 
--- Helpers
+-- Shared functions
 
 procedure send_release(d : desc_t);
 begin
