@@ -42,6 +42,6 @@ The layout of commit b98ee7c was rebuilt from the floorplan with the repair of r
      - 98.6 mW
      - 98.6 mW (84.2 mW in the macros)
 
-The project's own checks all passed on this layout: the scan flush through nine chains with no wrong bit, SLVT 5.9% of 40,409 cells, the 2:1 outline at 49.9% starting utilization, every pin on its edge with the pin-order file matching, the clock report in both modes at every corner (worst tree pin 54.7 ps at SS), and the four-state check after reset. The run was made again with the pending list empty to get a clean verdict; its result is in ``runs/runs.csv``.
+The project's own checks all passed on this layout: the scan flush through nine chains with no wrong bit, SLVT 5.9% of 40,409 cells, the 2:1 outline at 49.9% starting utilization, every pin on its edge with the pin-order file matching, the clock report in both modes at every corner (worst tree pin 54.7 ps at SS), and the four-state check after reset. The run was made again with the pending list empty (run 10, ``runs/10_signoff_excerpt.txt``) and ended with ``SIGNOFF PASS``.
 
 Still unchecked: the DRC deck ran on 38 of the die's 190 windows, the macros are black boxes in DRC and LVS, and their timing and power views are typical only.
