@@ -245,10 +245,12 @@ early: $(PLACE_DIR)/$(DESIGN).odb
 	signoff run signoff/twm.toml --early $(PLACE_DIR)/$(DESIGN).def
 
 # ---- The project's own floorplan and scan check ----
+# Outline, starting utilization and pin edges are judged by the same scripts as at sign-off
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)
 	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb $(PNR_RUN) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E '^(pass|FAIL|check|floorplan check)' $(CHECK_DIR)/floorplan_check.log; exit $$status
+	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def
 
 # The check must fail on the bad case kept under tests/cases
 check-floorplan-fails: $(PLACE_DIR)/$(DESIGN).odb

@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed design
+# Macro, band, scan and layer check of the placed design
 source flow/settings.tcl
 
 set failures 0
@@ -19,33 +19,7 @@ if {[info exists ::env(FLOW_CASE)]} {
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-proc um {value} { expr {$value / $::dbu} }
 proc clean {name} { string map {\\ {}} $name }
-
-# Check outline and utilization
-set width [um [$die dx]]
-set height [um [$die dy]]
-if {abs($width / $height - $flow(aspect)) > 0.001} {
-    fail "outline is [format %.3f $width] x [format %.3f $height] um, not $flow(aspect):1"
-} else {
-    pass "outline [format %.3f $width] x [format %.3f $height] um"
-}
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {$utilization < $flow(utilization) - 0.02 || $utilization > $flow(place_density)} {
-    fail "utilization [format %.1f [expr {100 * $utilization}]]% lies outside [expr {100 * $flow(utilization) - 2}]% to [expr {100 * $flow(place_density)}]%"
-} else {
-    pass "utilization [format %.1f [expr {100 * $utilization}]]%"
-}
 
 # Check each macro's pin edge, halo and status
 set macros {}
@@ -93,47 +67,6 @@ pass "[llength $macros] macros checked for pin edge, halo and status"
 set soft 0
 foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
 if {$soft < 6} { fail "only $soft soft blockages in the channel mouths" } else { pass "$soft soft blockages" }
-
-# Check pin edges, and one x for each pass-through bit
-proc edge_of {bterm} {
-    set box [$bterm getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    if {[$box yMax] >= [$die yMax]} { return north }
-    if {[$box yMin] <= [$die yMin]} { return south }
-    if {[$box xMin] <= [$die xMin]} { return west }
-    if {[$box xMax] >= [$die xMax]} { return east }
-    return inside
-}
-set pin_sides {
-    ptn_* north pts_* south
-    desc_* west ahb_* west clk west hclk west rst_n west hresetn west scan_* west test_mode west
-    rel_* east ts_now* east
-}
-set misplaced 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    set edge [edge_of $bterm]
-    foreach {pattern side} $pin_sides {
-        if {[string match $pattern $name]} {
-            if {$edge ne $side} {
-                incr misplaced
-                if {$misplaced <= 10} { fail "pin $name is on the $edge edge, not $side" }
-            }
-            break
-        }
-    }
-    if {[string match ptn_* $name]} {
-        set twin [$block findBTerm [string map {ptn_ pts_} $name]]
-        set here [$bterm getBBox]
-        set there [$twin getBBox]
-        if {[$here xMin] != [$there xMin]} {
-            incr misplaced
-            if {$misplaced <= 10} { fail "pass-through pins $name and [$twin getName] lie at different x" }
-        }
-    }
-}
-if {$misplaced} { fail "$misplaced pins misplaced in all" } else { pass "pins on their edges, pass-through bits aligned" }
 
 # Check the pass-through bands
 foreach side {north south} {

@@ -418,6 +418,8 @@ Each pass-through bit has its north and south pins at the same x, spread evenly 
 
 The outline is twice as wide as tall at 50% starting utilization. Its derivation from the first synthesis is recorded with the run that made it and summarized in the project README.
 
+The outline is frozen at 186.84 x 93.42 um (17,455 um2, 338 rows). The floorplan check holds the synthesized cells and macros within one point of 50% of the core (16,854 um2), that is within 169 um2 of cell area. That allows for small differences between syntheses of one RTL and for the early-release change, whose at most 300 cells at the mean cell area of 0.16 um2 add about 50 um2 (0.3 points). The same check runs in CI on the placed design and at sign-off on the final one, together with the check of each port's edge against the interface description.
+
 The planned 48,000 cells were an estimate. The first synthesis gave 29,107 cells at 256 slots and 31,266 at 384, so ``L0_SLOTS`` is 384, the setting nearest the estimate. It changes only the horizon (1.057 ms, 42 level-1 pages).
 
 Timing budget
