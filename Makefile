@@ -171,15 +171,21 @@ clock-report: $(FINAL_DIR)/$(DESIGN).odb
 	    grep -E '^(clock|CLOCK)' $(FINAL_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# ---- Pictures of the routed layout and of the first global route ----
+# ---- Pictures of the routed layout, of its cells by unit and of the first global route ----
+# The M8 and M9 supply mesh is left out, since it would cover the signal wiring
+ROUTED_LAYERS := V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 pictures: $(FINAL_DIR)/$(DESIGN).odb
 	FLOW_DEF=$(FINAL_DIR)/$(DESIGN).def FLOW_IMAGE=$(FINAL_DIR)/$(DESIGN)_routed.png FLOW_RESOLUTION=0.15 \
-	$(IMAGE_RUN) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	FLOW_LAYERS="$(ROUTED_LAYERS)" $(IMAGE_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	FLOW_DEF=$(FINAL_DIR)/$(DESIGN).def FLOW_IMAGE=$(FINAL_DIR)/$(DESIGN)_routed_small.png FLOW_RESOLUTION=0.4 \
-	$(IMAGE_RUN) flow/route_picture.tcl > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(FINAL_DIR)/picture_small.log; exit 1; }
+	FLOW_LAYERS="$(ROUTED_LAYERS)" $(IMAGE_RUN) flow/picture.tcl > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -20 $(FINAL_DIR)/picture_small.log; exit 1; }
 	FLOW_DEF=$(ROUTE_DIR)/$(DESIGN).global.first.def FLOW_IMAGE=$(ROUTE_DIR)/congestion.png FLOW_RESOLUTION=0.15 \
 	$(IMAGE_GUI_RUN) flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
-	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(ROUTE_DIR)/congestion.png"
+	$(PYTHON_EXE) flow/unit_picture.py --def $(FINAL_DIR)/$(DESIGN).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --out $(FINAL_DIR)/$(DESIGN)_units.png --caption $(FINAL_DIR)/$(DESIGN)_units.txt > $(FINAL_DIR)/units.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
+	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
+	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"
 
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC ----
 handoff: $(FINAL_DIR)/$(DESIGN).gds
@@ -197,7 +203,8 @@ handoff: $(FINAL_DIR)/$(DESIGN).gds
 
 # ---- Picture of the placed layout ----
 $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).odb flow/picture.tcl
-	FLOW_DEF=$(PLACE_DIR)/$(DESIGN).def FLOW_IMAGE=$@ $(IMAGE_RUN) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	FLOW_DEF=$(PLACE_DIR)/$(DESIGN).def FLOW_IMAGE=$@ FLOW_RESOLUTION=0.1 FLOW_LAYERS=M1 \
+	$(IMAGE_RUN) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	|| { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 	@echo "picture: $@"
 

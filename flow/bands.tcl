@@ -2,28 +2,14 @@
 
 # Follow a port through buffers and inverters to the flops that it meets
 proc port_flops {bterm} {
+    set into [expr {[$bterm getIoType] eq "INPUT"}]
     set found {}
-    set nets [list [$bterm getNet]]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    foreach net [fanout_nets [$bterm getNet] {^(BUF|INV|HB)} [expr {$into ? "forward" : "backward"}]] {
         foreach iterm [$net getITerms] {
+            if {$into != [$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            set into [expr {[$bterm getIoType] eq "INPUT"}]
-            if {$into != [$iterm isInputSignal]} continue
-            if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
-                lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                foreach other [$inst getITerms] {
-                    if {[$other isInputSignal] != $into && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
-                        lappend nets [$other getNet]
-                    }
-                }
-            }
+            if {[string match {*DFF*} $master] || [string match {SDF*} $master]} { lappend found $inst }
         }
     }
     return $found

@@ -59,30 +59,17 @@ clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_b
 # Collect the leaf nets of a clock tree, with the centre of their register pins
 proc leaf_nets {root} {
     set leaves {}
-    set nets [list $root]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    foreach net [fanout_nets $root {^(BUF|INV|CKINV)}] {
         set flops 0
         set sum_x 0
         set sum_y 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master]} {
-                foreach other [$inst getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-                }
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                lassign [$iterm getAvgXY] - x y
-                incr flops
-                incr sum_x $x
-                incr sum_y $y
-            }
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] - x y
+            incr flops
+            incr sum_x $x
+            incr sum_y $y
         }
         if {$flops} { lappend leaves [list $net [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]] }
     }
@@ -153,9 +140,7 @@ check_placement -verbose
 puts "cts: [llength [$block getInsts]] instances placed"
 
 # Save the stage
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
+save_stage
 
 # Time the stage
 estimate_parasitics -placement

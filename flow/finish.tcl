@@ -14,12 +14,8 @@ foreach inst [$block getInsts] { if {[string match FILLER* [[$inst getMaster] ge
 puts "finish: $fillers fillers placed"
 
 # Save the final database, DEF and netlist
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
+save_stage
 
 # Extract and time the final layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
-foreach corner $flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+extract_wires
 source flow/report.tcl

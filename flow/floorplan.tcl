@@ -60,5 +60,4 @@ tapcell -distance $flow(tap_distance) \
 source flow/pdn.tcl
 
 # Save the stage
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
+save_stage 0

@@ -24,9 +24,7 @@ global_route -congestion_iterations $flow(route_iterations) -verbose
 puts "route: [llength [[ord::get_db_block] getInsts]] instances after global routing"
 
 # Save the stage
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
+save_stage
 
 # Time the stage
 estimate_parasitics -global_routing

@@ -4,10 +4,11 @@ foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
-# Hide the grid and wiring layers above M1, so that cells, macros and pins show
+# Show only the wiring and cut layers named in FLOW_LAYERS
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ni {ROUTING CUT}} continue
-    lappend options -display_option [list "Layers/[$layer getName]" [expr {[$layer getName] eq "M1" ? "true" : "false"}]]
+    set shown [expr {[$layer getName] in $::env(FLOW_LAYERS)}]
+    lappend options -display_option [list "Layers/[$layer getName]" [expr {$shown ? "true" : "false"}]]
 }
-save_image -resolution 0.1 {*}$options $::env(FLOW_IMAGE)
+save_image -resolution $::env(FLOW_RESOLUTION) {*}$options $::env(FLOW_IMAGE)

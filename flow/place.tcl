@@ -17,9 +17,7 @@ check_placement -verbose
 puts "place: [llength [[ord::get_db_block] getInsts]] instances placed"
 
 # Save the stage
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
+save_stage
 
 # Time the placed design
 estimate_parasitics -placement

@@ -12,12 +12,8 @@ set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "route: $antennas antenna violations"
 
 # Save the stage before extraction, which drops the router's patches
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
+save_stage
 
 # Time the stage on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
-foreach corner $flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+extract_wires
 source flow/report.tcl

@@ -2,25 +2,13 @@
 
 # Collect the scan flops that a clock port reaches through buffers and clock gates
 proc clock_domain_flops {port} {
-    set block [ord::get_db_block]
     set found {}
-    set nets [list [[$block findBTerm $port] getNet]]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    foreach net [fanout_nets [[[ord::get_db_block] findBTerm $port] getNet] {^(BUF|INV|ICG|CKINV|HB)}] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found $inst }
-            } elseif {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} {
-                foreach other [$inst getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-                }
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $inst
             }
         }
     }

@@ -29,3 +29,59 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.6e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.6e-1
 
 set_dont_use $flow(dont_use)
+
+# Walk a net's fan-out breadth first through the cells whose master matches pass,
+# and return every net reached, the first one included. Backward walks the fan-in.
+proc fanout_nets {net pass {direction forward}} {
+    set into [expr {$direction eq "forward"}]
+    set nets [list $net]
+    set seen {}
+    set order {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend order $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] != $into} continue
+            set inst [$iterm getInst]
+            if {![regexp $pass [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL"} continue
+                if {$into ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+            }
+        }
+    }
+    return $order
+}
+
+# Give a net's driver if any of its loads sees more slew than the limit, else nothing
+proc slow_net_driver {net limit} {
+    set driver ""
+    set slow 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] && [get_property $pin slew_max] > $limit} { set slow 1 }
+    }
+    expr {$slow ? $driver : ""}
+}
+
+# Save the stage's database, DEF and netlist
+proc save_stage {{netlist 1}} {
+    write_db $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+    if {$netlist} { write_verilog $::env(FLOW_OUTPUT).v }
+}
+
+# Extract the routed wires and read them at every corner
+proc extract_wires {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(FLOW_OUTPUT).spef
+    foreach corner $::flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+}
