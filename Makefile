@@ -84,48 +84,50 @@ $(FP_DIR)/$(DESIGN).odb: $(FP_DIR)/inputs.sha256
 floorplan: $(FP_DIR)/$(DESIGN).odb
 
 # ---- Placement, scan stitch and timing at SS ----
-PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
+# Placement, the clock trees and routing read the layout constraints, with the test inputs free
+PNR_SDC := constraints/flow.sdc
+PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
-	FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(PLACE_DIR)/$(DESIGN) \
+	FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(PLACE_DIR)/$(DESIGN) \
 	$(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E '^(place|scan|timing):' $(PLACE_DIR)/place.log
 
 place: $(PLACE_DIR)/$(DESIGN).odb
 
 # ---- Clock trees, with repair after them ----
-CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl $(SDC_FILES)
+CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
-	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(CTS_DIR)/$(DESIGN) \
+	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(CTS_DIR)/$(DESIGN) \
 	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^(ports|cts|timing):' $(CTS_DIR)/cts.log | grep -v ' on clknet'
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
 # ---- Global routing, with repair on its estimates ----
-GROUTE_INPUTS := $(CTS_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl $(SDC_FILES)
+GROUTE_INPUTS := $(CTS_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(ROUTE_DIR)/global.sha256: $(GROUTE_INPUTS) FORCE
 	$(call content_stamp,$(GROUTE_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(ROUTE_DIR)/$(DESIGN).global.odb: $(ROUTE_DIR)/global.sha256
-	FLOW_INPUT=$(CTS_DIR)/$(DESIGN).odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).global \
+	FLOW_INPUT=$(CTS_DIR)/$(DESIGN).odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).global \
 	$(PNR_RUN) -log $(ROUTE_DIR)/global_route.log flow/global_route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/global_route.log; exit 1; }
 	@grep -E 'GRT-9010|GRT-9011|^(route|timing):' $(ROUTE_DIR)/global_route.log
 
 global-route: $(ROUTE_DIR)/$(DESIGN).global.odb
 
 # ---- Detailed routing, then repair on extracted wires in each mode ----
-ROUTE_INPUTS := $(ROUTE_DIR)/$(DESIGN).global.odb $(FLOW_COMMON) flow/route.tcl flow/eco_hold.tcl flow/report.tcl $(SDC_FILES)
+ROUTE_INPUTS := $(ROUTE_DIR)/$(DESIGN).global.odb $(FLOW_COMMON) flow/route.tcl flow/eco_hold.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
-	FLOW_INPUT=$(ROUTE_DIR)/$(DESIGN).global.odb FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).detail \
+	FLOW_INPUT=$(ROUTE_DIR)/$(DESIGN).global.odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).detail \
 	$(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E 'DRT-0199|^(route|timing):' $(ROUTE_DIR)/route.log | tail -6
 	@input=$(ROUTE_DIR)/$(DESIGN).detail.odb; for mode in func shift; do \

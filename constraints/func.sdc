@@ -17,6 +17,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/twm_io.sdc
 
+# Asynchronous resets
+# rst_n and hresetn enter two-flop synchronizers, so their arrival is bounded rather than timed to a clock
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# The reset ports have no clock, so no hold check applies
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
 # Scan chains, eight on clk and the last one on hclk
 # Scan ports carry nothing with scan_en low, but keep the west edge's budget so that every port is timed
 set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

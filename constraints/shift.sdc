@@ -29,3 +29,8 @@ set_input_delay {*}$outside -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[8]}]
+
+# Shift mode: the tester holds both resets inactive
+# With test_mode high the reset ports would reach the registers and the handshake outputs past the
+# synchronizers, but the tester keeps them high for the whole shift, so they are constants here
+set_case_analysis 1 [get_ports {rst_n hresetn}]

@@ -54,9 +54,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 # The two clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# Asynchronous resets
-# rst_n and hresetn enter two-flop synchronizers, so their arrival is bounded rather than timed to a clock
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# The reset ports have no clock, so no hold check applies
-set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -45,7 +45,7 @@ Ports
      - 1
      - async
      - west
-     - core reset, active low
+     - core reset, active low, held high during scan shift
    * - ``hclk``
      - in
      - 1
@@ -57,7 +57,7 @@ Ports
      - 1
      - async
      - west
-     - AHB-Lite reset, active low
+     - AHB-Lite reset, active low, held high during scan shift
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each

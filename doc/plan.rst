@@ -329,6 +329,8 @@ Each reset passes through a two-flop synchronizer in its own domain, which asser
 
 From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access that the slave takes while it sees the core in reset ends with an ERROR response, and so does one in progress when it sees the core reset begin, unless the core has already answered it. The slave sees ``rst_n`` through its own two-flop synchronizer, two ``hclk`` edges late. An access in progress when ``hresetn`` takes effect is dropped with the slave's reset. Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done, about 260 cycles later, and the AHB-Lite slave answers OKAY from the third ``hclk`` edge.
 
+In test mode (``test_mode`` high) each reset bypasses its synchronizers and reaches the registers' synchronous resets and the handshake outputs of both domains directly. The tester must hold ``rst_n`` and ``hresetn`` high for the whole of every scan shift, so the ``shift`` mode treats them as constants, like ``scan_en`` and ``test_mode``. In capture cycles the tester may drive either reset low to test the reset logic. It must then change the reset at least one clock period (10 ns at the 100 MHz test clock) before the capture edge and hold it until after that edge. Capture is not one of the block's sign-off modes, so that timing is not checked here and is left to the test program.
+
 Clocks, clock gating and scan
 -----------------------------
 
@@ -443,7 +445,7 @@ At the slow corner a cycle is 1,111 ps, less 33 ps of setup uncertainty and the 
      - forwarded tokens, three-input add, saturate, compare with length, select
      - about 600 ps
 
-The due-slot search keeps at least 60 ps of slack at the chosen ``L0_SLOTS``, for a later change that widens its mask by one slot.
+The due-slot search keeps at least 60 ps of slack at the chosen ``L0_SLOTS``, for a later change that widens its mask by one slot. The layout's own constraints time the paths into the drain slot and current slot registers 60 ps short of the period, so that every repair, hold buffers included, keeps the reserve. Sign-off times them to the full period.
 
 IR-drop budget
 --------------

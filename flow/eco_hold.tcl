@@ -24,38 +24,17 @@ proc net_shapes {} {
 
 # Extract the routed wires and give the worst setup and hold slack over both corners
 proc extract_and_time {} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(FLOW_OUTPUT).spef
-    foreach corner $::flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+    extract_wires
     list [worst_slack -max] [worst_slack -min]
 }
 
 # Collect the drivers in a clock tree whose loads see more slew than the bound
 proc slow_clock_drivers {limit} {
-    set block [ord::get_db_block]
     set drivers {}
     foreach port {clk hclk} {
-        set nets [list [[$block findBTerm $port] getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            set driver ""
-            set slow 0
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isOutputSignal]} {
-                    set driver $inst
-                    continue
-                }
-                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-                if {[get_property $pin slew_max] > $limit} { set slow 1 }
-                if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
-                    foreach other [$inst getITerms] {
-                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-                    }
-                }
-            }
-            if {$slow && $driver ne ""} { lappend drivers $driver }
+        foreach net [fanout_nets [[[ord::get_db_block] findBTerm $port] getNet] {^(BUF|INV|CKINV|ICG)}] {
+            set driver [slow_net_driver $net $limit]
+            if {$driver ne ""} { lappend drivers $driver }
         }
     }
     return $drivers
@@ -66,18 +45,8 @@ proc slow_data_drivers {limit} {
     set drivers {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
-        set driver ""
-        set slow 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
-                set driver $inst
-                continue
-            }
-            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {[llength $pin] && [get_property $pin slew_max] > $limit} { set slow 1 }
-        }
-        if {$slow && $driver ne "" && [regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} { lappend drivers $driver }
+        set driver [slow_net_driver $net $limit]
+        if {$driver ne "" && [regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} { lappend drivers $driver }
     }
     return $drivers
 }
@@ -99,6 +68,29 @@ proc grow_cell {inst} {
 lassign [extract_and_time] setup hold
 puts [format "eco: %s before repair, setup %.1f ps, hold %.1f ps" $mode $setup $hold]
 
+# Count the pins of the test-input trees over Liberty's slew or load limit
+# The case analysis is lifted for the count, as for the repair below, because
+# these nets switch on the tester and sign-off holds them to the same limits.
+set test_value [expr {$mode eq "shift" ? 1 : 0}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set tree_pins {}
+foreach port {scan_en test_mode} {
+    foreach net [fanout_nets [[$block findBTerm $port] getNet] {^(BUF|INV|HB)}] {
+        foreach iterm [$net getITerms] {
+            dict set tree_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+        }
+    }
+}
+sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set over {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && [dict exists $tree_pins [string map {\\ {}} $pin]]} {
+        dict set over $pin 1
+    }
+}
+puts "eco: $mode [dict size $over] of [dict size $tree_pins] test-input tree pins over their slew or load limit"
+set_case_analysis $test_value [get_ports {scan_en test_mode}]
+
 # Repair at least once for slew and load, and again while setup misses its margin
 # Sign-off's extraction reads a few picoseconds off this one, so a path left at
 # +1 ps here failed there.
@@ -112,7 +104,6 @@ for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow
     # Case analysis holds scan_en and test_mode constant in each mode, so timing
     # sees no slew on their trees, but they switch on the tester around every
     # shift and sign-off holds those nets to Liberty's limit too.
-    set test_value [expr {$mode eq "shift" ? 1 : 0}]
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
 
@@ -177,5 +168,4 @@ for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow
 }
 
 # Save the stage
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
+save_stage 0

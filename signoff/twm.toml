@@ -38,13 +38,6 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset ports, synchronized on both clocks before use"
 
-# In shift, test_mode routes the reset ports past the synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester holds the resets static"
-
 # AHB-Lite request into the core: toggle through a synchronizer, then the held bundle
 [[crossing]]
 scheme = "synchroniser"
