@@ -189,19 +189,91 @@ pictures: $(FINAL_DIR)/$(DESIGN).odb
 	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"
 
-# ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC ----
-handoff: $(FINAL_DIR)/$(DESIGN).gds
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/
-	cp $(SDC_FILES) $(HANDOFF_DIR)/
-	@for corner in ss ff; do \
-	    case $$corner in ss) libs="$(SS_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
-	    echo "handoff: views at $$corner"; \
-	    FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(FUNC_SDC)" \
-	    FLOW_CORNER=$$corner CORNER_LIBS="$$libs" FLOW_OUTPUT=$(HANDOFF_DIR)/$(DESIGN) \
-	    $(PNR_RUN) -log $(HANDOFF_DIR)/views_$$corner.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(HANDOFF_DIR)
+# ---- Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC, with timing, drop and pin reports ----
+# make handoff reads the base layout in build/flow/final and make handoff-eco the
+# early-release layout in build/eco/final. Neither target builds a layout.
+REVISION        ?= base
+HANDOFF_FROM    := $(if $(filter eco,$(REVISION)),build/eco/final,$(FINAL_DIR))
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(DESIGN)$(if $(filter eco,$(REVISION)),_eco)
+HANDOFF_WORK    := $(HANDOFF_DIR)/work_$(REVISION)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+HANDOFF_LIBS_ss  = $(SS_LIBS)
+HANDOFF_LIBS_tt  = $(TT_LIBS)
+HANDOFF_LIBS_ff  = $(FF_LIBS)
+HANDOFF_MACRO_MW := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/twm.limits.toml)
+HANDOFF_ENV      = FLOW_INPUT=$(HANDOFF_FROM)/$(DESIGN).odb FLOW_SPEF=$(HANDOFF_FROM)/$(DESIGN).spef \
+	HANDOFF_REPORTS=$(HANDOFF_VIEWS)/reports HANDOFF_WORK=$(HANDOFF_WORK) DESIGN=$(DESIGN) THREADS=1
+HANDOFF_FILES    = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v func.sdc shift.sdc pins_west.csv pins_east.csv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),reports/setup_$(mode)_$(corner).rpt reports/hold_$(mode)_$(corner).rpt)) \
+	reports/timing_summary.txt reports/power_tt.rpt reports/ir_VDD.rpt reports/ir_VSS.rpt
+
+.PHONY: handoff-eco handoff-drop handoff-pins $(HANDOFF_CORNERS:%=handoff-%)
+
+handoff:
+	@case "$(REVISION)" in base|eco) ;; *) echo "handoff: FAIL, REVISION is base or eco, not $(REVISION)"; exit 1;; esac
+	@test -n "$(SIM_DUMP)" || { echo "handoff: FAIL, SIM_DUMP, the simulator's dump option, is not defined in tools/tools.mk"; exit 1; }
+	@for kind in odb def v spef gds; do test -s $(HANDOFF_FROM)/$(DESIGN).$$kind || \
+	    { echo "handoff: FAIL, $(HANDOFF_FROM)/$(DESIGN).$$kind is missing, so the $(REVISION) layout must be built first"; exit 1; }; done
+	@rm -rf $(HANDOFF_VIEWS) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_VIEWS)/reports $(HANDOFF_WORK)/model
+	@date +%s > $(HANDOFF_WORK)/started
+	@echo "handoff: $(REVISION) revision from $(HANDOFF_FROM) into $(HANDOFF_VIEWS)"
+	@cp $(HANDOFF_FROM)/$(DESIGN).gds $(HANDOFF_FROM)/$(DESIGN).v $(HANDOFF_VIEWS)/
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_VIEWS)/$(DESIGN)_$$corner.spef || exit 1; done
+	@echo "handoff: GDS, netlist and SPEF at $(HANDOFF_CORNERS) copied"
+	@for sdc in $(SDC_FILES); do \
+	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc); done
+	@if grep -l set_driving_cell $(HANDOFF_WORK)/model/*.sdc; then echo "handoff: FAIL, a driving cell is left in the model's constraints"; exit 1; fi
+	@echo "handoff: simulating the sustained workload on the RTL"
+	@tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(HANDOFF_WORK)/workload.log \
+	    || { tail -20 $(HANDOFF_WORK)/workload.log; echo "handoff: FAIL, the workload did not pass"; exit 1; }
+	@grep -E '^FIGURE' $(HANDOFF_WORK)/workload.log | sed 's/^FIGURE/handoff: workload/'
+	@$(MAKE) --no-print-directory -j3 handoff-drop $(HANDOFF_CORNERS:%=handoff-%) handoff-pins
+	@{ printf '%-6s %-6s %9s %9s %9s\n' mode corner setup_ps tns_ps hold_ps; \
+	    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_VIEWS)/reports/slack_$${mode}_$$corner.txt; done; done; \
+	} > $(HANDOFF_VIEWS)/reports/timing_summary.txt && rm $(HANDOFF_VIEWS)/reports/slack_*.txt
+	@sed 's/^/handoff: /' $(HANDOFF_VIEWS)/reports/timing_summary.txt
+	@missing=""; for file in $(HANDOFF_FILES); do test -s $(HANDOFF_VIEWS)/$$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: FAIL, views not built:$$missing"; exit 1; fi
+	@echo "handoff: $(words $(HANDOFF_FILES)) views and reports in $(HANDOFF_VIEWS), $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s"
+
+handoff-eco:
+	@$(MAKE) --no-print-directory handoff REVISION=eco
+
+# Liberty, clock latency and timing reports of one corner, each mode in a session of its own
+$(HANDOFF_CORNERS:%=handoff-%): handoff-%:
+	@started=$$(date +%s); echo "handoff: $* corner started"; \
+	$(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SDC=$(HANDOFF_WORK)/model/func.sdc \
+	FLOW_OUTPUT=$(HANDOFF_VIEWS)/$(DESIGN) $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/model_$*.log; echo "handoff: FAIL, timing model at $*"; exit 1; }; \
+	grep '^handoff:' $(HANDOFF_WORK)/model_$*.log; \
+	for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	    FLOW_OUTPUT=$(HANDOFF_VIEWS)/$$mode $(PNR_RUN) -log $(HANDOFF_WORK)/timing_$${mode}_$*.log flow/handoff_timing.tcl > /dev/null \
+	        || { tail -20 $(HANDOFF_WORK)/timing_$${mode}_$*.log; echo "handoff: FAIL, $$mode timing at $*"; exit 1; }; \
+	    grep '^handoff:' $(HANDOFF_WORK)/timing_$${mode}_$*.log; \
+	done; \
+	echo "handoff: $* corner done in $$(( $$(date +%s) - started )) s"
+
+# Power and static drop at the typical corner, from the workload's activity
+handoff-drop:
+	@started=$$(date +%s); \
+	python3 flow/handoff_activity.py $(HANDOFF_WORK)/workload.vcd --netlist $(HANDOFF_FROM)/$(DESIGN).v \
+	    --scope twm_tb.dut --clock clk --clocks hclk -o $(HANDOFF_WORK)/activity.txt \
+	    --from-cycle "$$(sed -n 's/^\[\([0-9]*\)\] workload: workload started.*/\1/p' $(HANDOFF_WORK)/workload.log)" \
+	    > $(HANDOFF_WORK)/activity.log 2>&1; status=$$?; \
+	sed 's/^/handoff: /' $(HANDOFF_WORK)/activity.log; [ $$status -eq 0 ] || exit 1; \
+	$(HANDOFF_ENV) FLOW_CORNER=tt CORNER_LIBS="$(TT_LIBS)" FLOW_SDC=$(FUNC_SDC) HANDOFF_ACTIVITY=$(HANDOFF_WORK)/activity.txt \
+	HANDOFF_MACRO_MW="$(HANDOFF_MACRO_MW)" $(PNR_RUN) -log $(HANDOFF_WORK)/drop.log flow/handoff_ir.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/drop.log; echo "handoff: FAIL, power and static drop"; exit 1; }; \
+	grep '^handoff:' $(HANDOFF_WORK)/drop.log; \
+	echo "handoff: power and drop done in $$(( $$(date +%s) - started )) s"
+
+handoff-pins:
+	@python3 flow/handoff_pins.py $(HANDOFF_FROM)/$(DESIGN).def --edges west east -o $(HANDOFF_VIEWS) \
+	    > $(HANDOFF_WORK)/pins.log 2>&1; status=$$?; sed 's/^/handoff: /' $(HANDOFF_WORK)/pins.log; exit $$status
 
 # ---- Picture of the placed layout ----
 $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/$(DESIGN).odb flow/picture.tcl

@@ -1,25 +1,29 @@
-# Timing views and abstract for hand-off
+# Timing model and abstract for hand-off
 source flow/settings.tcl
 set corner $::env(FLOW_CORNER)
 
-# Read one corner, the final layout and its parasitics
+# Read one corner alone, with the macros' typical views
 define_corners $corner
-foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
 read_db $::env(FLOW_INPUT)
-
-# Read the constraints without the port drivers
-# The timing model would count the slow-corner input driver into every arc, which
-# hides hold at the level above.
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
-set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 
+# Read the functional constraints without input drivers
+# A driving cell on the clock port would be counted into every arc of the model,
+# which makes hold look better at the level above than it is.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Write the timing model of this corner
-write_timing_model -library_name twm_$corner -cell_name $flow(top) $::env(FLOW_OUTPUT)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $flow(top) $::env(FLOW_OUTPUT)_$corner.lib
 puts "handoff: timing model at $corner"
+
+# Record the clock insertion that the model carries
+report_clock_latency -digits 1 > $::env(HANDOFF_REPORTS)/clock_latency_$corner.rpt
+foreach clock {clk hclk} {
+    puts [format "handoff: %s at %s, mean register clock arrival %.1f ps" $clock $corner [mean_clock_arrival $clock]]
+}
 
 # Write the abstract once, from the slow-corner session
 if {$corner eq "ss"} {

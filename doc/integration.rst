@@ -1,0 +1,355 @@
+Gniezno-TWM integration
+=======================
+
+Gniezno-TWM is a traffic meter for one 400GbE transmit port. It is delivered as one flat hard block, ``twm_top``, in ASAP7. The block is 186.84 um wide and 93.42 um tall and contains 40,409 placed cells and 11 SRAM macros. It runs on the core clock ``clk`` at 900 MHz and on the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. The function and the registers are described in the Gniezno-TWM specification and the Gniezno-TWM interface description.
+
+The base revision was signed off in run 10. The early-release revision has not been laid out yet, so every figure below is that of the base revision unless a section says otherwise.
+
+Placement and neighbours
+------------------------
+
+The block is placed unrotated (orientation N), since its pins were placed for the edges below. Its origin is the lower-left corner of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Signal pins
+   * - West
+     - descriptor source (transmit scheduler) and AHB-Lite master, with the clocks, resets and test ports
+     - ``desc_*``, ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``, ``test_mode``
+     - 176 on M4
+   * - East
+     - transmit DMA, and the timestamp source
+     - ``rel_*``, ``ts_now``
+     - 114 on M4
+   * - North
+     - host interface, pass-through bus input and credit output
+     - ``ptn_data``, ``ptn_side``, ``ptn_credit``
+     - 592 on M5
+   * - South
+     - pass-through bus output and credit input
+     - ``pts_data``, ``pts_side``, ``pts_credit``
+     - 592 on M5
+
+Inside the block the ingress, the AHB-Lite slave, the registers and the meter sit in the west, the macros in the middle, and the release unit and the timestamp register in the east. The pass-through bus crosses the block from north to south through two register stages of its own, in 5.13 um bands along both edges, so you need no channel around the block for it.
+
+The abstract blocks M1 to M8 over the whole outline. Route the chip's signals around the block. The chip's supply reaches the block on M9 only (see `Supply pins and static drop`_).
+
+Pins and their order
+--------------------
+
+Each hand-off holds two pin-order files, ``pins_west.csv`` and ``pins_east.csv``, written from the final DEF of that revision. They have one row a pin and these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``edge``
+     - ``west`` or ``east``
+   * - ``order``
+     - position in the order along the edge, from 1 at the south end
+   * - ``port``
+     - port name with its bit, such as ``desc_data[5]``
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - pin layer (M4 on both edges)
+   * - ``position_um``
+     - centre of the pin, in um from the block's south edge
+
+The neighbour should place its own pins in the same order and at the same heights, so that the wires between the blocks run straight on M4. On the west edge ``clk`` is at 14.508 um and ``hclk`` at 75.852 um, both on M4 (run 10 layout). The order of all 1,474 signal pins, north and south included, is kept with the sign-off configuration as ``signoff/pins.csv``, and the project's pin check holds every layout to it. On the north and south edges each pass-through bit has its two pins at the same x, so a bus that crosses the block stays on its track (592 bits aligned in run 10).
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 33 ps and 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - 2 ns (500 MHz)
+     - 10 ns
+     - 33 ps and 8 ps
+
+The two clocks are asynchronous. Every path between them passes a two-flop synchronizer inside the block, so you need no timing relation between them.
+
+The block signs off each port against a budget, which is the part of the cycle that the outside may take. A budget is counted from the mean clock arrival at the block's own registers, not from the clock port. The earliest arrival that the block accepts is 0 ps after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget (ps)
+     - Output budget (ps)
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``clk``
+     - 445
+     - 445
+   * - ``rel_ready``, ``rel_valid``, ``rel_data``
+     - ``clk``
+     - 555
+     - 555
+   * - ``ts_now``
+     - ``clk``
+     - 390
+     -
+   * - ``ptn_data``, ``ptn_side``, ``pts_credit`` in, ``pts_data``, ``pts_side``, ``ptn_credit`` out
+     - ``clk``
+     - 610
+     - 500
+   * - ``ahb_*``
+     - ``hclk``
+     - 900
+     - 900
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (bits 7:0), ``hclk`` (bit 8)
+     - 445 in ``func``, 2,000 in ``shift``
+     - 445 in ``func``, 2,000 in ``shift``
+
+Sign-off drove every input with a BUFx4_ASAP7_75t_R, loaded every output with 5 fF and derated cells and wires by 5%. The registers on port paths lie within 17.2 ps of the mean arrival at SS, 11.6 ps at TT and 8.4 ps at FF (run 09, the layout of run 10).
+
+To meet the budgets, balance your clock tree so that the block's mean register arrival lines up with the registers of its neighbours. The Liberty models carry the insertion delay from an ideal edge at the clock port. Your own driver of the clock port adds to it, which is why the sign-off figures, taken with the BUFx4 driver, are about 20 ps longer at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean insertion in the models (ps)
+     - ``hclk`` mean insertion in the models (ps)
+     - ``clk`` register insertion at sign-off (ps)
+     - ``clk`` skew at sign-off (ps)
+   * - SS
+     - 236.7
+     - 47.3
+     - 241.7 to 270.7
+     - 29.0
+   * - TT
+     - 177.9
+     - 35.7
+     - 178.9 to 201.8
+     - 22.8
+   * - FF
+     - 144.8
+     - 29.0
+     - 143.3 to 163.5
+     - 20.2
+
+The model figures come from the hand-off of the run 10 layout, and each hand-off prints them again and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The sign-off figures are from the clock report of run 09. The ``hclk`` tree has 87 registers and under 2 ps of skew at SS. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and asynchronous to both clocks. Inside the block each reset passes a two-flop synchronizer in every domain that it clears, which asserts and releases it on that domain's clock. The clocks must therefore run while a reset is held. Only a bound of 1 ns from each reset port to its synchronizers is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized on
+     - Takes effect
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``, and ``hclk`` for the slave's view of the core
+     - on the second rising ``clk`` edge at which it is low
+     - the core with its descriptors, counters and registers, and the handshake state of the clock crossing on both sides
+     - 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles)
+   * - ``hresetn``
+     - ``hclk``, and ``clk`` for the core side of the crossing
+     - on the second rising ``hclk`` edge at which it is low
+     - the AHB-Lite slave and the core side of the crossing
+     - 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles)
+
+The minimum follows from the synchronizers. A reset must be seen low on two rising edges to pass a synchronizer and on one more edge to clear the logic behind it, in each of the two domains. Three ``hclk`` edges take at most 6 ns after the reset falls, and three ``clk`` edges at most 3.3 ns. The specification's 10 ns (Gniezno-TWM specification, section Resets) covers both with margin.
+
+While a reset is in effect the handshake outputs of its domain are low (``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``), so no port accepts a transfer. After ``rst_n`` rises, ``desc_ready`` stays low for about 260 cycles while the block clears its tables. The AHB-Lite slave answers accesses that start on the first and second ``hclk`` edges after ``rst_n`` rises with ERROR, and with OKAY from the third edge on. The pass-through stages have no reset and keep running through a core reset.
+
+Test mode and scan chains
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 1
+     - 0
+     - 1
+   * - ``test_mode``
+     - 1
+     - 0
+     - 1
+   * - ``scan_in``, ``scan_out``
+     - 9 each
+     - not used
+     - chain data
+   * - ``rst_n``, ``hresetn``
+     - 1 each
+     - resets
+     - held high
+
+In ``shift`` both clocks run at 100 MHz at most. ``test_mode`` routes the reset ports past their synchronizers, so the tester must hold ``rst_n`` and ``hresetn`` high for the whole shift, together with ``scan_en`` and ``test_mode``. The clock gates take ``scan_en`` as their test enable, so every chain shifts on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+   * - 0
+     - ``clk``
+     - 1,098
+     - as shifted in
+   * - 1 to 7
+     - ``clk``
+     - 1,099 each
+     - inverted
+   * - 8
+     - ``hclk``
+     - 81
+     - inverted
+
+A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``shift`` cycles as the chain has flops. ASAP7's scan flop has only an inverted output, so whether a chain inverts depends on its stitching. The table gives the chains of the run 10 layout, which the project's scan shift check traced and flushed with no wrong bit. Every flop is on a chain except the synchronizer flops. In a capture cycle the tester may drive a reset low to test the reset logic, changing it at least one test clock period (10 ns) before the capture edge and holding it until after that edge (Gniezno-TWM specification, section Resets). Only ``func`` and ``shift`` are signed off, so capture is not timed.
+
+Supply pins and static drop
+---------------------------
+
+``VDD`` and ``VSS`` each have 17 vertical straps on M9, 1.6 um wide, over the full height of the block. The ``VDD`` straps are centred at x = 7.68 um + n * 10.8 um and the ``VSS`` straps at x = 5.08 um + n * 10.8 um, for n from 0 to 16. The horizontal M8 straps are pins too, but the chip feeds the block on the M9 straps, and the drop below is measured from them.
+
+The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64. Measured from the block's M9 pins, the block takes 1.06% (7.4 mV) on its worst rail (run 10). The drop of your grid down to the straps adds to that, so your grid must keep its own drop within the rest of the chip's budget. The block draws 98.6 mW on the sustained workload at TT, of which 84.2 mW is in the macros (run 10). Both figures rest on the macros' typical-only views and are estimates.
+
+Each hand-off also writes a static drop report of its own for both rails, fed at the M9 pins. Its activity comes from the same sustained workload, simulated on the RTL and annotated at every register, clock gate, macro output and input port of the netlist, with the rest propagated through the logic. It uses the flow's layer resistances, which differ from those of the sign-off command. The hand-off of the run 10 layout gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hand-off
+     - Sign-off, run 10
+   * - Power at TT, macro allowance included
+     - 103.0 mW
+     - 98.6 mW
+   * - Static drop, ``VDD``
+     - 1.42% (9.96 mV)
+     - 1.06% (7.4 mV), worst rail
+   * - Static drop, ``VSS``
+     - 1.24% (8.66 mV)
+     - below the ``VDD`` figure, not recorded apart
+
+Propagating activity through the logic overestimates the combinational power, which accounts for most of the 4.4 mW difference. Use the sign-off figure for the chip's budget, and the hand-off reports to see where the drop is largest (a clock leaf buffer near x = 60 um, y = 65 um, on ``VDD``).
+
+Views
+-----
+
+``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and the base hand-off takes about 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``twm.gds``
+     - layout, with the macros as empty cells, because the kit ships no macro layout
+   * - ``twm.lef``
+     - abstract, class BLOCK, with pins and obstructions
+   * - ``twm.v``
+     - final netlist, fill and tap cells included
+   * - ``twm_ss.lib``, ``twm_tt.lib``, ``twm_ff.lib``
+     - timing models of cell ``twm_top`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``twm_ss.spef``, ``twm_tt.spef``, ``twm_ff.spef``
+     - parasitics of the final layout
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of each mode, resolved against the layout
+   * - ``pins_west.csv``, ``pins_east.csv``
+     - pin order for the neighbours
+   * - ``reports/setup_MODE_CORNER.rpt``, ``reports/hold_MODE_CORNER.rpt``
+     - the ten worst paths of each path group, worst first
+   * - ``reports/timing_summary.txt``
+     - worst setup slack, total negative slack and worst hold slack of each mode and corner
+   * - ``reports/clock_latency_CORNER.rpt``
+     - clock arrival at the registers in each model
+   * - ``reports/power_tt.rpt``, ``reports/ir_VDD.rpt``, ``reports/ir_VSS.rpt``
+     - power and static drop, with the cells of largest drop
+
+Each timing model was written in a session that had only its own corner loaded, from the ``func`` constraints without the input driving cell. A driving cell would be counted into every arc and would make hold look better at the chip level than it is. The models cover ``func`` only. They leave out the bounds on paths between ``clk`` and ``hclk``, which lie inside the block. The kit has one extraction model, so the three SPEF files hold the same extraction and the corners differ in their cell libraries only. The SDC files list every port bit and name the register clock pin that each budget counts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - ``func``
+     - SS
+     - 39.9
+     - 32.4
+   * - ``func``
+     - TT
+     - 275.3
+     - 19.9
+   * - ``func``
+     - FF
+     - 345.8
+     - 10.4
+   * - ``shift``
+     - SS
+     - 3.2
+     - 32.4
+   * - ``shift``
+     - TT
+     - 29.8
+     - 19.9
+   * - ``shift``
+     - FF
+     - 44.4
+     - 10.4
+
+These slacks are from the hand-off of the run 10 layout, with the flow's own extraction. Sign-off extracts the layout again and read +47.6 ps in ``func`` and +2.3 ps in ``shift`` at SS and +10.4 ps of hold at FF (run 10). No path fails in either.
+
+Choosing a revision
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Views
+     - ``CTRL`` bit 0
+     - Status
+   * - Base
+     - ``build/handoff/twm``
+     - reserved, reads 0 and ignores writes
+     - signed off in run 10
+   * - Early release
+     - ``build/handoff/twm_eco``
+     - ``EARLY_EN``, read and write, 0 after reset
+     - not laid out yet, so its figures are to be measured
+
+The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen, so both revisions fit the same place in the floorplan and you can swap one set of views for the other without touching the chip's floorplan or grid. Their netlists, timing models and parasitics differ, so always use the complete set of one revision.
+
+Software tells the revisions apart by writing 1 to ``CTRL`` bit 0 and reading it back. The base revision returns 0 and the early-release revision returns 1. Write the bit back to 0 afterwards unless you want early release.
+
+Not covered
+-----------
+
+The macros have only typical timing and power views, so every path, latency and power figure that touches them is an estimate. The kit ships no macro layout, so DRC and LVS treat the macros as black boxes, and the DRC deck ran on 38 of the die's 190 windows (run 10). Capture at speed in test mode is not timed. The early-release views are built by the same target once its layout exists, and none of their figures is known yet.
