@@ -173,6 +173,12 @@ clock-report: $(FINAL_DIR)/$(DESIGN).odb
 	    grep -E '^(clock|CLOCK)' $(FINAL_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# ---- Room for the early-release change beside the logic that it touches ----
+room: $(FINAL_DIR)/$(DESIGN).odb
+	FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(FUNC_SDC)" \
+	$(PNR_RUN) -log $(FINAL_DIR)/room.log flow/room.tcl > /dev/null || { tail -20 $(FINAL_DIR)/room.log; exit 1; }
+	@grep '^room:' $(FINAL_DIR)/room.log
+
 # ---- Pictures of the routed layout, of its cells by unit and of the first global route ----
 # The M8 and M9 supply mesh is left out, since it would cover the signal wiring
 ROUTED_LAYERS := V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
