@@ -28,3 +28,6 @@ SIM_VERILATE  = poppy verilate
 
 # Simulation dump: the option that makes the simulator runner write a waveform file
 SIM_DUMP      = +vcd_arrays -vcd
+
+# ECO synthesis: the same script, with its run record in the ECO folder
+ECO_SYNTH_RUN = $(SYNTH_TOOL) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl
