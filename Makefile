@@ -409,3 +409,133 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+
+# ---- ECO: early release on the routed base ----
+# The patch is applied to a copy of rtl/ and tb/, so that the base sources stay
+# as they are and the stages above still rebuild the base database.
+ECO_DIR        ?= build/eco
+ECO_PATCH      ?= eco/rtl.patch
+ECO_SRC        := $(ECO_DIR)/src
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_DIFF_DIR   := $(ECO_DIR)/diff
+ECO_FINAL_DIR  := $(ECO_DIR)/final
+ECO_EQUIV_DIR  := $(ECO_DIR)/equiv
+ECO_COPIED     := $(shell find rtl tb -type f | LC_ALL=C sort)
+BASE_FINAL     := $(FINAL_DIR)/$(DESIGN).odb
+
+.PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff
+
+$(ECO_DIR)/rtl.sha256: $(ECO_PATCH) $(ECO_COPIED) design.json flow/eco_design.py FORCE
+	$(call content_stamp,$(ECO_PATCH) $(ECO_COPIED) design.json flow/eco_design.py,$(ECO_SRC))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/rtl.sha256 | $(BASE_FINAL)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO_DIR)/patch.log; echo "eco-rtl: FAIL, $(ECO_PATCH) does not apply"; exit 1; }
+	@sed 's/^/eco-rtl: /' $(ECO_DIR)/patch.log
+	python3 flow/eco_design.py design.json --root $(ECO_SRC) -o $@
+
+eco-rtl: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, with the base's script and settings
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FILES) FORCE
+	$(call content_stamp,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v tools/synth.tcl $(SDC_FILES),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/inputs.sha256 | $(BASE_FINAL)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	@files="$$(LC_ALL=C ls $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.sv 2>/dev/null)"; \
+	echo "eco-synth: $$(echo $$files | wc -w) RTL files"; \
+	RTL_FILES="$$files" SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(ECO_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'cells|registers' $(ECO_SYNTH_DIR)/results.rpt | sed 's/^/eco-synth: /'
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# Compare points of the two revisions and the patch that copies their cones
+# Both RTL revisions are compared bit by bit, with registers, ports and macro
+# pins as leaves, because the two netlists differ also where synthesis used
+# the reachable states of each revision.
+ECO_DIFF_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v flow/eco_patch.py
+$(ECO_DIFF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(BASE_FINAL) flow/eco_patch.py FORCE
+	$(call content_stamp,$(ECO_DIFF_INPUTS) $(RTL_FILES) $(ECO_SRC)/rtl/*.v,$(SS_LIBS) $(MACRO_LIBS))
+
+$(ECO_DIFF_DIR)/patch.txt: $(ECO_DIFF_DIR)/inputs.sha256
+	@rm -f $@ $(ECO_DIFF_DIR)/*.json
+	@echo "eco-diff: references of both revisions, logs in $(ECO_DIFF_DIR)"
+	@$(EQUIV_REF) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(ECO_DIFF_DIR)/base_rtl.v $(RTL_FILES) \
+	    > $(ECO_DIFF_DIR)/base_rtl.log 2>&1 || { tail -20 $(ECO_DIFF_DIR)/base_rtl.log; exit 1; }
+	@$(EQUIV_REF) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(ECO_DIFF_DIR)/eco_rtl.v $$(LC_ALL=C ls $(ECO_SRC)/rtl/*.v) \
+	    > $(ECO_DIFF_DIR)/eco_rtl.log 2>&1 || { tail -20 $(ECO_DIFF_DIR)/eco_rtl.log; exit 1; }
+	@echo "eco-diff: both references in single-bit gates"
+	@for revision in base eco; do \
+	    TMPDIR=/tmp yosys -q -l $(ECO_DIFF_DIR)/$${revision}_bits.log -p "read_liberty -lib $(SS_LIBS) $(MACRO_LIBS); \
+	        read_verilog -icells $(ECO_DIFF_DIR)/$${revision}_rtl.v; hierarchy -top $(TOP); techmap; opt_clean; \
+	        write_json $(ECO_DIFF_DIR)/$${revision}_rtl.json" > /dev/null || { tail -20 $(ECO_DIFF_DIR)/$${revision}_bits.log; exit 1; }; \
+	done
+	@python3 flow/eco_patch.py --base-rtl $(ECO_DIFF_DIR)/base_rtl.json --eco-rtl $(ECO_DIFF_DIR)/eco_rtl.json \
+	    --base-synth $(SYNTH_DIR)/$(DESIGN).v --eco-synth $(ECO_SYNTH_DIR)/$(DESIGN).v --base-final $(FINAL_DIR)/$(DESIGN).v \
+	    --liberty $(SS_LIBS) $(MACRO_LIBS) --top $(TOP) --points $(ECO_DIFF_DIR)/points.tsv --patch $@.new
+	@mv $@.new $@
+	@rm -f $(ECO_DIFF_DIR)/*.json
+
+eco-diff: $(ECO_DIFF_DIR)/patch.txt
+
+# The patch on the base's final database: cones, placement, clock leaves,
+# scan chains, incremental routing and fill
+ECO_INPUTS := $(ECO_DIFF_DIR)/patch.txt $(BASE_FINAL) $(FLOW_COMMON) flow/eco.tcl flow/report.tcl $(SDC_FILES)
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(SS_LIBS) $(FF_LIBS))
+
+$(ECO_FINAL_DIR)/$(DESIGN).odb: $(ECO_FINAL_DIR)/inputs.sha256
+	FLOW_INPUT=$(BASE_FINAL) FLOW_PATCH=$(ECO_DIFF_DIR)/patch.txt FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(ECO_FINAL_DIR)/$(DESIGN) \
+	$(PNR_RUN) -log $(ECO_FINAL_DIR)/eco.log flow/eco.tcl > /dev/null || { tail -30 $(ECO_FINAL_DIR)/eco.log; exit 1; }
+	@grep -E '^(eco|timing):' $(ECO_FINAL_DIR)/eco.log | grep -v -E 'stitched|clock leaf'
+
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).odb
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_FINAL_DIR)/$(DESIGN).def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	@grep -E '^gds: (wrote|.*empty|ERROR)' $(ECO_FINAL_DIR)/gds.log
+
+eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+# Slack in each mode at each corner, of the base and of the ECO
+eco-timing: $(ECO_FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(ECO_DIR)/timing; for revision in base eco; do \
+	    case $$revision in base) dir=$(FINAL_DIR);; eco) dir=$(ECO_FINAL_DIR);; esac; \
+	    for mode in func shift; do for corner in ss tt ff; do \
+	        case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
+	        FLOW_INPUT=$$dir/$(DESIGN).odb FLOW_SPEF=$$dir/$(DESIGN).spef FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	        FLOW_CORNER=$$corner CORNER_LIBS="$$libs" FLOW_REPORTS=$(ECO_DIR)/timing/$$revision \
+	        $(PNR_RUN) -log $(ECO_DIR)/timing/$${revision}_$${mode}_$$corner.log flow/corner_timing.tcl > /dev/null \
+	            || { tail -20 $(ECO_DIR)/timing/$${revision}_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^timing:' $(ECO_DIR)/timing/$${revision}_$${mode}_$$corner.log | sed "s/^timing:/timing: $$revision/"; \
+	    done; done; \
+	done
+
+# Equivalence of the ECO's final netlist with the changed RTL's synthesized netlist, scan held off
+eco-equiv: $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_SYNTH_DIR)/$(DESIGN).v tools/eco_equiv.yaml
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	@echo "eco-equiv: both netlists with the scan outputs taken off"
+	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
+	    $(ECO_SYNTH_DIR)/$(DESIGN).v > $(ECO_EQUIV_DIR)/in/reference.v
+	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
+	    $(ECO_FINAL_DIR)/$(DESIGN).v > $(ECO_EQUIV_DIR)/in/netlist.v
+	@echo '/* macros from Liberty */' > $(ECO_EQUIV_DIR)/in/macros.boxes
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SS_LIBS) $(MACRO_LIBS)))'|" -e 's|@TOP@|$(TOP)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eco_equiv.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	@echo "eco-equiv: proving, log in $(ECO_EQUIV_DIR)/equiv.log"
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+
+# Scan shift through every chain of the ECO's final netlist
+eco-check-scan: $(ECO_FINAL_DIR)/$(DESIGN).odb
+	$(MAKE) --no-print-directory $(KEEP_BUILT) -o $(ECO_FINAL_DIR)/$(DESIGN).odb check-scan \
+	    CHECK_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHECKS_OUT=$(ECO_DIR)/checks SCAN_OUT=$(ECO_DIR)/checks/scan
+
+# The ECO revision's sign-off, which reads the files above
+eco-signoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	signoff run signoff/twm_eco.toml -D eco=$(ECO_DIR) -j 4 --out build/signoff/twm_eco
