@@ -415,7 +415,7 @@ FORCE:
 # The patch is applied to a copy of rtl/ and tb/, so that the base sources stay
 # as they are and the stages above still rebuild the base database.
 ECO_DIR        ?= build/eco
-ECO_PATCH      ?= eco/rtl.patch
+ECO_PATCHES    ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC        := $(ECO_DIR)/src
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_DIFF_DIR   := $(ECO_DIR)/diff
@@ -426,14 +426,18 @@ BASE_FINAL     := $(FINAL_DIR)/$(DESIGN).odb
 
 .PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff
 
-$(ECO_DIR)/rtl.sha256: $(ECO_PATCH) $(ECO_COPIED) design.json flow/eco_design.py FORCE
-	$(call content_stamp,$(ECO_PATCH) $(ECO_COPIED) design.json flow/eco_design.py,$(ECO_SRC))
+$(ECO_DIR)/rtl.sha256: $(ECO_PATCHES) $(ECO_COPIED) design.json flow/eco_design.py FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: FAIL, no patch in eco/"; exit 1; }
+	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIED) design.json flow/eco_design.py,$(ECO_SRC))
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/rtl.sha256 | $(BASE_FINAL)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; echo "eco-rtl: FAIL, $(ECO_PATCH) does not apply"; exit 1; }
+	@rm -f $(ECO_DIR)/patch.log; for patch in $(ECO_PATCHES); do \
+	    echo "eco-rtl: applying $$patch"; \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch >> $(ECO_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO_DIR)/patch.log; echo "eco-rtl: FAIL, $$patch does not apply"; exit 1; }; \
+	done
 	@sed 's/^/eco-rtl: /' $(ECO_DIR)/patch.log
 	python3 flow/eco_design.py design.json --root $(ECO_SRC) -o $@
 
