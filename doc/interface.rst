@@ -114,7 +114,14 @@ Both links transfer on a rising edge of ``clk`` at which valid and ready are bot
 
 ``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue or the insert queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
 
-A parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. It leaves within a few cycles of that tick when nothing else is due and ``rel_ready`` is high, except during a cascade, which can delay it by up to 512 cycles.
+In the base revision, and in the early-release revision while ``EARLY_EN`` is clear, a parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. It leaves within a few cycles of that tick when nothing else is due and ``rel_ready`` is high, except during a cascade, which can delay it by up to 512 cycles.
+
+Early release
+~~~~~~~~~~~~~
+
+In the early-release revision you can set ``EARLY_EN`` (``CTRL`` bit 0) to let a parked descriptor leave up to one tick before its final tick. It never leaves before ``ts_now[47:6]`` has reached its final tick minus one. The block takes such an early step only after ``rel_valid`` has been low for 16 consecutive cycles with ``EARLY_EN`` set. A cycle with ``rel_valid`` high, with or without a transfer, starts the count again from 0, and so do a core reset and a write that clears ``EARLY_EN``. An ``hresetn`` reset leaves the count running.
+
+An early step starts the calendar slot of the next tick, and every descriptor in that slot then leaves, even though the link is busy again after the first one. When the slot is occupied and nothing else is due, the first of them is offered on ``rel_valid`` eight ``clk`` edges after the end of the 16th idle cycle at the earliest. No early step is taken in the last tick of a calendar page, while ``STATUS.CASCADE`` is set, or for a slot that a descriptor still on its way into the calendar will join. Order within a flow is kept as in the base revision.
 
 Timestamp
 ---------
@@ -155,7 +162,7 @@ All registers are 32 bits, in the core domain. Unused bits read 0.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 early release enable, reserved: reads 0 and ignores writes in this revision
+     - bit 0 ``EARLY_EN`` (early release enable). Read-write in the early-release revision. In the base revision it reads 0 and ignores writes.
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -214,6 +221,8 @@ All registers are 32 bits, in the core domain. Unused bits read 0.
 
 Counters count modulo 2^32 and clear only with the core reset.
 
+``ID`` is the same in both revisions. To tell them apart, write 1 to ``EARLY_EN`` and read ``CTRL`` back, which gives 0 in the base revision. A write to ``CTRL`` takes effect on the ``clk`` edge at which the core executes it, before the response reaches the slave.
+
 Where requests meet
 -------------------
 
@@ -231,7 +240,19 @@ Where requests meet
    * - Two parked descriptors into one list in back-to-back cycles
      - Both are linked, in the order they were metered.
    * - An insert against a drain start on one slot
-     - Cannot happen: inserts target ticks at least two past the current tick, and the drain works only up to the current tick and below every pending insert.
+     - Cannot happen: inserts target ticks at least two past the current tick, and the drain works only below every pending insert and, in the base revision, up to the current tick. The early step lets the drain work one slot further, which still falls short of every insert that the search bound does not yet hold (specification, section Search window and tick guard).
+   * - ``rel_valid`` high in place of the 16th idle cycle (early-release revision)
+     - No early step. The idle count starts again from 0.
+   * - A write that clears ``EARLY_EN`` while an early slot is being released
+     - Every descriptor of that slot still leaves. No early step starts later than the third ``clk`` edge after the core executes the write.
+   * - A write of 1 to ``EARLY_EN`` while it is set
+     - No change. The idle count goes on.
+   * - A core reset while the idle count runs
+     - ``EARLY_EN`` and the count are cleared. You must set ``EARLY_EN`` again after ``INIT_DONE``.
+   * - An ``hresetn`` reset while the idle count runs
+     - ``EARLY_EN`` and the count are unchanged. A ``CTRL`` write cut by the reset may or may not have taken effect.
+   * - An early step against a later descriptor of the same flow
+     - The later descriptor leaves after every parked descriptor of its flow, whether it passes or parks.
    * - A cascade against a parked descriptor due in the new page
      - The parked descriptor waits in the insert queue until the cascade ends, and is linked after the cascaded entries.
    * - A descriptor when the park buffer is full

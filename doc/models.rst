@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The order within a flow rests on one test in the meter: a flow has an entry in the calendar while its last parked tick is valid and at or after the drain position. Two Murphi models check that this test, the calendar's tables and the release merge keep every descriptor, release it once and keep each flow in order. The entry model (``model/entry.m``) treats the meter, the insert path, the drain, the page change and the release unit as units that take one step at a time in any interleaving. The calendar model (``model/calendar.m``) steps the same units one clock cycle at a time, with the tables, registers, stalls and bypasses of the specification (section Calendar).
+The order within a flow rests on one test in the meter: a flow has an entry in the calendar while its last parked tick is valid and at or after the drain position. Two Murphi models check that this test, the calendar's tables and the release merge keep every descriptor, release it once and keep each flow in order. The entry model (``model/entry.m``) treats the meter, the insert path, the drain, the page change and the release unit as units that take one step at a time in any interleaving. The calendar model (``model/calendar.m``) steps the same units one clock cycle at a time, with the tables, registers, stalls and bypasses of the specification (section Calendar). A second top of the calendar model checks the early-release revision (see `Early-release revision`_).
 
 Running the models
 ------------------
@@ -12,7 +12,7 @@ You need the ``rumur`` package (``apt-get install rumur``) and a C compiler. Add
 
    make model
 
-The script ``model/run_models.sh`` builds each model and each of its fault variants in ``build/model/``, compiles the checkers with ``-O2 -mcx16``, runs them on 4 threads with a limit of 300 s each, and prints one line per run. It ends with ``N passed, N failed`` and exits non-zero on any failure. A run passes when the specified design shows no error and each fault variant fails with its expected error. A missing tool fails the run. Every log, with its counterexample trace, stays in ``build/model/NAME.log``. The models are not run in CI.
+The script ``model/run_models.sh`` builds each model and each of its fault variants in ``build/model/`` (set ``MODEL_BUILD`` to change it), compiles the checkers with ``-O2 -mcx16``, runs them on 4 threads (``MODEL_THREADS``) with a limit of 300 s each, and prints one line per run. It ends with ``N passed, N failed`` and exits non-zero on any failure. A run passes when the specified design shows no error and each fault variant fails with its expected error. A missing tool fails the run. Every log, with its counterexample trace, stays in ``build/model/NAME.log``. The models are not run in CI.
 
 Entry model
 -----------
@@ -99,11 +99,13 @@ Checks
    * - Order within a flow
      - the same age check
    * - No early release
-     - a descriptor is linked exactly into the slot of its final tick, and the drain reads a slot only once the tick register has reached it
+     - a descriptor is linked exactly into the slot of its final tick, and the drain reads a slot only once the tick register has reached it (in the early-release top, once the tick register is at most one tick short of it)
+   * - Drain position
+     - an invariant that the drain position is at most one tick past the tick register, or two in the early-release top. The meter counts a park in M6 to M8 as an entry without a compare because of this bound.
    * - Deadlock
-     - the checker's deadlock search, and a liveness property that from every reachable state a state can be reached with the block empty (entry model) or with a descriptor leaving (calendar model)
+     - the checker's deadlock search, and a liveness property that from every reachable state a state can be reached with the block empty (entry model) or with a descriptor leaving or queued to leave (calendar model)
 
-The second liveness property is weaker because proving that the calendar model can always empty took several minutes. It still finds every hang of the insert path or the drain, since a hang stops all releases.
+The second liveness property is weaker because proving that the calendar model can always empty took several minutes. It still finds every hang of the insert path or the drain, since a hang stops all releases. A descriptor in the release queue counts as leaving, because it leaves in the next cycle with ``rel_ready`` high. That changes no result and shortens the proof.
 
 Sizes and what they leave out
 -----------------------------
@@ -141,7 +143,7 @@ Sizes and what they leave out
      - 16, 4
    * - Wait in ticks
      - 0 to 2
-     - 0 to 3
+     - 0 to 3 (0 to 2 in the early-release top)
      - 0 to 65,535
 
 Every tick is held relative to the page base, and the model moves all ticks back by one page when the base moves, so time runs without end in a finite state space. The tick register stops one page past the base until the page can change. Idle fields are undefined so that they add no states.
@@ -169,7 +171,7 @@ The specification leaves these points open. The models use the choice in the sec
    * - When the bound register is loaded
      - in every cycle, from the pending inserts in that cycle's registers, so it sees a new insert one cycle after M8. The floor of ``tick_now + 2`` covers that cycle.
    * - Drain position after a slot
-     - one past the slot, from the cycle after its tail entry is read; while idle, one past the last slot searched, never past ``L0_SLOTS``
+     - one past the slot, from the cycle after its tail entry is read; while idle, one past the last slot searched, never past ``L0_SLOTS`` and never back within a page
    * - Drain position after a base move
      - the new page base
    * - Insert queue room
@@ -181,10 +183,63 @@ The specification leaves these points open. The models use the choice in the sec
    * - Refresh with an entry
      - keeps the valid bit and stores offset 0 when the last parked tick is behind the new ``t_last``
 
+Early-release revision
+----------------------
+
+Variants 11 to 15 of the calendar model check the early-release revision (specification, section Early-release revision). They differ from the base model in three ways:
+
+* The end of the search window follows the tick register through ``LAG`` registers. The model's bound register holds every insert that M8 decided two or more cycles earlier, so a lag of two matches it, in the same way as the block's five-cycle limit lag matches its five cycles from M8 to the search mask.
+* A fourth input, ``early``, stands for the calendar's register of that name. It is a free choice in every cycle in which the drain searches, which covers every pattern of ``EARLY_EN`` writes and idle counts, and the resets that clear them. While it is set, the window reaches ``EARLY_SLOTS`` slots past the lagged tick, but never past the page.
+* ``GUARD`` is the tick guard K. With K above 0 the step also waits until the tick register has held its value for K cycles.
+
+The early-release top keeps every check of the base model and adds an assertion that no slot is read more than one tick before it is due, the drain-position invariant at two ticks, and three covers (an early slot drained, an early slot drained while an insert into the page is pending, and the last slot of a page drained early).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``LAG``
+     - K
+     - ``EARLY_SLOTS``
+     - Expected
+   * - early
+     - 2
+     - 0
+     - 1
+     - no error
+   * - early_short_lag
+     - 1
+     - 0
+     - 1
+     - no error
+   * - early_no_lag
+     - 0
+     - 0
+     - 1
+     - out of order within a flow
+   * - early_no_lag_guard
+     - 0
+     - 1
+     - 1
+     - no error
+   * - early_two_slots
+     - 2
+     - 0
+     - 2
+     - out of order within a flow
+
+The runs fit one rule. With B cycles from M8's decision to the search mask, the early step needs a tick guard of ``K = B - 1 - LAG`` cycles, and none where that is 0 or less. The model has B = 2, so it needs K = 1 without a lag and no guard with a lag of one or two. The block has B = 5 and a lag of five, so it needs no guard, with one cycle to spare (specification, section Search window and tick guard). A window two slots past the lagged tick fails, because an insert that M8 decides against the window's own tick can target the second slot, so the step has no slot to spare.
+
+Besides what the base model leaves out, the early-release top leaves out the following:
+
+* The idle count and ``EARLY_EN`` themselves, which the free input covers.
+* The horizon hold. Waits run from 0 to 2 ticks, so that each run stays under five minutes, and no final tick then lies beyond the horizon. A held descriptor does not clip the window and stalls only admission.
+* The block's latencies. The model's bound is one register behind its sources instead of four, and its lag is two cycles instead of five. The check rests on how the lag compares with the bound, which the model keeps.
+
 Results
 -------
 
-Results of one ``make model`` run on 4 threads, 9 minutes in all, with 17 passed and 0 failed. The specified design passes both models. Every variant is the specified design with one change, and fails as shown.
+Results of one ``make model`` run on 3 threads, 19 minutes in all, with 22 passed and 0 failed. The specified design passes both models, in both revisions. Every variant is the specified design with one change, and fails as shown. The early-release variants are described above.
 
 .. list-table::
    :header-rows: 1
@@ -197,90 +252,115 @@ Results of one ``make model`` run on 4 threads, 9 minutes in all, with 17 passed
    * - entry spec
      -
      - 11,935,594
-     - 155 s
+     - 205 s
      - no error, all covers hit
    * - entry old_raise
      - no floor at M8, the insert path raises the tick, no bound (R1)
-     - 1,787
+     - 12,973
      - 0 s
      - out of order within a flow
    * - entry stale_raise
      - as old_raise, raised against a copy of the drain position that arrives late (R9)
-     - 574
+     - 6,090
      - 0 s
      - link into a slot passed or being drained
    * - entry no_reserve
      - ``desc_ready`` low only while no entry is free (case 1), one entry
      - 6,585,078
-     - 107 s
+     - 134 s
      - liveness violated
    * - entry page_no_wait
      - base moves with an insert in flight (case 3)
-     - 9,723
+     - 46,405
      - 0 s
      - link into a level-1 list after its cascade
    * - entry offset_clear
      - refresh clears the valid bit instead of storing offset 0 (case 4)
-     - 97,776
-     - 1 s
+     - 62,495
+     - 0 s
      - out of order within a flow
    * - calendar spec
      -
      - 992,682
-     - 91 s
+     - 73 s
      - no error, all covers hit
    * - calendar old_raise
      - as entry old_raise (R1)
-     - 4,435
+     - 7,583
      - 0 s
-     - insert meets the drain
+     - out of order within a flow
    * - calendar raise_writeback
      - insert path raises against the drain registers and returns the raise to the bucket, floor kept, no bound (R9)
-     - 7,600
+     - 3,959
      - 0 s
      - insert meets the drain
    * - calendar no_bound
      - search ignores pending inserts
-     - 12,802
-     - 1 s
+     - 7,144
+     - 0 s
      - insert meets the drain
    * - calendar floor_one
      - floor ``tick_now + 1``
-     - 3,827
+     - 7,233
      - 0 s
      - out of order within a flow
    * - calendar no_reserve
      - as entry no_reserve (case 1), one entry
      - 172,472
-     - 16 s
+     - 13 s
      - liveness violated
    * - calendar page_no_wait
      - as entry page_no_wait (case 3)
-     - 13,608
-     - 1 s
+     - 9,588
+     - 0 s
      - ownership invariant
    * - calendar offset_clear
      - as entry offset_clear (case 4)
-     - 22,237
-     - 1 s
+     - 16,163
+     - 0 s
      - out of order within a flow
    * - calendar tick_jump
      - the tick register may advance by two ticks in one cycle
-     - 6,324
-     - 0 s
-     - insert meets the drain
+     - 12,431
+     - 1 s
+     - out of order within a flow
    * - calendar queue_unchecked
      - ``desc_ready`` ignores the insert queue, one queue place
-     - 2,796
+     - 1,281
      - 0 s
      - insert queue overflow
    * - calendar cascade_early
      - drain starts in the cycle after the last cascade step
-     - 13,910
+     - 24,790
      - 0 s
      - insert meets the drain
+   * - calendar early
+     - early-release revision as specified (lag 2, no guard)
+     - 1,425,468
+     - 155 s
+     - no error, all covers hit
+   * - calendar early_short_lag
+     - lag 1, no guard
+     - 918,804
+     - 98 s
+     - no error
+   * - calendar early_no_lag
+     - window end from the current tick, no guard
+     - 4,737
+     - 1 s
+     - out of order within a flow
+   * - calendar early_no_lag_guard
+     - window end from the current tick, guard of one cycle
+     - 842,941
+     - 92 s
+     - no error
+   * - calendar early_two_slots
+     - lag 2, window two slots past the lagged tick
+     - 5,841
+     - 0 s
+     - out of order within a flow
 
-The checker is multithreaded, so a failing variant can report a different trace from run to run, and the script accepts either symptom of its fault. In the tick_jump run, for example, an earlier run reported the order violation and this one the late insert.
+The checker is multithreaded, so a failing variant can report a different trace from run to run, and the script accepts either symptom of its fault. In the tick_jump run, for example, an earlier run reported the late insert and this one the order violation. On 3 threads the entry stale_raise variant has also reported the order violation instead of the late link, so the script accepts both there too.
 
 Review cases
 ~~~~~~~~~~~~
@@ -297,6 +377,12 @@ Timestamp steps. The interface description lets ``ts_now`` advance by up to 2^19
 Insert queue room. Nothing holds ``desc_ready`` low for the insert queue. The queue stops issuing during a page change and loses a cycle each time the drain reads a tail, while parked descriptors arrive at one per cycle, so it overflows. With 512 reservations and 16 places, a burst of parking during a backlog of single-entry slots fills it in about 48 cycles. ``desc_ready`` should be low while the insert queue could not take every descriptor in the skid buffer and M0 to M8, in the same form as the passed queue rule.
 
 Cascade end. The specification lets the drain start the new page when the cascade ends. If that is the cycle after the last cascade step enters insert step 1, the bound register, loaded from the previous cycle, does not hold that entry's slot, and the search can pass it (cascade_early trace). The drain must wait one more cycle, or the bound must include the cascade's read register.
+
+The early-release revision adds two points.
+
+Tick guard. A guard that holds the early step for K cycles after each tick edge is needed only when the window's end comes from a newer tick than the bound's sources. The block's search limit already lags the tick register by as many cycles as the bound lags M8, so the revision needs no guard (K = 0). Without the lag, the early step breaks order. In the early_no_lag trace, M8 parks descriptor A of flow 0 with final tick 2 in the last cycle of tick 0. In the next cycle the tick register shows 1, the early window reaches slot 2, and the bound register does not yet hold A, so the search finds nothing and moves the drain position to 3. A conforming descriptor B of flow 0 then finds no entry at M5, passes and leaves before A. A guard of one cycle in the model (four in the block) also closes this, and so would a floor of ``tick_now + 3``, at a far higher cost in cells.
+
+Drain position after an early slot. When the search finds nothing, the block sets the drain position to the window's end, which in the base revision is never below the position. In the early-release revision the window shrinks again a few cycles after each early step, because the first early descriptor raises ``rel_valid`` and clears the idle count. The position would then fall back to the slot just drained, and a flow whose entry has left would count as parked until the tick reaches that slot. That keeps order, so no model reports it, but it parks descriptors that conform. The model moves the position to one past a finished slot and never back (see Decisions), and the specification now requires the same of the early-release revision.
 
 Tests
 -----
@@ -328,3 +414,18 @@ Each counterexample is a directed test in ``tests/cases``.
      - calendar queue_unchecked
    * - ``model_cascade_end.txt``
      - calendar cascade_early
+
+The early-release counterexamples become tests in the same way. Each runs on the early-release revision with ``EARLY_EN`` set, ``rel_ready`` high, no other traffic, and the release link idle for at least 16 cycles before the first step. Flow 6 starts unconfigured, so it parks with wait 0 and its final tick is ``tick_now + 2``. Before B is sent, flow 6 is reconfigured so that B conforms, as in ``model_floor_two_ticks.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Counterexample
+     - Steps
+   * - ``model_early_tick_edge.txt``
+     - calendar early_no_lag
+     - Send A of flow 6 so that its M8 falls in the last cycle of tick ``t - 1`` (sweep the send over the last 12 cycles of that tick, one per run), which gives final tick ``t + 1``. Send B of flow 6 in the first 10 cycles of tick ``t`` (swept). A must leave before B and not before tick ``t``, and each exactly once.
+   * - ``model_early_one_slot.txt``
+     - calendar early_two_slots
+     - Send A of flow 6 so that its M8 falls in the first cycles of tick ``t`` (swept), which gives final tick ``t + 2``. Send B of flow 6 a few cycles later, still in tick ``t``. A must not leave before tick ``t + 1``, B must leave after A, and each exactly once.

@@ -130,7 +130,7 @@ Descriptors are metered in the order in which they are accepted. For a descripto
 
 The state written back is ``T'``, ``t_last = t``, valid ``park or entry``, and last parked tick ``tick`` when parked or ``lp`` when only ``entry`` held. ``tick_now`` is the tick register as the write-back stage sees it. Every descriptor is charged its length whether it passes or parks, so a flow that parks runs a debt and its later descriptors park later. The debt is limited to 2^16 ticks of the flow's rate (4.19 ms), or 131,072 bytes where that is less, so the token field never wraps.
 
-A descriptor that parks leaves at tick ``tick`` or later. It never leaves before its bucket has refilled, never before an earlier parked descriptor of its flow, and never earlier than two ticks after it is metered. A conforming descriptor of a flow with no entry in the calendar passes.
+In the base revision, a descriptor that parks leaves at tick ``tick`` or later. It never leaves before its bucket has refilled, never before an earlier parked descriptor of its flow, and never earlier than two ticks after it is metered. The early-release revision can release it one tick sooner (see `Early-release revision`_). A conforming descriptor of a flow with no entry in the calendar passes.
 
 Limits of the rule
 ~~~~~~~~~~~~~~~~~~
@@ -169,7 +169,7 @@ Pipeline
 
 The bucket memory returns the old word when a read and a write of one address meet on one edge. A descriptor read at the end of M1 therefore misses the write-back of the descriptor seven stages ahead, which is in M9 when the reader is in M2, so M2 forwards from M6 to M9. Descriptors one to three stages ahead have not computed their tokens when the reader is in M2, so M5 takes their result directly from M6, M7 or M8. The same holds for the last parked tick, which M8 takes from M9 to M11 when a same-flow descriptor one to three stages ahead parked. The token loop at M5 and the maximum at M8 are one cycle each, so back-to-back descriptors of one flow are accepted every cycle and metered exactly as the rule says.
 
-The drain position that M5 compares against is the calendar's register in the cycle in which the descriptor leaves M5 (see `Drain`_), and ``tick_now`` is taken in the cycle in which it leaves M8. A same-flow descriptor that parked and is still in M6 to M8 counts as an entry without a compare, since its final tick is at least ``tick_now + 2`` while the drain position never passes ``tick_now + 1``.
+The drain position that M5 compares against is the calendar's register in the cycle in which the descriptor leaves M5 (see `Drain`_), and ``tick_now`` is taken in the cycle in which it leaves M8. A same-flow descriptor that parked and is still in M6 to M8 counts as an entry without a compare, since its final tick is at least ``tick_now + 2``, and the drain position never passes ``tick_now + 1`` in the base revision or ``tick_now + 2`` in the early-release revision.
 
 Into M1, a configuration access goes first, then a refresh, then the descriptor in M0. Memory reads and writes happen only in cycles in which the pipeline advances.
 
@@ -273,12 +273,12 @@ Drain
 
 The drain position is the tick of the slot that the drain works on, or, while it is idle, the first slot that it has not searched. A flow has an entry in the calendar while its last parked tick is valid and at or after the drain position.
 
-1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick, and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. It is a pipelined minimum over the queue, the hold, arrivals and the insert steps, four cycles behind its sources, and the search's upper end uses a tick lagged to match, so an insert that has just arrived is never inside the window. After the base moves, the drain waits six cycles with the insert steps empty before it searches. The search takes the bitmap's updates of the same cycle (the clear of a finished slot) and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched. The drain position given to the meter is one cycle late, which errs toward parking.
+1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick (one slot further with the early step of the early-release revision), and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. It is a pipelined minimum over the queue, the hold, arrivals and the insert steps, four cycles behind its sources, and the search's upper end uses a tick lagged to match, so an insert that has just arrived is never inside the window. After the base moves, the drain waits six cycles with the insert steps empty before it searches. The search takes the bitmap's updates of the same cycle (the clear of a finished slot) and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched. The drain position given to the meter is one cycle late, which errs toward parking.
 2. Read the slot's head and tail. The tail read takes the cycle from insert step 2, which waits, unless the insert queue holds eight entries or more, in which case the insert goes first.
 3. Read the next field and the descriptor of the current entry. The next pointer and its word select form the next read address in the following cycle, so the drain moves one entry per cycle. It moves only with a free place reserved in the 4-entry expired queue. Each drained entry's pointer is pushed to the free FIFO.
 4. When the current entry is the slot's tail, clear the slot's bit and search again.
 
-Because inserts target ticks of at least ``tick_now + 2`` and the drain works only up to the current tick, no insert ever targets a slot that the drain works on. The bound keeps the drain from passing a slot that a pending insert will link into, so a flow's entry is never counted as drained before it is.
+In the base revision, because inserts target ticks of at least ``tick_now + 2`` and the drain works only up to the current tick, no insert ever targets a slot that the drain works on. The early-release revision keeps this through the lag of the search limit (see `Search window and tick guard`_). The bound keeps the drain from passing a slot that a pending insert will link into, so a flow's entry is never counted as drained before it is.
 
 Page change and cascade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +290,7 @@ A page ends when the current tick has passed its last slot, the level-0 bitmap i
 3. The lists of the new page cascade, one entry per cycle, through the insert path: read the level-1 list's head and tail, then walk its next fields, inserting each entry into level-0 slot ``128 * list + tick``. Each list's bitmap bit is cleared when its tail has been read.
 4. The insert queue issues again, the drain starts the new page, and ``desc_ready`` may rise.
 
-Waiting for every insert step to empty keeps an insert chosen against the old base from being lost, and keeps a descriptor from entering a level-0 slot ahead of an older entry of its flow that is still to cascade. A cascade takes at most 512 cycles per 14,746-cycle page (at 256 slots), so an entry due in the first ticks of a page can leave up to 512 cycles late, never early. After a long idle period the page base catches up with the current tick at one page per few cycles, with ``desc_ready`` low.
+Waiting for every insert step to empty keeps an insert chosen against the old base from being lost, and keeps a descriptor from entering a level-0 slot ahead of an older entry of its flow that is still to cascade. A cascade takes at most 512 cycles per 14,746-cycle page (at 256 slots), so an entry due in the first ticks of a page can leave up to 512 cycles late, and in the base revision never early. After a long idle period the page base catches up with the current tick at one page per few cycles, with ``desc_ready`` low.
 
 Release
 -------
@@ -300,6 +300,152 @@ The release unit keeps a 16-entry passed queue and a 4-entry expired queue. It m
 Ingress holds ``desc_ready`` low while the passed queue could not take every descriptor in the skid buffer and M0 to M6.
 
 A conforming descriptor accepted on edge ``k`` with nothing ahead of it is offered on ``rel_valid`` by edge ``k + 9``.
+
+Early-release revision
+----------------------
+
+The block is delivered in two revisions. The base revision, signed off as ``twm``, is the design described in the sections above. The early-release revision, signed off as ``twm_eco``, is the same design with one change made on its routed database. When you set ``EARLY_EN`` (bit 0 of ``CTRL``) and the release link has been idle for 16 cycles, the drain may start the next level-0 slot one tick before it is due. The change adds the enable bit, an idle count in the release unit, a register ``early`` in the calendar, one slot at the last stage of the search limit, and the drain-position rule below. The ``ID`` register is the same in both revisions, because a different value would add cells to the read path. You tell the revisions apart by writing 1 to ``EARLY_EN`` and reading it back, since the base revision reads 0.
+
+Idle count
+~~~~~~~~~~
+
+A cycle in which ``rel_valid`` is low is an idle cycle of the release link. The release unit counts consecutive idle cycles in a register that saturates at 16, loaded on every rising edge of ``clk`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle before the edge
+     - Count after the edge
+   * - core reset, or ``EARLY_EN`` clear
+     - 0
+   * - ``rel_valid`` high, with or without a transfer
+     - 0
+   * - ``rel_valid`` low and the count below 16
+     - count + 1
+   * - ``rel_valid`` low and the count at 16
+     - 16
+
+The link is idle while the count is 16. On every edge the calendar sets its register ``early`` when ``EARLY_EN`` is set and the link is idle, and clears it otherwise. Because the count is held at 0 while the bit is clear, at least 16 idle cycles pass between the write that sets ``EARLY_EN`` and the first early step. Fifteen idle cycles followed by one with ``rel_valid`` high give no early step, and the count starts again from 0. The first early descriptor itself raises ``rel_valid``, so ``early`` falls a few cycles after each early step, and the next one needs 16 more idle cycles.
+
+Early step
+~~~~~~~~~~
+
+The end of the search window comes from the tick register through five registers of the limit pipeline (see `Search window and tick guard`_). While ``early`` is set, the last stage adds one slot:
+
+.. code-block:: verilog
+
+   limit_end_q[2] <= (early && limit_end_q[1] < NONE) ? limit_end_q[1] + 1 : limit_end_q[1];
+
+During tick ``T`` the drain may therefore start the slot of tick ``T + 1``. The added slot sits two registers before the search mask, so the one-cycle search loop is unchanged. The rest of the search works as in the base revision:
+
+* The pending-insert bound still clips the window. A slot that a pending insert targets does not go early until that insert has been linked, and then goes with it.
+* The window never reaches past the current page. In the last tick of a page nothing leaves early, because the next tick's slot is still a level-1 list.
+* The drain runs only while no page change is in progress, so no early slot starts during a page stop, a cascade or the settle cycles. A page never ends while a slot is being drained.
+* A slot that the drain has started is drained to its tail, even when ``early`` falls on the way.
+* The floor at M8 stays at ``tick_now + 2``.
+
+In the cycles after ``early`` falls, the window can end below the drain position. In this revision the drain position must keep its definition, so it moves to one past a slot when the drain finishes that slot, and it never moves back within a page. In the base revision the window never ends below the drain position, and the position can follow the window's end. Without the rule the position would fall back to the early slot, and a flow whose entry has already left would count as parked until the tick reaches that slot.
+
+Search window and tick guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows an insert that M8 decides in cycle ``c`` against the tick register of the same cycle, and that tick on its way to the window's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Insert
+     - Tick of cycle ``c``
+   * - ``c``
+     - M8 computes the final tick, at least ``tick_now + 2``
+     - read by M8 as ``tick_now``
+   * - ``c + 1``
+     - arrival register (M9)
+     - limit register
+   * - ``c + 2``
+     - clipped to a level-0 slot
+     - limit stage 0
+   * - ``c + 3``
+     - group minimum
+     - limit stage 1
+   * - ``c + 4``
+     - pair minimum, the bound
+     - limit stage 2, one slot more while ``early`` is set
+   * - ``c + 5``
+     - in the search mask
+     - end of the search mask
+
+In every cycle the mask therefore holds each insert that M8 decided up to the cycle whose tick the window ends at. The inserts that it misses were decided in the cycles since, against that tick or a later one, so their final ticks are at least two slots past the window's tick. The base window ends at that tick and the early window one slot past it, so neither reaches a missing insert, and a flow's entry is never counted as drained before it is.
+
+An early step built on the tick register of the search cycle would need a guard instead. After a tick edge, an insert that M8 decided in the last cycle of the old tick targets the new tick plus one, and it reaches the mask four cycles after the edge. The tick register would then have to hold its value for K = 4 cycles before the window could take the extra slot. The five-cycle lag of the limit already gives that delay after every tick edge, so the early-release revision has no tick guard (K = 0). The lag has one cycle to spare, since the window would still be sound with a lag of four. It has no slot to spare. A window two slots past the lagged tick lets a conforming descriptor overtake a parked one of its flow. The calendar model checks all three cases (see the protocol models, section Early-release revision).
+
+A floor of ``tick_now + 3`` while ``EARLY_EN`` is set would also keep the window clear of new inserts. It is not used, because it changes the compares, distances and multiplexers of the M8 write-back, an estimated 300 cells, which is the whole budget of the change, and the lag makes it unnecessary.
+
+Timing
+~~~~~~
+
+The drain can start the slot of a descriptor whose final tick is ``t`` once the window's tick has reached ``t - 1``, five cycles after the tick register first shows ``t - 1``. The descriptor therefore leaves at most one tick early, never sooner. When the slot of ``t`` is occupied and nothing else holds the drain, the first early descriptor follows the 16th idle cycle as below, where edge ``E`` ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - State after the edge
+   * - ``E``
+     - idle count 16
+   * - ``E + 1``
+     - ``early`` set
+   * - ``E + 2``
+     - last limit stage one slot further
+   * - ``E + 3``
+     - search mask covers the slot, and the search finds it
+   * - ``E + 4``
+     - drain on the slot, head and tail read
+   * - ``E + 5``
+     - head and tail returned, first entry's next field and descriptor read
+   * - ``E + 6``
+     - descriptor returned
+   * - ``E + 7``
+     - descriptor in the expired queue, chosen by the merge
+   * - ``E + 8``
+     - descriptor offered on ``rel_valid``
+
+The path is longer when insert step 2 holds the tail port (with eight or more entries in the insert queue), when the expired queue has no place, or when older passed descriptors are waiting.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Current tick on the last slot of the page
+     - No early step. The next slot is on the next page, which is still in level 1.
+   * - Page stop, cascade or settle cycles
+     - No early slot starts. The early step resumes with the drain on the new page.
+   * - Horizon hold
+     - Early steps go on. A held descriptor targets a later page and does not clip the window.
+   * - Insert queue holding inserts for many cycles
+     - Each queued insert clips the window below its slot. An early slot that one of them targets waits until that insert has been linked.
+   * - Core reset (``rst_n``) while the count runs
+     - ``EARLY_EN``, the count and ``early`` are cleared with the rest of the core. You must set ``EARLY_EN`` again after ``INIT_DONE``.
+   * - AHB-Lite reset (``hresetn``) while the count runs
+     - No effect on ``EARLY_EN``, the count or ``early``. A ``CTRL`` write cut by the reset may or may not take effect.
+   * - ``EARLY_EN`` written 1 while it is set
+     - No change. The count goes on.
+   * - ``EARLY_EN`` cleared
+     - The count and ``early`` are 0 after the next edge. No early slot starts later than the third edge after the core executes the write, and a slot already started is drained to its tail.
+   * - ``EARLY_EN`` set again
+     - The count starts from 0, so 16 idle cycles pass before the next early step.
+   * - ``rel_valid`` high in place of the 16th idle cycle
+     - The count returns to 0. No early step.
+   * - A flow with a parked descriptor and later ones
+     - Order holds. A later descriptor parks while the entry is at or after the drain position, and passes only after the drain has finished the entry's slot, which puts the entry in the expired queue first.
+   * - Entry test and refresh sweep
+     - Both compare the last parked tick with the drain position, which in this revision can be one slot further. An entry whose slot went early stops counting up to one tick sooner, and a refresh may clear its valid bit that much sooner.
+
 
 Registers and clock crossing
 ----------------------------

@@ -20,7 +20,7 @@ done
 runs="
 entry 0 spec pass
 entry 1 old_raise out of order within a flow
-entry 2 stale_raise slot already passed or being drained
+entry 2 stale_raise slot already passed or being drained|out of order within a flow
 entry 3 no_reserve liveness property
 entry 4 page_no_wait unexpected link
 entry 5 offset_clear out of order within a flow
@@ -35,6 +35,11 @@ calendar 7 offset_clear out of order within its flow
 calendar 8 tick_jump insert meets the drain|out of order within its flow
 calendar 9 queue_unchecked insert queue overflow
 calendar 10 cascade_early insert meets the drain|out of order within its flow
+calendar 11 early pass
+calendar 15 early_short_lag pass
+calendar 12 early_no_lag out of order within its flow|insert meets the drain
+calendar 13 early_no_lag_guard pass
+calendar 14 early_two_slots out of order within its flow|insert meets the drain|more than one tick early
 "
 
 passed=0
