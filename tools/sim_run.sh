@@ -4,17 +4,18 @@ set -e
 cd "$(dirname "$0")/.."
 kind=$1
 shift
-out=build/tb/sim
+out=${SIM_OUT:-build/tb/sim}
 mkdir -p "$out"
 
-# Source list
+# Source list, from the checkout or from the patched copy of a revision in SIM_ROOT
+root=${SIM_ROOT:-.}
 list=$out/files.f
-ls tb/models/*.v rtl/macros/*.v rtl/*.v > "$list"
+ls "$root"/tb/models/*.v "$root"/rtl/macros/*.v "$root"/rtl/*.v > "$list"
 
 case "$kind" in
     bench)
         echo "sim_run: bench $*"
-        poppy sim -f "$list" tb/twm_model.sv tb/twm_tb.sv -I tb --top twm_tb --seed 1 "$@" +period_ns=1.111
+        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb --seed 1 "$@" +period_ns=1.111
         ;;
     xcheck)
         echo "sim_run: four-state check after reset"
@@ -22,7 +23,7 @@ case "$kind" in
         ;;
     random_start)
         echo "sim_run: bench from a random start state $*"
-        poppy sim -f "$list" tb/twm_model.sv tb/twm_tb.sv -I tb --top twm_tb -initreg random:7 --seed 7 "$@" +period_ns=1.111
+        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb -initreg random:7 --seed 7 "$@" +period_ns=1.111
         ;;
     *)
         echo "sim_run: unknown kind $kind" >&2
