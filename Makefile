@@ -164,13 +164,14 @@ final: $(FINAL_DIR)/$(DESIGN).gds
 
 # ---- Clock skew, insertion delay and clock-pin slew on the final layout ----
 TT_LIBS := $(call lib_set,TT)
-clock-report: $(FINAL_DIR)/$(DESIGN).odb
+CLOCK_DIR ?= $(FINAL_DIR)
+clock-report: $(CLOCK_DIR)/$(DESIGN).odb
 	@status=0; for mode in func shift; do for corner in ss tt ff; do \
 	    case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
-	    FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_MODE=$$mode \
+	    FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=$$mode \
 	    FLOW_SDC=constraints/$$mode.sdc FLOW_CORNER=$$corner CORNER_LIBS="$$libs" \
-	    $(PNR_RUN) -log $(FINAL_DIR)/clock_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
-	    grep -E '^(clock|CLOCK)' $(FINAL_DIR)/clock_$${mode}_$$corner.log; \
+	    $(PNR_RUN) -log $(CLOCK_DIR)/clock_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+	    grep -E '^(clock|CLOCK)' $(CLOCK_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # ---- Room for the early-release change beside the logic that it touches ----
@@ -232,7 +233,7 @@ handoff:
 	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc); done
 	@if grep -l set_driving_cell $(HANDOFF_WORK)/model/*.sdc; then echo "handoff: FAIL, a driving cell is left in the model's constraints"; exit 1; fi
 	@echo "handoff: simulating the sustained workload on the RTL"
-	@tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \
+	@$(if $(filter eco,$(REVISION)),SIM_ROOT=$(ECO_SRC) SIM_OUT=$(HANDOFF_WORK)/sim) tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \
 	    && grep -q '^BENCH PASS' $(HANDOFF_WORK)/workload.log \
 	    || { tail -20 $(HANDOFF_WORK)/workload.log; echo "handoff: FAIL, the workload did not pass"; exit 1; }
 	@grep -E '^FIGURE' $(HANDOFF_WORK)/workload.log | sed 's/^FIGURE/handoff: workload/'
@@ -375,7 +376,7 @@ unit:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-flow equiv early
+CI_STEPS ?= ci-function ci-eco ci-flow equiv early
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -394,15 +395,27 @@ ci:
 ci-function:
 	signoff run signoff/twm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
+# The early-release revision's bench, on the patched copy of the sources
+ci-eco: eco-rtl
+	signoff run signoff/twm_eco.toml --only design,bench,coverage --out $(CI_DIR)/eco
+
 
 # ---- Sign-off: signoff ----
 # The whole run takes about 20 minutes and up to 36 GB, so run one at a time
 -include checks/checks.mk
+# Both revisions: the base, then the early-release ECO made on the base's routed database.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; signoff run signoff/twm.toml -j 4 --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
-	if [ -f checks/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
-	else $(MAKE) --no-print-directory clock-report || status=1; fi; \
+	@status=0; \
+	echo "signoff: base revision"; \
+	signoff run signoff/twm.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff: early-release revision"; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/twm_eco.toml -D eco=$(ECO_DIR) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 clean:
@@ -424,13 +437,13 @@ ECO_EQUIV_DIR  := $(ECO_DIR)/equiv
 ECO_COPIED     := $(shell find rtl tb -type f | LC_ALL=C sort)
 BASE_FINAL     := $(FINAL_DIR)/$(DESIGN).odb
 
-.PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff
+.PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff own-checks-eco
 
 $(ECO_DIR)/rtl.sha256: $(ECO_PATCHES) $(ECO_COPIED) design.json flow/eco_design.py FORCE
 	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: FAIL, no patch in eco/"; exit 1; }
 	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIED) design.json flow/eco_design.py,$(ECO_SRC))
 
-$(ECO_SRC)/design.json: $(ECO_DIR)/rtl.sha256 | $(BASE_FINAL)
+$(ECO_SRC)/design.json: $(ECO_DIR)/rtl.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	@rm -f $(ECO_DIR)/patch.log; for patch in $(ECO_PATCHES); do \
@@ -447,7 +460,7 @@ eco-rtl: $(ECO_SRC)/design.json
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.v tools/synth.tcl $(SDC_FILES),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
 
-$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/inputs.sha256 | $(BASE_FINAL)
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_SYNTH_DIR)/inputs.sha256
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	@files="$$(LC_ALL=C ls $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.sv 2>/dev/null)"; \
 	echo "eco-synth: $$(echo $$files | wc -w) RTL files"; \
@@ -542,4 +555,11 @@ eco-check-scan: $(ECO_FINAL_DIR)/$(DESIGN).odb
 
 # The ECO revision's sign-off, which reads the files above
 eco-signoff: $(ECO_FINAL_DIR)/$(DESIGN).gds
-	signoff run signoff/twm_eco.toml -D eco=$(ECO_DIR) -j 4 --out build/signoff/twm_eco
+	signoff run signoff/twm_eco.toml -D eco=$(ECO_DIR) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/twm_eco
+
+# The project's own checks on the early-release layout, which must keep the base's pins and order
+ECO_KEEP := $(addprefix -o ,$(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).def \
+	$(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v)
+own-checks-eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	$(MAKE) --no-print-directory $(ECO_KEEP) own-checks CLOCK_DIR=$(ECO_FINAL_DIR) CHECK_STAGE=$(ECO_FINAL_DIR) \
+	    START_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v CHECKS_OUT=build/checks_eco SIM_ROOT=$(ECO_SRC) SIM_OUT=$(ECO_DIR)/sim
