@@ -10,3 +10,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 08,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,,,20% slew margin in the routed repair; same 13 pins, so the repair never saw the scan_en tree (case analysis); whole run stopped after the electrical result
 09,b98ee7c,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,whole run; test-input trees repaired; every check passes, failures only on two stale pending rows; own checks pass
 10,00ea78b,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,whole run of run 09's layout with the pending list empty: SIGNOFF PASS (29 passed); own checks pass
+11,578d2a3,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,base rebuilt with the test inputs free in the flow, resets constant in shift and the search reserve held; every check passes but record (figures moved); own checks pass
