@@ -121,7 +121,7 @@ Early release
 
 In the early-release revision you can set ``EARLY_EN`` (``CTRL`` bit 0) to let a parked descriptor leave up to one tick before its final tick. It never leaves before ``ts_now[47:6]`` has reached its final tick minus one. The block takes such an early step only after ``rel_valid`` has been low for 16 consecutive cycles with ``EARLY_EN`` set. A cycle with ``rel_valid`` high, with or without a transfer, starts the count again from 0, and so do a core reset and a write that clears ``EARLY_EN``. An ``hresetn`` reset leaves the count running.
 
-An early step starts the calendar slot of the next tick, and every descriptor in that slot then leaves, even though the link is busy again after the first one. When the slot is occupied and nothing else is due, the first of them is offered on ``rel_valid`` eight ``clk`` edges after the end of the 16th idle cycle at the earliest. No early step is taken in the last tick of a calendar page, while ``STATUS.CASCADE`` is set, or for a slot that a descriptor still on its way into the calendar will join. Order within a flow is kept as in the base revision.
+An early step starts the calendar slot of the next tick, and every descriptor in that slot then leaves, even though the link is busy again after the first one. When the slot is occupied and nothing else is due, the first of them is offered on ``rel_valid`` eight ``clk`` edges after the end of the 16th idle cycle at the earliest. The step can still start up to four edges after ``rel_valid`` rises again, so an early descriptor can be offered up to eight edges after the first busy cycle, and up to seven edges after the core executes a write that clears ``EARLY_EN``. A ``CTRL`` write is not a configuration access: it takes effect at once, also during the initialization sweep, and never stalls ingress. To tell the revisions apart, write 1 to ``EARLY_EN`` before traffic starts, read it back (the base revision reads 0), and write 0 again unless you want early release. No early step is taken in the last tick of a calendar page, while ``STATUS.CASCADE`` is set, or for a slot that a descriptor still on its way into the calendar will join. Order within a flow is kept as in the base revision.
 
 Timestamp
 ---------

@@ -138,7 +138,7 @@ Limits of the rule
 * The debt limit caps ``wait`` at 2^16 ticks (4.19 ms). A descriptor longer than ``rate * 4.19 ms`` leaves sooner than its rate would allow. The slowest rate that a length supports without that cap is ``length / 4.19 ms``: 2.9 Mb/s at 1,500 bytes, 17.2 Mb/s at 9,000 bytes and 125 Mb/s at 65,535 bytes.
 * A wait beyond the calendar's horizon is not clamped. The descriptor is held (see `Horizon hold`_), which stalls admission for every flow until the horizon reaches its tick. A flow that is offered far more than its rate therefore slows the whole port, and software should keep offered load near the configured rates.
 * The modular arithmetic holds while ``rel_ready`` stays low for less than 2^19 ticks (33.5 ms) with entries in the calendar.
-* An unconfigured flow (all fields zero, the state after reset) parks every descriptor with ``wait = 0``, so each leaves two to three ticks (128 to 192 ns) after it was metered.
+* An unconfigured flow (all fields zero, the state after reset) parks every descriptor with ``wait = 0``, so each leaves two to three ticks (128 to 192 ns) after it was metered, or one to three ticks while ``EARLY_EN`` is set in the early-release revision.
 
 Pipeline
 ~~~~~~~~
@@ -304,7 +304,7 @@ A conforming descriptor accepted on edge ``k`` with nothing ahead of it is offer
 Early-release revision
 ----------------------
 
-The block is delivered in two revisions. The base revision, signed off as ``twm``, is the design described in the sections above. The early-release revision, signed off as ``twm_eco``, is the same design with one change made on its routed database. When you set ``EARLY_EN`` (bit 0 of ``CTRL``) and the release link has been idle for 16 cycles, the drain may start the next level-0 slot one tick before it is due. The change adds the enable bit, an idle count in the release unit, a register ``early`` in the calendar, one slot at the last stage of the search limit, and the drain-position rule below. The ``ID`` register is the same in both revisions, because a different value would add cells to the read path. You tell the revisions apart by writing 1 to ``EARLY_EN`` and reading it back, since the base revision reads 0.
+The block is delivered in two revisions. The base revision, signed off as ``twm``, is the design described in the sections above. The early-release revision, signed off as ``twm_eco``, is the same design with one change made on its routed database. When you set ``EARLY_EN`` (bit 0 of ``CTRL``) and the release link has been idle for 16 cycles, the drain may start the next level-0 slot one tick before it is due. The change adds the enable bit, an idle count in the release unit, a register ``early`` in the calendar, one slot at the last stage of the search limit, and the drain-position rule below. The ``ID`` register is the same in both revisions, because a different value would add cells to the read path. You tell the revisions apart by writing 1 to ``EARLY_EN`` and reading it back, since the base revision reads 0. Do this before traffic starts and write 0 again at once, because the first early step can start 20 cycles after the write.
 
 Idle count
 ~~~~~~~~~~
@@ -336,7 +336,7 @@ The end of the search window comes from the tick register through five registers
 
    limit_end_q[2] <= (early && limit_end_q[1] < NONE) ? limit_end_q[1] + 1 : limit_end_q[1];
 
-During tick ``T`` the drain may therefore start the slot of tick ``T + 1``. The added slot sits two registers before the search mask, so the one-cycle search loop is unchanged. The rest of the search works as in the base revision:
+``NONE`` is ``L0_SLOTS``, the value that the limit stages hold when the window reaches the end of the page. The added slot therefore never takes the window's end, or the drain position, past page base + ``L0_SLOTS``. During tick ``T`` the drain may start the slot of tick ``T + 1``. The added slot sits two registers before the search mask, so the one-cycle search loop is unchanged. The rest of the search works as in the base revision:
 
 * The pending-insert bound still clips the window. A slot that a pending insert targets does not go early until that insert has been linked, and then goes with it.
 * The window never reaches past the current page. In the last tick of a page nothing leaves early, because the next tick's slot is still a level-1 list.
@@ -413,6 +413,8 @@ The drain can start the slot of a descriptor whose final tick is ``t`` once the 
 
 The path is longer when insert step 2 holds the tail port (with eight or more entries in the insert queue), when the expired queue has no place, or when older passed descriptors are waiting.
 
+The early step also outlasts the idle link by a few edges. When ``rel_valid`` is first high after edge ``H``, the count is 0 after ``H + 1``, ``early`` is clear after ``H + 2`` and the extra slot has left the mask after ``H + 4``. Early slots therefore start only from edge ``E + 4`` to edge ``H + 4``, and a descriptor of such a slot is offered from ``E + 8`` to ``H + 8``.
+
 Special cases
 ~~~~~~~~~~~~~
 
@@ -430,13 +432,15 @@ Special cases
    * - Insert queue holding inserts for many cycles
      - Each queued insert clips the window below its slot. An early slot that one of them targets waits until that insert has been linked.
    * - Core reset (``rst_n``) while the count runs
-     - ``EARLY_EN``, the count and ``early`` are cleared with the rest of the core. You must set ``EARLY_EN`` again after ``INIT_DONE``.
+     - ``EARLY_EN``, the count and ``early`` are cleared with the rest of the core, and ``EARLY_EN`` stays 0 until you write it again.
    * - AHB-Lite reset (``hresetn``) while the count runs
      - No effect on ``EARLY_EN``, the count or ``early``. A ``CTRL`` write cut by the reset may or may not take effect.
+   * - ``CTRL`` written during the initialization sweep
+     - The write takes effect when the core executes it, as for any register that is not in the configuration memory. It does not wait for ``INIT_DONE`` and does not stall ingress.
    * - ``EARLY_EN`` written 1 while it is set
      - No change. The count goes on.
    * - ``EARLY_EN`` cleared
-     - The count and ``early`` are 0 after the next edge. No early slot starts later than the third edge after the core executes the write, and a slot already started is drained to its tail.
+     - The count and ``early`` are 0 after the next edge. When the core executes the write at edge ``W``, a slot can still start early up to edge ``W + 3``, so an early descriptor can be offered up to edge ``W + 7``, and a slot already started is drained to its tail. The OKAY response reaches the slave after ``W``.
    * - ``EARLY_EN`` set again
      - The count starts from 0, so 16 idle cycles pass before the next early step.
    * - ``rel_valid`` high in place of the 16th idle cycle
@@ -501,15 +505,15 @@ The bounds on the tree follow from the port budgets and the one-cycle loops:
      - within 5% of the period of the mean register arrival (55.6 ps on ``clk``), at every corner
      - the port budgets count from the mean arrival, so only the spread around it costs budget
    * - Skew of the tree
-     - 30 ps
-     - the due-slot search has 93 ps of slack with ideal clocks, and 60 ps of it is kept for the early-release change
+     - none of its own
+     - the due-slot search's 60 ps reserve for the early-release change first set a bound of 30 ps, but the layout constraints now hold the reserve on the search paths themselves, so the skew is reported and not bounded
    * - Clock-pin slew
      - 60 ps at every pin of the tree, at every corner
      - the kit's sign-off bar at the typical corner, also held at the slow corner, where the builder aims at 50 ps
 
 The drain loop starts and ends at the next-pointer macro's own clock pin, so the tree adds no skew to it. The token loop had 95 ps of slack before the tree and needs no tighter bound.
 
-``make clock-report`` measures the final layout in both modes at the slow, typical and fast corners, and fails where a bound is broken. The figures for ``clk`` in ``func`` (run 09, the same in ``shift``) were:
+``make clock-report`` measures the final layout in both modes at the slow, typical and fast corners, and fails where a bound is broken. The figures for ``clk`` in ``func`` (run 11, the same in ``shift``) were:
 
 .. list-table::
    :header-rows: 1
@@ -521,25 +525,25 @@ The drain loop starts and ends at the next-pointer macro's own clock pin, so the
      - Port registers from the mean (ps)
      - Worst slew (ps)
    * - SS
-     - 241.7 to 270.7
-     - 29.0
-     - 254.5 to 273.7
-     - 17.2
-     - 54.7
+     - 232.1 to 274.0
+     - 41.8
+     - 252.6 to 269.3
+     - 25.8
+     - 53.7
    * - TT
-     - 178.9 to 201.8
-     - 22.8
-     - 189.4 to 202.5
-     - 11.6
-     - 43.4
+     - 172.1 to 201.7
+     - 29.6
+     - 186.6 to 200.0
+     - 17.7
+     - 42.8
    * - FF
-     - 143.3 to 163.5
-     - 20.2
-     - 153.7 to 163.3
-     - 8.4
-     - 38.7
+     - 138.8 to 162.3
+     - 23.5
+     - 150.1 to 162.0
+     - 13.2
+     - 39.0
 
-Every pin of both trees is within the slew bound at every corner. The ``hclk`` tree has 87 registers, about 58 ps of insertion and under 2 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
+Every pin of both trees is within the slew bound at every corner. The ``hclk`` tree has 87 registers, about 55 ps of insertion and about 1 ps of skew at SS. The macro latencies rest on the macros' typical-only timing views and are estimates.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Scan chains are per clock domain: eight on ``clk`` and one on ``hclk`` (``scan_in[8]``, ``scan_out[8]``), stitched by placement. ASAP7's scan flop has only QN, so each chain inverts between flops. No synchronizer flop is on a chain.
 
@@ -558,9 +562,9 @@ Floorplan
    * - West
      - ingress, AHB-Lite slave, registers, meter; configuration and bucket macros with their pins facing the meter
    * - Middle
-     - descriptor macros in the north row; next, free, head and tail macros in the south row; calendar and park control between the rows, with the next-pointer macro beside the drain control
+     - descriptor macros in the north row; next, free, head and tail macros in the south row; calendar insert path, pending-insert bound, tick and limit registers, and park control between the rows, with the next-pointer macro beside the drain control
    * - East
-     - release unit, tick register
+     - release unit in the north half, the calendar's bitmaps, search and drain control in the south half
 
 Each pass-through bit has its north and south pins at the same x, spread evenly along the edges, so that its wires run straight on M5 and M7 over the macros, whose obstructions end at M4. Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 straps over the macros' M4 rails, M6 and M7 straps, and an M8 and M9 mesh that carries the block's supply pins.
 
@@ -569,6 +573,61 @@ The outline is twice as wide as tall at 50% starting utilization. Its derivation
 The outline is frozen at 186.84 x 93.42 um (17,455 um2, 338 rows). The floorplan check holds the synthesized cells and macros within one point of 50% of the core (16,854 um2), that is within 169 um2 of cell area. That allows for small differences between syntheses of one RTL and for the early-release change, whose at most 300 cells at the mean cell area of 0.16 um2 add about 50 um2 (0.3 points). The same check runs in CI on the placed design and at sign-off on the final one, together with the check of each port's edge against the interface description.
 
 The planned 48,000 cells were an estimate. The first synthesis gave 29,107 cells at 256 slots and 31,266 at 384, so ``L0_SLOTS`` is 384, the setting nearest the estimate. It changes only the horizon (1.057 ms, 42 level-1 pages).
+
+Room for the early-release change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early-release change is placed and routed into the frozen base layout, so the base must leave room beside the logic that it touches. It adds about 110 cells, some 20 of them scan flops, which take about 1,140 placement sites (17 um2). ``make room`` measures the room on the final layout: it finds each group's registers by name and their gates by a walk through the netlist, then counts the free sites and the global router's track use within 5 and 10 um of the group's cells, and times the registers at SS. Track use counts blocked tracks as used, so a gcell over a macro reads 100% on M2 to M4. The figures of run 11 follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Free sites within 5 um (in gaps for a scan flop)
+     - Utilization within 5 and 10 um
+     - Tracks used on M2, M3, M4 within 5 um
+     - Setup slack into the registers at SS (ps)
+     - Sites needed
+   * - Limit pipeline
+     - ``u_calendar.u_bound.limit_end_q``, stages 0, 1, 2
+     - 32,753 (20,304)
+     - 49%, 50%
+     - 76%, 68%, 63%
+     - 64.5, 579.6, 579.3
+     - 590
+   * - Tick and limit registers
+     - ``u_calendar.tick_q``, ``limit_q``
+     - 37,376 (22,244)
+     - 50%, 55%
+     - 76%, 68%, 61%
+     - 358.0, 800.5
+     - 200
+   * - Release output
+     - ``u_release.head_valid_q``, ``spare_valid_q``, ``release_q``
+     - 11,597 (6,290)
+     - 57%, 53%
+     - 78%, 66%, 58%
+     - 263.5 or more
+     - 227
+   * - Control bit
+     - ``u_regs.rdata_q[0]``, ``wdata_q[0]``
+     - 22,098 (10,620)
+     - 59%, 57%
+     - 77%, 70%, 57%
+     - 268.4
+     - 59
+   * - Due-slot search
+     - ``u_calendar.l0_bits``, ``u_bound.mask``, ``drain_slot``, ``current_slot``
+     - 76,636 (35,694)
+     - 58%, 54%
+     - 79%, 72%, 65%
+     - 124.2 (``drain_slot``)
+     - 68
+
+The whole core is at 55% with 3.7% of its gcell layers full, and the channel between the macro rows at 60% with 5.6% full. The search logic sits mostly east of the tail macro rather than in the channel, which holds the insert queue, the bound's clipping registers, the meter's last stages and the tick, limit and base registers. The change needs about one site in 30 of those free beside its groups, and a trial that dropped 112 cells at the centres of their groups and legalized them with the base locked moved no base cell (at most 8.3 um of displacement for a new cell), against a budget of 435 cells moved (1% of the instances). The due-slot search keeps 64 ps over its 60 ps reserve.
+
+So the base layout keeps its density and gets no blockage, padding or spare cells. Two alternatives were placed and routed globally on run 10's floorplan: a partial blockage of 50% over the channel took the search from 92.6 to 79.7 ps, and four sites of padding beside the change's registers took it to 66.6 ps, each spending most of the reserve for room that is already there. Spare cells would save no routing, since the change may add a gate on any layer, and spare flops would need clock and scan connections in the frozen tree. Put new logic beside the limit pipeline between its stages 0 and 1 or 1 and 2, where the registers have over 500 ps of slack, not ahead of stage 0 (64.5 ps).
 
 Timing budget
 -------------
