@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading it against the requirements alone, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each row below is a fault shown with a concrete failing case. The first ten came from the first review and the next four from the second. The last three were found by the protocol models (:doc:`models`) after the plan was fixed, and were reviewed in the same way. Every fix is in the specification, and each row names the test or run that covers it. Test names are those of the testbench runs and the project's own tests, listed in the verification notes of the README.
+The plan was reviewed twice, by reading it against the requirements alone, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each row below is a fault shown with a concrete failing case. The first ten came from the first review and the next four from the second. The last three were found by the protocol models (:doc:`models`) after the plan was fixed, and were reviewed in the same way. The early-release change was reviewed in the same way, against the requirements and the changed specification alone (rows E1 to E6), and the early-release top of the calendar model found three more points (rows M4 to M6). Every fix is in the specification, and each row names the test or run that covers it. Test names are those of the testbench runs and the project's own tests, listed in the verification notes of the README.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,48 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - major
      - After the last cascade step the drain waits until the insert steps have been empty for six cycles, which covers the bound's four-cycle lag.
      - calendar model; bench run ``test=model_cases``
+   * - E1
+     - The early step compared the limit with ``NONE`` without defining it. Read as the last slot of the page, a window that ends on the last slot takes the extra slot to page base + ``L0_SLOTS``, the drain position passes the page end in the last tick of a page, and the first slot of the next page, still a level-1 list, counts as drained.
+     - major
+     - ``NONE`` is ``L0_SLOTS``, the value that the limit stages hold when the window reaches the end of the page, so the extra slot never takes the window or the drain position past the page. Nothing leaves early in the last tick of a page.
+     - bench step ``early_pages`` (early slots on both sides of page edges, through page changes and cascades)
+   * - E2
+     - The text said that a busy link ends the early step. A step can still start on the fourth edge after ``rel_valid`` first rises, because the idle count, ``early`` and the limit stage each take an edge, so a user who sees one descriptor offered and counts on the next ones being on time sees a second early slot start.
+     - minor
+     - The specification gives the edges: early slots start from ``E + 4`` to ``H + 4``, and their descriptors are offered from ``E + 8`` to ``H + 8``. A started slot drains to its tail.
+     - bench step ``early_idle`` (15 and 16 idle cycles, a transfer in the 16th, the first early offer at ``E + 8``)
+   * - E3
+     - A write that clears ``EARLY_EN`` did not say when early steps stop. The register changes on the edge that executes the write, and ``early`` and the limit stage follow, so an early descriptor can still be offered seven edges later.
+     - minor
+     - The interface description gives the seven edges after the core executes the clearing write, and the bench allows an early step only where the register could have been set.
+     - bench step ``early_enable`` (the bit set and cleared in mid-traffic)
+   * - E4
+     - It was open whether a ``CTRL`` write is a configuration access. If it were, it would wait for the initialization sweep and stall ingress for a cycle, which the base revision's ``CTRL`` write never did.
+     - minor
+     - A ``CTRL`` write is not a configuration access. It takes effect at once, also during the initialization sweep, and never stalls ingress.
+     - bench steps ``early_enable`` and ``early_resets`` (writes during the sweep and around each reset)
+   * - E5
+     - Software tells the revisions apart by writing 1 to ``EARLY_EN`` and reading it back. Left at 1, the early-release revision releases early from then on, though the customer has not approved its conformance accuracy.
+     - major
+     - The specification and the interface description tell you to write 0 again at once unless you want early release, and to do the check before traffic starts, because an early step can start 20 cycles after the write.
+     - bench run ``test=config`` (the revision check, then ``CTRL`` reads 0 after the second write)
+   * - E6
+     - The limits of the rule said that an unconfigured flow leaves two to three ticks after metering. With ``EARLY_EN`` set its slot can go one tick early, so it can leave after one tick.
+     - minor
+     - The limits give one to three ticks while ``EARLY_EN`` is set.
+     - bench step ``early_cases`` (unconfigured flow 6, which parks with wait 0)
+   * - M4
+     - An early window built on the tick register of the search cycle reaches slot ``t + 1`` in the first cycle of tick ``t``. An insert that M8 decided in the last cycle of tick ``t - 1`` targets that slot and is not yet in the bound register, so the drain position passes it and a conforming descriptor of the flow overtakes the parked one.
+     - critical
+     - The early step adds its slot at the last stage of the search limit, which lags the tick register by five cycles, as long as the bound lags M8. The revision needs no tick guard, and the floor stays at ``tick_now + 2``.
+     - calendar model (``early_no_lag``, ``early_no_lag_guard``, ``early_short_lag``); bench step ``early_cases`` (``model_early_tick_edge.txt``)
+   * - M5
+     - A window two slots past the lagged tick reaches a slot that an insert decided against the window's own tick can target, and the drain position passes it before the bound holds it.
+     - critical
+     - The early step adds exactly one slot.
+     - calendar model (``early_two_slots``); bench step ``early_cases`` (``model_early_one_slot.txt``)
+   * - M6
+     - After an early step the window shrinks again when ``early`` falls. The drain position, which follows the window's end after a search that finds nothing, falls back to the slot just drained, and a flow whose entry has already left counts as parked until the tick reaches that slot, so a conforming descriptor parks.
+     - minor
+     - The drain position moves to one past a finished slot and never moves back within a page.
+     - calendar model (early-release top, drain-position invariant); bench step ``early_cases`` (later descriptors of a flow sent around the early release of its parked one)

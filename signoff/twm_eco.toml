@@ -38,18 +38,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 # The base revision's routed layout, fill included, with what the ECO may not touch
 # New flops join existing clock leaves, so the tree gains sinks but no cells.
-# The gates that fed the old next state of limit_end_q[2] and rdata_q[0] drive
-# nothing after the patch and are removed. make eco prints the removed cells
-# ("eco: removed"), and this list must follow it whenever eco/rtl.patch changes.
+# The gates that fed the old next state of limit_end_q[2], window_end and
+# rdata_q[0] drive nothing after the patch and are removed. make eco prints
+# the removed cells ("eco: removed"), and this list must follow it whenever
+# eco/rtl.patch changes.
 [frozen]
 start = "build/flow/final/twm.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "u_calendar.early_q*",
-    "u_calendar.tick_age_q*",
+    "u_calendar.early*",
     "u_regs.early_en_q*",
     "u_release.idle_count_q*",
     "_34632_", "_34635_", "_34641_", "_34642_", "_34647_", "_34649_", "_34650_", "_34651_",
+    "_50243_", "_50244_", "_50245_",
     "_50394_", "_50395_", "_50396_", "_50397_", "_50398_", "_50399_", "_50400_", "_50401_", "_50402_",
 ]
 reason = "the early-release flops are new sinks on existing clock leaves, and the listed gates of the old next-state logic were left without a load by the patch and removed"
@@ -113,7 +114,7 @@ load_ff = 5
 [power]
 workload = "test=workload"
 
-# ECO size: at most 300 cells added, and at most 1% of the base's 40,409 placed
+# ECO size: at most 300 cells added, and at most 1% of the base's 39,687 placed
 # cells moved
 [[goal]]
 figure = "cells_added"
@@ -121,4 +122,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 404
+max = 396

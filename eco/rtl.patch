@@ -1,0 +1,221 @@
+diff -ru a/rtl/twm_cal_bound.v b/rtl/twm_cal_bound.v
+--- a/rtl/twm_cal_bound.v
++++ b/rtl/twm_cal_bound.v
+@@ -11,6 +11,8 @@
+     input  wire [35:0]         slots,
+     input  wire [19:0]         base,
+     input  wire [19:0]         limit,
++    input  wire                early,
++    input  wire                page_run,
+ 
+     output reg  [L0_SLOTS-1:0] mask,
+     output reg  [9:0]          window_end,
+@@ -123,13 +125,25 @@
+                 limit_end_q[0] <= NONE;
+             end
+             limit_end_q[1] <= limit_end_q[0];
+-            limit_end_q[2] <= limit_end_q[1];
++            limit_end_q[2] <= (early && limit_end_q[1] < NONE) ? limit_end_q[1] + 10'd1 : limit_end_q[1];
+             passed_q <= {passed_q[1:0], limit_offset >= SLOTS_TICKS};
+ 
+             for (i = 0; i < L0_SLOTS; i = i + 1) begin
+                 mask[i] <= end_slot > i[9:0];
+             end
+-            window_end <= end_slot;
++
++            // Hold the highest window end while the page runs
++            // The drain position takes window_end after a search that finds
++            // nothing. When early falls the limit ends one slot lower again,
++            // and the position must not move back to a slot already drained.
++            // Only the limit can fall below the held end, since the bound
++            // never does.
++            if (page_run && limit_end_q[2] < window_end) begin
++                window_end <= window_end;
++            end else begin
++                window_end <= end_slot;
++            end
++
+             none_pending <= bound == NONE;
+             page_passed <= passed_q[2];
+         end
+diff -ru a/rtl/twm_calendar.v b/rtl/twm_calendar.v
+--- a/rtl/twm_calendar.v
++++ b/rtl/twm_calendar.v
+@@ -26,7 +26,11 @@
+     output wire        exp_valid,
+     output wire [63:0] exp_data,
+     input  wire        exp_credit_return,
+-    output wire        res_return_free
++    output wire        res_return_free,
++
++    // Early release
++    input  wire        early_en,
++    input  wire        link_idle
+ );
+ 
+     // Wheel sizes
+@@ -400,6 +404,17 @@
+         end
+     end
+ 
++    // Early step while the release link is idle
++    reg early;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            early <= 1'b0;
++        end else begin
++            early <= early_en && link_idle;
++        end
++    end
++
+     // Pending-insert bound, four cycles behind its sources
+     twm_cal_bound #(
+         .L0_SLOTS (L0_SLOTS)
+@@ -413,6 +428,8 @@
+         .slots        ({s3_list, sb_list, sa_slot, s1_offset[8:0]}),
+         .base         (base_q),
+         .limit        (limit_q),
++        .early        (early),
++        .page_run     (page_state == P_RUN),
+         .mask         (window_mask),
+         .window_end   (window_end),
+         .none_pending (none_pending),
+diff -ru a/rtl/twm_regs.v b/rtl/twm_regs.v
+--- a/rtl/twm_regs.v
++++ b/rtl/twm_regs.v
+@@ -27,6 +27,8 @@
+     input  wire        park_count_pulse,
+     input  wire        release_count_pulse,
+ 
++    output wire        early_en,
++
+     output wire        cfg_req,
+     output wire        cfg_write,
+     output wire [7:0]  cfg_flow,
+@@ -97,6 +99,7 @@
+     wire memory_write = write_q & (addr_q == ADDR_CFG_HI);
+     wire memory_op    = memory_read | memory_write;
+ 
++    wire write_ctrl   = executing & write_q & (addr_q == ADDR_CTRL);
+     wire write_status = executing & write_q & (addr_q == ADDR_STATUS);
+     wire write_flow   = executing & write_q & (addr_q == ADDR_CFG_FLOW);
+     wire write_low    = executing & write_q & (addr_q == ADDR_CFG_LO);
+@@ -212,6 +215,17 @@
+         end
+     end
+ 
++    // Control
++    reg early_en_q;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            early_en_q <= 1'b0;
++        end else if (write_ctrl) begin
++            early_en_q <= wdata_q[0];
++        end
++    end
++
+     // Status
+     reg hold_seen_q;
+ 
+@@ -280,7 +294,7 @@
+     always @(*) begin
+         case (addr_q)
+             ADDR_ID:            read_value = ID_VALUE;
+-            ADDR_CTRL:          read_value = 32'd0;
++            ADDR_CTRL:          read_value = {31'd0, early_en_q};
+             ADDR_STATUS:        read_value = status;
+             ADDR_HOLD_COUNT:    read_value = hold_count;
+             ADDR_ADMIT_COUNT:   read_value = admit_count;
+@@ -312,6 +326,7 @@
+ 
+     assign ack_toggle = ack_toggle_q;
+     assign ack_rdata  = rdata_q;
++    assign early_en   = early_en_q;
+     assign cfg_req    = cfg_req_q;
+     assign cfg_write  = write_q;
+     assign cfg_flow   = cfg_flow_q;
+diff -ru a/rtl/twm_release.v b/rtl/twm_release.v
+--- a/rtl/twm_release.v
++++ b/rtl/twm_release.v
+@@ -15,7 +15,10 @@
+ 
+     output wire        pcredit_return_pop,
+     output wire        exp_credit_return,
+-    output wire        release_count_pulse
++    output wire        release_count_pulse,
++
++    input  wire        early_en,
++    output wire        link_idle
+ );
+ 
+     // Pointers carry one wrap bit above the index
+@@ -154,10 +157,23 @@
+         end
+     end
+ 
++    // Count idle cycles of the release link
++    // The count stops at 16, so bit 4 alone marks an idle link.
++    reg [4:0] idle_count_q;
++
++    always @(posedge clk) begin
++        if (rst | ~early_en | rel_valid) begin
++            idle_count_q <= 5'd0;
++        end else if (~idle_count_q[4]) begin
++            idle_count_q <= idle_count_q + 5'd1;
++        end
++    end
++
+     assign rel_valid           = head_valid_q & ~rst;
+     assign rel_data            = head_data_q;
+     assign pcredit_return_pop  = pcredit_q;
+     assign exp_credit_return   = exp_credit_q;
+     assign release_count_pulse = release_q;
++    assign link_idle           = idle_count_q[4];
+ 
+ endmodule
+diff -ru a/rtl/twm_top.v b/rtl/twm_top.v
+--- a/rtl/twm_top.v
++++ b/rtl/twm_top.v
+@@ -123,6 +123,10 @@
+     wire        exp_credit_return;
+     wire        release_count_pulse;
+ 
++    // Early release
++    wire        early_en;
++    wire        link_idle;
++
+     // Configuration access
+     wire        cfg_req;
+     wire        cfg_write;
+@@ -209,7 +213,9 @@
+         .exp_credit_return (exp_credit_return),
+         .res_return_free   (res_return_free),
+         .hold_pulse        (hold_pulse),
+-        .queue_issue       (queue_issue)
++        .queue_issue       (queue_issue),
++        .early_en          (early_en),
++        .link_idle         (link_idle)
+     );
+ 
+     twm_release u_release (
+@@ -225,7 +231,9 @@
+         .rel_ready           (rel_ready),
+         .pcredit_return_pop  (pcredit_return_pop),
+         .exp_credit_return   (exp_credit_return),
+-        .release_count_pulse (release_count_pulse)
++        .release_count_pulse (release_count_pulse),
++        .early_en            (early_en),
++        .link_idle           (link_idle)
+     );
+ 
+     twm_regs #(
+@@ -252,6 +260,7 @@
+         .pass_count_pulse    (pass_count_pulse),
+         .park_count_pulse    (park_count_pulse),
+         .release_count_pulse (release_count_pulse),
++        .early_en            (early_en),
+         .cfg_req             (cfg_req),
+         .cfg_write           (cfg_write),
+         .cfg_flow            (cfg_flow),
