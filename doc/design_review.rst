@@ -106,7 +106,7 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - The text said that a busy link ends the early step. A step can still start on the fourth edge after ``rel_valid`` first rises, because the idle count, ``early`` and the limit stage each take an edge, so a user who sees one descriptor offered and counts on the next ones being on time sees a second early slot start.
      - minor
      - The specification gives the edges: early slots start from ``E + 4`` to ``H + 4``, and their descriptors are offered from ``E + 8`` to ``H + 8``. A started slot drains to its tail.
-     - bench step ``early_idle`` (15 and 16 idle cycles, a transfer in the 16th, the first early offer at ``E + 8``)
+     - bench model of the idle count and ``early``, which allows an early release only up to ``H + 8``; bench step ``early_idle`` (15 and 16 idle cycles, ``rel_valid`` high in the next cycle with and without a transfer)
    * - E3
      - A write that clears ``EARLY_EN`` did not say when early steps stop. The register changes on the edge that executes the write, and ``early`` and the limit stage follow, so an early descriptor can still be offered seven edges later.
      - minor
@@ -116,7 +116,7 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - It was open whether a ``CTRL`` write is a configuration access. If it were, it would wait for the initialization sweep and stall ingress for a cycle, which the base revision's ``CTRL`` write never did.
      - minor
      - A ``CTRL`` write is not a configuration access. It takes effect at once, also during the initialization sweep, and never stalls ingress.
-     - bench steps ``early_enable`` and ``early_resets`` (writes during the sweep and around each reset)
+     - bench steps ``early_resets`` (a ``CTRL`` write and read that must end before the initialization sweep can end) and ``early_enable`` (single and pipelined ``CTRL`` writes under traffic offered every cycle, with no stall, against a ``CFG_HI`` write that stalls one cycle)
    * - E5
      - Software tells the revisions apart by writing 1 to ``EARLY_EN`` and reading it back. Left at 1, the early-release revision releases early from then on, though the customer has not approved its conformance accuracy.
      - major
