@@ -153,12 +153,17 @@ $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha256
 	$(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
 	@grep -E '^(finish|timing):' $(FINAL_DIR)/finish.log
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
-	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --top $(TOP) \
+# Merge the cells' layouts into the DEF of the folder $(1)
+define gds_merge
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1)/$(DESIGN).def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	@grep -E '^gds: (wrote|.*empty|ERROR)' $(FINAL_DIR)/gds.log
+	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(1)/$(DESIGN).gds > $(1)/gds.log 2>&1 \
+	    || { tail -20 $(1)/gds.log; exit 1; }
+	@grep -E '^gds: (wrote|.*empty|ERROR)' $(1)/gds.log
+endef
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
+	$(call gds_merge,$(FINAL_DIR))
 
 final: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -511,11 +516,7 @@ $(ECO_FINAL_DIR)/$(DESIGN).odb: $(ECO_FINAL_DIR)/inputs.sha256
 	@grep -E '^(eco|timing):' $(ECO_FINAL_DIR)/eco.log | grep -v -E 'stitched|clock leaf'
 
 $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).odb
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_FINAL_DIR)/$(DESIGN).def --top $(TOP) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_FINAL_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
-	@grep -E '^gds: (wrote|.*empty|ERROR)' $(ECO_FINAL_DIR)/gds.log
+	$(call gds_merge,$(ECO_FINAL_DIR))
 
 eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
 

@@ -1,17 +1,13 @@
 # Slack of one mode at one corner
-source flow/settings.tcl
+source flow/corner.tcl
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 
-# Read one corner, the layout and its parasitics
-define_corners $corner
-foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
-read_db $::env(FLOW_INPUT)
+# Read one corner, the layout and its constraints
+read_corner $corner
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)
 
 # Report the worst paths and each one-cycle loop
 set out $::env(FLOW_REPORTS)

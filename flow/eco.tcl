@@ -8,22 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports [file dirname $::env(FLOW_OUTPUT)]
 
-# Give each net's pins and their places as one string
-proc net_shapes {} {
-    set shapes {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-        }
-        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
-
 # Give every logic cell's master, place and orientation
 proc cell_places {} {
     set places {}
@@ -397,24 +381,14 @@ foreach name $new_flops {
 }
 
 # Route the nets whose pins changed or moved
-# The router keeps wires that still reach their old pin places, so every such
-# net loses its wires first.
-set rerouted 0
-foreach {name pins} [net_shapes] {
-    if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
+set rerouted [unroute_changed $old_shapes]
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $rerouted nets routed again, $antennas antenna violations"
 
 # Time the patch on extracted wires, and repair only where it misses
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
-foreach corner $flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+extract_wires
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: after routing, setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -432,17 +406,10 @@ if {$setup < $flow(eco_setup_margin) || $hold < 0} {
         }
     }
     place_only $movable
-    foreach {name pins} [net_shapes] {
-        if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq $pins} continue
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr rerouted
-    }
+    incr rerouted [unroute_changed $before_repair]
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(FLOW_OUTPUT).spef
-    foreach corner $flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+    extract_wires
     puts [format "eco: repair added %d cells, setup %.1f ps, hold %.1f ps" [expr {[llength [$block getInsts]] - $count}] \
         [worst_slack -max] [worst_slack -min]]
 }
@@ -480,10 +447,6 @@ puts "eco: removed [lsort $removed_names]"
 filler_placement $flow(filler_masters)
 global_connect
 check_placement -verbose
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
-write_verilog $::env(FLOW_OUTPUT).v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUTPUT).spef
-foreach corner $flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
+save_stage
+extract_wires
 source flow/report.tcl

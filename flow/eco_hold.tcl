@@ -7,21 +7,6 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 set block [ord::get_db_block]
 set mode $::env(FLOW_MODE)
 
-# Give each net's pins and their places as one string
-proc net_shapes {} {
-    set shapes {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
-
 # Extract the routed wires and give the worst setup and hold slack over both corners
 proc extract_and_time {} {
     extract_wires
@@ -149,16 +134,8 @@ for {set round 1} {$round <= $flow(eco_rounds) && ($round == 1 || $setup < $flow
     detailed_placement
     check_placement -verbose
 
-    # Take the wires off every net whose pins changed or moved, and route them again
-    # The router keeps wires that still reach their old pin places, which would
-    # leave opens on a net whose cell was resized or moved.
-    set changed 0
-    foreach {name pins} [net_shapes] {
-        if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] eq $pins} continue
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr changed
-    }
+    # Route again every net whose pins changed or moved
+    set changed [unroute_changed $old_shapes]
     global_route -end_incremental
     detailed_route -output_drc [file dirname $::env(FLOW_OUTPUT)]/eco_${mode}_drc.rpt -verbose 1
 

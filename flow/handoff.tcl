@@ -1,12 +1,7 @@
 # Timing model and abstract for hand-off
-source flow/settings.tcl
+source flow/corner.tcl
 set corner $::env(FLOW_CORNER)
-
-# Read one corner alone, with the macros' typical views
-define_corners $corner
-foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
-read_db $::env(FLOW_INPUT)
-read_spef $::env(FLOW_SPEF)
+read_corner $corner
 
 # Read the functional constraints without input drivers
 # A driving cell on the clock port would be counted into every arc of the model,

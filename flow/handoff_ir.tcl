@@ -1,13 +1,8 @@
 # Power and static drop for hand-off
-source flow/settings.tcl
+source flow/corner.tcl
 set corner $::env(FLOW_CORNER)
 set reports $::env(HANDOFF_REPORTS)
-
-# Read the typical corner, the final layout and its parasitics
-define_corners $corner
-foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
-read_db $::env(FLOW_INPUT)
-read_spef $::env(FLOW_SPEF)
+read_corner $corner
 
 # Set wire values as the flow does, since the kit gives M8 and M9 no resistance
 source $::env(PLATFORM_DIR)/setRC.tcl

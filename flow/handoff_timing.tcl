@@ -1,14 +1,9 @@
 # Timing reports for hand-off
-source flow/settings.tcl
+source flow/corner.tcl
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 set reports $::env(HANDOFF_REPORTS)
-
-# Read one corner alone, with the macros' typical views
-define_corners $corner
-foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
-read_db $::env(FLOW_INPUT)
-read_spef $::env(FLOW_SPEF)
+read_corner $corner
 
 # Read the mode's constraints as they are signed off
 set ::clock_tree_built 1

@@ -85,3 +85,33 @@ proc extract_wires {} {
     write_spef $::env(FLOW_OUTPUT).spef
     foreach corner $::flow(corners) { read_spef -corner $corner $::env(FLOW_OUTPUT).spef }
 }
+
+# Give each net's pins and their places as one string
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# Take the wires off every net whose pins changed or moved since old_shapes
+# The router keeps wires that still reach their old pin places, which would
+# leave opens on a net whose cell was resized or moved.
+proc unroute_changed {old_shapes} {
+    set changed 0
+    foreach {name pins} [net_shapes] {
+        if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed
+    }
+    return $changed
+}
