@@ -2,16 +2,32 @@ name,figure,value
 twm,bench_admit_per_cycle,0.9801
 twm,bench_cycles,44120
 twm,bench_release_per_cycle,0.9904
-twm,cell_area_um2,6348.89
+twm,cell_area_um2,6303.69
 twm,core_area_um2,16853.9
 twm,die_area_um2,17454.6
-twm,excepted_endpoints,5042
-twm,exceptions,10
-twm,hold_slack_ns,0.009839
+twm,excepted_endpoints,322
+twm,exceptions,11
+twm,hold_slack_ns,0.008304
 twm,max_delays_ns,1
 twm,period_ns,1.111
-twm,power_mw,98.6583
-twm,setup_slack_ns,0.004588
+twm,power_mw,98.62
+twm,setup_slack_ns,0.052321
 twm,synth_cells,31318
-twm,timed_endpoints,38871
-twm,wire_length_um,301869
+twm,timed_endpoints,38867
+twm,wire_length_um,317779
+twm_eco,bench_admit_per_cycle,0.9801
+twm_eco,bench_cycles,44120
+twm_eco,bench_release_per_cycle,0.9904
+twm_eco,cell_area_um2,6320.65
+twm_eco,core_area_um2,16853.9
+twm_eco,die_area_um2,17454.6
+twm_eco,excepted_endpoints,324
+twm_eco,exceptions,11
+twm_eco,hold_slack_ns,0.008303
+twm_eco,max_delays_ns,1
+twm_eco,period_ns,1.111
+twm_eco,power_mw,98.638
+twm_eco,setup_slack_ns,0.052286
+twm_eco,synth_cells,31784
+twm_eco,timed_endpoints,38896
+twm_eco,wire_length_um,320736
