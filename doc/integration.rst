@@ -1,9 +1,9 @@
 Gniezno-TWM integration
 =======================
 
-Gniezno-TWM is a traffic meter for one 400GbE transmit port. It is delivered as one flat hard block, ``twm_top``, in ASAP7. The block is 186.84 um wide and 93.42 um tall and contains 40,409 placed cells and 11 SRAM macros. It runs on the core clock ``clk`` at 900 MHz and on the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. The function and the registers are described in the Gniezno-TWM specification and the Gniezno-TWM interface description.
+Gniezno-TWM is a traffic meter for one 400GbE transmit port. It is delivered as one flat hard block, ``twm_top``, in ASAP7. The block is 186.84 um wide and 93.42 um tall and contains 11 SRAM macros and 39,687 placed cells in the base revision (39,840 in the early-release revision). It runs on the core clock ``clk`` at 900 MHz and on the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. The function and the registers are described in the Gniezno-TWM specification and the Gniezno-TWM interface description.
 
-The base revision was signed off in run 10. The early-release revision has not been laid out yet, so every figure below is that of the base revision unless a section says otherwise.
+The base revision was signed off in run 14 and the early-release revision in run 15. The early-release revision was made on the routed base with the outline, pins, power grid and clock tree frozen, so the placement, pins and supply straps below are those of both. Where the figures of the two revisions differ, a table gives both, the base revision's first.
 
 Placement and neighbours
 ------------------------
@@ -36,7 +36,7 @@ The block is placed unrotated (orientation N), since its pins were placed for th
 
 Inside the block the ingress, the AHB-Lite slave, the registers and the meter sit in the west, the macros in the middle, and the release unit and the timestamp register in the east. The pass-through bus crosses the block from north to south through two register stages of its own, in 5.13 um bands along both edges, so you need no channel around the block for it.
 
-The abstract blocks M1 to M8 over the whole outline. Route the chip's signals around the block. The chip's supply reaches the block on M9 only (see `Supply pins and static drop`_).
+The abstract blocks M1 to M9 over the whole outline. Route the chip's signals around the block. The chip's supply reaches the block on M9 only (see `Supply pins and static drop`_).
 
 Pins and their order
 --------------------
@@ -61,7 +61,7 @@ Each hand-off holds two pin-order files, ``pins_west.csv`` and ``pins_east.csv``
    * - ``position_um``
      - centre of the pin, in um from the block's south edge
 
-The neighbour should place its own pins in the same order and at the same heights, so that the wires between the blocks run straight on M4. On the west edge ``clk`` is at 14.508 um and ``hclk`` at 75.852 um, both on M4 (run 10 layout). The order of all 1,474 signal pins, north and south included, is kept with the sign-off configuration as ``signoff/pins.csv``, and the project's pin check holds every layout to it. On the north and south edges each pass-through bit has its two pins at the same x, so a bus that crosses the block stays on its track (592 bits aligned in run 10).
+The neighbour should place its own pins in the same order and at the same heights, so that the wires between the blocks run straight on M4. On the west edge ``clk`` is at 14.508 um and ``hclk`` at 75.852 um, both on M4 in both revisions. The order of all 1,474 signal pins, north and south included, is kept with the sign-off configuration as ``signoff/pins.csv``, and the project's pin check holds every layout to it. On the north and south edges each pass-through bit has its two pins at the same x, so a bus that crosses the block stays on its track (592 bits aligned in both revisions, runs 14 and 15). The pin-order files of the two hand-offs are identical (compared with ``cmp``), so your neighbours need only one set.
 
 Clocks and port budgets
 -----------------------
@@ -121,9 +121,9 @@ The block signs off each port against a budget, which is the part of the cycle t
      - 445 in ``func``, 2,000 in ``shift``
      - 445 in ``func``, 2,000 in ``shift``
 
-Sign-off drove every input with a BUFx4_ASAP7_75t_R, loaded every output with 5 fF and derated cells and wires by 5%. The registers on port paths lie within 17.2 ps of the mean arrival at SS, 11.6 ps at TT and 8.4 ps at FF (run 09, the layout of run 10).
+Sign-off drove every input with a BUFx4_ASAP7_75t_R, loaded every output with 5 fF and derated cells and wires by 5%. The registers on port paths lie within 25.8 ps of the mean arrival at SS, 17.7 ps at TT and 13.2 ps at FF in run 14, and within 25.9 ps, 17.7 ps and 13.3 ps in run 15.
 
-To meet the budgets, balance your clock tree so that the block's mean register arrival lines up with the registers of its neighbours. The Liberty models carry the insertion delay from an ideal edge at the clock port. Your own driver of the clock port adds to it, which is why the sign-off figures, taken with the BUFx4 driver, are about 20 ps longer at SS.
+To meet the budgets, balance your clock tree so that the block's mean register arrival lines up with the registers of its neighbours. The Liberty models carry the insertion delay from an ideal edge at the clock port. Your own driver of the clock port adds to it, which is why the sign-off figures, taken with the BUFx4 driver, are about 22 ps longer at SS.
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +134,22 @@ To meet the budgets, balance your clock tree so that the block's mean register a
      - ``clk`` register insertion at sign-off (ps)
      - ``clk`` skew at sign-off (ps)
    * - SS
-     - 236.7
-     - 47.3
-     - 241.7 to 270.7
-     - 29.0
+     - 235.5, 235.6
+     - 43.7
+     - 232.1 to 274.0, 232.2 to 274.1
+     - 41.8, 42.0
    * - TT
-     - 177.9
-     - 35.7
-     - 178.9 to 201.8
-     - 22.8
+     - 176.9, 177.0
+     - 33.2
+     - 172.1 to 201.7, 172.1 to 201.8
+     - 29.6, 29.7
    * - FF
-     - 144.8
-     - 29.0
-     - 143.3 to 163.5
-     - 20.2
+     - 143.9, 144.0
+     - 27.2
+     - 138.8 to 162.3
+     - 23.5
 
-The model figures come from the hand-off of the run 10 layout, and each hand-off prints them again and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The sign-off figures are from the clock report of run 09. The ``hclk`` tree has 87 registers and under 2 ps of skew at SS. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
+The model figures come from the hand-offs of the run 14 and run 15 layouts, and each hand-off prints them again and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The sign-off figures are from the clock reports of runs 14 and 15. The seven flops that the ECO added hang on existing ``clk`` leaves, which moves the ``clk`` figures by 0.2 ps at most. The ``hclk`` tree has 87 registers and 1.1 ps of skew at SS in both revisions. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
 
 Resets
 ------
@@ -213,54 +213,80 @@ In ``shift`` both clocks run at 100 MHz at most. ``test_mode`` routes the reset 
 
    * - Chain
      - Clock
-     - Flops
-     - Data at ``scan_out``
+     - Flops, base
+     - Flops, early release
+     - Data at ``scan_out``, base
+     - Data at ``scan_out``, early release
    * - 0
      - ``clk``
      - 1,098
+     - 1,098
      - as shifted in
-   * - 1 to 7
+     - as shifted in
+   * - 1 to 3
      - ``clk``
      - 1,099 each
+     - 1,099 each
+     - inverted
+     - inverted
+   * - 4
+     - ``clk``
+     - 1,099
+     - 1,105
+     - inverted
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,099
+     - 1,100
+     - inverted
+     - as shifted in
+   * - 6, 7
+     - ``clk``
+     - 1,099 each
+     - 1,099 each
+     - inverted
      - inverted
    * - 8
      - ``hclk``
      - 81
+     - 81
+     - inverted
      - inverted
 
-A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``shift`` cycles as the chain has flops. ASAP7's scan flop has only an inverted output, so whether a chain inverts depends on its stitching. The table gives the chains of the run 10 layout, which the project's scan shift check traced and flushed with no wrong bit. Every flop is on a chain except the synchronizer flops. In a capture cycle the tester may drive a reset low to test the reset logic, changing it at least one test clock period (10 ns) before the capture edge and holding it until after that edge (Gniezno-TWM specification, section Resets). Only ``func`` and ``shift`` are signed off, so capture is not timed.
+A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``shift`` cycles as the chain has flops. ASAP7's scan flop has only an inverted output, so whether a chain inverts depends on its stitching. The table gives the chains of runs 14 and 15, which the project's scan shift check traced and flushed with no wrong bit. The ECO put its seven new flops on chains 4 and 5, so those two chains are longer in the early-release revision and chain 5 no longer inverts. Your scan patterns must therefore match the revision that you take. Every flop is on a chain except the synchronizer flops. In a capture cycle the tester may drive a reset low to test the reset logic, changing it at least one test clock period (10 ns) before the capture edge and holding it until after that edge (Gniezno-TWM specification, section Resets). Only ``func`` and ``shift`` are signed off, so capture is not timed.
 
 Supply pins and static drop
 ---------------------------
 
 ``VDD`` and ``VSS`` each have 17 vertical straps on M9, 1.6 um wide, over the full height of the block. The ``VDD`` straps are centred at x = 7.68 um + n * 10.8 um and the ``VSS`` straps at x = 5.08 um + n * 10.8 um, for n from 0 to 16. The horizontal M8 straps are pins too, but the chip feeds the block on the M9 straps, and the drop below is measured from them.
 
-The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64. Measured from the block's M9 pins, the block takes 1.06% (7.4 mV) on its worst rail (run 10). The drop of your grid down to the straps adds to that, so your grid must keep its own drop within the rest of the chip's budget. The block draws 98.6 mW on the sustained workload at TT, of which 84.2 mW is in the macros (run 10). Both figures rest on the macros' typical-only views and are estimates.
+The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64. Measured from the block's M9 pins, the block takes 1.02% (7.1 mV) on its worst rail, ``VSS``, and 0.99% (6.9 mV) on ``VDD``. The drop of your grid down to the straps adds to that, so your grid must keep its own drop within the rest of the chip's budget. The block draws 98.6 mW on the sustained workload at TT, of which 84.2 mW is in the macros. These figures are equal in runs 14 and 15. They rest on the macros' typical-only views and are estimates.
 
-Each hand-off also writes a static drop report of its own for both rails, fed at the M9 pins. Its activity comes from the same sustained workload, simulated on the RTL and annotated at every register, clock gate, macro output and input port of the netlist, with the rest propagated through the logic. It uses the flow's layer resistances, which differ from those of the sign-off command. The hand-off of the run 10 layout gave the following.
+Each hand-off also writes a static drop report of its own for both rails, fed at the M9 pins. Its activity comes from the same sustained workload, simulated on the RTL and annotated at every register, clock gate, macro output and input port of the netlist, with the rest propagated through the logic. It uses the flow's layer resistances, which differ from those of the sign-off command. The hand-offs of the run 14 and run 15 layouts gave equal figures, as did the two sign-off runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Hand-off
-     - Sign-off, run 10
+     - Sign-off, runs 14 and 15
    * - Power at TT, macro allowance included
      - 103.0 mW
      - 98.6 mW
    * - Static drop, ``VDD``
-     - 1.42% (9.96 mV)
-     - 1.06% (7.4 mV), worst rail
+     - 1.26% (8.85 mV)
+     - 0.99% (6.9 mV)
    * - Static drop, ``VSS``
      - 1.24% (8.66 mV)
-     - below the ``VDD`` figure, not recorded apart
+     - 1.02% (7.1 mV)
 
-Propagating activity through the logic overestimates the combinational power, which accounts for most of the 4.4 mW difference. Use the sign-off figure for the chip's budget, and the hand-off reports to see where the drop is largest (a clock leaf buffer near x = 60 um, y = 65 um, on ``VDD``).
+Propagating activity through the logic overestimates the combinational power, which accounts for most of the 4.4 mW difference. Use the sign-off figure for the chip's budget, and the hand-off reports to see where the drop is largest. The hand-off and sign-off find it at the same two macros in both revisions, the park buffer's first descriptor macro (``u_calendar.u_park.u_desc_ram0``) at x = 66.2 um, y = 68.8 um on ``VDD`` and the first bucket macro (``u_meter.u_bucket_ram0``) at x = 49.4 um, y = 68.4 um on ``VSS``.
 
 Views
 -----
 
-``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and the base hand-off takes about 40 s.
+``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and each hand-off takes about 45 s.
 
 .. list-table::
    :header-rows: 1
@@ -297,34 +323,41 @@ Each timing model was written in a session that had only its own corner loaded, 
 
    * - Mode
      - Corner
-     - Worst setup slack (ps)
-     - Worst hold slack (ps)
+     - Worst setup slack, base (ps)
+     - Worst setup slack, early release (ps)
+     - Worst hold slack, both (ps)
    * - ``func``
      - SS
-     - 39.9
-     - 32.4
+     - 15.4
+     - 15.4
+     - 29.1
    * - ``func``
      - TT
-     - 275.3
-     - 19.9
+     - 260.6
+     - 230.9
+     - 19.1
    * - ``func``
      - FF
-     - 345.8
-     - 10.4
+     - 319.4
+     - 297.5
+     - 9.3
    * - ``shift``
      - SS
-     - 3.2
-     - 32.4
+     - 782.0
+     - 782.0
+     - 29.1
    * - ``shift``
      - TT
-     - 29.8
-     - 19.9
+     - 859.4
+     - 859.4
+     - 19.1
    * - ``shift``
      - FF
-     - 44.4
-     - 10.4
+     - 899.5
+     - 899.5
+     - 9.3
 
-These slacks are from the hand-off of the run 10 layout, with the flow's own extraction. Sign-off extracts the layout again and read +47.6 ps in ``func`` and +2.3 ps in ``shift`` at SS and +10.4 ps of hold at FF (run 10). No path fails in either.
+These slacks are from the hand-offs of the run 14 and run 15 layouts, with the flow's own extraction, and the total negative slack is 0 in every mode and corner. Sign-off extracts the layout again and read +52.3 ps in ``func`` and +787.4 ps in ``shift`` at SS and +8.3 ps of hold at FF, in both run 14 and run 15. No path fails in either revision. The early-release revision is slower on the path from the core reset synchronizer to ``rel_valid``. Its sign-off slack at SS falls from 189.1 ps in run 14 to 151.0 ps in run 15. The hand-off finds it the worst ``func`` path at TT and FF in both revisions, so those two slacks are the only ones in the table that differ.
 
 Choosing a revision
 -------------------
@@ -339,17 +372,17 @@ Choosing a revision
    * - Base
      - ``build/handoff/twm``
      - reserved, reads 0 and ignores writes
-     - signed off in run 10
+     - signed off for release in run 14
    * - Early release
      - ``build/handoff/twm_eco``
      - ``EARLY_EN``, read and write, 0 after reset
-     - not laid out yet, so its figures are to be measured
+     - signed off for release in run 15
 
-The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen, so both revisions fit the same place in the floorplan and you can swap one set of views for the other without touching the chip's floorplan or grid. Their netlists, timing models and parasitics differ, so always use the complete set of one revision.
+The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen. It adds 173 cells, removes 20 and moves none. Both revisions therefore fit the same place in the floorplan, and you can swap one set of views for the other without touching the chip's floorplan or grid. Their abstracts and pin-order files are identical, but their netlists, timing models, parasitics and scan chains differ, so always use the complete set of one revision.
 
 Software tells the revisions apart by writing 1 to ``CTRL`` bit 0 and reading it back. The base revision returns 0 and the early-release revision returns 1. Write the bit back to 0 afterwards unless you want early release.
 
 Not covered
 -----------
 
-The macros have only typical timing and power views, so every path, latency and power figure that touches them is an estimate. The kit ships no macro layout, so DRC and LVS treat the macros as black boxes, and the DRC deck ran on 38 of the die's 190 windows (run 10). Capture at speed in test mode is not timed. The early-release views are built by the same target once its layout exists, and none of their figures is known yet.
+The macros have only typical timing and power views, so every path, latency and power figure that touches them is an estimate. The kit ships no macro layout, so DRC and LVS treat the macros as black boxes, and the DRC deck ran on 38 of the die's 190 windows (runs 14 and 15). Capture at speed in test mode is not timed.
