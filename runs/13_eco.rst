@@ -58,7 +58,7 @@ The seven flops hang on existing clock leaves within 12.4 um, and each was stitc
 
 The output ``rel_valid``, whose net now also feeds the idle count, lost 38.1 ps of slack at SS and keeps 151.0 ps. The block's worst setup and hold paths are those of the base.
 
-Equivalence. The equivalence tool proved the ECO netlist equal to the patched RTL's synthesis (``make eco-equiv``, exit 0, with ``scan_en`` held at 0 and the scan outputs taken off), and sign-off's equiv and rtl checks compared it with the patched RTL's synthesis and source. In the rtl check of run 13, 114 of 28,900 compare points rest on 20,000 random cycles rather than a proof (130 of 28,879 in the base in run 12). Which points stay unproved differs from run to run.
+Equivalence. The equivalence tool proved the ECO netlist equal to the patched RTL's synthesis (``make eco-equiv``, exit 0, on this netlist and again on run 15's, with ``scan_en`` held at 0 and the scan outputs taken off), and sign-off's equiv and rtl checks compared it with the patched RTL's synthesis and source. In the rtl check of run 13, 114 of 28,900 compare points rest on 20,000 random cycles rather than a proof (130 of 28,879 in the base in run 12). Which points stay unproved differs from run to run.
 
 Frozen items. Sign-off's frozen check compared the layout with the base's DEF and found no change to ports, pins, pin order, outline, clock tree or placement beyond the seven new flops and the 20 removed gates that ``[frozen]`` lists.
 

@@ -13,3 +13,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 11,578d2a3,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,base rebuilt with the test inputs free in the flow, resets constant in shift and the search reserve held; every check passes but record (figures moved); own checks pass
 12,d2c7624,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,base from a clean clone with an empty build and --record: SIGNOFF PASS twm (28 passed); figures recorded; own checks pass
 13,d2c7624,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,early-release ECO on run 12's routed base (173 cells added, 20 removed, 0 moved, 379 nets routed again) with --record: SIGNOFF PASS twm_eco (29 passed); own checks pass
+14,db43956,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,release 1.0 base from a clean clone with an empty build and --release: SIGNOFF PASS twm (29 passed, record included); own checks pass
+15,db43956,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.0 early-release ECO on run 14's base with --release: SIGNOFF PASS twm_eco (30 passed, record included); own checks pass; ECO netlist proved equivalent
