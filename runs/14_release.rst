@@ -1,5 +1,5 @@
 Runs 12 to 15: both revisions signed off from an empty build, and release 1.0
-===========================================================================
+=============================================================================
 
 The release needs each revision signed off at the release bars from a clean checkout with an empty build. The sign-off command will not record figures in a release run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the release took two whole runs of ``make signoff``, each from a fresh clone with ``build/`` empty:
 
