@@ -442,7 +442,7 @@ ECO_EQUIV_DIR  := $(ECO_DIR)/equiv
 ECO_COPIED     := $(shell find rtl tb -type f | LC_ALL=C sort)
 BASE_FINAL     := $(FINAL_DIR)/$(DESIGN).odb
 
-.PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff own-checks-eco
+.PHONY: eco-rtl eco-synth eco-diff eco eco-timing eco-equiv eco-check-scan eco-signoff own-checks-eco check-eco-except-fails
 
 $(ECO_DIR)/rtl.sha256: $(ECO_PATCHES) $(ECO_COPIED) design.json flow/eco_design.py FORCE
 	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: FAIL, no patch in eco/"; exit 1; }
@@ -518,7 +518,18 @@ $(ECO_FINAL_DIR)/$(DESIGN).odb: $(ECO_FINAL_DIR)/inputs.sha256
 $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	$(call gds_merge,$(ECO_FINAL_DIR))
 
+# Fail when the removed cells no longer match the frozen check's except list
 eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	@python3 checks/eco_except.py signoff/twm_eco.toml $(ECO_FINAL_DIR)/eco.log
+
+# Show that the comparison fails on a list that lacks one removed cell
+check-eco-except-fails: $(ECO_FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p build/checks_eco/cases
+	@sed -f tests/cases/except_short.sed signoff/twm_eco.toml > build/checks_eco/cases/except_short.toml
+	@if cmp -s signoff/twm_eco.toml build/checks_eco/cases/except_short.toml; then echo "check-eco-except-fails: except_short changed nothing"; exit 1; fi
+	@if python3 checks/eco_except.py build/checks_eco/cases/except_short.toml $(ECO_FINAL_DIR)/eco.log; then \
+	    echo "check-eco-except-fails: FAIL, except_short passed"; exit 1; fi
+	@echo "check-eco-except-fails: pass, except_short failed"
 
 # Slack in each mode at each corner, of the base and of the ECO
 eco-timing: $(ECO_FINAL_DIR)/$(DESIGN).odb
@@ -563,4 +574,5 @@ ECO_KEEP := $(addprefix -o ,$(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_DIR)/$(DE
 	$(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v)
 own-checks-eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory $(ECO_KEEP) own-checks CLOCK_DIR=$(ECO_FINAL_DIR) CHECK_STAGE=$(ECO_FINAL_DIR) \
+	    OWN_CHECKS="$(OWN_CHECKS) check-supply" SUPPLY_START=$(FINAL_DIR)/$(DESIGN).def \
 	    START_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v CHECKS_OUT=build/checks_eco SIM_ROOT=$(ECO_SRC) SIM_OUT=$(ECO_DIR)/sim

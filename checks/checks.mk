@@ -23,7 +23,7 @@ OWN_CHECKS    := check-scan check-vt check-outline check-pins
 CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS))
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES)
+.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -106,6 +106,11 @@ check-outline: $(CHECK_DEF) $(START_NETLIST)
 check-pins: $(CHECK_DEF)
 	@python3 checks/pins.py $(CHECK_DEF) --order $(PIN_ORDER) --ports doc/interface.rst
 
+# Supply wiring against the layout that a change started from
+check-supply: $(CHECK_DEF)
+	@test -n "$(SUPPLY_START)" || { echo "supply: FAIL, no start layout given in SUPPLY_START"; exit 1; }
+	@python3 checks/supply_shapes.py $(SUPPLY_START) $(CHECK_DEF)
+
 # Run check $(1) on a copy of the DEF changed by case $(2), which must fail
 define expect_failure
 	@mkdir -p $(CHECKS_OUT)/cases
@@ -126,6 +131,9 @@ check-outline-fails: $(CHECK_DEF)
 
 check-pins-fails: $(CHECK_DEF)
 	$(call expect_failure,check-pins,pins_moved)
+
+check-supply-fails: $(CHECK_DEF)
+	$(call expect_failure,check-supply,strap_moved)
 
 # ---- Pin order for the neighbouring blocks ----
 

@@ -40,11 +40,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # New flops join existing clock leaves, so the tree gains sinks but no cells.
 # The gates that fed the old next state of limit_end_q[2], window_end and
 # rdata_q[0] drive nothing after the patch and are removed. make eco prints
-# the removed cells ("eco: removed"), and this list must follow it whenever
-# eco/rtl.patch changes.
+# the removed cells ("eco: removed") and fails when they differ from the
+# generated names listed here. M8 and M9 carry only the supply grid, so they
+# and their vias are frozen whole. Supply straps and rails on M1 to M7 share
+# their layers with signal wires and are compared by make own-checks-eco.
 [frozen]
 start = "build/flow/final/twm.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
 except = [
     "u_calendar.early*",
     "u_regs.early_en_q*",
