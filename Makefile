@@ -44,7 +44,7 @@ SIGNOFF_DIR := build/signoff
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan place picture ci-flow equiv early check-floorplan check-floorplan-fails clean FORCE \
+.PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
 	cts global-route route final clock-report pictures handoff signoff
 all: place
 
@@ -360,6 +360,10 @@ BENCH_DIR := build/bench
 bench:
 	signoff run signoff/twm.toml --only design,bench --out $(BENCH_DIR)/signoff
 
+# Every bench run from a zero timestamp and from below the 2^20-tick wrap, in both revisions
+starts:
+	tests/run_starts.sh
+
 # The calendar at 128, 256 and 384 slots, which the sign-off bench cannot set
 slots:
 	tests/run_l0_slots.sh
@@ -381,7 +385,7 @@ unit:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco ci-flow equiv early
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

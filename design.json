@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=tick_edge",
       "+test=round_robin",
-      "+test=horizon",
+      "+test=horizon +ts_start=0",
       "+test=ready_toggle",
       "+test=ts_halves",
       "+test=resets",
