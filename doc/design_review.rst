@@ -142,3 +142,33 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
      - minor
      - The drain position moves to one past a finished slot and never moves back within a page.
      - calendar model (early-release top, drain-position invariant); bench step ``early_cases`` (later descriptors of a flow sent around the early release of its parked one)
+
+Verification and layout checks
+------------------------------
+
+Reading release 1.0 as a hand-off found three gaps in how the block was checked. None of them is a fault of the design, and no RTL changed. Each row gives the case that the old checks let through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The timestamp starts at zero after power-up, the usual case in the chip, but the sign-off bench always started near 305 ms. From ``+ts_start=0`` the testbench's page-base loop compared with an unsigned literal and never advanced time, so ``workload``, ``horizon``, ``page_change`` and ``model_cases`` hung at 2,075 ns in both revisions, and a fault of the block near tick 0 or near the 2^20-tick wrap would not have been seen.
+     - major
+     - The testbench unwraps the page base with a distance modulo 2^20, and five further signed and unsigned mixes in its tick arithmetic are fixed (``tb/README.rst``, section Timestamp starts). Every bench run passes from 0 ns and from two pages below the wrap in both revisions, and no fault of the design was found.
+     - sign-off bench run ``test=horizon,ts_start=0`` in both revisions; ``make starts`` (48 runs, a CI step)
+   * - V2
+     - The ECO's frozen check kept ports, pins, outline, clock tree and placement, but nothing compared the power grid, so an ECO that moved or cut a strap would have passed.
+     - major
+     - M8, M9 and their vias, which carry only supply, are frozen whole in the sign-off configuration. The supply straps, rails and vias on M1 to M7 are compared shape by shape with the base layout by ``check-supply``.
+     - sign-off's frozen check (``twm_eco``); ``make own-checks-eco``; ``make check-supply-fails`` (one moved M5 strap)
+   * - V3
+     - The frozen check's list of removed gates was typed from the ECO stage's printout. A new patch that removed other gates would fail sign-off late, or a stale name would stay in the list unnoticed.
+     - minor
+     - ``make eco`` compares the removed cells with the list and fails on any difference.
+     - ``make eco``; ``make check-eco-except-fails`` (a list that lacks one removed gate)
