@@ -382,6 +382,32 @@ unit:
 # ---- Models: model ----
 -include model/model.mk
 
+# ---- The platform's DRC deck over the whole die ----
+# Sign-off's DRC reads 38 of the die's 190 windows a run and does not name them,
+# so this reads the whole die with the same deck. It runs for hours, outside CI,
+# on the layout as it stands.
+DRC_DIE_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+DRC_DIE_OUT ?= build/drc_die/base
+DRC_STOCK   ?= build/signoff/* build/drc_windows/*
+
+.PHONY: drc-die drc-die-eco drc-die-fails
+drc-die:
+	@test -f $(DRC_DIE_GDS) || { echo "drc-die: FAIL, no layout $(DRC_DIE_GDS)"; exit 1; }
+	@mkdir -p $(DRC_DIE_OUT)
+	@echo "drc-die: $(DRC_DIE_GDS), log in $(DRC_DIE_OUT)/drc.log"
+	cd $(DRC_DIE_OUT) && klayout -b -rd in_gds=$(abspath $(DRC_DIE_GDS)) -rd report_file=$(abspath $(DRC_DIE_OUT))/drc.lyrdb \
+	    -r $(PLATFORM_DIR)/drc/asap7.lydrc > drc.log 2>&1
+	python3 checks/drc_die.py $(DRC_DIE_OUT)/drc.lyrdb --stock $(DRC_STOCK)
+
+drc-die-eco:
+	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/eco
+
+# Show that the judgement fails on a marker of a rule that sign-off judges
+drc-die-fails:
+	@if python3 checks/drc_die.py tests/cases/drc_unjudged.lyrdb --stock $(DRC_STOCK); then \
+	    echo "drc-die-fails: FAIL, drc_unjudged passed"; exit 1; fi
+	@echo "drc-die-fails: pass, drc_unjudged failed"
+
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
