@@ -385,22 +385,19 @@ unit:
 # ---- The platform's DRC deck over the whole die ----
 # Sign-off's DRC reads 38 of the die's 190 windows a run and does not name them,
 # so this reads the whole die with the same deck, outside CI, on the layout as it
-# stands. The deck's hierarchical mode stalled for over 20 minutes on one rule at
-# this size, so a run-time copy checks flat in tiles of 10 um on several threads.
+# stands. It runs for hours and needs about 12 GB. The deck's own hierarchical mode
+# is kept, because flat tiles stall on its rules that size a layer by 1 mm.
 DRC_DIE_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 DRC_DIE_OUT ?= build/drc_die/base
 DRC_STOCK   ?= build/signoff/* build/drc_windows/*
-DRC_THREADS ?= $(THREADS)
 
 .PHONY: drc-die drc-die-eco drc-die-fails
 drc-die:
 	@test -f $(DRC_DIE_GDS) || { echo "drc-die: FAIL, no layout $(DRC_DIE_GDS)"; exit 1; }
 	@mkdir -p $(DRC_DIE_OUT)
 	@echo "drc-die: $(DRC_DIE_GDS), log in $(DRC_DIE_OUT)/drc.log"
-	@sed -e 's/^tiles(1000.um)/tiles(10.um)/' -e '/^deep\r*$$/d' -e 's/^threads(8)/threads($(DRC_THREADS))/' \
-	    $(PLATFORM_DIR)/drc/asap7.lydrc > $(DRC_DIE_OUT)/deck.lydrc
 	cd $(DRC_DIE_OUT) && klayout -b -rd in_gds=$(abspath $(DRC_DIE_GDS)) -rd report_file=$(abspath $(DRC_DIE_OUT))/drc.lyrdb \
-	    -r deck.lydrc > drc.log 2>&1
+	    -r $(PLATFORM_DIR)/drc/asap7.lydrc > drc.log 2>&1
 	python3 checks/drc_die.py $(DRC_DIE_OUT)/drc.lyrdb --stock $(DRC_STOCK)
 
 drc-die-eco:
