@@ -112,7 +112,22 @@ The release 1.1 layouts of runs 17 and 18 are the ones read here. Their DEFs are
 Whole die
 ---------
 
-Because the draws cannot show full coverage, ``make drc-die`` and ``make drc-die-eco`` run the platform's deck over the whole die and judge its markers against the rules that sign-off's runs count as stock (``checks/drc_die.py``, which ``make drc-die-fails`` shows failing on one M2 marker). The result is given in the README's pending item.
+Because the draws cannot show full coverage, ``make drc-die`` and ``make drc-die-eco`` run the platform's deck over the whole die and judge its markers against the rules that sign-off's runs count as stock (``checks/drc_die.py``, which ``make drc-die-fails`` shows failing on one M2 marker). Neither layout's whole-die run finished, so the stand-in gave no result. Both were started at commit a231f5f on the released layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck mode
+     - Where it stopped
+     - Time and memory
+   * - hierarchical, as the platform ships it (``make drc-die``, ``drc-die-eco``)
+     - ``ACTIVE.LUP.1``, the latch-up rule that sizes active areas by 30 um, reached 10 minutes in
+     - base: 73 more minutes on that rule with the resident size growing to 20.7 GB, then stopped; early release: stopped on the same rule to keep memory for the release runs
+   * - flat, in tiles of 10 um on four threads (a run-time copy of the deck, since removed from the Makefile)
+     - ``GATE.AUX.2``, which sizes the gate layer by 1 mm, so every tile reads the whole die
+     - 35 minutes on that rule at about 2 GB, then stopped
+
+No DRC has therefore read the whole die of either layout. Sign-off's own windows each take under a minute because the deck then runs flat on a 10 um clip.
 
 Not checked
 -----------
