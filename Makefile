@@ -385,8 +385,9 @@ unit:
 # ---- The platform's DRC deck over the whole die ----
 # Sign-off's DRC reads 38 of the die's 190 windows a run and does not name them,
 # so this reads the whole die with the same deck, outside CI, on the layout as it
-# stands. It runs for hours and needs about 12 GB. The deck's own hierarchical mode
-# is kept, because flat tiles stall on its rules that size a layer by 1 mm.
+# stands. It did not finish on a machine of 15 cores and 47 GB: one latch-up rule
+# ran for 73 minutes and grew to 20.7 GB. The deck's own hierarchical mode is kept,
+# because flat tiles stall on its rules that size a layer by 1 mm.
 DRC_DIE_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 DRC_DIE_OUT ?= build/drc_die/base
 DRC_STOCK   ?= build/signoff/* build/drc_windows/*
