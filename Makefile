@@ -2,8 +2,21 @@
 
 DESIGN  := twm
 TOP     := twm_top
-BUILD   := build/flow
 THREADS ?= 8
+
+# Level: the released outline (base) or the compact derivative, each with its
+# own settings file on top of the flow's settings, and its own build folder
+LEVEL ?= base
+ifeq ($(LEVEL),base)
+BUILD := build/flow
+else ifeq ($(LEVEL),compact)
+BUILD := build/compact
+else
+$(error LEVEL is base or compact, not $(LEVEL))
+endif
+LEVEL_SETTINGS := $(wildcard flow/settings_$(LEVEL).tcl)
+FLOW_LEVEL     := $(LEVEL)
+export FLOW_LEVEL
 
 include tools/tools.mk
 
@@ -39,10 +52,10 @@ ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 CHECK_DIR := $(BUILD)/checks
 EQUIV_DIR := $(BUILD)/equiv
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(if $(filter base,$(LEVEL)),build/handoff,$(BUILD)/handoff)
 SIGNOFF_DIR := build/signoff
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/setup.tcl
 
 .PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
 	cts global-route route final clock-report pictures handoff signoff
@@ -382,33 +395,8 @@ unit:
 # ---- Models: model ----
 -include model/model.mk
 
-# ---- The platform's DRC deck over the whole die ----
-# Sign-off's DRC reads 38 of the die's 190 windows a run and does not name them,
-# so this reads the whole die with the same deck, outside CI, on the layout as it
-# stands. It did not finish on a machine of 15 cores and 47 GB: one latch-up rule
-# ran for 73 minutes and grew to 20.7 GB. The deck's own hierarchical mode is kept,
-# because flat tiles stall on its rules that size a layer by 1 mm.
-DRC_DIE_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
-DRC_DIE_OUT ?= build/drc_die/base
-DRC_STOCK   ?= build/signoff/* build/drc_windows/*
-
-.PHONY: drc-die drc-die-eco drc-die-fails
-drc-die:
-	@test -f $(DRC_DIE_GDS) || { echo "drc-die: FAIL, no layout $(DRC_DIE_GDS)"; exit 1; }
-	@mkdir -p $(DRC_DIE_OUT)
-	@echo "drc-die: $(DRC_DIE_GDS), log in $(DRC_DIE_OUT)/drc.log"
-	cd $(DRC_DIE_OUT) && klayout -b -rd in_gds=$(abspath $(DRC_DIE_GDS)) -rd report_file=$(abspath $(DRC_DIE_OUT))/drc.lyrdb \
-	    -r $(PLATFORM_DIR)/drc/asap7.lydrc > drc.log 2>&1
-	python3 checks/drc_die.py $(DRC_DIE_OUT)/drc.lyrdb --stock $(DRC_STOCK)
-
-drc-die-eco:
-	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/eco
-
-# Show that the judgement fails on a marker of a rule that sign-off judges
-drc-die-fails:
-	@if python3 checks/drc_die.py tests/cases/drc_unjudged.lyrdb --stock $(DRC_STOCK); then \
-	    echo "drc-die-fails: FAIL, drc_unjudged passed"; exit 1; fi
-	@echo "drc-die-fails: pass, drc_unjudged failed"
+# ---- The platform's DRC deck over the whole die, window by window ----
+-include checks/drc.mk
 
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.

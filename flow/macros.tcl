@@ -59,6 +59,23 @@ proc place_on_grid {inst x y orientation {away 1}} {
         break
     }
     set x [expr {[$core xMin] + round((round($x * $dbu) - [$core xMin]) / double($site)) * $site}]
+
+    # Move the macro along the row until its pin edge clears the M5 straps,
+    # since the router cannot reach pin heads that a strap pair stands beside
+    if {$::flow(macro_strap_clearance) ne ""} {
+        lassign [dict get $::flow(pdn_straps) M5] width spacing pitch offset
+        set pair [expr {round((2 * $width + $spacing) * $dbu)}]
+        set pitch [expr {round($pitch * $dbu)}]
+        set first [expr {[$core xMin] + round($offset * $dbu)}]
+        set clearance [expr {round($::flow(macro_strap_clearance) * $dbu)}]
+        set west_pins [expr {($orientation eq "R0") == ([native_pin_side [$inst getMaster]] eq "west")}]
+        for {set step 0} {$step < 200} {incr step} {
+            set edge [expr {$west_pins ? $x : $x + [[$inst getMaster] getWidth]}]
+            set strap [expr {$first + (($edge - $first) / $pitch) * $pitch}]
+            if {$edge - ($strap + $pair) >= $clearance && $strap + $pitch - $edge >= $clearance} break
+            incr x $site
+        }
+    }
     set rows [expr {round((round($y * $dbu) - [$core yMin]) / double($row))}]
     set on_track 0
     for {set step 0} {$step < 16 && !$on_track} {incr step} {

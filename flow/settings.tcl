@@ -17,6 +17,8 @@ set flow(core_margin) 1.08
 set flow(band_height) 5.13
 set flow(macro_halo) 1.08
 set flow(channel_mouth) 4.32
+# Least gap between a macro's pin edge and an M5 strap pair, or empty to place macros where the regions put them
+set flow(macro_strap_clearance) ""
 
 # Macro regions as shares of the core width
 set flow(west_end) 0.29
@@ -43,11 +45,22 @@ set flow(macro_pin_sides) {
 set flow(pin_layer_vertical) M5
 set flow(pin_layer_horizontal) M4
 set flow(pin_layer_passthru) M5
+# Pin order to keep, with the die height that it was recorded at; empty lets the placer choose
+set flow(pin_order_from) ""
 
 # Taps and power grid
 set flow(tap_master) TAPCELL_ASAP7_75t_R
 set flow(tap_distance) 25
 set flow(supply_pin_layers) {M8 M9}
+# Supply straps by layer: width, spacing of the VDD and VSS pair, pitch and offset from the core edge.
+# M8 and M9 are kept for supply alone, at twice the M7 strap density, since no signal uses them.
+set flow(pdn_straps) {
+    M5 {0.12 0.072 5.4 0.3}
+    M6 {0.288 0.096 5.4 0.513}
+    M7 {0.544 0.128 10.8 2.0}
+    M8 {1.6 1.0 10.8 4.0}
+    M9 {1.6 1.0 10.8 4.0}
+}
 
 # Scan
 set flow(scan_master) SDFHx1_ASAP7_75t_R
@@ -121,3 +134,8 @@ set flow(clock_growth) {
 set flow(clock_slew_limit) 60
 set flow(port_skew_share) 0.05
 set flow(unbudgeted_ports) {clk hclk rst_n hresetn scan_en test_mode}
+
+# Level
+# A derivative's settings file changes only the values above that differ for it
+set flow(level) [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "base"}]
+if {$flow(level) ne "base"} { source flow/settings_$flow(level).tcl }
