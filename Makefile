@@ -58,7 +58,7 @@ SIGNOFF_DIR := build/signoff
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/setup.tcl
 
 .PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
-	cts global-route route final clock-report pictures handoff signoff
+	cts global-route route final clock-report clock-report-fails pictures handoff signoff
 all: place
 
 # Content stamps: each stage's inputs.sha256 is rewritten only when the content of
@@ -191,6 +191,16 @@ clock-report: $(CLOCK_DIR)/$(DESIGN).odb
 	    $(PNR_RUN) -log $(CLOCK_DIR)/clock_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
 	    grep -E '^(clock|CLOCK)' $(CLOCK_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# The clock report must fail on a layout with a weak clock buffer
+clock-report-fails: $(CLOCK_DIR)/$(DESIGN).odb
+	@mkdir -p $(CLOCK_DIR)/cases
+	@if FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=func \
+	    FLOW_SDC=constraints/func.sdc FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/clock_leaf_weak.tcl \
+	    $(PNR_RUN) -log $(CLOCK_DIR)/cases/clock_leaf_weak.log flow/clock_report.tcl > /dev/null; then \
+	    echo "clock-report-fails: FAIL, clock_leaf_weak passed"; exit 1; fi
+	@grep -E '^(case|CLOCK)' $(CLOCK_DIR)/cases/clock_leaf_weak.log
+	@echo "clock-report-fails: pass, clock_leaf_weak failed"
 
 # ---- Room for the early-release change beside the logic that it touches ----
 room: $(FINAL_DIR)/$(DESIGN).odb
@@ -356,7 +366,8 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)
 	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb $(PNR_RUN) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E '^(pass|FAIL|check|floorplan check)' $(CHECK_DIR)/floorplan_check.log; exit $$status
-	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def
+	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails $(if $(filter base,$(LEVEL)),,check-pins-order-fails) \
+	    CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def
 
 # The check must fail on the bad case kept under tests/cases
 check-floorplan-fails: $(PLACE_DIR)/$(DESIGN).odb
@@ -401,7 +412,7 @@ unit:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -420,6 +431,10 @@ ci:
 ci-function:
 	signoff run signoff/twm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
+# The compact derivative through placement, with its flow and floorplan checks
+ci-compact:
+	$(MAKE) --no-print-directory LEVEL=compact ci-flow
+
 # The early-release revision's bench, on the patched copy of the sources
 ci-eco: eco-rtl
 	signoff run signoff/twm_eco.toml --only design,bench,coverage --out $(CI_DIR)/eco
@@ -432,6 +447,7 @@ ci-eco: eco-rtl
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DIR)/$(DESIGN).gds
+	@test $(LEVEL) = base || { echo "signoff: FAIL, the released revisions are signed off at LEVEL=base; use make signoff-compact"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	echo "signoff: base revision"; \
@@ -442,6 +458,29 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 	signoff run signoff/twm_eco.toml -D eco=$(ECO_DIR) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	echo "signoff: exit $$status"; exit $$status
+
+# The compact derivative: its layout to GDS, the whole sign-off and its own checks
+.PHONY: signoff-compact handoff-compact density
+signoff-compact:
+	@$(MAKE) --no-print-directory LEVEL=compact final
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	echo "signoff: compact derivative"; \
+	signoff run signoff/twm_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_compact || status=1; \
+	$(MAKE) --no-print-directory LEVEL=compact own-checks || status=1; \
+	echo "signoff: exit $$status"; exit $$status
+
+handoff-compact:
+	@$(MAKE) --no-print-directory LEVEL=compact handoff
+
+# Logic over the free rows of each floorplan region, on the placed and the final layout
+density:
+	@for stage in $(PLACE_DIR) $(FINAL_DIR); do \
+	    test -f $$stage/$(DESIGN).odb || continue; echo "density: $$stage"; \
+	    FLOW_INPUT=$$stage/$(DESIGN).odb $(PNR_RUN) -log $$stage/density.log flow/density.tcl > /dev/null \
+	        || { tail -5 $$stage/density.log; exit 1; }; \
+	    grep '^density:' $$stage/density.log; \
+	done
 
 clean:
 	rm -rf $(BUILD)

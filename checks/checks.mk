@@ -1,6 +1,6 @@
 # Project checks of the layout and scan chains
 
-CHECKS_OUT    := build/checks
+CHECKS_OUT    := $(if $(filter base,$(LEVEL)),build/checks,$(BUILD)/checks)
 FINAL_DIR     ?= $(BUILD)/final
 
 # Judge the routed layout once it exists, else the placed one
@@ -9,7 +9,12 @@ CHECK_DEF     ?= $(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(CHECK_STAGE)/$(DESIGN).v
 START_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS)
-PIN_ORDER     ?= signoff/pins.csv
+PIN_ORDER     ?= $(if $(filter base,$(LEVEL)),signoff/pins.csv,signoff/pins_$(LEVEL).csv)
+
+# A derivative keeps the base's pin order, and its outline check takes the
+# starting utilization that its own settings plan
+SAME_ORDER    ?= $(if $(filter base,$(LEVEL)),,signoff/pins.csv)
+PLAN_UTILIZATION ?= $(shell awk '$$1 == "set" && $$2 == "flow(utilization)" {value = $$3} END {print 100 * value}' flow/settings.tcl $(LEVEL_SETTINGS))
 SCAN_OUT      ?= $(CHECKS_OUT)/scan
 SIM_VERILATE  ?= verilator
 
@@ -20,10 +25,10 @@ MORE_CHECKS   ?= clock-report xcheck
 KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
 
 OWN_CHECKS    := check-scan check-vt check-outline check-pins
-CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS))
+CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base,$(LEVEL)),,check-pins-order-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails
+.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -101,10 +106,10 @@ check-vt: $(CHECK_DEF)
 	@python3 checks/vt_share.py $(CHECK_DEF) --lef $(CHECK_LEFS)
 
 check-outline: $(CHECK_DEF) $(START_NETLIST)
-	@python3 checks/outline.py $(CHECK_DEF) --netlist $(START_NETLIST) --lef $(CHECK_LEFS)
+	@python3 checks/outline.py $(CHECK_DEF) --netlist $(START_NETLIST) --lef $(CHECK_LEFS) --utilization $(PLAN_UTILIZATION)
 
 check-pins: $(CHECK_DEF)
-	@python3 checks/pins.py $(CHECK_DEF) --order $(PIN_ORDER) --ports doc/interface.rst
+	@python3 checks/pins.py $(CHECK_DEF) --order $(PIN_ORDER) --ports doc/interface.rst $(if $(SAME_ORDER),--same-order $(SAME_ORDER))
 
 # Supply wiring against the layout that a change started from
 check-supply: $(CHECK_DEF)
@@ -134,6 +139,19 @@ check-pins-fails: $(CHECK_DEF)
 
 check-supply-fails: $(CHECK_DEF)
 	$(call expect_failure,check-supply,strap_moved)
+
+# A derivative's pins out of the base's order, with a pin-order file written
+# from the bad layout itself, so that only the order comparison can fail
+check-pins-order-fails: $(CHECK_DEF)
+	@test -n "$(SAME_ORDER)" || { echo "check-pins-order-fails: FAIL, level $(LEVEL) keeps no other level's order"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/cases
+	@sed -f tests/cases/pins_order_swapped.sed $(CHECK_DEF) > $(CHECKS_OUT)/cases/pins_order_swapped.def
+	@if cmp -s $(CHECK_DEF) $(CHECKS_OUT)/cases/pins_order_swapped.def; then echo "check-pins-order-fails: pins_order_swapped changed nothing"; exit 1; fi
+	@python3 checks/pin_order.py $(CHECKS_OUT)/cases/pins_order_swapped.def -o $(CHECKS_OUT)/cases/pins_order_swapped.csv > /dev/null
+	@if $(RECURSE) check-pins CHECK_DEF=$(CHECKS_OUT)/cases/pins_order_swapped.def PIN_ORDER=$(CHECKS_OUT)/cases/pins_order_swapped.csv \
+	    > $(CHECKS_OUT)/cases/pins_order_swapped.log 2>&1; then echo "check-pins-order-fails: FAIL, pins_order_swapped passed"; exit 1; fi
+	@grep FAIL $(CHECKS_OUT)/cases/pins_order_swapped.log
+	@echo "check-pins-order-fails: pass, pins_order_swapped failed"
 
 # ---- Pin order for the neighbouring blocks ----
 

@@ -40,6 +40,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--order", required=True, help="committed pin-order file")
 parser.add_argument("--ports", required=True, help="interface description with the Ports table")
+parser.add_argument("--same-order", help="pin-order file of another level whose order along every edge must hold here")
 args = parser.parse_args()
 
 print("pins: reading %s" % args.ports)
@@ -105,6 +106,27 @@ if committed is not None:
                         % (args.order, len(committed), len(current), stale[0] if stale else "the end"))
     else:
         print("pins: %s matches the layout, %d rows" % (args.order, len(current)))
+
+# Compare the order along each edge with the other level's
+if args.same_order:
+    try:
+        with open(args.same_order) as order:
+            reference = list(csv.DictReader(line for line in order if not line.startswith("#")))
+    except OSError as error:
+        reference = None
+        failures.append("reference pin order unreadable: %s" % error)
+    if reference is not None:
+        current = pin_rows(design)
+        for edge in ("north", "south", "west", "east"):
+            ours = [row["port"] for row in current if row["edge"] == edge]
+            theirs = [row["port"] for row in sorted(reference, key=lambda row: int(row["order"])) if row["edge"] == edge]
+            if ours != theirs:
+                where = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+                failures.append("%s edge order differs from %s at position %d (%s here, %s there)"
+                                % (edge, args.same_order, where + 1, ours[where] if where < len(ours) else "end",
+                                   theirs[where] if where < len(theirs) else "end"))
+            else:
+                print("pins: %s edge keeps the order of %s, %d pins" % (edge, args.same_order, len(ours)))
 
 for failure in failures[:20]:
     print("pins: FAIL, %s" % failure)

@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+if {[info exists ::env(FLOW_CASE)]} {
+    puts "clock: applying $::env(FLOW_CASE)"
+    source $::env(FLOW_CASE)
+}
 
 # Walk each clock from its port through buffers, inverters and gates to the sinks
 proc clock_pins {port} {
