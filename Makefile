@@ -253,7 +253,7 @@ handoff:
 	    { echo "handoff: FAIL, $(HANDOFF_FROM)/$(DESIGN).$$kind is missing, so the $(REVISION) layout must be built first"; exit 1; }; done
 	@rm -rf $(HANDOFF_VIEWS) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_VIEWS)/reports $(HANDOFF_WORK)/model
 	@date +%s > $(HANDOFF_WORK)/started
-	@echo "handoff: $(REVISION) revision from $(HANDOFF_FROM) into $(HANDOFF_VIEWS)"
+	@echo "handoff: $(if $(filter base,$(LEVEL)),$(REVISION) revision,$(LEVEL) derivative) from $(HANDOFF_FROM) into $(HANDOFF_VIEWS)"
 	@cp $(HANDOFF_FROM)/$(DESIGN).gds $(HANDOFF_FROM)/$(DESIGN).v $(HANDOFF_VIEWS)/
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_VIEWS)/$(DESIGN)_$$corner.spef || exit 1; done
 	@echo "handoff: GDS, netlist and SPEF at $(HANDOFF_CORNERS) copied"

@@ -172,3 +172,33 @@ Reading release 1.0 as a hand-off found three gaps in how the block was checked.
      - minor
      - ``make eco`` compares the removed cells with the list and fails on any difference.
      - ``make eco``; ``make check-eco-except-fails`` (a list that lacks one removed gate)
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was read against its budgets, with the released floorplan scripts, checks and Makefile beside it. Three faults were serious. The rows give the failing case as it was found, and the run or test that answers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In a die of four fifths of the base's area (301 rows, core 164.70 x 81.27 um), two rows of 33.6 um macros, four halos of 1.08 um and two bands of 5.13 um take 79.62 um. On the macro pin grid of eight rows the north row lands at y 41.04 um while the south row's tops reach 42.24 um, so the rows overlap by 1.20 um and no channel is left for the insert path, the bound, the tick and limit registers and park control.
+     - major
+     - The floorplan is designed again rather than scaled. The bands shrink to 2.70 um, and in the 85% outline the two rows sit at y 6.48 and 47.52 um with a 7.44 um channel between them, so the channel logic stays where the data flow put it. Each macro's pin edge keeps 1.0 um from the M5 straps.
+     - the derivative's floorplan at placement and global route, with the floorplan check's macro halo and overlap test, the drain-loop and due-slot search timing, and the congestion map (run 20, ``runs/20_compact.rst``)
+   * - D2
+     - At four fifths of the area about 7,100 um2 of rows remain for logic after macros, halos and bands, and about 5,870 um2 of logic after the clock tree and repair, or 83% (74% with thin bands), where the base sits at 55% and the global router already uses 77% to 79% of the M2 tracks beside its busiest groups.
+     - major
+     - The die goal is 14,837 um2 (85% of the base), which leaves 8,770 um2 of rows outside the bands. The plan budgets density region by region, and the placement density is set from the densest region.
+     - global-route trials of the derivative's floorplan with overflow by layer and density by region before detailed routing (``make density``, run 20)
+   * - D3
+     - The flow's settings fixed the core width and 50% utilization, the Makefile fixed the build folder, and the own checks shared one output folder and ``signoff/pins.csv``. The derivative, at 58.9% starting utilization and a pass-through pin pitch of 0.287 um instead of 0.312 um, would have failed the outline and pin checks wrongly, and rewriting the pin order would have broken the base's own check.
+     - major
+     - ``LEVEL=compact`` selects ``flow/settings_compact.tcl``, ``build/compact`` with its own check and hand-off folders, and ``signoff/pins_compact.csv``. The outline check takes each level's planned utilization, and the pin check compares the derivative's order with the base's along every edge.
+     - own checks on the derivative, each seen failing on a bad case (``make check-cases LEVEL=compact``, ``make clock-report-fails LEVEL=compact``); byte-identical base and ECO final DEFs against runs 17 and 18

@@ -658,3 +658,136 @@ IR-drop budget
 The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's, and it is measured from the block's supply pins, its M9 straps, where the chip's grid feeds it. The chip's own drop down to those straps is the chip's budget.
 
 The grid carries the current down through every layer from M9 to the M1 and M2 rails, so the via stacks matter as much as the straps. M8 and M9 carry no signals, so their straps are twice as dense as those on M7 (10.8 um pitch, 1.6 um wide), which doubles the cuts between the top layers. A first grid at 21.6 um, fed at only the middle of each M9 strap, dropped 7.1% on VDD.
+
+Compact derivative
+------------------
+
+The compact derivative ``twm_compact`` carries the base revision's RTL unchanged (``L0_SLOTS`` 384, without the early-release change) in a smaller outline. It is built from the same checkout with ``LEVEL=compact``, which adds the settings file ``flow/settings_compact.tcl`` to the flow's settings and builds into ``build/compact``. Every flow script is shared with the base. Its sign-off configuration is ``signoff/twm_compact.toml``, and its pin order for the two neighbours is ``signoff/pins_compact.csv``. Every target of the base applies, with the die area at 14,837 um2 at most.
+
+Outline
+~~~~~~~
+
+The die stays twice as wide as tall. At 14,837 um2 that allows 86.13 um of height, which holds 311 rows of 0.27 um inside the 1.08 um core margin. The outline is therefore 172.26 x 86.13 um (14,836.7 um2) with a core of 170.10 x 83.97 um (14,283.3 um2).
+
+The base's measured areas set the budget. Synthesis gives 4,900 um2 of cells and the macros take 3,511 um2, so the starting utilization is 58.9%, against 50% in the base. The outline check holds the derivative within one point of 58.9%. In the base's final layout the cells grew to 6,304 um2 with scan, the clock trees, port buffers and repair, and the derivative must find rows for about as much.
+
+Floorplan
+~~~~~~~~~
+
+The base's arrangement of regions is kept (configuration and bucket macros in the west, two rows of four macros in the middle, release and the calendar's search and drain in the east), because the data flow that set it is the same. Its sizes are not scaled. Two changes make room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+     - Reason
+   * - Pass-through bands
+     - 5.13 um
+     - 2.70 um (10 rows)
+     - each band's 592 flops take about 216 um2, which is 47% of a 2.70 um band
+   * - North macro row
+     - y 51.84 um
+     - y 47.52 um
+     - the highest row on the 2.16 um macro pin grid below the band and halo
+   * - South macro row
+     - y 8.64 um
+     - y 6.48 um
+     - the lowest row on the grid above the band and halo
+   * - Channel between the rows
+     - 9.60 um (7.44 um of rows)
+     - 7.44 um (5.28 um of rows)
+     - holds the insert path, the bound, the tick and limit registers and park control, as in the base
+   * - Gap between macro columns
+     - 12.6 um of rows
+     - 10.5 to 10.8 um of rows
+     - the regions keep the base's shares of the core width (west end at 29%, east start at 79%)
+   * - Macro pin edge to an M5 strap pair
+     - not set
+     - 1.0 um at least
+     - at 0.47 um the router left 715 violations at the pin edge (see below)
+
+With the thinner bands the two macro rows still leave a channel between them, so the logic that sat there in the base stays there and the rows do not have to abut. The macros sit on the rows that put their M4 pins on the M4 tracks, as in the base.
+
+A macro's pin edge must stay 1.0 um or more from a pair of M5 supply straps. The first routed trial placed the head and desc2 macros with their pin edges 0.47 um from a pair, and detailed routing left 715 violations along that edge (M4 spacing and shorts, and end-of-line keep-outs on M4 to M6). Gaps of 0.14 and 0.31 um routed clean elsewhere, so the bound is an empirical one (run 20). The macro placement moves a macro along its row, one site at a time, until its pin edge clears the straps by 1.0 um.
+
+Density budget
+~~~~~~~~~~~~~~
+
+Logic density is the budget that binds. The free rows of each region, after the macros with their halos and the bands, and the logic in them are measured by ``make density``. The figures below are from the layout of run 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free rows (um2)
+     - Logic placed (um2)
+     - Logic final (um2)
+     - Final density
+     - Base final density
+   * - West
+     - 2,291
+     - 1,435
+     - 1,542
+     - 67.3%
+     - 56.4%
+   * - Middle
+     - 3,672
+     - 2,128
+     - 2,254
+     - 61.4%
+     - 50.9%
+   * - East
+     - 2,807
+     - 1,727
+     - 1,809
+     - 64.4%
+     - 55.2%
+   * - Bands
+     - 919
+     - 432
+     - 736
+     - 80.1%
+     - 37.7%
+   * - All rows
+     - 9,688
+     - 5,722
+     - 6,340
+     - 65.4%
+     - 51.2%
+
+The plan allowed about 5,900 um2 of logic outside the bands in about 8,800 um2 of rows (67%). The layout needs 5,604 um2 there (63.9%). The bands fill with the pass-through port buffers and hold buffers, which stay beside their flops. The placement density is set to 0.70, about eight points above the densest region at placement (the west region at 62.7%), as the base's 0.62 was above its own densest region (52.8%). The placer then spreads each region evenly rather than packing bins to their limit.
+
+Pins
+~~~~
+
+Every port keeps its edge and its place in the base's order along that edge. The pass-through bits are spread evenly over the core width as in the base, now at a pitch of 0.287 um. On the west and east edges each pin goes to its height in ``signoff/pins.csv`` scaled by the ratio of the die heights (86.13 / 93.42), and it is then moved along the edge to keep two M4 tracks from its neighbours and to stay in its group's part of the edge (AHB-Lite above the configuration macro, ingress, clocks, resets and scan below it). The pin check compares the order along every edge with the base's.
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the base's layers, strap widths, pitches and via arrays. The straps take 5.8% of the M5 tracks, 12.4% of M6 and 11.3% of M7, and a finer pitch would take tracks from logic that is denser than in the base. With about the same power in 85% of the area, the static drop rose from 0.99% and 1.02% in the base to 1.18% on VDD and 1.33% on VSS (run 20), under half of the 3% limit, so no strap was added.
+
+Clock trees and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built with the base's settings: the same buffers, leaf size and buffer distance, a slew aim of 50 ps, and the same bounds of 60 ps of clock-pin slew at every corner and 5% of the period for the port registers' arrival around the mean. The scan chains are stitched again by placement (eight chains on ``clk`` of 1,098 or 1,099 flops, and 81 flops on ``hclk``). The one-cycle loops were timed again on the final layout at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Base (run 17)
+     - Derivative (run 20)
+   * - Drain
+     - 383.2 ps
+     - 412.9 ps
+   * - Due-slot search
+     - 124.2 ps
+     - 142.9 ps
+   * - Token loop
+     - 73.4 ps
+     - 69.3 ps
+
+The due-slot search keeps its 60 ps reserve, which the layout constraints hold as in the base, so the early-release change can follow on this layout.

@@ -60,8 +60,8 @@ proc place_on_grid {inst x y orientation {away 1}} {
     }
     set x [expr {[$core xMin] + round((round($x * $dbu) - [$core xMin]) / double($site)) * $site}]
 
-    # Move the macro along the row until its pin edge clears the M5 straps,
-    # since the router cannot reach pin heads that a strap pair stands beside
+    # Move the macro along the row until its pin edge clears the M5 straps, since
+    # a strap pair half a micron from the pin edge left the router's violations there
     if {$::flow(macro_strap_clearance) ne ""} {
         lassign [dict get $::flow(pdn_straps) M5] width spacing pitch offset
         set pair [expr {round((2 * $width + $spacing) * $dbu)}]
