@@ -382,6 +382,41 @@ The base revision ships without early release. The early-release revision adds `
 
 Software tells the revisions apart by writing 1 to ``CTRL`` bit 0 and reading it back. The base revision returns 0 and the early-release revision returns 1. Write the bit back to 0 afterwards unless you want early release.
 
+Compact derivative
+------------------
+
+The compact derivative ``twm_compact`` is the base revision's function in a die of 172.26 x 86.13 um (14,836.7 um2), for chips that give the meter less area. It has the base's ports, clocks, budgets and registers, and no early release (``CTRL`` bit 0 reads 0). Every port is on the same edge as in the base and in the same order along it, so a neighbour that follows the base's order needs no change of order, only of position. ``make handoff-compact`` writes its views to ``build/compact/handoff/twm``, with the same files as the base's hand-off, from the layout in ``build/compact/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact derivative
+   * - Die
+     - 186.84 x 93.42 um
+     - 172.26 x 86.13 um
+   * - Pin positions
+     - ``signoff/pins.csv``
+     - ``signoff/pins_compact.csv``; pass-through bits at a pitch of 0.287 um, ``clk`` at 13.404 um and ``hclk`` at 73.740 um on the west edge
+   * - M9 supply straps
+     - 17 a rail, ``VDD`` at x = 7.68 um + n * 10.8 um
+     - 16 a rail, ``VDD`` at x = 7.68 um + n * 10.8 um and ``VSS`` at 5.08 um + n * 10.8 um, for n from 0 to 15
+   * - Scan chains
+     - as in the table above
+     - 1,098 flops on chain 0 and 1,099 on chains 1 to 7, 81 on chain 8; only chain 0 does not invert
+   * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
+     - see the clock table above
+     - 215.4, 162.3 and 132.3 ps
+   * - Static drop, hand-off and sign-off
+     - 1.26% and 0.99% on ``VDD``
+     - 1.36% and 1.18% on ``VDD``, 1.38% and 1.33% on ``VSS``
+   * - Setup at SS in ``func`` (hand-off, flow's extraction)
+     - see the slack table above
+     - +9.3 ps, hold +10.0 ps at FF
+
+The derivative's sign-off figures are in the project README, with the run that made each. Its scan chains were stitched by its own placement, so its scan patterns are its own.
+
 Not covered
 -----------
 

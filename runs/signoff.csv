@@ -15,6 +15,22 @@ twm,setup_slack_ns,0.052321
 twm,synth_cells,31318
 twm,timed_endpoints,38867
 twm,wire_length_um,317779
+twm_compact,bench_admit_per_cycle,0.9801
+twm_compact,bench_cycles,44120
+twm_compact,bench_release_per_cycle,0.9904
+twm_compact,cell_area_um2,6339.75
+twm_compact,core_area_um2,14283.3
+twm_compact,die_area_um2,14836.8
+twm_compact,excepted_endpoints,322
+twm_compact,exceptions,11
+twm_compact,hold_slack_ns,0.010099
+twm_compact,max_delays_ns,1
+twm_compact,period_ns,1.111
+twm_compact,power_mw,98.6063
+twm_compact,setup_slack_ns,0.057801
+twm_compact,synth_cells,31318
+twm_compact,timed_endpoints,38867
+twm_compact,wire_length_um,301627
 twm_eco,bench_admit_per_cycle,0.9801
 twm_eco,bench_cycles,44120
 twm_eco,bench_release_per_cycle,0.9904
