@@ -1,0 +1,46 @@
+# Whole-die DRC, one window of 10 um at a time
+
+DRC_DECK    ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_STOCK   ?= build/signoff/* build/drc_windows/*
+DRC_JOBS    ?= 6
+DRC_MARGIN  ?= 2
+DRC_DIE_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+DRC_DIE_DEF ?= $(DRC_DIE_GDS:.gds=.def)
+DRC_DIE_OUT ?= build/drc_die/base
+DRC_TILES   := $(PYTHON_EXE) checks/drc_tiles.py
+
+.PHONY: drc-die drc-die-eco drc-die-compact drc-die-fails
+
+# Cut the clips, run the deck on each, judge the markers in each window.
+# The layout is never a prerequisite, so that no stage of the flow is rebuilt.
+drc-die:
+	@test -f $(DRC_DIE_GDS) || { echo "drc-die: FAIL, no layout $(DRC_DIE_GDS)"; exit 1; }
+	@test -f $(DRC_DIE_DEF) || { echo "drc-die: FAIL, no DEF $(DRC_DIE_DEF) for the die area"; exit 1; }
+	@test -f $(DRC_DECK) || { echo "drc-die: FAIL, no deck $(DRC_DECK)"; exit 1; }
+	$(DRC_TILES) cut --gds $(DRC_DIE_GDS) --def $(DRC_DIE_DEF) --out $(DRC_DIE_OUT) --margin $(DRC_MARGIN)
+	$(DRC_TILES) run --deck $(DRC_DECK) --out $(DRC_DIE_OUT) --jobs $(DRC_JOBS)
+	$(DRC_TILES) judge --out $(DRC_DIE_OUT) --stock $(DRC_STOCK)
+
+drc-die-eco:
+	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(ECO_FINAL_DIR)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/eco
+
+drc-die-compact:
+	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=build/compact/final/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/compact
+
+# Plant a corner-to-corner M2 spacing error in one clip of the base layout,
+# and show that the judgement fails on that rule
+DRC_FAILS_OUT    := build/drc_die/fails
+DRC_FAILS_WINDOW := x09_y04
+drc-die-fails:
+	@test -f $(DRC_DIE_GDS) || { echo "drc-die-fails: FAIL, no layout $(DRC_DIE_GDS)"; exit 1; }
+	$(DRC_TILES) cut --gds $(DRC_DIE_GDS) --def $(DRC_DIE_DEF) --out $(DRC_FAILS_OUT) --margin $(DRC_MARGIN) --only $(DRC_FAILS_WINDOW)
+	$(PYTHON_EXE) tests/cases/drc_spacing.py $(DRC_FAILS_OUT)/clips/$(DRC_FAILS_WINDOW).gds \
+	    --window $$(awk -F'\t' '$$1 == "$(DRC_FAILS_WINDOW)" {print $$2, $$3, $$4, $$5}' $(DRC_FAILS_OUT)/windows.tsv)
+	$(DRC_TILES) run --deck $(DRC_DECK) --out $(DRC_FAILS_OUT) --jobs 1
+	@if $(DRC_TILES) judge --out $(DRC_FAILS_OUT) --stock $(DRC_STOCK); then \
+	    echo "drc-die-fails: FAIL, the planted spacing error passed"; exit 1; fi
+	@grep -q '^M2.S.6 .* $(DRC_FAILS_WINDOW)$$' $(DRC_FAILS_OUT)/judged.txt || \
+	    { echo "drc-die-fails: FAIL, the judgement failed without the planted M2.S.6 marker"; exit 1; }
+	@test $$(wc -l < $(DRC_FAILS_OUT)/judged.txt) -eq 1 || \
+	    { echo "drc-die-fails: FAIL, judged markers other than the planted one"; exit 1; }
+	@echo "drc-die-fails: pass, the planted M2.S.6 marker failed the judgement"
