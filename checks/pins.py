@@ -91,15 +91,20 @@ print("pins: %d pass-through bits checked for one x" % pairs)
 if pairs == 0:
     failures.append("no pass-through pins found")
 
+# Read a pin-order file, or note why it could not be read
+def read_order(path, what):
+    try:
+        with open(path) as order:
+            return list(csv.DictReader(line for line in order if not line.startswith("#")))
+    except OSError as error:
+        failures.append("%s unreadable: %s" % (what, error))
+        return None
+
+
 # Compare the committed pin-order file with the layout
-try:
-    with open(args.order) as order:
-        committed = list(csv.DictReader(line for line in order if not line.startswith("#")))
-except OSError as error:
-    committed = None
-    failures.append("pin-order file unreadable: %s" % error)
+current = pin_rows(design)
+committed = read_order(args.order, "pin-order file")
 if committed is not None:
-    current = pin_rows(design)
     stale = [row["port"] for row, old in zip(current, committed) if [row[f] for f in FIELDS] != [old.get(f) for f in FIELDS]]
     if len(current) != len(committed) or stale:
         failures.append("%s differs from the layout (%d rows, layout %d, first difference at %s), so run make pin-order"
@@ -109,14 +114,8 @@ if committed is not None:
 
 # Compare the order along each edge with the other level's
 if args.same_order:
-    try:
-        with open(args.same_order) as order:
-            reference = list(csv.DictReader(line for line in order if not line.startswith("#")))
-    except OSError as error:
-        reference = None
-        failures.append("reference pin order unreadable: %s" % error)
+    reference = read_order(args.same_order, "reference pin order")
     if reference is not None:
-        current = pin_rows(design)
         for edge in ("north", "south", "west", "east"):
             ours = [row["port"] for row in current if row["edge"] == edge]
             theirs = [row["port"] for row in sorted(reference, key=lambda row: int(row["order"])) if row["edge"] == edge]
