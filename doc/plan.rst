@@ -699,10 +699,10 @@ The base's arrangement of regions is kept (configuration and bucket macros in th
      - 9.60 um (7.44 um of rows)
      - 7.44 um (5.28 um of rows)
      - holds the insert path, the bound, the tick and limit registers and park control, as in the base
-   * - Gap between macro columns
-     - 12.6 um of rows
-     - 10.5 to 10.8 um of rows
-     - the regions keep the base's shares of the core width (west end at 29%, east start at 79%)
+   * - Rows between macro columns, inside the halos
+     - 6.3 um from bucket to desc0, then 12.5 to 12.6 um
+     - 7.7 um from bucket to desc0, then 8.4, 11.2 and 11.1 um
+     - the regions keep the base's shares of the core width (west end at 29%, east start at 79%), and the strap clearance below moves some macros east
    * - Macro pin edge to an M5 strap pair
      - not set
      - 1.0 um at least

@@ -21,3 +21,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 19,4a3cd5d,2026-12-24,drc,,,,,0,,,whole-die DRC window by window with the platform's deck: base and early release 190 of 190 windows, compact derivative 162 of 162, every marker in a stock rule; a planted M2.S.6 error fails
 20,9594308,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,compact derivative 172.26 x 86.13 um: second floorplan (macro pin edges 1.0 um clear of M5 straps) routes clean; every sign-off check but record passes; own checks pass
 21,978bb88,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,compact derivative from a fresh clone with an empty build and --record: SIGNOFF PASS twm_compact (28 passed); figures recorded; own checks pass; DEF identical to run 20 (34 minutes)
+22,aa4cef9,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,release 1.2 compact derivative from a fresh clone with an empty build and --release: SIGNOFF PASS twm_compact (29 passed, record included); own checks pass; DEF identical to runs 20 and 21
+23,aa4cef9,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,release 1.2 base in the same clone and build as run 22 with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 14 and 17
+24,aa4cef9,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.2 early-release ECO on run 23's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; DEF identical to runs 15 and 18
