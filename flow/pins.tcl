@@ -49,8 +49,9 @@ if {$flow(pin_order_from) eq ""} {
         dict set recorded $port [list $edge $y]
     }
     close $stream
-    set track_origin 0.012
-    set track 0.048
+    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $flow(pin_layer_horizontal)]] getGridY]
+    set track_origin [expr {[lindex $grid 0] / double($dbu)}]
+    set track [expr {([lindex $grid 1] - [lindex $grid 0]) / double($dbu)}]
     set spacing 2
     foreach {side x low high patterns} [list \
         west 0 0 $config_y0 $west_lower \
