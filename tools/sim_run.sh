@@ -1,5 +1,6 @@
 #!/bin/sh
 # Simulator runs for the bench and the tests: sim_run.sh bench|xcheck [PLUSARGS...]
+# SIM_PERIOD_NS sets the core clock's period of the bench runs (the base's 1.111 ns by default)
 set -e
 cd "$(dirname "$0")/.."
 kind=$1
@@ -15,7 +16,7 @@ ls "$root"/tb/models/*.v "$root"/rtl/macros/*.v "$root"/rtl/*.v > "$list"
 case "$kind" in
     bench)
         echo "sim_run: bench $*"
-        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb --seed 1 "$@" +period_ns=1.111
+        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb --seed 1 "$@" +period_ns=${SIM_PERIOD_NS:-1.111}
         ;;
     xcheck)
         echo "sim_run: four-state check after reset"
@@ -23,7 +24,7 @@ case "$kind" in
         ;;
     random_start)
         echo "sim_run: bench from a random start state $*"
-        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb -initreg random:7 --seed 7 "$@" +period_ns=1.111
+        poppy sim -f "$list" "$root"/tb/twm_model.sv "$root"/tb/twm_tb.sv -I "$root"/tb --top twm_tb -initreg random:7 --seed 7 "$@" +period_ns=${SIM_PERIOD_NS:-1.111}
         ;;
     *)
         echo "sim_run: unknown kind $kind" >&2

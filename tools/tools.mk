@@ -8,7 +8,7 @@ IMAGE_TOOL   := openroad
 THREADS      ?= 8
 
 # Synthesis: the script reads its settings from the environment
-SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # Place and route: one Tcl script a step, run from the project root
 PNR_RUN       = $(PNR_TOOL) -no_init -exit
