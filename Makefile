@@ -4,15 +4,18 @@ DESIGN  := twm
 TOP     := twm_top
 THREADS ?= 8
 
-# Level: the released outline (base) or the compact derivative, each with its
-# own settings file on top of the flow's settings, and its own build folder
+# Level: the released outline (base), the compact derivative or the 1.0 GHz
+# speed grade, each with its own settings file on top of the flow's settings,
+# and its own build folder
 LEVEL ?= base
 ifeq ($(LEVEL),base)
 BUILD := build/flow
 else ifeq ($(LEVEL),compact)
 BUILD := build/compact
+else ifeq ($(LEVEL),1g)
+BUILD := build/1g
 else
-$(error LEVEL is base or compact, not $(LEVEL))
+$(error LEVEL is base, compact or 1g, not $(LEVEL))
 endif
 LEVEL_SETTINGS := $(wildcard flow/settings_$(LEVEL).tcl)
 FLOW_LEVEL     := $(LEVEL)
@@ -37,8 +40,19 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*
 
-FUNC_SDC     := constraints/func.sdc
+# The speed grade has its own functional and layout constraints, synthesis
+# options and design file; the other levels read the base's
+GRADE        := $(if $(filter 1g,$(LEVEL)),_1g)
+FUNC_SDC     := constraints/func$(GRADE).sdc
 SHIFT_SDC    := constraints/shift.sdc
+DESIGN_FILE  := design$(GRADE).json
+SYNTH_SCRIPT := tools/synth$(GRADE).tcl
+SIGNOFF_CONFIG := signoff/twm$(GRADE).toml
+# The core clock's period of the level's bench runs, from its design file
+SIM_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+export SIM_PERIOD_NS
+# The constraints of the mode named by the shell variable mode, in a recipe's loop
+MODE_SDC      = $$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi)
 SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) constraints/twm_io.sdc
 
 export THREADS TOP DESIGN PLATFORM_DIR SS_LIBS FF_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
@@ -58,6 +72,7 @@ SIGNOFF_DIR := build/signoff
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/setup.tcl
 
 .PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
+	timing-groups timing-groups-fails \
 	cts global-route route final clock-report clock-report-fails pictures handoff signoff
 all: place
 
@@ -70,7 +85,7 @@ define content_stamp
 endef
 
 # ---- Synthesis ----
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(if $(GRADE),$(SYNTH_SCRIPT)) $(SDC_FILES)
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
 
@@ -84,8 +99,10 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # ---- Floorplan, pins, grid, taps and scan swap ----
+# The speed grade then puts its pins at the base's recorded places
+FP_PINS   := $(if $(GRADE),flow/pins_recorded.tcl)
 FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/bands.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
+	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
 	$(call content_stamp,$(FP_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
@@ -93,12 +110,14 @@ $(FP_DIR)/$(DESIGN).odb: $(FP_DIR)/inputs.sha256
 	FLOW_NETLIST=$(SYNTH_DIR)/$(DESIGN).v FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(FP_DIR)/$(DESIGN) \
 	$(PNR_RUN) -log $(FP_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -30 $(FP_DIR)/floorplan.log; exit 1; }
 	@grep -E '^(floorplan|macros|bands|pins|scan):' $(FP_DIR)/floorplan.log
+	$(if $(FP_PINS),FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(FP_DIR)/$(DESIGN) \
+	$(PNR_RUN) -log $(FP_DIR)/pins.log $(FP_PINS) > /dev/null || { tail -30 $(FP_DIR)/pins.log; exit 1; }; grep '^pins:' $(FP_DIR)/pins.log)
 
 floorplan: $(FP_DIR)/$(DESIGN).odb
 
 # ---- Placement, scan stitch and timing at SS ----
 # Placement, the clock trees and routing read the layout constraints, with the test inputs free
-PNR_SDC := constraints/flow.sdc
+PNR_SDC := constraints/flow$(GRADE).sdc
 PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(SS_LIBS) $(FF_LIBS))
@@ -145,7 +164,7 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	@grep -E 'DRT-0199|^(route|timing):' $(ROUTE_DIR)/route.log | tail -6
 	@input=$(ROUTE_DIR)/$(DESIGN).detail.odb; for mode in func shift; do \
 	    echo "route: repair in $$mode on extracted wires"; \
-	    FLOW_INPUT=$$input FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).eco_$$mode \
+	    FLOW_INPUT=$$input FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC) FLOW_OUTPUT=$(ROUTE_DIR)/$(DESIGN).eco_$$mode \
 	    $(PNR_RUN) -log $(ROUTE_DIR)/eco_$$mode.log flow/eco_hold.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/eco_$$mode.log; exit 1; }; \
 	    grep -E 'DRT-0199|^(eco|timing):' $(ROUTE_DIR)/eco_$$mode.log | tail -8; \
 	    input=$(ROUTE_DIR)/$(DESIGN).eco_$$mode.odb; \
@@ -187,7 +206,7 @@ clock-report: $(CLOCK_DIR)/$(DESIGN).odb
 	@status=0; for mode in func shift; do for corner in ss tt ff; do \
 	    case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
 	    FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=$$mode \
-	    FLOW_SDC=constraints/$$mode.sdc FLOW_CORNER=$$corner CORNER_LIBS="$$libs" \
+	    FLOW_SDC=$(MODE_SDC) FLOW_CORNER=$$corner CORNER_LIBS="$$libs" \
 	    $(PNR_RUN) -log $(CLOCK_DIR)/clock_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
 	    grep -E '^(clock|CLOCK)' $(CLOCK_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -196,11 +215,30 @@ clock-report: $(CLOCK_DIR)/$(DESIGN).odb
 clock-report-fails: $(CLOCK_DIR)/$(DESIGN).odb
 	@mkdir -p $(CLOCK_DIR)/cases
 	@if FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=func \
-	    FLOW_SDC=constraints/func.sdc FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/clock_leaf_weak.tcl \
+	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/clock_leaf_weak.tcl \
 	    $(PNR_RUN) -log $(CLOCK_DIR)/cases/clock_leaf_weak.log flow/clock_report.tcl > /dev/null; then \
 	    echo "clock-report-fails: FAIL, clock_leaf_weak passed"; exit 1; fi
 	@grep -E '^(case|CLOCK)' $(CLOCK_DIR)/cases/clock_leaf_weak.log
 	@echo "clock-report-fails: pass, clock_leaf_weak failed"
+
+# ---- Worst path by group at SS, and the due-slot search against its reserve ----
+# The groups and the reserve are the speed grade's settings. TIMING_FROM names the
+# layout's folder, so that another level's final layout can be timed at the grade's clock.
+TIMING_FROM ?= $(FINAL_DIR)
+TIMING_OUT  ?= $(TIMING_FROM)/groups
+timing-groups: $(TIMING_FROM)/$(DESIGN).odb
+	@test -n "$(GRADE)" || { echo "timing-groups: FAIL, the groups are the speed grade's; use LEVEL=1g"; exit 1; }
+	@mkdir -p $(TIMING_OUT); FLOW_INPUT=$(TIMING_FROM)/$(DESIGN).odb FLOW_SPEF=$(TIMING_FROM)/$(DESIGN).spef FLOW_MODE=func \
+	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) \
+	    $(PNR_RUN) -log $(TIMING_OUT)/groups$(if $(TIMING_CASE),_case).log flow/timing_groups.tcl > /dev/null; status=$$?; \
+	grep -E '^(case|timing|TIMING)' $(TIMING_OUT)/groups$(if $(TIMING_CASE),_case).log; exit $$status
+
+# The report must fail on a layout whose due-slot search is slowed below its reserve
+timing-groups-fails: $(TIMING_FROM)/$(DESIGN).odb
+	@if $(MAKE) --no-print-directory timing-groups TIMING_CASE=tests/cases/search_loaded.tcl TIMING_OUT=$(TIMING_OUT)/cases \
+	    > /dev/null 2>&1; then echo "timing-groups-fails: FAIL, search_loaded passed"; exit 1; fi
+	@grep -E '^(case|TIMING FAIL)' $(TIMING_OUT)/cases/groups_case.log
+	@echo "timing-groups-fails: pass, search_loaded failed"
 
 # ---- Room for the early-release change beside the logic that it touches ----
 room: $(FINAL_DIR)/$(DESIGN).odb
@@ -253,12 +291,12 @@ handoff:
 	    { echo "handoff: FAIL, $(HANDOFF_FROM)/$(DESIGN).$$kind is missing, so the $(REVISION) layout must be built first"; exit 1; }; done
 	@rm -rf $(HANDOFF_VIEWS) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_VIEWS)/reports $(HANDOFF_WORK)/model
 	@date +%s > $(HANDOFF_WORK)/started
-	@echo "handoff: $(if $(filter base,$(LEVEL)),$(REVISION) revision,$(LEVEL) derivative) from $(HANDOFF_FROM) into $(HANDOFF_VIEWS)"
+	@echo "handoff: $(if $(filter base,$(LEVEL)),$(REVISION) revision,level $(LEVEL)) from $(HANDOFF_FROM) into $(HANDOFF_VIEWS)"
 	@cp $(HANDOFF_FROM)/$(DESIGN).gds $(HANDOFF_FROM)/$(DESIGN).v $(HANDOFF_VIEWS)/
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_VIEWS)/$(DESIGN)_$$corner.spef || exit 1; done
 	@echo "handoff: GDS, netlist and SPEF at $(HANDOFF_CORNERS) copied"
 	@for sdc in $(SDC_FILES); do \
-	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc); done
+	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc $(GRADE).sdc).sdc; done
 	@if grep -l set_driving_cell $(HANDOFF_WORK)/model/*.sdc; then echo "handoff: FAIL, a driving cell is left in the model's constraints"; exit 1; fi
 	@echo "handoff: simulating the sustained workload on the RTL"
 	@$(if $(filter eco,$(REVISION)),SIM_ROOT=$(ECO_SRC) SIM_OUT=$(HANDOFF_WORK)/sim) tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \
@@ -285,7 +323,7 @@ $(HANDOFF_CORNERS:%=handoff-%): handoff-%:
 	    || { tail -20 $(HANDOFF_WORK)/model_$*.log; echo "handoff: FAIL, timing model at $*"; exit 1; }; \
 	grep '^handoff:' $(HANDOFF_WORK)/model_$*.log; \
 	for mode in $(HANDOFF_MODES); do \
-	    $(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	    $(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC) \
 	    FLOW_OUTPUT=$(HANDOFF_VIEWS)/$$mode $(PNR_RUN) -log $(HANDOFF_WORK)/timing_$${mode}_$*.log flow/handoff_timing.tcl > /dev/null \
 	        || { tail -20 $(HANDOFF_WORK)/timing_$${mode}_$*.log; echo "handoff: FAIL, $$mode timing at $*"; exit 1; }; \
 	    grep '^handoff:' $(HANDOFF_WORK)/timing_$${mode}_$*.log; \
@@ -324,7 +362,7 @@ ci-flow: $(PLACE_DIR)/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift; do \
 	    echo "ci-flow: checks in $$mode"; \
-	    FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	    FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC) \
 	    $(PNR_RUN) -log $(CHECK_DIR)/ci_$$mode.log flow/ci_checks.tcl > /dev/null; status=$$?; \
 	    grep -E '^(check|CHECK)' $(CHECK_DIR)/ci_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
@@ -358,7 +396,7 @@ equiv: $(PLACE_DIR)/$(DESIGN).odb tools/equiv.yaml
 
 # ---- Sign-off's early checks on the placed DEF ----
 early: $(PLACE_DIR)/$(DESIGN).odb
-	signoff run signoff/twm.toml --early $(PLACE_DIR)/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN).def
 
 # ---- The project's own floorplan and scan check ----
 # Outline, starting utilization and pin edges are judged by the same scripts as at sign-off
@@ -366,7 +404,7 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)
 	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb $(PNR_RUN) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E '^(pass|FAIL|check|floorplan check)' $(CHECK_DIR)/floorplan_check.log; exit $$status
-	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails $(if $(filter base,$(LEVEL)),,check-pins-order-fails) \
+	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails $(if $(filter base 1g,$(LEVEL)),,check-pins-order-fails) \
 	    CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def
 
 # The check must fail on the bad case kept under tests/cases
@@ -378,15 +416,16 @@ check-floorplan-fails: $(PLACE_DIR)/$(DESIGN).odb
 	else grep -E '^FAIL' $(CHECK_DIR)/floorplan_check_bad.log; echo "check-floorplan-fails: failed as expected"; fi
 
 # ---- Simulation: sim, bench ----
-BENCH_DIR := build/bench
+BENCH_DIR := $(if $(GRADE),$(BUILD)/bench,build/bench)
 
-# The sign-off bench, as sign-off runs it: every run of design.json in Verilator
+# The sign-off bench, as sign-off runs it: every run of the level's design file in Verilator
 bench:
-	signoff run signoff/twm.toml --only design,bench --out $(BENCH_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BENCH_DIR)/signoff
 
-# Every bench run from a zero timestamp and from below the 2^20-tick wrap, in both revisions
+# Every bench run from a zero timestamp and from below the 2^20-tick wrap, in both revisions;
+# the speed grade runs the base revision's RTL at its own clock
 starts:
-	tests/run_starts.sh
+	STARTS_DESIGN=$(DESIGN_FILE) $(if $(GRADE),STARTS_REVISIONS=base STARTS_OUT=$(BUILD)/tests/starts) tests/run_starts.sh
 
 # The calendar at 128, 256 and 384 slots, which the sign-off bench cannot set
 slots:
@@ -412,7 +451,7 @@ unit:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -434,6 +473,10 @@ ci-function:
 # The compact derivative through placement, with its flow and floorplan checks
 ci-compact:
 	$(MAKE) --no-print-directory LEVEL=compact ci-flow
+
+# The speed grade through placement, with its flow and floorplan checks
+ci-1g:
+	$(MAKE) --no-print-directory LEVEL=1g ci-flow
 
 # The early-release revision's bench, on the patched copy of the sources
 ci-eco: eco-rtl
@@ -472,6 +515,20 @@ signoff-compact:
 
 handoff-compact:
 	@$(MAKE) --no-print-directory LEVEL=compact handoff
+
+# The 1.0 GHz speed grade: its layout to GDS, the whole sign-off and its own checks
+.PHONY: signoff-1g handoff-1g ci-1g
+signoff-1g:
+	@$(MAKE) --no-print-directory LEVEL=1g final
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	echo "signoff: 1.0 GHz speed grade"; \
+	signoff run signoff/twm_1g.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_1g || status=1; \
+	$(MAKE) --no-print-directory LEVEL=1g own-checks || status=1; \
+	echo "signoff: exit $$status"; exit $$status
+
+handoff-1g:
+	@$(MAKE) --no-print-directory LEVEL=1g handoff
 
 # Logic over the free rows of each floorplan region, on the placed and the final layout
 density:
@@ -596,7 +653,7 @@ eco-timing: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	    case $$revision in base) dir=$(FINAL_DIR);; eco) dir=$(ECO_FINAL_DIR);; esac; \
 	    for mode in func shift; do for corner in ss tt ff; do \
 	        case $$corner in ss) libs="$(SS_LIBS)";; tt) libs="$(TT_LIBS)";; ff) libs="$(FF_LIBS)";; esac; \
-	        FLOW_INPUT=$$dir/$(DESIGN).odb FLOW_SPEF=$$dir/$(DESIGN).spef FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc \
+	        FLOW_INPUT=$$dir/$(DESIGN).odb FLOW_SPEF=$$dir/$(DESIGN).spef FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC) \
 	        FLOW_CORNER=$$corner CORNER_LIBS="$$libs" FLOW_REPORTS=$(ECO_DIR)/timing/$$revision \
 	        $(PNR_RUN) -log $(ECO_DIR)/timing/$${revision}_$${mode}_$$corner.log flow/corner_timing.tcl > /dev/null \
 	            || { tail -20 $(ECO_DIR)/timing/$${revision}_$${mode}_$$corner.log; exit 1; }; \

@@ -9,11 +9,11 @@ CHECK_DEF     ?= $(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(CHECK_STAGE)/$(DESIGN).v
 START_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS)
-PIN_ORDER     ?= $(if $(filter base,$(LEVEL)),signoff/pins.csv,signoff/pins_$(LEVEL).csv)
+PIN_ORDER     ?= $(if $(filter base 1g,$(LEVEL)),signoff/pins.csv,signoff/pins_$(LEVEL).csv)
 
 # A derivative keeps the base's pin order, and its outline check takes the
 # starting utilization that its own settings plan
-SAME_ORDER    ?= $(if $(filter base,$(LEVEL)),,signoff/pins.csv)
+SAME_ORDER    ?= $(if $(filter base 1g,$(LEVEL)),,signoff/pins.csv)
 PLAN_UTILIZATION ?= $(shell awk '$$1 == "set" && $$2 == "flow(utilization)" {value = $$3} END {print 100 * value}' flow/settings.tcl $(LEVEL_SETTINGS))
 SCAN_OUT      ?= $(CHECKS_OUT)/scan
 SIM_VERILATE  ?= verilator
@@ -21,11 +21,12 @@ SIM_VERILATE  ?= verilator
 # Further checks of the Makefile, run by own-checks where they are defined.
 # They run on the layout as it stands, because their prerequisites would
 # otherwise rebuild any stale stage of the flow.
-MORE_CHECKS   ?= clock-report xcheck
+MORE_CHECKS   ?= clock-report xcheck $(if $(GRADE),timing-groups)
 KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
 
 OWN_CHECKS    := check-scan check-vt check-outline check-pins
-CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base,$(LEVEL)),,check-pins-order-fails)
+CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g,$(LEVEL)),,check-pins-order-fails) \
+	$(if $(GRADE),timing-groups-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails

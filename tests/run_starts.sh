@@ -1,5 +1,6 @@
 #!/bin/bash
-# Bench runs from chosen timestamp starts in both revisions
+# Bench runs from chosen timestamp starts in both revisions, or in those of STARTS_REVISIONS,
+# with the run list of the design file STARTS_DESIGN (design.json by default)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,27 +9,31 @@ starts=${STARTS:-"0 67059712"}
 out=${STARTS_OUT:-build/tests/starts}
 jobs=${STARTS_JOBS:-4}
 limit=${STARTS_LIMIT:-300}
+revisions=${STARTS_REVISIONS:-"base eco"}
+design=${STARTS_DESIGN:-design.json}
 mkdir -p "$out"
 
-# Take the run list from the bench section of design.json, less any start of its own
-if ! python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' \
+# Take the run list from the bench section of the design file, less any start of its own
+if ! python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design" \
         > "$out/plusargs.txt"; then
-    echo "starts: FAIL, no bench list in design.json"
+    echo "starts: FAIL, no bench list in $design"
     exit 1
 fi
 sed -i 's/ *+ts_start=[^ ]*//g' "$out/plusargs.txt"
 if [ ! -s "$out/plusargs.txt" ]; then
-    echo "starts: FAIL, the bench list in design.json is empty"
+    echo "starts: FAIL, the bench list in $design is empty"
     exit 1
 fi
 
 # Make the patched copy of the early-release revision
-echo "starts: making the early-release copy in $out/eco"
-if ! make --no-print-directory eco-rtl ECO_DIR="$out/eco" > "$out/eco-rtl.log" 2>&1; then
-    tail -20 "$out/eco-rtl.log"
-    echo "starts: FAIL, make eco-rtl failed"
-    exit 1
-fi
+case " $revisions " in *" eco "*)
+    echo "starts: making the early-release copy in $out/eco"
+    if ! make --no-print-directory eco-rtl ECO_DIR="$out/eco" > "$out/eco-rtl.log" 2>&1; then
+        tail -20 "$out/eco-rtl.log"
+        echo "starts: FAIL, make eco-rtl failed"
+        exit 1
+    fi;;
+esac
 
 # Run one test from one start and print its result
 run_one() {
@@ -71,9 +76,9 @@ run_one() {
 }
 
 # Run every test from every start in both revisions, a few at a time
-echo "starts: $(wc -l < "$out/plusargs.txt") tests from ts_start $starts, $jobs at once, $limit s each"
+echo "starts: $(wc -l < "$out/plusargs.txt") tests of $revisions from ts_start $starts, $jobs at once, $limit s each, clock period ${SIM_PERIOD_NS:-1.111} ns"
 running=0
-for revision in base eco; do
+for revision in $revisions; do
     root=.
     if [ $revision = eco ]; then
         root=$out/eco/src
@@ -94,7 +99,7 @@ wait
 # Count the verdicts, and fail on a run that left none
 total=0
 passed=0
-for revision in base eco; do
+for revision in $revisions; do
     for start in $starts; do
         while read -r args; do
             dir=$out/$revision/ts_$start/$(echo "$args" | sed 's/^+//; s/ +/,/g' | tr '=,' '__')
