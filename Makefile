@@ -257,7 +257,8 @@ pictures: $(FINAL_DIR)/$(DESIGN).odb
 	FLOW_DEF=$(ROUTE_DIR)/$(DESIGN).global.first.def FLOW_IMAGE=$(ROUTE_DIR)/congestion.png FLOW_RESOLUTION=0.15 \
 	$(IMAGE_GUI_RUN) flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
 	$(PYTHON_EXE) flow/unit_picture.py --def $(FINAL_DIR)/$(DESIGN).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
-	    --out $(FINAL_DIR)/$(DESIGN)_units.png --caption $(FINAL_DIR)/$(DESIGN)_units.txt > $(FINAL_DIR)/units.log 2>&1 \
+	    --out $(FINAL_DIR)/$(DESIGN)_units.png --caption $(FINAL_DIR)/$(DESIGN)_units.txt \
+	    --stage "final layout, after the clock trees, port buffers and repair" > $(FINAL_DIR)/units.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
 	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"

@@ -11,6 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--caption", required=True)
+parser.add_argument("--stage", required=True, help="the layout's stage, for the caption")
 parser.add_argument("--width", type=int, default=2400)
 args = parser.parse_args()
 
@@ -248,7 +249,7 @@ print(f"units: wrote {args.out}, {args.width} x {height} pixels")
 
 # Write the colour key beside the picture
 with open(args.caption, "w") as caption:
-    caption.write(f"Placed cells of {args.def_file} by unit, {len(logic)} logic cells and {len(macros)} macros\n")
+    caption.write(f"Cells of the {args.stage} ({args.def_file}) by unit, {len(logic)} logic cells and {len(macros)} macros\n")
     for label, colour in key:
         caption.write(f"#{colour:06x}  {label:36s} {counts[label]:6d}\n")
     caption.write("Macros are outlined in black and named by their memory.\n")
