@@ -791,3 +791,60 @@ The trees are built with the base's settings: the same buffers, leaf size and bu
      - 69.3 ps
 
 The due-slot search keeps its 60 ps reserve, which the layout constraints hold as in the base, so the early-release change can follow on this layout.
+
+Speed grade: 1.0 GHz
+--------------------
+
+The speed grade ``twm_1g`` is the base revision's function (``L0_SLOTS`` 384, without the early-release change) at a core clock of 1.0 GHz, in the base's die of 186.84 x 93.42 um and with the base's pins at the same places, so that it can take the base's place on a chip. It is built from the same checkout with ``LEVEL=1g`` into ``build/1g``. Every target of the base applies at the grade's clock, and the port budgets stay the base's in picoseconds: the neighbours' logic takes the same time at either grade, so the block's own share of each port path is 111 ps shorter. ``hclk`` (500 MHz) and scan shift (100 MHz) are unchanged.
+
+Files of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade reads files of its own where the base's would give it the wrong clock, and the base's files everywhere else. No file that the base, early-release and compact levels read was changed for it, so their final layouts rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade's file
+     - What differs from the base
+   * - Functional constraints
+     - ``constraints/func_1g.sdc``
+     - ``clk`` at 1,000 ps; uncertainty, derates, port budgets and exceptions as in the base (the shared port file ``constraints/twm_io.sdc``)
+   * - Layout constraints
+     - ``constraints/flow_1g.sdc``
+     - the due-slot search bound is the clock's period less the 60 ps reserve, read from the clock rather than typed
+   * - Scan shift constraints
+     - ``constraints/shift.sdc`` (the base's)
+     - none
+   * - Synthesis options
+     - beside the synthesis script, in the tools folder
+     - the layout estimate counts the 5% late derate, and synthesis runs at high effort; no define is set, so the equivalence reference and the design file read the same RTL as synthesis
+   * - Design file
+     - ``design_1g.json``
+     - ``clk`` at 1.0 ns, so that the bench runs at 64 cycles a tick; the same sources and run list
+   * - Settings
+     - ``flow/settings_1g.tcl``
+     - the pins' recorded places, the timing report's groups and the search reserve that it checks
+   * - Sign-off
+     - ``signoff/twm_1g.toml``, which includes the specification's limits for the grade
+     - the grade's design file, constraints and build folder
+
+Timing budget
+~~~~~~~~~~~~~
+
+At the slow corner a cycle is now 1,000 ps, less 33 ps of uncertainty and the 5% derate, which leaves about 920 ps of logic and wire against the base's 1,025 ps. The base's final layout, timed at 1.0 ns without any change (run 25), missed by 95.6 ps. Every group of the meter missed (the token clamp by 95.6 ps, the wait product by 67.8, the refill product by 42.3, the bucket read into the elapsed-time subtraction by 38.4 and the token loop by 37.6), and each worst path but the clamp's spent 243 to 570 ps in chains of full-adder cells that synthesis had built for 1,111 ps. The due-slot search had 13.2 ps, short of its 60 ps reserve; the drain loop (+272.2 ps) and the ports (+50 ps) kept room.
+
+The work went in the order of the causes, each judged at placement and global route at SS with scan flops, clock gates, OCV and uncertainty in: the form of the additions and the Vt and sizing of the critical cones first, then placement and density, then useful skew, and an RTL change in module files of the grade's own only if a report showed a path that these could not close. The first step closed the grade (run 26): synthesized at 1.0 ns with the derate in its estimate, the meter's chains are shorter and faster, and every group met at placement (+47.6 ps), global route (+24.6 ps) and on the final layout (+24.7 ps), with the token loop at +43.9 ps and the due-slot search at 104.5 ps. Placement, density, the clock tree and the RTL are therefore the base's. No multicycle or false path was added, and no uncertainty, derate, port budget or the search reserve was widened.
+
+The one-cycle loops are timed at every stage and reported by group on the final layout (``make LEVEL=1g timing-groups``): the drain loop, the due-slot search against its reserve, and the token loop that lets back-to-back descriptors of one flow through. Skew cannot help the token loop, because its registers feed their own inputs through the forwarding. The report fails where the due-slot search has less than 60 ps at SS, so that the early-release change could still follow on the grade's routed database; that change is not part of the grade.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The die, rows, macro placement, bands, power grid and placement density are the base's. The grade's synthesized cells take 4,905.3 um2 against the base's 4,899.9, so the starting utilization stays at 49.9%, and the outline check reads the planned 50% from the grade's settings file. The base chose its pins by the placer, which follows the netlist, so the grade places them again from the recorded order: after the floorplan every pin is moved to its place and layer in ``signoff/pins.csv``, and the step fails where a port has no recorded place. The pin check then compares every pin with that file.
+
+Figures that move
+~~~~~~~~~~~~~~~~~
+
+A tick of 64 ns is 64 cycles at 1.0 ns instead of 57.6, which leaves more room for cascades and configuration accesses, so the admission and release rates of the sustained workload stay above 0.95 a cycle. Power has no limit but is reported against the base's 98.62 mW: it rises with the clock rate (dynamic power about 11%), with the leakage of SLVT cells, and with the cells that repair adds. The static drop rises with the power, against the 3% limit.

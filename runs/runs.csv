@@ -7,20 +7,22 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 05,55562c2,2026-12-23,final,0.015,0.000,0.011,0,0,,,own buffer for each macro clock and ICGx3 gates; clock report passes in both modes at SS TT FF
 06,2ada3af,2026-12-24,signoff,0.005,0.000,0.010,0,0,6348.9,40313,whole run; all but IR pass (VDD 7.09% and VSS 5.32% against 3%); own clock report fails at 18 leaf-buffer inputs (72.7 ps at SS)
 07,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6356.8,40404,whole run; M8/M9 straps at 10.8 um and feed at the block's supply pins: IR 1.06%; clock wire buffered every 60 um: tree pins 54.7 ps at SS; electrical fails on 13 scan_en tree pins (359 ps)
-08,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,,,20% slew margin in the routed repair; same 13 pins, so the repair never saw the scan_en tree (case analysis); whole run stopped after the electrical result
-09,b98ee7c,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,whole run; test-input trees repaired; every check passes, failures only on two stale pending rows; own checks pass
+08,3e3b07e,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,,,"20% slew margin in the routed repair; same 13 pins, so the repair never saw the scan_en tree (case analysis); whole run stopped after the electrical result"
+09,b98ee7c,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,"whole run; test-input trees repaired; every check passes, failures only on two stale pending rows; own checks pass"
 10,00ea78b,2026-12-24,signoff,0.0023,0.000,0.0104,0,0,6357.1,40409,whole run of run 09's layout with the pending list empty: SIGNOFF PASS (29 passed); own checks pass
-11,578d2a3,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,base rebuilt with the test inputs free in the flow, resets constant in shift and the search reserve held; every check passes but record (figures moved); own checks pass
+11,578d2a3,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"base rebuilt with the test inputs free in the flow, resets constant in shift and the search reserve held; every check passes but record (figures moved); own checks pass"
 12,d2c7624,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,base from a clean clone with an empty build and --record: SIGNOFF PASS twm (28 passed); figures recorded; own checks pass
-13,d2c7624,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,early-release ECO on run 12's routed base (173 cells added, 20 removed, 0 moved, 379 nets routed again) with --record: SIGNOFF PASS twm_eco (29 passed); own checks pass
-14,db43956,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,release 1.0 base from a clean clone with an empty build and --release: SIGNOFF PASS twm (29 passed, record included); own checks pass
-15,db43956,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.0 early-release ECO on run 14's base with --release: SIGNOFF PASS twm_eco (30 passed, record included); own checks pass; ECO netlist proved equivalent
+13,d2c7624,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"early-release ECO on run 12's routed base (173 cells added, 20 removed, 0 moved, 379 nets routed again) with --record: SIGNOFF PASS twm_eco (29 passed); own checks pass"
+14,db43956,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.0 base from a clean clone with an empty build and --release: SIGNOFF PASS twm (29 passed, record included); own checks pass"
+15,db43956,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.0 early-release ECO on run 14's base with --release: SIGNOFF PASS twm_eco (30 passed, record included); own checks pass; ECO netlist proved equivalent"
 16,45a2b3c,2026-12-24,drc,,,,,0,,,DRC alone on both released layouts with the default draw and seeds 1 to 5: every run passes with 0 judged markers; the reports do not name the 38 windows read in each run; whole-die stand-in in runs/16_drc_windows.rst
-17,a231f5f,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,release 1.1 base from a clean clone with an empty build and --release: SIGNOFF PASS twm (29 passed, record included); own checks pass; DEF identical to run 14
-18,a231f5f,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.1 early-release ECO on run 17's base with --release: SIGNOFF PASS twm_eco (30 passed, frozen now with M8/M9 and vias); own checks with the supply comparison pass; ECO netlist proved equivalent; DEF identical to run 15
-19,4a3cd5d,2026-12-24,drc,,,,,0,,,whole-die DRC window by window with the platform's deck: base and early release 190 of 190 windows, compact derivative 162 of 162, every marker in a stock rule; a planted M2.S.6 error fails
+17,a231f5f,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.1 base from a clean clone with an empty build and --release: SIGNOFF PASS twm (29 passed, record included); own checks pass; DEF identical to run 14"
+18,a231f5f,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.1 early-release ECO on run 17's base with --release: SIGNOFF PASS twm_eco (30 passed, frozen now with M8/M9 and vias); own checks with the supply comparison pass; ECO netlist proved equivalent; DEF identical to run 15"
+19,4a3cd5d,2026-12-24,drc,,,,,0,,,"whole-die DRC window by window with the platform's deck: base and early release 190 of 190 windows, compact derivative 162 of 162, every marker in a stock rule; a planted M2.S.6 error fails"
 20,9594308,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,compact derivative 172.26 x 86.13 um: second floorplan (macro pin edges 1.0 um clear of M5 straps) routes clean; every sign-off check but record passes; own checks pass
 21,978bb88,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,compact derivative from a fresh clone with an empty build and --record: SIGNOFF PASS twm_compact (28 passed); figures recorded; own checks pass; DEF identical to run 20 (34 minutes)
-22,aa4cef9,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,release 1.2 compact derivative from a fresh clone with an empty build and --release: SIGNOFF PASS twm_compact (29 passed, record included); own checks pass; DEF identical to runs 20 and 21
+22,aa4cef9,2026-12-24,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,"release 1.2 compact derivative from a fresh clone with an empty build and --release: SIGNOFF PASS twm_compact (29 passed, record included); own checks pass; DEF identical to runs 20 and 21"
 23,aa4cef9,2026-12-24,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,release 1.2 base in the same clone and build as run 22 with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 14 and 17
 24,aa4cef9,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.2 early-release ECO on run 23's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; DEF identical to runs 15 and 18
+25,d14a05e,2026-12-25,timing,-0.0956,-10.407,0.0291,,,,,base final layout of run 23 (DEF 76b61edc) timed at 1.0 ns by group with the grade's constraints; due-slot search 13.2 ps against its 60 ps reserve; timing-groups fails as it must
+26,d14a05e,2026-12-25,final,0.0247,0.000,0.0100,0,0,6336.5,40901,speed grade attempt 1: synthesis at 1.0 ns with the derate in its estimate and high effort; placement +47.6 ps global route +24.6 ps; token loop +43.9 ps; due-slot search 104.5 ps; own checks pass; first sign-off on the layout before the recorded pins: 28 passed and record failed (no rows yet)
