@@ -297,7 +297,7 @@ handoff:
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_VIEWS)/$(DESIGN)_$$corner.spef || exit 1; done
 	@echo "handoff: GDS, netlist and SPEF at $(HANDOFF_CORNERS) copied"
 	@for sdc in $(SDC_FILES); do \
-	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc $(GRADE).sdc).sdc; done
+	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc | sed 's/$(GRADE)\.sdc$$/.sdc/'); done
 	@if grep -l set_driving_cell $(HANDOFF_WORK)/model/*.sdc; then echo "handoff: FAIL, a driving cell is left in the model's constraints"; exit 1; fi
 	@echo "handoff: simulating the sustained workload on the RTL"
 	@$(if $(filter eco,$(REVISION)),SIM_ROOT=$(ECO_SRC) SIM_OUT=$(HANDOFF_WORK)/sim) tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \

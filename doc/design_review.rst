@@ -202,3 +202,35 @@ The plan's section on the compact derivative was read against its budgets, with 
      - major
      - ``LEVEL=compact`` selects ``flow/settings_compact.tcl``, ``build/compact`` with its own check and hand-off folders, and ``signoff/pins_compact.csv``. The outline check takes each level's planned utilization, and the pin check compares the derivative's order with the base's along every edge.
      - own checks on the derivative, each seen failing on a bad case (``make check-cases LEVEL=compact``, ``make clock-report-fails LEVEL=compact``); byte-identical base and ECO final DEFs against runs 17 and 18
+
+Speed grade
+-----------
+
+The plan's section on the 1.0 GHz speed grade was read against its budgets, limits and mode changes, with the released constraints, synthesis script, simulation script, ECO patch and placed worst paths beside it. Three faults were serious. The rows give the failing case as it was found, and the run or test that answers each fix. Three lesser points follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The functional constraints set ``clk`` to 1,111 ps, and synthesis, layout and sign-off all read them, so a grade that adds only a design file and a settings file is built at 900 MHz and fails sign-off's constraint check against the 1.0 ns limit. If only the clock moves, the layout constraints' bound on the due-slot search stays at 1,111 less 60 ps, 111 ps looser than one cycle, so repair never works on the search while its routed slack at 1.0 ns is about 13 ps.
+     - major
+     - The grade has its own functional and layout constraints (``constraints/func_1g.sdc``, ``constraints/flow_1g.sdc``). The layout constraints write the bound as the clock's period less the 60 ps reserve. The grade's timing report (``make LEVEL=1g timing-groups``) fails where the search has less than 60 ps at SS on the final layout.
+     - sign-off's constraint checks at 1.0 ns (``sdc``, ``clocks``, ``constrained``; runs 27 and 28); the search at 104.5 ps on the grade's final layout (run 26); the report failing on the base's layout at 1.0 ns (13.2 ps, run 25) and on ``timing-groups-fails`` (the search's worst path loaded, ``make LEVEL=1g check-cases``)
+   * - S2
+     - Synthesis reads its own script, the functional constraints and every RTL file, with no define and none of the layout settings files. A parallel-prefix adder or a Vt choice written into the grade's flow settings changes nothing, and synthesis returns the base netlist with its 480 ps carry chain. A define that only the grade's design file sets reaches sign-off's bench and equivalence reference but not the project's synthesis, and equivalence fails.
+     - major
+     - ``LEVEL=1g`` selects the grade's synthesis options, beside the synthesis script, and its constraints, and adds both to the synthesis stage's inputs. The options count the 5% derate in synthesis's layout estimate and raise its effort. The grade sets no define, so synthesis, the equivalence reference and the design file read the same RTL.
+     - the grade's netlist, synthesized at 1.0 ns, on the paths that run 25 named: every group met, the clamp's carry chain is gone and the other adder chains are shorter (run 26); synthesis did not build a parallel-prefix adder there, and no report called for one; sign-off's ``equiv`` and ``rtl`` checks on the grade (runs 27 and 28)
+   * - S3
+     - The base's synthesis stage is redone when any RTL file, the synthesis script or any constraint file changes. A define in a shared RTL file, or the grade's options in the shared script or constraints, makes all three released levels synthesize again from different text, with no promise of the same netlist. The early-release patch has fixed-context hunks beside the due-slot search, so an edit there moves or breaks it.
+     - major
+     - The grade leaves every file that the released levels' stages read unchanged: its constraints, synthesis options, design file, settings and pin step are files of its own, and the Makefile adds them to the stage inputs only at ``LEVEL=1g``. No RTL changed. Before landing, the base, early-release and compact layouts are rebuilt and their final DEFs compared with runs 22 to 24.
+     - the stage stamps of the base and compact levels unchanged after the grade's commits; the rebuilt DEFs' checksums and ``make eco``'s patch log in the release record (runs 29 to 31)
+
+Lesser points. The token loop for back-to-back descriptors of one flow falls from +95 ps at placement to about -16 ps at 1.0 ns by the plan's estimate (-37.6 ps on the base's final layout, run 25), and skew cannot help it, since its registers feed their own inputs; it is timed and reported at every stage with the drain loop and the search (run 26: +98.7 ps at placement, +24.6 ps at global route, +43.9 ps final). The floorplan check allows one point either side of the planned starting utilization, and a grade with larger adders could leave it, so the grade's check reads its own planned figure from its settings file (49.9% against 50% planned; the grade's cells grew by 0.1%). The simulation script passed the base's period, so the grade's bench and start runs take the period of the grade's design file (64 cycles a tick; ``make LEVEL=1g starts``, 24 of 24).

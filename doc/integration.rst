@@ -417,6 +417,44 @@ The compact derivative ``twm_compact`` is the base revision's function in a die 
 
 The derivative's sign-off figures are in the project README, with the run that made each. Its scan chains were stitched by its own placement, so its scan patterns are its own.
 
+Speed grade: 1.0 GHz
+--------------------
+
+The speed grade ``twm_1g`` is the base revision's function with ``clk`` at 1.0 ns (1.0 GHz) in ``func``, for chips that want more room for cascades and configuration accesses at one admission and one release a cycle. It takes the base's place on the chip unchanged: the same die of 186.84 x 93.42 um, every pin at the same place and layer as in ``signoff/pins.csv``, the same M8 and M9 supply straps, ports, registers and budgets, and no early release (``CTRL`` bit 0 reads 0). ``make handoff-1g`` writes its views to ``build/1g/handoff/twm``, with the same files as the base's hand-off, from the layout in ``build/1g/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Speed grade
+   * - ``clk`` in ``func``
+     - 1.111 ns
+     - 1.0 ns; ``hclk`` (2 ns) and scan shift (10 ns) unchanged
+   * - Port budgets
+     - as in the table above
+     - the same picoseconds, so the block's own share of each ``clk`` port path is 111 ps shorter; counted, as in the base, from the mean register clock arrival
+   * - Timestamp
+     - a tick of 64 ns is 57.6 cycles
+     - a tick is 64 cycles; ``ts_now`` must still advance by at most one tick a cycle
+   * - Die, pins, supply straps
+     - ``signoff/pins.csv``
+     - the same; the layout's pins are compared with that file
+   * - Scan chains
+     - as in the table above
+     - eight chains on ``clk`` (1,098 flops on chain 0, 1,099 on chains 1 to 7) and 81 flops on ``hclk``, stitched by the grade's own placement, so its scan patterns are its own
+   * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
+     - see the clock table above
+     - 203.1, 154.9 and 127.9 ps
+   * - Static drop at TT, hand-off
+     - 1.26% on ``VDD``
+     - 1.35% on ``VDD``, 1.67% on ``VSS``
+   * - Setup at SS in ``func`` (hand-off, flow's extraction)
+     - see the slack table above
+     - +24.7 ps; hold +10.2 ps at FF
+
+Power rises with the clock: the chip's supply and its own drop budget should allow for the grade's power, which the project README gives against the base's. The grade's sign-off figures are in the project README, with the run that made each.
+
 Not covered
 -----------
 
