@@ -15,6 +15,22 @@ twm,setup_slack_ns,0.052321
 twm,synth_cells,31318
 twm,timed_endpoints,38867
 twm,wire_length_um,317779
+twm_1g,bench_admit_per_cycle,0.978
+twm_1g,bench_cycles,45109
+twm_1g,bench_release_per_cycle,0.9885
+twm_1g,cell_area_um2,6336.53
+twm_1g,core_area_um2,16853.9
+twm_1g,die_area_um2,17454.6
+twm_1g,excepted_endpoints,322
+twm_1g,exceptions,11
+twm_1g,hold_slack_ns,0.010605
+twm_1g,max_delays_ns,1
+twm_1g,period_ns,1
+twm_1g,power_mw,105.951
+twm_1g,setup_slack_ns,0.031219
+twm_1g,synth_cells,32203
+twm_1g,timed_endpoints,38867
+twm_1g,wire_length_um,312474
 twm_compact,bench_admit_per_cycle,0.9801
 twm_compact,bench_cycles,44120
 twm_compact,bench_release_per_cycle,0.9904
