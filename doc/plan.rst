@@ -847,4 +847,4 @@ The die, rows, macro placement, bands, power grid and placement density are the 
 Figures that move
 ~~~~~~~~~~~~~~~~~
 
-A tick of 64 ns is 64 cycles at 1.0 ns instead of 57.6, which leaves more room for cascades and configuration accesses, so the admission and release rates of the sustained workload stay above 0.95 a cycle. Power has no limit but is reported against the base's 98.62 mW: it rises with the clock rate (dynamic power about 11%), with the leakage of SLVT cells, and with the cells that repair adds. The static drop rises with the power, against the 3% limit.
+A tick of 64 ns is 64 cycles at 1.0 ns instead of 57.6, which leaves more room for cascades and configuration accesses, so the admission and release rates of the sustained workload stay above 0.95 a cycle. Power has no limit but is reported against the base's 98.62 mW: it rises with the clock rate (dynamic power about 11%), with the leakage of SLVT cells, and with the cells that repair adds. The static drop rises with the power, against the 3% limit. The signed-off grade (run 28) admits 0.978 and releases 0.989 descriptors a cycle, draws 105.95 mW (7.29 mW more from the clock rate, 0.04 mW from added cells and SLVT leakage) and drops 1.04% on ``VDD`` and 1.26% on ``VSS``.

@@ -26,3 +26,8 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 24,aa4cef9,2026-12-24,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,release 1.2 early-release ECO on run 23's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; DEF identical to runs 15 and 18
 25,d14a05e,2026-12-25,timing,-0.0956,-10.407,0.0291,,,,,base final layout of run 23 (DEF 76b61edc) timed at 1.0 ns by group with the grade's constraints; due-slot search 13.2 ps against its 60 ps reserve; timing-groups fails as it must
 26,d14a05e,2026-12-25,final,0.0247,0.000,0.0100,0,0,6336.5,40901,speed grade attempt 1: synthesis at 1.0 ns with the derate in its estimate and high effort; placement +47.6 ps global route +24.6 ps; token loop +43.9 ps; due-slot search 104.5 ps; own checks pass; first sign-off on the layout before the recorded pins: 28 passed and record failed (no rows yet)
+27,acfa44d,2026-12-25,signoff,0.0312,0.000,0.0106,0,0,6336.5,40901,speed grade from a fresh clone with an empty build and --record: SIGNOFF PASS twm_1g (28 passed); 16 figures recorded; own checks pass; DEF 4deb5097 as in run 26
+28,d7c5896,2026-12-25,signoff,0.0312,0.000,0.0106,0,0,6336.5,40901,"release 1.3 speed grade from a fresh clone with an empty build and --release: SIGNOFF PASS twm_1g (29 passed, record included); own checks pass; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 27"
+29,d7c5896,2026-12-25,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,release 1.3 compact derivative in the same clone and build as run 28 with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF identical to runs 20 to 22
+30,d7c5896,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.3 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 14, 17 and 23"
+31,d7c5896,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.3 early-release ECO on run 30's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; patch applied without offset; DEF identical to runs 15, 18 and 24"
