@@ -72,7 +72,7 @@ SIGNOFF_DIR := build/signoff
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/setup.tcl
 
 .PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
-	timing-groups timing-groups-fails \
+	timing-groups timing-groups-fails pins-recorded-fails \
 	cts global-route route final clock-report clock-report-fails pictures handoff signoff
 all: place
 
@@ -114,6 +114,17 @@ $(FP_DIR)/$(DESIGN).odb: $(FP_DIR)/inputs.sha256
 	$(PNR_RUN) -log $(FP_DIR)/pins.log $(FP_PINS) > /dev/null || { tail -30 $(FP_DIR)/pins.log; exit 1; }; grep '^pins:' $(FP_DIR)/pins.log)
 
 floorplan: $(FP_DIR)/$(DESIGN).odb
+
+# The pin step must fail where a port has no recorded place: desc_valid is left out
+pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
+	@test -n "$(FP_PINS)" || { echo "pins-recorded-fails: FAIL, only the speed grade places its pins from the record"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/cases
+	@grep -v '^desc_valid,' $(PIN_ORDER) > $(CHECKS_OUT)/cases/pins_short.csv
+	@if FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(CHECKS_OUT)/cases/pins_short FLOW_PINS=$(CHECKS_OUT)/cases/pins_short.csv \
+	    $(PNR_RUN) -log $(CHECKS_OUT)/cases/pins_short.log $(FP_PINS) > /dev/null 2>&1; then \
+	    echo "pins-recorded-fails: FAIL, pins_short passed"; exit 1; fi
+	@grep -o 'pins: .*no recorded place.*' $(CHECKS_OUT)/cases/pins_short.log | head -1
+	@echo "pins-recorded-fails: pass, pins_short failed"
 
 # ---- Placement, scan stitch and timing at SS ----
 # Placement, the clock trees and routing read the layout constraints, with the test inputs free

@@ -26,7 +26,7 @@ KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/
 
 OWN_CHECKS    := check-scan check-vt check-outline check-pins
 CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g,$(LEVEL)),,check-pins-order-fails) \
-	$(if $(GRADE),timing-groups-fails)
+	$(if $(GRADE),timing-groups-fails pins-recorded-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails

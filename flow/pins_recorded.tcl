@@ -4,12 +4,14 @@
 # pin order gives it (port, direction, edge, layer, x_um, y_um, order), so that
 # the layout keeps another level's pins exactly. Fails where a recorded port is
 # missing from the block, or a port of the block has no recorded place.
+# FLOW_PINS names another pin-order file, for the check's bad case.
 source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+set order_file [expr {[info exists ::env(FLOW_PINS)] ? $::env(FLOW_PINS) : $flow(pins_recorded)}]
 set recorded {}
-set stream [open $flow(pins_recorded)]
+set stream [open $order_file]
 foreach line [split [read $stream] "\n"] {
     if {[string match #* $line] || [string match port,* $line] || $line eq ""} continue
     lassign [split $line ,] port - - layer x y
@@ -43,6 +45,6 @@ dict for {port place} $recorded {
     }
 }
 if {$moved} { error "pins: $moved pins are not at their recorded places" }
-puts "pins: [dict size $recorded] pins at their places recorded in $flow(pins_recorded)"
+puts "pins: [dict size $recorded] pins at their places recorded in $order_file"
 
 save_stage 0
