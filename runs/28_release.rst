@@ -92,3 +92,5 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed all eight steps (``8 passed, 0 failed``) from a fresh clone of d7c5896 with an empty environment and home, in 743 s, while runs 29 and 30 shared the machine. The new step ``ci-1g`` takes the grade through placement with its flow and floorplan checks.
+
+After the sign-off commit, 71a4b79 gave the grade's pin step an override of its pin-order file and a bad case (``make LEVEL=1g pins-recorded-fails``: ``pins: 1 ports have no recorded place, such as desc_valid``). The grade's floorplan database rebuilt byte-identical in the main checkout, no later stage ran again, and the final DEF stayed ``4deb5097...``.
