@@ -286,7 +286,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_LIBS_ss  = $(SS_LIBS)
 HANDOFF_LIBS_tt  = $(TT_LIBS)
 HANDOFF_LIBS_ff  = $(FF_LIBS)
-HANDOFF_MACRO_MW := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/twm.limits.toml)
+# The macros' power from the level's own locked limits
+HANDOFF_LIMITS   := signoff/twm$(if $(filter base,$(LEVEL)),,_$(LEVEL)).limits.toml
+HANDOFF_MACRO_MW := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' $(HANDOFF_LIMITS))
 HANDOFF_ENV      = FLOW_INPUT=$(HANDOFF_FROM)/$(DESIGN).odb FLOW_SPEF=$(HANDOFF_FROM)/$(DESIGN).spef \
 	HANDOFF_REPORTS=$(HANDOFF_VIEWS)/reports HANDOFF_WORK=$(HANDOFF_WORK) DESIGN=$(DESIGN) THREADS=1
 HANDOFF_FILES    = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v func.sdc shift.sdc pins_west.csv pins_east.csv \
@@ -299,6 +301,7 @@ HANDOFF_FILES    = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v func.sdc shift.sdc pi
 handoff:
 	@case "$(REVISION)" in base|eco) ;; *) echo "handoff: FAIL, REVISION is base or eco, not $(REVISION)"; exit 1;; esac
 	@test -n "$(SIM_DUMP)" || { echo "handoff: FAIL, SIM_DUMP, the simulator's dump option, is not defined in tools/tools.mk"; exit 1; }
+	@test -n "$(HANDOFF_MACRO_MW)" || { echo "handoff: FAIL, no macro power in $(HANDOFF_LIMITS)"; exit 1; }
 	@for kind in odb def v spef gds; do test -s $(HANDOFF_FROM)/$(DESIGN).$$kind || \
 	    { echo "handoff: FAIL, $(HANDOFF_FROM)/$(DESIGN).$$kind is missing, so the $(REVISION) layout must be built first"; exit 1; }; done
 	@rm -rf $(HANDOFF_VIEWS) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_VIEWS)/reports $(HANDOFF_WORK)/model
