@@ -4,9 +4,9 @@ DESIGN  := twm
 TOP     := twm_top
 THREADS ?= 8
 
-# Level: the released outline (base), the compact derivative or the 1.0 GHz
-# speed grade, each with its own settings file on top of the flow's settings,
-# and its own build folder
+# Level: the released outline (base), the compact derivative, the 1.0 GHz
+# speed grade or the low-power revision, each with its own settings file on top
+# of the flow's settings, and its own build folder
 LEVEL ?= base
 ifeq ($(LEVEL),base)
 BUILD := build/flow
@@ -14,8 +14,10 @@ else ifeq ($(LEVEL),compact)
 BUILD := build/compact
 else ifeq ($(LEVEL),1g)
 BUILD := build/1g
+else ifeq ($(LEVEL),lp)
+BUILD := build/lp
 else
-$(error LEVEL is base, compact or 1g, not $(LEVEL))
+$(error LEVEL is base, compact, 1g or lp, not $(LEVEL))
 endif
 LEVEL_SETTINGS := $(wildcard flow/settings_$(LEVEL).tcl)
 FLOW_LEVEL     := $(LEVEL)
@@ -23,8 +25,13 @@ export FLOW_LEVEL
 
 include tools/tools.mk
 
-# RTL, less the macros' own models, which are for simulation only
+# RTL, less the macros' own models, which are for simulation only; the low-power
+# revision reads its own file list, with its gated memory wrappers
+ifeq ($(LEVEL),lp)
+RTL_FILES ?= $(shell grep -v '^\#' rtl_lp/files.f)
+else
 RTL_FILES ?= $(sort $(filter-out rtl/macros/%,$(wildcard rtl/*.v rtl/*.sv)))
+endif
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -41,13 +48,15 @@ CELL_LEFS    := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*
 
 # The speed grade has its own functional and layout constraints, synthesis
-# options and design file; the other levels read the base's
+# options and design file; the other levels read the base's constraints and
+# options, and the low-power revision its own design file
 GRADE        := $(if $(filter 1g,$(LEVEL)),_1g)
+OWN_DESIGN   := $(if $(filter 1g lp,$(LEVEL)),_$(LEVEL))
 FUNC_SDC     := constraints/func$(GRADE).sdc
 SHIFT_SDC    := constraints/shift.sdc
-DESIGN_FILE  := design$(GRADE).json
+DESIGN_FILE  := design$(OWN_DESIGN).json
 SYNTH_SCRIPT := tools/synth$(GRADE).tcl
-SIGNOFF_CONFIG := signoff/twm$(GRADE).toml
+SIGNOFF_CONFIG := signoff/twm$(OWN_DESIGN).toml
 # The core clock's period of the level's bench runs, from its design file
 SIM_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
 export SIM_PERIOD_NS
@@ -99,8 +108,8 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # ---- Floorplan, pins, grid, taps and scan swap ----
-# The speed grade then puts its pins at the base's recorded places
-FP_PINS   := $(if $(GRADE),flow/pins_recorded.tcl)
+# The speed grade and the low-power revision then put their pins at the base's recorded places
+FP_PINS   := $(if $(filter 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
 FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/bands.tcl \
 	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
@@ -117,7 +126,7 @@ floorplan: $(FP_DIR)/$(DESIGN).odb
 
 # The pin step must fail where a port has no recorded place: desc_valid is left out
 pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
-	@test -n "$(FP_PINS)" || { echo "pins-recorded-fails: FAIL, only the speed grade places its pins from the record"; exit 1; }
+	@test -n "$(FP_PINS)" || { echo "pins-recorded-fails: FAIL, only the speed grade and the low-power revision place their pins from the record"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)/cases
 	@grep -v '^desc_valid,' $(PIN_ORDER) > $(CHECKS_OUT)/cases/pins_short.csv
 	@if FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(CHECKS_OUT)/cases/pins_short FLOW_PINS=$(CHECKS_OUT)/cases/pins_short.csv \
@@ -127,27 +136,33 @@ pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
 	@echo "pins-recorded-fails: pass, pins_short failed"
 
 # ---- Placement, scan stitch and timing at SS ----
-# Placement, the clock trees and routing read the layout constraints, with the test inputs free
+# Placement, the clock trees and routing read the layout constraints, with the test inputs free.
+# The low-power revision places its spare cells between global placement and the stitch.
 PNR_SDC := constraints/flow$(GRADE).sdc
-PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
+LOW_POWER    := $(if $(filter lp,$(LEVEL)),_lp)
+PLACE_SCRIPT := flow/place$(LOW_POWER).tcl
+PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPT) $(if $(LOW_POWER),flow/spares.tcl) \
+	flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(PLACE_DIR)/$(DESIGN) \
-	$(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(place|scan|timing):' $(PLACE_DIR)/place.log
+	$(PNR_RUN) -log $(PLACE_DIR)/place.log $(PLACE_SCRIPT) > /dev/null || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
+	@grep -E '^(place|spares|scan|timing):' $(PLACE_DIR)/place.log
 
 place: $(PLACE_DIR)/$(DESIGN).odb
 
 # ---- Clock trees, with repair after them ----
-CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
+# The low-power revision's own step also drives the gated macro clocks
+CTS_SCRIPT := flow/cts$(LOW_POWER).tcl
+CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(CTS_SCRIPT) flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
 	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb FLOW_SDC="$(PNR_SDC)" FLOW_OUTPUT=$(CTS_DIR)/$(DESIGN) \
-	$(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	$(PNR_RUN) -log $(CTS_DIR)/cts.log $(CTS_SCRIPT) > /dev/null || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^(ports|cts|timing):' $(CTS_DIR)/cts.log | grep -v ' on clknet'
 
 cts: $(CTS_DIR)/$(DESIGN).odb
@@ -222,15 +237,19 @@ clock-report: $(CLOCK_DIR)/$(DESIGN).odb
 	    grep -E '^(clock|CLOCK)' $(CLOCK_DIR)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# The clock report must fail on a layout with a weak clock buffer
+# The clock report must fail on a layout with a weak clock buffer, and on the
+# low-power revision also where one macro's write clock comes late
+CLOCK_CASES := clock_leaf_weak $(if $(LOW_POWER),clock_macro_late)
 clock-report-fails: $(CLOCK_DIR)/$(DESIGN).odb
 	@mkdir -p $(CLOCK_DIR)/cases
-	@if FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=func \
-	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/clock_leaf_weak.tcl \
-	    $(PNR_RUN) -log $(CLOCK_DIR)/cases/clock_leaf_weak.log flow/clock_report.tcl > /dev/null; then \
-	    echo "clock-report-fails: FAIL, clock_leaf_weak passed"; exit 1; fi
-	@grep -E '^(case|CLOCK)' $(CLOCK_DIR)/cases/clock_leaf_weak.log
-	@echo "clock-report-fails: pass, clock_leaf_weak failed"
+	@for case in $(CLOCK_CASES); do \
+	    if FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=func \
+	        FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/$$case.tcl \
+	        $(PNR_RUN) -log $(CLOCK_DIR)/cases/$$case.log flow/clock_report.tcl > /dev/null; then \
+	        echo "clock-report-fails: FAIL, $$case passed"; exit 1; fi; \
+	    grep -E '^(case|CLOCK)' $(CLOCK_DIR)/cases/$$case.log; \
+	    echo "clock-report-fails: pass, $$case failed"; \
+	done
 
 # ---- Worst path by group at SS, and the due-slot search against its reserve ----
 # The groups and the reserve are the speed grade's settings. TIMING_FROM names the

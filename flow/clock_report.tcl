@@ -58,6 +58,7 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $o
 }
 puts "clock: $mode $corner [dict size $port_registers] registers on port paths"
 
+set macro_clock_limit 10
 foreach clock {clk hclk} {
     lassign [clock_pins $clock] tree sinks
     set period [get_property [get_clocks $clock] period]
@@ -81,12 +82,14 @@ foreach clock {clk hclk} {
     # Measure the insertion delay at the registers, midway between early and late
     set latencies {}
     set macro_latencies {}
+    set macro_pins {}
     foreach name $sinks {
         set pin [get_pins $name]
         set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
         set inst [$block findInst [get_full_name [$pin instance]]]
         if {[[$inst getMaster] isBlock]} {
             lappend macro_latencies $latency
+            dict lappend macro_pins [$inst getName] $latency
         } elseif {[get_property $pin is_register_clock]} {
             dict set latencies [get_full_name [$pin instance]] $latency
         }
@@ -101,6 +104,26 @@ foreach clock {clk hclk} {
         puts [format "clock: %s %s %s macros %.1f to %.1f ps" $mode $corner $clock \
             [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
     }
+
+    # Check that each macro's read and write clocks arrive together
+    # A read returns the word from before a write on the same edge only while both
+    # clock pins see that edge at about the same time.
+    set worst 0
+    set worst_macro ""
+    set over 0
+    dict for {macro values} $macro_pins {
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$spread > $worst} {
+            set worst $spread
+            set worst_macro $macro
+        }
+        if {$spread > $macro_clock_limit} { incr over }
+    }
+    if {[dict size $macro_pins]} {
+        puts [format "clock: %s %s %s macro clock pins within %.1f ps of each other, worst %s, %d of %d macros over %d ps" \
+            $mode $corner $clock $worst $worst_macro $over [dict size $macro_pins] $macro_clock_limit]
+    }
+    if {$over} { fail "$mode $corner $clock: $over macros with clock pins more than $macro_clock_limit ps apart, worst $worst_macro" }
 
     # Check the registers on port paths against the mean
     set limit [expr {$flow(port_skew_share) * $period}]
