@@ -81,7 +81,7 @@ SIGNOFF_DIR := build/signoff
 FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/setup.tcl
 
 .PHONY: all synth floorplan place picture ci-flow equiv early starts check-floorplan check-floorplan-fails clean FORCE \
-	timing-groups timing-groups-fails pins-recorded-fails \
+	timing-groups timing-groups-fails timing-stages pins-recorded-fails \
 	cts global-route route final clock-report clock-report-fails pictures handoff signoff
 all: place
 
@@ -251,17 +251,37 @@ clock-report-fails: $(CLOCK_DIR)/$(DESIGN).odb
 	    echo "clock-report-fails: pass, $$case failed"; \
 	done
 
-# ---- Worst path by group at SS, and the due-slot search against its reserve ----
-# The groups and the reserve are the speed grade's settings. TIMING_FROM names the
-# layout's folder, so that another level's final layout can be timed at the grade's clock.
-TIMING_FROM ?= $(FINAL_DIR)
-TIMING_OUT  ?= $(TIMING_FROM)/groups
-timing-groups: $(TIMING_FROM)/$(DESIGN).odb
-	@test -n "$(GRADE)" || { echo "timing-groups: FAIL, the groups are the speed grade's; use LEVEL=1g"; exit 1; }
-	@mkdir -p $(TIMING_OUT); FLOW_INPUT=$(TIMING_FROM)/$(DESIGN).odb FLOW_SPEF=$(TIMING_FROM)/$(DESIGN).spef FLOW_MODE=func \
-	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) \
-	    $(PNR_RUN) -log $(TIMING_OUT)/groups$(if $(TIMING_CASE),_case).log flow/timing_groups.tcl > /dev/null; status=$$?; \
-	grep -E '^(case|timing|TIMING)' $(TIMING_OUT)/groups$(if $(TIMING_CASE),_case).log; exit $$status
+# ---- Worst path by group, and the due-slot search against its reserve ----
+# The groups and the reserve are the speed grade's and the low-power revision's
+# settings. TIMING_FROM names the layout's folder, so that another level's final
+# layout can be timed at the grade's clock; TIMING_CORNER ff gives the hold groups.
+TIMING_FROM   ?= $(FINAL_DIR)
+TIMING_DB     ?= $(TIMING_FROM)/$(DESIGN).odb
+TIMING_SPEF   ?= $(TIMING_FROM)/$(DESIGN).spef
+TIMING_OUT    ?= $(TIMING_FROM)/groups
+TIMING_CORNER ?= ss
+TIMING_LOG     = $(TIMING_OUT)/groups$(if $(filter-out ss,$(TIMING_CORNER)),_$(TIMING_CORNER))$(if $(TIMING_CASE),_case).log
+timing-groups: $(TIMING_DB)
+	@test -n "$(filter 1g lp,$(LEVEL))" || { echo "timing-groups: FAIL, the groups are the speed grade's and the low-power revision's; use LEVEL=1g or lp"; exit 1; }
+	@mkdir -p $(TIMING_OUT); FLOW_INPUT=$(TIMING_DB) FLOW_SPEF=$(TIMING_SPEF) FLOW_MODE=func \
+	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=$(TIMING_CORNER) CORNER_LIBS="$(if $(filter ff,$(TIMING_CORNER)),$(FF_LIBS),$(SS_LIBS))" \
+	    FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) \
+	    $(PNR_RUN) -log $(TIMING_LOG) flow/timing_groups.tcl > /dev/null; status=$$?; \
+	grep -E '^(case|timing|TIMING)' $(TIMING_LOG); exit $$status
+
+# The groups at SS and hold at FF at each stage, with wires estimated from the
+# placement before routing
+TIMING_STAGES = place:$(PLACE_DIR)/$(DESIGN).odb:placement cts:$(CTS_DIR)/$(DESIGN).odb:placement \
+	global_route:$(ROUTE_DIR)/$(DESIGN).global.odb:placement final:$(FINAL_DIR)/$(DESIGN).odb:$(FINAL_DIR)/$(DESIGN).spef
+timing-stages: $(FINAL_DIR)/$(DESIGN).odb
+	@status=0; for entry in $(TIMING_STAGES); do \
+	    stage=$${entry%%:*}; rest=$${entry#*:}; \
+	    for corner in ss ff; do \
+	        echo "timing-stages: $$stage at $$corner"; \
+	        $(MAKE) --no-print-directory timing-groups TIMING_DB=$${rest%%:*} TIMING_SPEF=$${rest#*:} TIMING_CORNER=$$corner \
+	            TIMING_OUT=$(BUILD)/timing/$$stage || status=1; \
+	    done; \
+	done; exit $$status
 
 # The report must fail on a layout whose due-slot search is slowed below its reserve
 timing-groups-fails: $(TIMING_FROM)/$(DESIGN).odb
@@ -438,7 +458,7 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)
 	FLOW_INPUT=$(PLACE_DIR)/$(DESIGN).odb $(PNR_RUN) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E '^(pass|FAIL|check|floorplan check)' $(CHECK_DIR)/floorplan_check.log; exit $$status
-	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails $(if $(filter base 1g,$(LEVEL)),,check-pins-order-fails) \
+	$(MAKE) --no-print-directory check-outline check-pins check-outline-fails check-pins-fails $(if $(filter base 1g lp,$(LEVEL)),,check-pins-order-fails) \
 	    CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def
 
 # The check must fail on the bad case kept under tests/cases
@@ -450,7 +470,7 @@ check-floorplan-fails: $(PLACE_DIR)/$(DESIGN).odb
 	else grep -E '^FAIL' $(CHECK_DIR)/floorplan_check_bad.log; echo "check-floorplan-fails: failed as expected"; fi
 
 # ---- Simulation: sim, bench ----
-BENCH_DIR := $(if $(GRADE),$(BUILD)/bench,build/bench)
+BENCH_DIR := $(if $(OWN_DESIGN),$(BUILD)/bench,build/bench)
 
 # The sign-off bench, as sign-off runs it: every run of the level's design file in Verilator
 bench:
@@ -563,6 +583,29 @@ signoff-1g:
 
 handoff-1g:
 	@$(MAKE) --no-print-directory LEVEL=1g handoff
+
+# The low-power revision: its layout to GDS, the whole sign-off and its own checks
+.PHONY: signoff-lp handoff-lp ci-lp power-groups
+signoff-lp:
+	@$(MAKE) --no-print-directory LEVEL=lp final
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	echo "signoff: low-power revision"; \
+	signoff run signoff/twm_lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_lp || status=1; \
+	$(MAKE) --no-print-directory LEVEL=lp own-checks || status=1; \
+	echo "signoff: exit $$status"; exit $$status
+
+handoff-lp:
+	@$(MAKE) --no-print-directory LEVEL=lp handoff
+
+# The low-power revision through placement, with its flow and floorplan checks and its spares
+ci-lp:
+	$(MAKE) --no-print-directory LEVEL=lp ci-flow check-spares check-spares-fails
+
+# Power by group of sign-off's runs, the base's and the low-power revision's by default
+POWER_RUNS ?= base=$(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv lp=$(SIGNOFF_DIR)/$(DESIGN)_lp/power/instances.tsv
+power-groups:
+	@python3 flow/power_groups.py $(POWER_RUNS) --limits signoff/twm_lp.limits.toml
 
 # Logic over the free rows of each floorplan region, on the placed and the final layout
 density:

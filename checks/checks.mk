@@ -9,11 +9,11 @@ CHECK_DEF     ?= $(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST ?= $(CHECK_STAGE)/$(DESIGN).v
 START_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 CHECK_LEFS    := $(CELL_LEFS) $(MACRO_LEFS)
-PIN_ORDER     ?= $(if $(filter base 1g,$(LEVEL)),signoff/pins.csv,signoff/pins_$(LEVEL).csv)
+PIN_ORDER     ?= $(if $(filter base 1g lp,$(LEVEL)),signoff/pins.csv,signoff/pins_$(LEVEL).csv)
 
 # A derivative keeps the base's pin order, and its outline check takes the
 # starting utilization that its own settings plan
-SAME_ORDER    ?= $(if $(filter base 1g,$(LEVEL)),,signoff/pins.csv)
+SAME_ORDER    ?= $(if $(filter base 1g lp,$(LEVEL)),,signoff/pins.csv)
 PLAN_UTILIZATION ?= $(shell awk '$$1 == "set" && $$2 == "flow(utilization)" {value = $$3} END {print 100 * value}' flow/settings.tcl $(LEVEL_SETTINGS))
 SCAN_OUT      ?= $(CHECKS_OUT)/scan
 SIM_VERILATE  ?= verilator
@@ -21,15 +21,16 @@ SIM_VERILATE  ?= verilator
 # Further checks of the Makefile, run by own-checks where they are defined.
 # They run on the layout as it stands, because their prerequisites would
 # otherwise rebuild any stale stage of the flow.
-MORE_CHECKS   ?= clock-report xcheck $(if $(GRADE),timing-groups)
+MORE_CHECKS   ?= clock-report xcheck $(if $(filter 1g lp,$(LEVEL)),timing-groups)
 KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
 
-OWN_CHECKS    := check-scan check-vt check-outline check-pins
-CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g,$(LEVEL)),,check-pins-order-fails) \
-	$(if $(GRADE),timing-groups-fails pins-recorded-fails)
+OWN_CHECKS    := check-scan check-vt check-outline check-pins $(if $(filter lp,$(LEVEL)),check-spares)
+CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g lp,$(LEVEL)),,check-pins-order-fails) \
+	$(if $(filter 1g lp,$(LEVEL)),timing-groups-fails pins-recorded-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails
+.PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails \
+	check-spares check-spares-fails
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -158,3 +159,29 @@ check-pins-order-fails: $(CHECK_DEF)
 
 pin-order: $(CHECK_DEF)
 	@python3 checks/pin_order.py $(CHECK_DEF) -o $(PIN_ORDER)
+
+# ---- Spare cells of the low-power revision ----
+
+SPARES_TABLE ?= $(CHECKS_OUT)/spares.rst
+SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_removed
+
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(dir $(SPARES_TABLE))
+	@python3 checks/spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --table $(SPARES_TABLE)
+
+# Each case names the failure that the check must report on its copy
+check-spares-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_OUT)/cases
+	@for case in $(SPARES_CASES); do \
+	    copy=$(CHECKS_OUT)/cases/$$case; \
+	    echo "check-spares-fails: $$case"; \
+	    python3 tests/cases/$$case.py $(CHECK_DEF) $$copy.def --lef $(CHECK_LEFS) > $$copy.edit.log 2>&1 \
+	        || { cat $$copy.edit.log; echo "check-spares-fails: FAIL, $$case could not be made"; exit 1; }; \
+	    expect=$$(sed -n 's/^expect: //p' $$copy.edit.log); \
+	    if [ -z "$$expect" ]; then echo "check-spares-fails: FAIL, $$case names no failure"; exit 1; fi; \
+	    if $(RECURSE) check-spares CHECK_DEF=$$copy.def SPARES_TABLE=$$copy.rst > $$copy.log 2>&1; then \
+	        echo "check-spares-fails: FAIL, $$case passed"; exit 1; fi; \
+	    grep -F "SPARES FAIL" $$copy.log | grep -F -- "$$expect" \
+	        || { grep FAIL $$copy.log; echo "check-spares-fails: FAIL, $$case did not fail on: $$expect"; exit 1; }; \
+	done; \
+	echo "check-spares-fails: pass, $(words $(SPARES_CASES)) bad cases failed"

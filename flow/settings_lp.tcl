@@ -47,8 +47,9 @@ set flow(macro_gate_buffer) BUFx12f_ASAP7_75t_L
 # The routed repair may grow a macro gate past the base's largest gate
 lappend flow(clock_growth) ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
-# Timing report by group of paths at every stage, with the cells that its paths
-# start from and end at ("inputs" and "outputs" for ports, empty for any)
+# Timing report by group of paths at every stage, setup at SS and hold at FF, with
+# the cells that its paths start from and end at ("inputs" and "outputs" for
+# ports, empty for any)
 set flow(timing_groups) {
     token_loop         {}                           {u_meter.m5_*tokens*}
     due_slot_search    {}                           {u_calendar.drain_slot* u_calendar.current_slot*}
@@ -57,3 +58,7 @@ set flow(timing_groups) {
     all                {}                           {}
 }
 set flow(search_reserve) 60
+set flow(hold_groups) {
+    macro_inputs       {}                           {*.u_macro}
+    all                {}                           {}
+}
