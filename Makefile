@@ -29,6 +29,8 @@ include tools/tools.mk
 # revision reads its own file list, with its gated memory wrappers
 ifeq ($(LEVEL),lp)
 RTL_FILES ?= $(shell grep -v '^\#' rtl_lp/files.f)
+SIM_FILE_LIST := rtl_lp/files.f
+export SIM_FILE_LIST
 else
 RTL_FILES ?= $(sort $(filter-out rtl/macros/%,$(wildcard rtl/*.v rtl/*.sv)))
 endif
@@ -265,21 +267,22 @@ timing-groups: $(TIMING_DB)
 	@test -n "$(filter 1g lp,$(LEVEL))" || { echo "timing-groups: FAIL, the groups are the speed grade's and the low-power revision's; use LEVEL=1g or lp"; exit 1; }
 	@mkdir -p $(TIMING_OUT); FLOW_INPUT=$(TIMING_DB) FLOW_SPEF=$(TIMING_SPEF) FLOW_MODE=func \
 	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=$(TIMING_CORNER) CORNER_LIBS="$(if $(filter ff,$(TIMING_CORNER)),$(FF_LIBS),$(SS_LIBS))" \
-	    FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) \
+	    FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) $(if $(TIMING_IDEAL),FLOW_IDEAL_CLOCKS=1) \
 	    $(PNR_RUN) -log $(TIMING_LOG) flow/timing_groups.tcl > /dev/null; status=$$?; \
 	grep -E '^(case|timing|TIMING)' $(TIMING_LOG); exit $$status
 
 # The groups at SS and hold at FF at each stage, with wires estimated from the
-# placement before routing
-TIMING_STAGES = place:$(PLACE_DIR)/$(DESIGN).odb:placement cts:$(CTS_DIR)/$(DESIGN).odb:placement \
-	global_route:$(ROUTE_DIR)/$(DESIGN).global.odb:placement final:$(FINAL_DIR)/$(DESIGN).odb:$(FINAL_DIR)/$(DESIGN).spef
+# placement before routing, and ideal clocks before the trees
+TIMING_STAGES = place:$(PLACE_DIR)/$(DESIGN).odb:placement:ideal cts:$(CTS_DIR)/$(DESIGN).odb:placement:propagated \
+	global_route:$(ROUTE_DIR)/$(DESIGN).global.odb:placement:propagated \
+	final:$(FINAL_DIR)/$(DESIGN).odb:$(FINAL_DIR)/$(DESIGN).spef:propagated
 timing-stages: $(FINAL_DIR)/$(DESIGN).odb
 	@status=0; for entry in $(TIMING_STAGES); do \
-	    stage=$${entry%%:*}; rest=$${entry#*:}; \
+	    set -- $$(echo $$entry | tr : ' '); \
 	    for corner in ss ff; do \
-	        echo "timing-stages: $$stage at $$corner"; \
-	        $(MAKE) --no-print-directory timing-groups TIMING_DB=$${rest%%:*} TIMING_SPEF=$${rest#*:} TIMING_CORNER=$$corner \
-	            TIMING_OUT=$(BUILD)/timing/$$stage || status=1; \
+	        echo "timing-stages: $$1 at $$corner"; \
+	        $(MAKE) --no-print-directory timing-groups TIMING_DB=$$2 TIMING_SPEF=$$3 TIMING_CORNER=$$corner \
+	            TIMING_IDEAL=$$([ $$4 = ideal ] && echo 1) TIMING_OUT=$(BUILD)/timing/$$1 || status=1; \
 	    done; \
 	done; exit $$status
 

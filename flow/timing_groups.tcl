@@ -13,9 +13,12 @@ set out $::env(FLOW_REPORTS)
 file mkdir $out
 
 read_corner $corner
-set ::clock_tree_built 1
+
+# Time a layout without its clock trees with ideal clocks, as the flow does
+set ideal [expr {[info exists ::env(FLOW_IDEAL_CLOCKS)] && $::env(FLOW_IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal}]
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
-set_propagated_clock [all_clocks]
+if {!$ideal} { set_propagated_clock [all_clocks] }
 if {[info exists ::env(FLOW_CASE)]} {
     puts "timing: applying $::env(FLOW_CASE)"
     source $::env(FLOW_CASE)
