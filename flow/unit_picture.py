@@ -26,6 +26,7 @@ UNITS = [
 ]
 NEUTRAL = ("clock-tree, port and repair buffers", 0xB0B0B0)
 UNKNOWN = ("no unit", 0x000000)
+SPARE = ("spare cells", 0xFF00FF)
 
 # The park sits inside the calendar, so its prefix is tried first
 PREFIXES = [
@@ -152,21 +153,27 @@ while frontier:
 # Sort the placed cells for drawing
 macros = [name for name in instances if instances[name][0] in blocks]
 buffers = [name for name in instances if BUFFERS.match(name)]
+spares = [name for name in instances if name.startswith("spare_")]
 logic = [name for name in instances
-         if not SKIPPED.match(name) and not BUFFERS.match(name) and name not in macros]
+         if not SKIPPED.match(name) and not BUFFERS.match(name) and name not in macros and name not in spares]
 missing = [name for name in logic if name not in unit]
 by_drivers = set(unit) - by_prefix - by_loads
 print(f"units: {len(logic)} logic cells, {len(by_prefix.intersection(logic))} by module prefix, "
       f"{len(by_loads.intersection(logic))} by their loads, {len(by_drivers.intersection(logic))} by their drivers, "
       f"{len(missing)} without a unit")
 print(f"units: {len(buffers)} clock-tree, port and repair buffers in the neutral colour, {len(macros)} macros")
+if spares:
+    print(f"units: {len(spares)} spare cells and their tie cells in their own colour")
+
+# Show the spare cells, where the layout has them, in a colour and key entry of their own
+shown = UNITS + [NEUTRAL, UNKNOWN] + ([SPARE] if spares else [])
 
 # Draw each cell as its placed box on its unit's layer
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("twm_units")
 layers = {}
-for index, (label, _) in enumerate(UNITS + [NEUTRAL, UNKNOWN], start=1):
+for index, (label, _) in enumerate(shown, start=1):
     layers[label] = layout.layer(index, 0)
 outline = layout.layer(20, 0)
 names = layout.layer(21, 0)
@@ -184,6 +191,8 @@ for name in logic:
     top.shapes(layers[unit.get(name, UNKNOWN[0])]).insert(footprint(name))
 for name in buffers:
     top.shapes(layers[NEUTRAL[0]]).insert(footprint(name))
+for name in spares:
+    top.shapes(layers[SPARE[0]]).insert(footprint(name))
 
 # Outline the die and the macros, and label each macro by its memory
 x0, y0, x1, y1 = die
@@ -201,9 +210,10 @@ for name in macros:
 # Add the key below the die
 counts = Counter(unit.get(name, UNKNOWN[0]) for name in logic)
 counts[NEUTRAL[0]] = len(buffers)
+counts[SPARE[0]] = len(spares)
 step = round(4.0 * dbu)
 swatch = round(2.5 * dbu)
-key = UNITS + [NEUTRAL, UNKNOWN]
+key = shown
 columns = 3
 for index, (label, _) in enumerate(key):
     column, row = index % columns, index // columns
@@ -224,7 +234,7 @@ view.set_config("apply-text-trans", "true")
 view.set_config("default-text-size", "2")
 view.show_layout(layout, False)
 view.clear_layers()
-for label, colour in UNITS + [NEUTRAL, UNKNOWN]:
+for label, colour in shown:
     node = lay.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[label]).layer}/0"
     node.fill_color = colour
