@@ -498,6 +498,23 @@ unit:
 	tests/unit/calendar/run.sh
 	tests/unit/top/run.sh
 
+# Ingress and STATUS.CASCADE through whole cascades, at the level's clock period
+.PHONY: cascade-hold cascade-hold-fails ci-cascade
+CASCADE_OUT := $(BUILD)/tests/cascade_hold
+cascade-hold:
+	SIM_VERILATE="$(SIM_VERILATE)" CASCADE_OUT=$(CASCADE_OUT) tests/cascade_hold/run.sh
+
+# The cascade hold test must fail on sign-off's mutant 22, applied to a copy of the RTL
+cascade-hold-fails:
+	@SIM_VERILATE="$(SIM_VERILATE)" CASCADE_OUT=$(CASCADE_OUT) tests/cascade_hold/run.sh tests/cases/mutant22.patch; \
+	status=$$?; if [ $$status != 1 ]; then echo "cascade-hold-fails: FAIL, mutant22 ended with status $$status, not a failed check"; exit 1; fi; \
+	echo "cascade-hold-fails: pass, mutant22 failed"
+
+# The cascade hold test and its bad case at the base's and the speed grade's clock periods
+ci-cascade:
+	$(MAKE) --no-print-directory cascade-hold cascade-hold-fails
+	$(MAKE) --no-print-directory LEVEL=1g cascade-hold cascade-hold-fails
+
 
 # ---- Models: model ----
 -include model/model.mk
@@ -508,7 +525,7 @@ unit:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
