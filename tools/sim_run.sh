@@ -1,6 +1,7 @@
 #!/bin/sh
 # Simulator runs for the bench and the tests: sim_run.sh bench|xcheck [PLUSARGS...]
 # SIM_PERIOD_NS sets the core clock's period of the bench runs (the base's 1.111 ns by default)
+# SIM_FILE_LIST names a file list (rtl_lp/files.f, say) to simulate in place of rtl/*.v
 set -e
 cd "$(dirname "$0")/.."
 kind=$1
@@ -11,7 +12,18 @@ mkdir -p "$out"
 # Source list, from the checkout or from the patched copy of a revision in SIM_ROOT
 root=${SIM_ROOT:-.}
 list=$out/files.f
-ls "$root"/tb/models/*.v "$root"/rtl/macros/*.v "$root"/rtl/*.v > "$list"
+if [ -z "${SIM_FILE_LIST:-}" ]; then
+    ls "$root"/tb/models/*.v "$root"/rtl/macros/*.v "$root"/rtl/*.v > "$list"
+else
+    # Take the list's sources, less comments, with relative paths from the source root
+    if [ ! -s "$SIM_FILE_LIST" ]; then
+        echo "sim_run: FAIL, file list $SIM_FILE_LIST is missing or empty" >&2
+        exit 2
+    fi
+    ls "$root"/tb/models/*.v "$root"/rtl/macros/*.v > "$list"
+    grep -v -e '^#' -e '^[[:space:]]*$' "$SIM_FILE_LIST" | sed "s|^\([^/]\)|$root/\1|" >> "$list"
+    echo "sim_run: sources from $SIM_FILE_LIST"
+fi
 
 case "$kind" in
     bench)
