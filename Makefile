@@ -498,6 +498,20 @@ unit:
 	tests/unit/calendar/run.sh
 	tests/unit/top/run.sh
 
+# Gated macro clocks on the sustained workload: every edge with an access and every
+# access with an edge, after the base revision's counts for comparison
+.PHONY: macro-clocks macro-clocks-fails
+MACRO_CLOCKS_OUT := $(BUILD)/tests/macro_clocks
+macro-clocks:
+	@test "$(LEVEL)" = lp || { echo "macro-clocks: FAIL, only LEVEL=lp gates its macro clocks, not $(LEVEL)"; exit 1; }
+	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT)/base tests/macro_clocks/run.sh --count-only rtl
+	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run.sh $(SIM_FILE_LIST)
+
+# The test must fail on a read clock gate whose enable is stuck at 1
+macro-clocks-fails:
+	@test "$(LEVEL)" = lp || { echo "macro-clocks-fails: FAIL, only LEVEL=lp gates its macro clocks, not $(LEVEL)"; exit 1; }
+	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run_fails.sh $(SIM_FILE_LIST)
+
 # Ingress and STATUS.CASCADE through whole cascades, at the level's clock period
 .PHONY: cascade-hold cascade-hold-fails ci-cascade
 CASCADE_OUT := $(BUILD)/tests/cascade_hold

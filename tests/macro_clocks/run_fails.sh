@@ -1,0 +1,39 @@
+#!/bin/bash
+# Macro clock test on a read gate held open, which it must fail
+set -u
+cd "$(dirname "$0")/../.."
+
+source_list=${1:-rtl_lp/files.f}
+out=${MACRO_CLOCKS_OUT:-build/tests/macro_clocks}/stuck
+wrapper=rtl_lp/twm_sram_1r1w_128x64.v
+bad=tests/cases/macro_clock_stuck.v
+mkdir -p "$out"
+
+# Put the bad wrapper in place of the gated one
+if ! grep -qx "$wrapper" "$source_list"; then
+    echo "macro_clocks_fails: FAIL, $source_list does not list $wrapper"
+    exit 1
+fi
+sed "s|^$wrapper\$|$bad|" "$source_list" > "$out/list.f"
+echo "macro_clocks_fails: $wrapper replaced by $bad"
+
+# Run the test, which must fail on the read pins alone, with the bench passing
+MACRO_CLOCKS_OUT=$out tests/macro_clocks/run.sh "$out/list.f" > "$out/test.log" 2>&1
+status=$?
+grep '^macro_clocks:' "$out/test.log" | sed 's/^/  /'
+if [ $status = 0 ]; then
+    echo "macro_clocks_fails: FAIL, the test passed on $bad"
+    exit 1
+fi
+if ! grep -q '^BENCH PASS' "$out/run.log"; then
+    echo "macro_clocks_fails: FAIL, the bench itself failed, so the bad case proves nothing"
+    exit 1
+fi
+wrong=$(sed -n 's/^macro_clocks: FAIL, edges and accesses disagree for: //p' "$out/test.log")
+read_pins=$(echo "$wrong" | tr ' ' '\n' | grep -c '/rclk$')
+other_pins=$(echo "$wrong" | tr ' ' '\n' | grep -v '/rclk$' | grep -c .)
+if [ "$read_pins" != 10 ] || [ "$other_pins" != 0 ]; then
+    echo "macro_clocks_fails: FAIL, expected a disagreement on the 10 read pins alone, found $read_pins read and $other_pins other pins"
+    exit 1
+fi
+echo "macro_clocks_fails: pass, the test failed on all 10 read pins of $bad"
