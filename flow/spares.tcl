@@ -15,6 +15,14 @@ foreach inst [$block getInsts] {
 }
 if {[llength $points] == 0} { error "spares: no logic cells placed" }
 
+# Add the pins, where the port buffers will stand
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] ""]
+    }
+}
+
 # Read a dictionary entry, or a default where it has none
 proc entry_or {dictionary key default} {
     expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}
