@@ -848,3 +848,74 @@ Figures that move
 ~~~~~~~~~~~~~~~~~
 
 A tick of 64 ns is 64 cycles at 1.0 ns instead of 57.6, which leaves more room for cascades and configuration accesses, so the admission and release rates of the sustained workload stay above 0.95 a cycle. Power has no limit but is reported against the base's 98.62 mW: it rises with the clock rate (dynamic power about 11%), with the leakage of SLVT cells, and with the cells that repair adds. The static drop rises with the power, against the 3% limit. The signed-off grade (run 28) admits 0.978 and releases 0.989 descriptors a cycle, draws 105.95 mW (7.29 mW more from the clock rate, 0.04 mW from added cells and SLVT leakage) and drops 1.04% on ``VDD`` and 1.26% on ``VSS``.
+
+Low-power revision
+------------------
+
+The low-power revision ``twm_lp`` is the base revision's function (``L0_SLOTS`` 384, without the early-release change) at the same 900 MHz clock, in the base's die of 186.84 x 93.42 um and with the base's pins at the same places, with at least a quarter less power on the sustained workload: ``power_mw`` must be at most 75.0 mW at TT, against the base's 98.62 mW. Every other target of the base holds. It also carries spare cells, since it is the revision on which a later metal-only change would be made. It is built from the same checkout with ``LEVEL=lp`` into ``build/lp``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off charges each macro clock pin 2.69 pJ on every rising edge, with or without an access, so the 21 clock pins of the 10 register files and the configuration memory draw 50.82 mW of the base's 98.62 mW. The locked 32 mW for the macros cannot be recovered, and the 1.45 mW of leakage is almost all the macros'. In the sustained workload only 16.7% of the macro clock edges come with an access: the descriptor, free-list and head memories are accessed in 2 to 3% of cycles, the tail and next-pointer memories in 8 to 12%, and only the first bucket memory and the configuration memory in 95% (run 32).
+
+The work goes in this order, each step measured on sign-off's power report by instance and by group (macros, clock tree, registers, other logic, leakage) before the next:
+
+1. a clock gate on each macro clock pin, enabled by that port's read, write or chip enable;
+2. register clock-gating coverage and the tree's buffer count;
+3. RTL that avoids an access, only where a report shows accesses whose data is never used, in the level's own files.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+The level replaces the two memory wrappers with its own (``rtl_lp/``), with the same module names and ports. Each wrapper puts the RTL's clock gate (ICGx1 behind ``twm_clock_gate``) ahead of every macro clock pin, enabled by that port's enable, so the macro sees an edge only in a cycle that reads or writes it. A read's data holds between reads, because the macro's output changes only on a read edge. The gates' test enable is tied low: the macros are in no scan chain, so shift needs no macro clock, and the units keep their ports. Only the level's file list (``rtl_lp/files.f``), design file (``design_lp.json``), simulations and equivalence reference read ``rtl_lp/``, so every stage of the base, early-release, compact and speed-grade builds reads the same inputs as before.
+
+The level's clock-tree step (``flow/cts_lp.tcl``) takes each macro's gates off the clock net before the tree is built, and afterwards hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, as the base hangs the macro's clock buffer. The macro so keeps about a leaf's latency, and its read and write clocks arrive together. Each macro's gates are then sized together, from ICGx2 upwards, until its clock pins see at most 50 ps of slew at SS on the placement's estimate; a buffer would follow a gate that the largest size leaves short. The clock report bounds the slew at every clock pin at 60 ps and the arrival of one macro's read and write clocks within 10 ps at every corner, because a read returns the word from before a write on the same edge.
+
+Timing
+~~~~~~
+
+The constraints are the base's. The timing report by group (``make LEVEL=lp timing-stages``) gives, at placement, after the tree, at global route and on the final layout, the token loop, the due-slot search against its 60 ps reserve, the drain loop, the bucket memories' read into the elapsed-time subtraction at SS, and hold at the macro inputs at FF. The gates' enables come from the same logic as the macros' enables, and the drain loop, which ends at the next-pointer memory's address, has over 400 ps of slack at SS. No multicycle or false path is added, and no uncertainty, derate, port budget or reserve is widened.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare cells are placed after global placement and before the scan stitch (``flow/spares.tcl``). Centres are seeded at the logic cell or pin farthest from any island until every one lies within 18 um, and each centre then moves to the mean of its cells. The 2 um left below the 20 um bar covers the legalizer's moves. Each island holds one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1, AO21x1 and OA21x2, two scan flops (SDFHx1) and a tie cell. An island whose registers are mostly the calendar's or the meter's holds one more inverter, NAND2 and NOR2. The kit has no 2:1 multiplexer, so an AO22 with an inverter serves as one.
+
+Every input of a spare is on its island's tie-low net, and every output is open. The combinational spares, the tie cells and the tie nets are kept from repair and removal. The spare flops are left free, because the tree builder must put them on a ``clk`` leaf: their data input is tied, and the stitch puts them on the scan chains, so a later change rewires only their data input and output and the scan flush covers them. The spare check (``make LEVEL=lp check-spares``) counts the spares by cell and island, finds every input tied and every output open, measures the largest distance from a logic cell to an island centre against 20 um, and counts for each unit the spares within 20 um of its cells against 40 gates and 8 flops.
+
+Files of the level
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level's file
+     - What differs from the base
+   * - Memory wrappers
+     - ``rtl_lp/twm_sram_1r1w_128x64.v``, ``rtl_lp/twm_sram_1p_256x64.v``
+     - a clock gate on each macro clock pin
+   * - File list
+     - ``rtl_lp/files.f``
+     - the base's RTL with the two wrappers above
+   * - Design file
+     - ``design_lp.json``
+     - the two wrappers above; the base's bench and run list
+   * - Settings
+     - ``flow/settings_lp.tcl``
+     - the pins' recorded places, the spare islands, the macro gates' sizes, the timing report's groups and reserve
+   * - Placement
+     - ``flow/place_lp.tcl``, ``flow/spares.tcl``
+     - the spare islands between global placement and the stitch
+   * - Clock tree
+     - ``flow/cts_lp.tcl``
+     - the macro gates hung on the leaves' parents and sized for the macro pins' slew
+   * - Sign-off
+     - ``signoff/twm_lp.toml``, which includes the specification's limits for the level
+     - the level's design file and build folder; the power goal
+
+Figures that move
+~~~~~~~~~~~~~~~~~
+
+Gating removes the macros' idle edges: by the counts of run 32 about 8.5 mW of the 50.8 mW remain. Gating adds 21 clock gates and the spares about 650 cells, so the placed count rises by about 2%. The static drop falls with the cells' power, while the locked macro power for the drop is unchanged. If the power goal were missed after three attempts at different causes, each recorded with its power by group, the miss would stay listed under ``twm_lp`` with the best figure and what limits it.
