@@ -455,6 +455,42 @@ The speed grade ``twm_1g`` is the base revision's function with ``clk`` at 1.0 n
 
 Power rises with the clock: the chip's supply and its own drop budget should allow for the grade's power, which the project README gives against the base's. The grade's sign-off figures are in the project README, with the run that made each.
 
+Low-power revision
+------------------
+
+The low-power revision ``twm_lp`` is the base revision's function at the same clocks, with each macro clock pin gated by its port's enable, for chips whose transmit path is power-limited. It takes the base's place on the chip unchanged: the same die of 186.84 x 93.42 um, every pin at the same place and layer as in ``signoff/pins.csv``, the same M8 and M9 supply straps, ports, registers, budgets and clocks, and no early release (``CTRL`` bit 0 reads 0). ``make handoff-lp`` writes its views to ``build/lp/handoff/twm``, with the same files as the base's hand-off, from the layout in ``build/lp/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Low-power revision
+   * - Power on the sustained workload at TT (sign-off)
+     - 98.62 mW
+     - see the project README; the macros' share falls from 50.8 to 7.8 mW
+   * - Die, pins, supply straps, clocks, budgets
+     - ``signoff/pins.csv``
+     - the same; the layout's pins are compared with that file
+   * - Scan chains
+     - as in the table above
+     - eight chains on ``clk`` (1,110 flops on chains 0 to 6, 1,111 on chain 7), 90 spare flops among them, and 81 flops on ``hclk``, stitched by the level's own placement, so its scan patterns are its own
+   * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
+     - see the clock table above
+     - 221.3, 166.4 and 135.6 ps
+   * - Static drop at TT, hand-off
+     - 1.26% on ``VDD``
+     - 1.19% on ``VDD``, 1.17% on ``VSS``
+   * - Setup at SS in ``func`` (hand-off, flow's extraction)
+     - see the slack table above
+     - +47.3 ps; hold +10.6 ps at FF
+
+Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload whose flows fill both bucket memories or park more descriptors draws more.
+
+Spare cells. The layout carries 45 islands of spare cells for a later metal-only change, 648 cells in all, with every logic cell within 20 um of an island (16.8 um at most in the final layout). Each island holds one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1 (with an inverter, a 2:1 multiplexer), AO21x1 and OA21x2, and two SDFHx1 scan flops; islands among the calendar and meter registers hold one more INVx2, NAND2x1 and NOR2x1. Every input is tied to the island's TIELOx1 cell (``spare_<island>_tielo``, net ``spare_<island>_tie``) and every output is open. The spare flops are clocked from the nearest ``clk`` leaf and sit on the scan chains with their data input tied, so a change rewires only their data input and output and the scan flush still covers them. Instance names are ``spare_<island>_<kind>_<n>``. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+
+.. include:: lp_spares.rst
+
 Not covered
 -----------
 
