@@ -9,7 +9,7 @@ set flow(utilization) 0.50
 set flow(pins_recorded) signoff/pins.csv
 
 # Spare cells
-# Islands are seeded until every logic cell is within the radius of a centre. Each
+# Islands are seeded until every logic cell and pin is within the radius of a centre. Each
 # holds the set below, and the calendar and meter islands the extra set too. The
 # kit has no 2:1 multiplexer, so AO22 with an inverter serves as one.
 set flow(spare_radius) 18
