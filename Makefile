@@ -590,47 +590,21 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
-# The compact derivative: its layout to GDS, the whole sign-off and its own checks
-.PHONY: signoff-compact handoff-compact density
-signoff-compact:
-	@$(MAKE) --no-print-directory LEVEL=compact final
+# The compact derivative, the speed grade and the low-power revision: the level's
+# layout to GDS, the whole sign-off and its own checks, and its hand-off
+LEVELS := compact 1g lp
+.PHONY: $(LEVELS:%=signoff-%) $(LEVELS:%=handoff-%) density ci-1g ci-lp power-groups
+$(LEVELS:%=signoff-%): signoff-%:
+	@$(MAKE) --no-print-directory LEVEL=$* final
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	echo "signoff: compact derivative"; \
-	signoff run signoff/twm_compact.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_compact || status=1; \
-	$(MAKE) --no-print-directory LEVEL=compact own-checks || status=1; \
+	echo "signoff: level $*"; \
+	signoff run signoff/twm_$*.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_$* || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$* own-checks || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
-handoff-compact:
-	@$(MAKE) --no-print-directory LEVEL=compact handoff
-
-# The 1.0 GHz speed grade: its layout to GDS, the whole sign-off and its own checks
-.PHONY: signoff-1g handoff-1g ci-1g
-signoff-1g:
-	@$(MAKE) --no-print-directory LEVEL=1g final
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	echo "signoff: 1.0 GHz speed grade"; \
-	signoff run signoff/twm_1g.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_1g || status=1; \
-	$(MAKE) --no-print-directory LEVEL=1g own-checks || status=1; \
-	echo "signoff: exit $$status"; exit $$status
-
-handoff-1g:
-	@$(MAKE) --no-print-directory LEVEL=1g handoff
-
-# The low-power revision: its layout to GDS, the whole sign-off and its own checks
-.PHONY: signoff-lp handoff-lp ci-lp power-groups
-signoff-lp:
-	@$(MAKE) --no-print-directory LEVEL=lp final
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	echo "signoff: low-power revision"; \
-	signoff run signoff/twm_lp.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)_lp || status=1; \
-	$(MAKE) --no-print-directory LEVEL=lp own-checks || status=1; \
-	echo "signoff: exit $$status"; exit $$status
-
-handoff-lp:
-	@$(MAKE) --no-print-directory LEVEL=lp handoff
+$(LEVELS:%=handoff-%): handoff-%:
+	@$(MAKE) --no-print-directory LEVEL=$* handoff
 
 # The low-power revision through placement, with its flow and floorplan checks and its spares
 ci-lp:

@@ -3,6 +3,18 @@
 import gzip
 import re
 
+# The design's units by instance prefix, the park's ahead of the calendar that holds it
+UNIT_PREFIXES = [
+    ("u_calendar.u_park.", "park"),
+    ("u_calendar.", "calendar"),
+    ("u_meter.", "meter"),
+    ("u_ingress.", "ingress"),
+    ("u_release.", "release"),
+    ("u_regs.", "registers and AHB-Lite"),
+    ("u_ahb.", "registers and AHB-Lite"),
+    ("u_passthru.", "pass-through"),
+]
+
 
 def open_text(path):
     if path.endswith(".gz"):

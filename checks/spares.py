@@ -7,7 +7,7 @@ import math
 import re
 import sys
 
-from layout_read import open_text, read_lef
+from layout_read import UNIT_PREFIXES, open_text, read_lef
 
 SPARE = re.compile(r"spare_(i\d\d)_([a-z][a-z0-9]*)_(\d+)$")
 TIE = re.compile(r"spare_(i\d\d)_tielo$")
@@ -136,22 +136,9 @@ def nearest_islands(points, centres):
     return found
 
 
-# The design's units by instance prefix, the park's ahead of the calendar that holds it
-UNITS = [
-    ("u_calendar.u_park.", "park"),
-    ("u_calendar.", "calendar"),
-    ("u_meter.", "meter"),
-    ("u_ingress.", "ingress"),
-    ("u_release.", "release"),
-    ("u_regs.", "registers and AHB-Lite"),
-    ("u_ahb.", "registers and AHB-Lite"),
-    ("u_passthru.", "pass-through"),
-]
-
-
 def unit_of(name):
     plain = name.replace("\\", "")
-    for prefix, unit in UNITS:
+    for prefix, unit in UNIT_PREFIXES:
         if plain.startswith(prefix):
             return unit
     return None

@@ -50,12 +50,9 @@ proc nearest_centres {points centres} {
     return $result
 }
 
-# Seed centres at the farthest logic cell until every cell is within the radius,
-# then move each centre to the mean of its cells and seed again where needed.
-# The mean keeps an island inside its logic, and the radius leaves room for the
-# legalizer's moves below the integration bar.
-set centres [list [lrange [lindex $points 0] 0 1]]
-for {set round 0} {$round < $flow(spare_rounds)} {incr round} {
+# Add a centre at the point farthest from every centre until all points lie within
+# the radius, and give the centres and the largest distance left
+proc seed_centres {points centres radius} {
     while 1 {
         set worst -1
         set worst_distance 0
@@ -67,9 +64,17 @@ for {set round 0} {$round < $flow(spare_rounds)} {incr round} {
             }
             incr index
         }
-        if {$worst_distance <= $flow(spare_radius)} break
+        if {$worst_distance <= $radius} { return [list $centres $worst_distance] }
         lappend centres [lrange [lindex $points $worst] 0 1]
     }
+}
+
+# Seed centres, then move each to the mean of its cells and seed again where
+# needed. The mean keeps an island inside its logic, and the radius leaves room
+# for the legalizer's moves below the integration bar.
+set centres [list [lrange [lindex $points 0] 0 1]]
+for {set round 0} {$round < $flow(spare_rounds)} {incr round} {
+    set centres [lindex [seed_centres $points $centres $flow(spare_radius)] 0]
     set sums {}
     foreach point $points near [nearest_centres $points $centres] {
         set index [lindex $near 0]
@@ -84,25 +89,7 @@ for {set round 0} {$round < $flow(spare_rounds)} {incr round} {
     }
     set centres $moved
 }
-
-# Check the radius once more after the last move
-set worst_distance 0
-foreach near [nearest_centres $points $centres] {
-    set worst_distance [expr {max($worst_distance, [lindex $near 1])}]
-}
-while {$worst_distance > $flow(spare_radius)} {
-    set worst -1
-    set index 0
-    set worst_distance 0
-    foreach near [nearest_centres $points $centres] {
-        if {[lindex $near 1] > $worst_distance} {
-            set worst $index
-            set worst_distance [lindex $near 1]
-        }
-        incr index
-    }
-    if {$worst_distance > $flow(spare_radius)} { lappend centres [lrange [lindex $points $worst] 0 1] }
-}
+lassign [seed_centres $points $centres $flow(spare_radius)] centres worst_distance
 
 # Weight islands toward the calendar and the meter: an island whose named cells
 # are mostly theirs gets the larger set. Synthesis names only the registers by

@@ -1,10 +1,15 @@
 # Placed picture by unit
 import argparse
 import re
+import sys
 from collections import Counter, defaultdict
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from layout_read import UNIT_PREFIXES
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -28,17 +33,6 @@ NEUTRAL = ("clock-tree, port and repair buffers", 0xB0B0B0)
 UNKNOWN = ("no unit", 0x000000)
 SPARE = ("spare cells", 0xFF00FF)
 
-# The park sits inside the calendar, so its prefix is tried first
-PREFIXES = [
-    ("u_calendar.u_park.", "park"),
-    ("u_calendar.", "calendar"),
-    ("u_meter.", "meter"),
-    ("u_ingress.", "ingress"),
-    ("u_release.", "release"),
-    ("u_regs.", "registers and AHB-Lite"),
-    ("u_ahb.", "registers and AHB-Lite"),
-    ("u_passthru.", "pass-through"),
-]
 BUFFERS = re.compile(r"^(clkbuf_|clkload|macro_clkbuf|hold\d|rebuffer\d|load_slew\d|split\d|wire\d|input\d|output\d)")
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY_EDGE)")
 
@@ -108,7 +102,7 @@ print(f"units: {len(set(drivers) | set(loads))} nets read")
 unit = {}
 for name in instances:
     plain = name.replace("\\", "")
-    for prefix, label in PREFIXES:
+    for prefix, label in UNIT_PREFIXES:
         if plain.startswith(prefix):
             unit[name] = label
             break
