@@ -101,6 +101,11 @@ Power by group
 
 The macros now draw what their accesses cost: the first bucket memory (4.20 mW) and the configuration memory (2.12 mW) are accessed in 95% of cycles, the tail and next-pointer memories take 0.46 and 0.39 mW, and the other seven under 0.12 mW each. The spares draw 0.10 mW, almost all the clock pins of their 90 flops. The goal of 75.0 mW is met with 19.3 mW to spare, so the second and third steps of the plan (register clock gating and the tree's buffers, and RTL that avoids accesses) were not taken.
 
+Cells
+-----
+
+The final layout has 41,471 cells against the base's 39,687: 693 spares and tie cells, and 1,463 more hold buffers (5,172 against 3,709). Traced to their ends, the lp hold buffers serve 1,472 scan inputs (1,081 in the base), 803 data inputs (701) and 437 macro inputs (308). The cause was not investigated further: the tree differs from the base's with the spare flops on it and the macro gates in place of the macro buffers, and hold at FF stays at +10.5 ps as in the base. The hold buffers add less than 0.1 mW.
+
 Checks
 ------
 
