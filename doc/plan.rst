@@ -918,4 +918,4 @@ Files of the level
 Figures that move
 ~~~~~~~~~~~~~~~~~
 
-Gating removes the macros' idle edges: by the counts of run 32 about 8.5 mW of the 50.8 mW remain. Gating adds 21 clock gates and the spares about 650 cells, so the placed count rises by about 2%. The static drop falls with the cells' power, while the locked macro power for the drop is unchanged. If the power goal were missed after three attempts at different causes, each recorded with its power by group, the miss would stay listed under ``twm_lp`` with the best figure and what limits it.
+Gating removes the macros' idle edges: by the counts of run 32 about 8.5 mW of the 50.8 mW remain. Gating adds 21 clock gates and the spares 693 cells with their ties, so the placed count rises by about 2%. The static drop falls with the cells' power, while the locked macro power for the drop is unchanged. The first step met the goal (run 33): 55.72 mW, of which the macros' Liberty power is 7.77 mW, with +51.7 ps of setup at SS, +10.5 ps of hold at FF and the bucket read into the elapsed-time subtraction at +49.0 ps, so the second and third steps were not taken. Had the goal been missed after three attempts at different causes, each recorded with its power by group, the miss would have stayed listed under ``twm_lp`` with the best figure and what limits it.
