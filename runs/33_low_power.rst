@@ -104,7 +104,7 @@ The macros now draw what their accesses cost: the first bucket memory (4.20 mW) 
 Cells
 -----
 
-The final layout has 41,471 cells against the base's 39,687: 693 spares and tie cells, and 1,463 more hold buffers (5,172 against 3,709). Traced to their ends, the lp hold buffers serve 1,472 scan inputs (1,081 in the base), 803 data inputs (701) and 437 macro inputs (308). The cause was not investigated further: the tree differs from the base's with the spare flops on it and the macro gates in place of the macro buffers, and hold at FF stays at +10.5 ps as in the base. All hold buffers together draw 0.315 mW against the base's 0.258 mW.
+The final layout has 41,471 cells against the base's 39,687: 693 spares and tie cells, and 1,463 more hold buffers (5,172 against 3,709). Traced to their ends, the lp hold buffers serve 1,472 scan inputs (1,081 in the base), 803 data inputs (701) and 437 macro inputs (308). The ``clk`` tree spreads wider at FF than the base's (30.4 ps of skew over the registers against 23.5 ps, clock report), which is the likely cause; it was not traced further. The tree differs from the base's with the spare flops on it and the macro gates in place of the macro buffers, and hold at FF ends at +10.5 ps as in the base. All hold buffers together draw 0.315 mW against the base's 0.258 mW.
 
 Checks
 ------
