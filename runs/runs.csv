@@ -31,3 +31,9 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 29,d7c5896,2026-12-25,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,release 1.3 compact derivative in the same clone and build as run 28 with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF identical to runs 20 to 22
 30,d7c5896,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.3 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 14, 17 and 23"
 31,d7c5896,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.3 early-release ECO on run 30's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; patch applied without offset; DEF identical to runs 15, 18 and 24"
+32,d7c5896,2026-12-25,measure,0.0523,0.000,0.0083,0,0,6303.7,39687,"base power by group and instance from run 30 (98.62 mW, macros' Liberty power 50.82 mW) and each macro port's accesses and clock edges in the sustained workload (16.7% of 840,756 edges carry an access)"
+33,8814ec2,2026-12-25,final,0.0517,0.000,0.0105,0,,6495.4,41471,"low-power revision attempt 1, gated macro clocks: 55.72 mW against the goal of 75.0; sign-off's layout, timing and power checks pass (--only); 648 spares in 45 islands"
+34,e099ac8,2026-12-25,signoff,0.0312,0.000,0.0106,0,0,6336.5,40901,"release 1.4 speed grade from a fresh clone with an empty build and --release: SIGNOFF PASS twm_1g (29 passed); own checks pass; DEF identical to runs 26 to 28"
+35,e099ac8,2026-12-25,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,"release 1.4 compact derivative in the same clone and build with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF identical to runs 20 to 22 and 29"
+36,e099ac8,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.4 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 14, 17, 23 and 30"
+37,e099ac8,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.4 early-release ECO on run 36's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; patch applied without offset; DEF identical to runs 15, 18, 24 and 31"
