@@ -63,3 +63,19 @@ twm_eco,setup_slack_ns,0.052286
 twm_eco,synth_cells,31784
 twm_eco,timed_endpoints,38896
 twm_eco,wire_length_um,320736
+twm_lp,bench_admit_per_cycle,0.9801
+twm_lp,bench_cycles,44120
+twm_lp,bench_release_per_cycle,0.9904
+twm_lp,cell_area_um2,6495.4
+twm_lp,core_area_um2,16853.9
+twm_lp,die_area_um2,17454.6
+twm_lp,excepted_endpoints,320
+twm_lp,exceptions,11
+twm_lp,hold_slack_ns,0.010465
+twm_lp,max_delays_ns,1
+twm_lp,period_ns,1.111
+twm_lp,power_mw,55.7199
+twm_lp,setup_slack_ns,0.051713
+twm_lp,synth_cells,30983
+twm_lp,timed_endpoints,39088
+twm_lp,wire_length_um,321462
