@@ -234,3 +234,35 @@ The plan's section on the 1.0 GHz speed grade was read against its budgets, limi
      - the stage stamps of the base and compact levels unchanged after the grade's commits; the rebuilt DEFs' checksums and ``make eco``'s patch log in the release record (runs 29 to 31)
 
 Lesser points. The token loop for back-to-back descriptors of one flow falls from +95 ps at placement to about -16 ps at 1.0 ns by the plan's estimate (-37.6 ps on the base's final layout, run 25), and skew cannot help it, since its registers feed their own inputs; it is timed and reported at every stage with the drain loop and the search (run 26: +98.7 ps at placement, +24.6 ps at global route, +43.9 ps final). The floorplan check allows one point either side of the planned starting utilization, and a grade with larger adders could leave it, so the grade's check reads its own planned figure from its settings file (49.9% against 50% planned; the grade's cells grew by 0.1%). The simulation script passed the base's period, so the grade's bench and start runs take the period of the grade's design file (64 cycles a tick; ``make LEVEL=1g starts``, 24 of 24).
+
+Low-power revision
+------------------
+
+The plan's section on the low-power revision was read against its budgets, limits and mode changes, with the memory wrappers, the macros' Liberty views, the units that instantiate the macros, the base's clock-tree step, the Makefile's file lists and the sustained workload beside it. Three faults were serious. The rows give the failing case as it was found, and the run or test that answers each fix. Lesser points follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The base's clock-tree step takes a macro clock pin off the tree only where it sits on a clock port's net, so behind a new gate it finds none and adds no buffer. The tree builder skips a net with one sink, and the step resizes every ICGx1 to the base's single gate cell, which then drives the macro's 25 fF pin with about 110 ps of rise at SS and 70 ps at TT. Sign-off's clocks check and the project's clock report fail on all 21 macro pins.
+     - major
+     - The level has a clock-tree step of its own (``flow/cts_lp.tcl``) that finds each macro's gates by the macro pins that they drive and sizes each macro's gates together until the pins meet 50 ps at SS on the placement's estimate, with a buffer behind a gate that the largest size leaves short. The RTL keeps ICGx1, whose model is the only one the locked bench carries. The base's step is unchanged.
+     - the clock report's slew at every clock pin at SS, TT and FF in both modes, and sign-off's ``clocks`` check on the level (runs 38 and 39)
+   * - L2
+     - The base hangs each macro on the parent of its nearest leaf through a buffer, so the macro gets about the leaf's latency. A gate taken as an ordinary leaf sink adds its own delay, about 65 ps at SS and 30 ps at FF. The bucket memories' read into the elapsed-time subtraction has about +73 ps at 1.111 ns in the base, so it falls to about zero, and about a thousand toggling macro inputs with a 50 ps Liberty hold each need about 30 ps more at FF, which means hold buffers in the macro channels.
+     - major
+     - The level's step takes the gates off the clock net before the tree is built and then hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, in place of the base's macro buffer. The timing report by group gives the bucket read and hold at the macro inputs at FF at every stage (``make LEVEL=lp timing-stages``). The clock report bounds one macro's read and write clock arrivals within 10 ps at every corner, and fails on ``clock_macro_late`` (``make LEVEL=lp clock-report-fails``).
+     - the report by group at placement, after the tree, at global route and on the final layout (run 33), sign-off's hold at FF (runs 38 and 39), and the clock report's read and write arrivals
+   * - L3
+     - The memory wrappers have no test-enable port, and neither the park buffer nor the calendar has ``scan_en``, so gates with the design's usual test control need new ports through the top, meter, calendar, park buffer and both wrappers, about 1,900 lines; the locked bench instantiates ``twm_top``. Synthesis, the equivalence reference, the simulation script and the ECO all read every ``rtl/*.v``, so a variant module file placed there gives duplicate modules in the base and ECO builds and changes the base's synthesis stamp.
+     - major
+     - The level replaces only the two memory wrappers, with the same module names and ports, in ``rtl_lp/``, which only the level's file list (``rtl_lp/files.f``), design file, simulations (``SIM_FILE_LIST``) and equivalence reference read. The gates' test enable is tied low, since the macros are in no scan chain and shift needs no macro clock.
+     - the base, early-release, compact and speed-grade stage stamps unchanged after the level's commits, and their final DEFs and the early-release patch compared with runs 28 to 31 at release (runs 34 to 37); the level's equivalence and bench on its own file list (runs 38 and 39)
+
+Lesser points. The 1.45 mW of leakage is almost all the macros', so Vt recovery on standard cells gains little at TT, and the base's worst clock-pin slew of 59.7 ps leaves no room for smaller clock buffers; neither step was needed. The Makefile's level check and the recorded-pin step are selected per level, so "unchanged" means that the released levels' recipes and inputs stay the same, which their stamps and checksums show. A spare flop kept from the tree builder stops it, so only the combinational spares, the tie cells and the tie nets are kept, and the spare flops are created before the stitch so that they join the chains. No sign-off check covers skew between one macro's read and write clocks, so the clock report measures it. The drain loop has over 400 ps of slack at 1.111 ns, ample for a gate's enable setup. A gate enable stuck at 1 changes only power, which the bench cannot see, so ``make LEVEL=lp macro-clocks`` compares every macro clock edge with an access on the workload; it catches sign-off's mutant 4 on the level.
