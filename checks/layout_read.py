@@ -23,21 +23,32 @@ def open_text(path):
 
 
 def read_lef(paths):
-    """Return each macro's size in um and class, and each site's size."""
+    """Return each macro's size in um, class and pins with their direction and use, and each site's size."""
     macros = {}
     sites = {}
     for path in paths:
         name = None
         kind = None
+        pin = None
         with open_text(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] in ("MACRO", "SITE") and len(words) > 1:
-                    name, kind = words[1], words[0]
+                # A SITE statement inside a macro ends with a semicolon and opens no block
+                if words[0] in ("MACRO", "SITE") and len(words) > 1 and not words[-1].endswith(";"):
+                    name, kind, pin = words[1], words[0], None
                     if kind == "MACRO":
-                        macros[name] = {"class": "", "width": 0.0, "height": 0.0}
+                        macros[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": {}}
+                elif name and kind == "MACRO" and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    macros[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    macros[name]["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    macros[name]["pins"][pin]["use"] = words[1]
+                elif pin and words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
                 elif name and words[0] == "CLASS" and kind == "MACRO":
                     macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":

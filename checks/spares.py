@@ -19,32 +19,9 @@ ROTATED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "FN", "FS"} | ROTATED
 
 
-def read_pins(paths):
-    """Return each macro's pins with their direction and use."""
-    pins = {}
-    for path in paths:
-        macro = None
-        pin = None
-        with open_text(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) > 1:
-                    macro, pin = words[1], None
-                    pins[macro] = {}
-                elif macro and words[0] == "PIN" and len(words) > 1:
-                    pin = words[1]
-                    pins[macro][pin] = {"direction": "", "use": "SIGNAL"}
-                elif pin and words[0] == "DIRECTION":
-                    pins[macro][pin]["direction"] = words[1]
-                elif pin and words[0] == "USE":
-                    pins[macro][pin]["use"] = words[1]
-                elif words[0] == "END" and words[1:2] == [pin]:
-                    pin = None
-                elif words[0] == "END" and words[1:2] == [macro]:
-                    macro = None
-    return pins
+def read_pins(macros):
+    """Return each macro's pins with their direction and use, as read_lef found them."""
+    return {name: macro["pins"] for name, macro in macros.items()}
 
 
 def signal_pins(pins, master):
@@ -184,7 +161,7 @@ def main():
 
     print("spares: reading %d LEF files" % len(args.lef))
     macros, _ = read_lef(args.lef)
-    pins = read_pins(args.lef)
+    pins = read_pins(macros)
     print("spares: reading %s" % args.def_file)
     try:
         layout = read_layout(args.def_file)

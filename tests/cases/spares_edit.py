@@ -23,7 +23,7 @@ def arguments(name):
 
 def load(args):
     macros, _ = read_lef(args.lef)
-    pins = read_pins(args.lef)
+    pins = read_pins(macros)
     layout = read_layout(args.def_file)
     layout["net_of"] = {connection: net for net, connections in layout["nets"].items() for connection in connections}
     return macros, pins, layout

@@ -6,23 +6,29 @@ cd "$(dirname "$0")/../.."
 source_list=${1:-rtl_lp/files.f}
 out=${MACRO_CLOCKS_OUT:-build/tests/macro_clocks}/stuck
 wrapper=rtl_lp/twm_sram_1r1w_128x64.v
-bad=tests/cases/macro_clock_stuck.v
+case_file=tests/cases/macro_clock_stuck.sed
+bad=$out/twm_sram_1r1w_128x64.v
 mkdir -p "$out"
 
-# Put the bad wrapper in place of the gated one
+# Make the bad wrapper from the gated one and put it in its place
 if ! grep -qx "$wrapper" "$source_list"; then
     echo "macro_clocks_fails: FAIL, $source_list does not list $wrapper"
     exit 1
 fi
+sed -f "$case_file" "$wrapper" > "$bad"
+if cmp -s "$wrapper" "$bad"; then
+    echo "macro_clocks_fails: FAIL, $case_file changed nothing in $wrapper"
+    exit 1
+fi
 sed "s|^$wrapper\$|$bad|" "$source_list" > "$out/list.f"
-echo "macro_clocks_fails: $wrapper replaced by $bad"
+echo "macro_clocks_fails: $wrapper replaced by its copy changed by $case_file"
 
 # Run the test, which must fail on the read pins alone, with the bench passing
 MACRO_CLOCKS_OUT=$out tests/macro_clocks/run.sh "$out/list.f" > "$out/test.log" 2>&1
 status=$?
 grep '^macro_clocks:' "$out/test.log" | sed 's/^/  /'
 if [ $status = 0 ]; then
-    echo "macro_clocks_fails: FAIL, the test passed on $bad"
+    echo "macro_clocks_fails: FAIL, the test passed on $case_file"
     exit 1
 fi
 if ! grep -q '^BENCH PASS' "$out/run.log"; then
@@ -36,4 +42,4 @@ if [ "$read_pins" != 10 ] || [ "$other_pins" != 0 ]; then
     echo "macro_clocks_fails: FAIL, expected a disagreement on the 10 read pins alone, found $read_pins read and $other_pins other pins"
     exit 1
 fi
-echo "macro_clocks_fails: pass, the test failed on all 10 read pins of $bad"
+echo "macro_clocks_fails: pass, the test failed on all 10 read pins of $case_file"
