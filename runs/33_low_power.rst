@@ -6,7 +6,7 @@ Run 32 showed that 50.8 mW of the base's 98.62 mW is the macros' clock-pin power
 Flow
 ----
 
-Synthesis gave 30,983 cells against the base's 31,318. Placement added 45 spare islands, 648 cells of which 90 scan flops, with every logic cell and pin within 17.7 um of an island centre. The clock-tree step found the 21 macro gates by the macro pins that they drive, hung each macro's pair on the parent of its nearest leaf and sized them together: ICGx5 left 52 to 55 ps at the macro pins on the placement's estimate, over the 50 ps aim, and ICGx6p67DC left 39 to 42 ps, so every macro gate is an ICGx6p67DC and no buffer was needed. Global routing had no overflow, the tightest gcell at 91%.
+Synthesis gave 30,983 cells against the base's 31,318. Placement added 45 spare islands, 648 cells of which 90 scan flops, with every logic cell and pin within 17.7 um of an island centre. The clock-tree step found the 21 macro gates by the macro pins that they drive, hung each macro's pair on the parent of its nearest leaf and sized them together: ICGx5 left 52 to 55 ps at the macro pins on the placement's estimate in this attempt's first layout (before the spare seeding covered the pins), over the 50 ps aim, and ICGx6p67DC left 39 to 42 ps, so every macro gate is an ICGx6p67DC and no buffer was needed. Global routing had no overflow, the tightest gcell at 91%.
 
 Timing by group (``make LEVEL=lp timing-stages``, functional constraints at 1.111 ns; before routing the wires are estimated from the placement, and the placed layout is timed with ideal clocks):
 
@@ -58,7 +58,7 @@ Timing by group (``make LEVEL=lp timing-stages``, functional constraints at 1.11
 
 The flow's own report after global routing, on the router's estimate, gave +32.9 ps of setup and +8.4 ps of hold. The bucket read lost 23.6 ps against the base, though the bucket memory is now clocked 10.2 ps earlier (280.1 against 290.3 ps at its read clock, with the derate). The capturing register's clock arrives 8.6 ps earlier, the clock paths of macro and register share less of the tree (10.6 ps of reconvergence credit against 22.2), and the logic between them is 12.6 ps longer on this placement. It keeps +49.0 ps. Across all macros the gated clocks arrive at 244.4 to 259.5 ps at SS, against 252.6 to 269.3 ps behind the base's buffers. Hold at the macro inputs is 1.1 ps below the base's, and no hold buffer was added for it.
 
-The clock report passed at SS, TT and FF in both modes: the worst clock-pin slew is 54.3 ps at SS, and each macro's read and write clocks arrive within 2.7 ps of each other. Sign-off's checks on the final layout (setup +51.7 ps, hold +10.5 ps, clocks, electrical, slack, routing, rtl, equiv, gatesim) passed.
+The clock report passed at SS, TT and FF in both modes: the worst clock-pin slew is 54.3 ps at SS, and each macro's read and write clocks arrive within 1.8 ps of each other (1.5 ps at FF). Sign-off's checks on the final layout (setup +51.7 ps, hold +10.5 ps, clocks, electrical, slack, routing, rtl, equiv, gatesim) passed.
 
 Power by group
 --------------
