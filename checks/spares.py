@@ -29,12 +29,13 @@ def signal_pins(pins, master):
 
 
 def read_layout(path):
-    """Return the placed components and the connections of the signal nets, in um."""
-    layout = {"components": {}, "nets": {}}
+    """Return the placed components, the connections of the signal nets, in um, and the direction of each port."""
+    layout = {"components": {}, "nets": {}, "ports": {}}
     scale = 1000.0
     section = None
     statement = []
     first_line = 0
+    port = None
     with open_text(path) as text:
         for number, line in enumerate(text, 1):
             words = line.split()
@@ -45,11 +46,22 @@ def read_layout(path):
             if section is None:
                 if words[0] == "UNITS":
                     scale = float(words[3])
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "NETS", "PINS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1:2] == [section]:
                 section = None
+                continue
+
+            # Keep only the direction of a port, which can stand on any line of it
+            if section == "PINS":
+                if words[0] == "-":
+                    port = words[1]
+                    layout["ports"][port] = ""
+                if port and "DIRECTION" in words[:-1]:
+                    layout["ports"][port] = words[words.index("DIRECTION") + 1]
+                if words[-1] == ";":
+                    port = None
                 continue
 
             # Gather a component whole, and a net only up to its first option
@@ -149,22 +161,11 @@ def logic_cells(layout, macros, pins):
     return cells
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--table", required=True, help="reStructuredText table of the islands to write")
-    parser.add_argument("--distance", type=float, default=20.0, help="largest distance in um from a logic cell to an island")
-    parser.add_argument("--gates", type=int, default=40, help="fewest combinational spares near each unit")
-    parser.add_argument("--flops", type=int, default=8, help="fewest spare flops near each unit")
-    args = parser.parse_args()
-
-    print("spares: reading %d LEF files" % len(args.lef))
-    macros, _ = read_lef(args.lef)
-    pins = read_pins(macros)
-    print("spares: reading %s" % args.def_file)
+def open_layout(path, macros, pins):
+    """Read a DEF and check that every master and instance pin in it is known, or fail."""
+    print("spares: reading %s" % path)
     try:
-        layout = read_layout(args.def_file)
+        layout = read_layout(path)
     except (OSError, ValueError) as error:
         print("SPARES FAIL: %s" % error)
         sys.exit(1)
@@ -179,166 +180,279 @@ def main():
     if unknown:
         print("SPARES FAIL: %d net connections name no instance pin, first %s" % (len(unknown), " ".join(unknown[:5])))
         sys.exit(1)
-    failed = collections.Counter()
+    layout["net_of"] = {connection: net for net, connections in nets.items() for connection in connections}
+    return layout
 
-    def fail(check, message):
-        failed[check] += 1
+
+def drives(layout, pins, connection):
+    instance, pin = connection
+    if instance == "PIN":
+        return layout["ports"].get(pin) in ("INPUT", "INOUT")
+    return pins[layout["components"][instance][0]][pin]["direction"] in ("OUTPUT", "INOUT")
+
+
+def drivers_of(layout, pins, net):
+    return sorted(connection for connection in layout["nets"].get(net, []) if drives(layout, pins, connection))
+
+
+def pin_states(layout, pins, name):
+    """Return each signal pin of a cell with its net, and for an output the net's loads.
+
+    An input is judged by its net alone, so that a spare does not count as used
+    when a neighbour leaves its tie net, or when a wrong driver joins that net,
+    which the tie rules report once. An output net without loads counts as open."""
+    states = {}
+    for pin, info in signal_pins(pins, layout["components"][name][0]).items():
+        net = layout["net_of"].get((name, pin))
+        if info["direction"] == "OUTPUT":
+            loads = tuple(sorted(connection for connection in layout["nets"].get(net, []) if connection != (name, pin)))
+            states[pin] = (net if loads else None, loads)
+        else:
+            states[pin] = (net,)
+    return states
+
+
+def changed_pins(start, changed, pins, name):
+    before, after = pin_states(start, pins, name), pin_states(changed, pins, name)
+    return [pin for pin in sorted(after) if after[pin] != before.get(pin)]
+
+
+class Spares:
+    """The islands of one layout, with the rules for their tie cells and unused spares."""
+
+    def __init__(self, layout, macros, pins):
+        self.layout, self.macros, self.pins = layout, macros, pins
+        self.components, self.nets, self.net_of = layout["components"], layout["nets"], layout["net_of"]
+        self.failed = collections.Counter()
+
+    def fail(self, check, message):
+        self.failed[check] += 1
         print("SPARES FAIL: %s" % message)
 
-    # Look up the net of every instance pin
-    net_of = {}
-    for net, connections in nets.items():
-        for connection in connections:
-            net_of[connection] = net
+    def find(self, def_file):
+        for name in sorted(self.components):
+            if name.startswith("spare_") and not SPARE.match(name) and not TIE.match(name):
+                self.fail("names", "%s does not follow the spare naming" % name)
+        self.islands = islands_of(self.layout, self.macros)
+        self.spares = {name: (island, kind) for island, content in self.islands.items() for name, kind in content["spares"]}
+        if not self.spares:
+            print("SPARES FAIL: no spare cells named spare_<island>_<kind>_<n> in %s" % def_file)
+            sys.exit(1)
+        by_kind = collections.Counter(kind for _, kind in self.spares.values())
+        self.kinds = [kind for kind in KINDS if kind in by_kind] + sorted(set(by_kind) - set(KINDS))
 
-    # Find the islands
-    for name in sorted(components):
-        if name.startswith("spare_") and not SPARE.match(name) and not TIE.match(name):
-            fail("names", "%s does not follow the spare naming" % name)
-    islands = islands_of(layout, macros)
-    spares = {name: (island, kind) for island, content in islands.items() for name, kind in content["spares"]}
-    if not spares:
-        print("SPARES FAIL: no spare cells named spare_<island>_<kind>_<n> in %s" % args.def_file)
-        sys.exit(1)
+    def print_counts(self, used=None):
+        by_master = collections.Counter(self.components[name][0] for name in self.spares)
+        by_kind = collections.Counter(kind for _, kind in self.spares.values())
+        print("spares: %d spare cells in %d islands" % (len(self.spares), len(self.islands)))
+        for master, count in sorted(by_master.items()):
+            print("spares: master %-22s %4d" % (master, count))
+        for kind in self.kinds:
+            print("spares: kind   %-22s %4d" % (kind, by_kind[kind]))
+        for island in sorted(self.islands):
+            content = self.islands[island]
+            if used is None:
+                counts = collections.Counter(kind for _, kind in content["spares"])
+                print("spares: island %s at (%.2f, %.2f) um: %d spares (%s)" % (
+                    island, content["centre"][0], content["centre"][1], len(content["spares"]),
+                    ", ".join("%d %s" % (counts[kind], kind) for kind in self.kinds if counts[kind])))
+                continue
+            counts = collections.Counter(kind for name, kind in content["spares"] if name not in used)
+            print("spares: island %s at (%.2f, %.2f) um: %d unused (%s), %d used" % (
+                island, content["centre"][0], content["centre"][1], sum(counts.values()),
+                ", ".join("%d %s" % (counts[kind], kind) for kind in self.kinds if counts[kind]),
+                sum(1 for name, _ in content["spares"] if name in used)))
 
-    # Count by master, kind and island
-    by_master = collections.Counter(components[name][0] for name in spares)
-    by_kind = collections.Counter(kind for _, kind in spares.values())
-    print("spares: %d spare cells in %d islands" % (len(spares), len(islands)))
-    for master, count in sorted(by_master.items()):
-        print("spares: master %-22s %4d" % (master, count))
-    kinds = [kind for kind in KINDS if kind in by_kind] + sorted(set(by_kind) - set(KINDS))
-    for kind in kinds:
-        print("spares: kind   %-22s %4d" % (kind, by_kind[kind]))
-    for island in sorted(islands):
-        content = islands[island]
-        counts = collections.Counter(kind for _, kind in content["spares"])
-        print("spares: island %s at (%.2f, %.2f) um: %d spares (%s)" % (
-            island, content["centre"][0], content["centre"][1], len(content["spares"]),
-            ", ".join("%d %s" % (counts[kind], kind) for kind in kinds if counts[kind])))
+    def check_ties(self):
+        """Find each island's tie net, driven by its own tie cell alone."""
+        components, nets, macros, pins = self.components, self.nets, self.macros, self.pins
+        self.tie_nets = {net for net, connections in nets.items()
+                         if any(macros[components[instance][0]]["class"] in ("CORE TIELOW", "CORE TIEHIGH")
+                                for instance, _ in connections if instance in components)}
+        self.tie_of = {}
+        for island in sorted(self.islands):
+            tie = self.islands[island]["tie"]
+            if tie is None:
+                self.fail("ties", "island %s has no tie cell spare_%s_tielo" % (island, island))
+                continue
+            master = components[tie][0]
+            if macros[master]["class"] not in ("CORE TIELOW", "CORE TIEHIGH"):
+                self.fail("ties", "%s is a %s, not a tie cell" % (tie, master))
+                continue
+            output = next(pin for pin, info in signal_pins(pins, master).items() if info["direction"] == "OUTPUT")
+            net = self.net_of.get((tie, output))
+            if net != "spare_%s_tie" % island:
+                self.fail("ties", "%s drives net %s, not spare_%s_tie" % (tie, net, island))
+                continue
+            drivers = [(instance, pin) for instance, pin in nets[net] if instance != "PIN"
+                       and pins[components[instance][0]][pin]["direction"] == "OUTPUT"]
+            if drivers != [(tie, output)]:
+                self.fail("ties", "tie net %s has drivers %s" % (net, " ".join("%s/%s" % d for d in drivers)))
+                continue
+            self.tie_of[island] = net
+        for net in sorted(self.tie_of.values()):
+            island = net.split("_")[1]
+            for instance, pin in nets[net]:
+                if instance != self.islands[island]["tie"] and self.spares.get(instance, (None,))[0] != island:
+                    self.fail("ties", "tie net %s also reaches %s %s outside island %s" % (net, instance, pin, island))
 
-    # Find each island's tie net, driven by its own tie cell alone
-    tie_nets = {net for net, connections in nets.items()
-                if any(macros[components[instance][0]]["class"] in ("CORE TIELOW", "CORE TIEHIGH")
-                       for instance, _ in connections if instance in components)}
-    tie_of = {}
-    for island in sorted(islands):
-        tie = islands[island]["tie"]
-        if tie is None:
-            fail("ties", "island %s has no tie cell spare_%s_tielo" % (island, island))
-            continue
-        master = components[tie][0]
-        if macros[master]["class"] not in ("CORE TIELOW", "CORE TIEHIGH"):
-            fail("ties", "%s is a %s, not a tie cell" % (tie, master))
-            continue
-        output = next(pin for pin, info in signal_pins(pins, master).items() if info["direction"] == "OUTPUT")
-        net = net_of.get((tie, output))
-        if net != "spare_%s_tie" % island:
-            fail("ties", "%s drives net %s, not spare_%s_tie" % (tie, net, island))
-            continue
-        drivers = [(instance, pin) for instance, pin in nets[net] if instance != "PIN"
-                   and pins[components[instance][0]][pin]["direction"] == "OUTPUT"]
-        if drivers != [(tie, output)]:
-            fail("ties", "tie net %s has drivers %s" % (net, " ".join("%s/%s" % d for d in drivers)))
-            continue
-        tie_of[island] = net
-    for net in sorted(tie_of.values()):
-        island = net.split("_")[1]
-        for instance, pin in nets[net]:
-            if instance != islands[island]["tie"] and spares.get(instance, (None,))[0] != island:
-                fail("ties", "tie net %s also reaches %s %s outside island %s" % (net, instance, pin, island))
+    def loads_of(self, net, owner):
+        return [(instance, pin) for instance, pin in self.nets.get(net, []) if (instance, pin) != owner]
 
-    def loads_of(net, owner):
-        return [(instance, pin) for instance, pin in nets.get(net, []) if (instance, pin) != owner]
-
-    def reaches_scan_only(net, seen):
+    def reaches_scan_only(self, net, seen):
         """Follow a net through buffers and inverters; true where it ends only on scan inputs or ports."""
-        for instance, pin in nets.get(net, []):
+        for instance, pin in self.nets.get(net, []):
             if instance == "PIN" or pin == "SI":
                 continue
-            master = components[instance][0]
-            direction = pins[master][pin]["direction"]
+            master = self.components[instance][0]
+            direction = self.pins[master][pin]["direction"]
             if direction == "OUTPUT":
                 continue
             if not PASS_THROUGH.match(master) or instance in seen:
                 return False
             seen.add(instance)
-            outputs = [net_of.get((instance, name)) for name, info in signal_pins(pins, master).items() if info["direction"] == "OUTPUT"]
-            if not all(output and reaches_scan_only(output, seen) for output in outputs):
+            outputs = [self.net_of.get((instance, name)) for name, info in signal_pins(self.pins, master).items()
+                       if info["direction"] == "OUTPUT"]
+            if not all(output and self.reaches_scan_only(output, seen) for output in outputs):
                 return False
         return True
 
-    # Check the inputs and outputs of every combinational spare and the pins of every spare flop
-    checked = collections.Counter()
-    for name in sorted(spares):
-        island, kind = spares[name]
-        master = components[name][0]
-        cell_pins = signal_pins(pins, master)
-        tie = tie_of.get(island)
+    def kind_fits(self, name):
+        """Return whether a spare is a flop, or None where its master does not fit its kind."""
+        _, kind = self.spares[name]
+        master = self.components[name][0]
+        cell_pins = signal_pins(self.pins, master)
         is_flop = any(info["use"] == "CLOCK" for info in cell_pins.values())
         if (kind == "flop") != is_flop or (is_flop and set(cell_pins) != FLOP_PINS):
-            fail("pins", "%s is a %s, which does not fit its kind %s" % (name, master, kind))
-            continue
-        checked["flops" if is_flop else "gates"] += 1
-        for pin, info in sorted(cell_pins.items()):
-            net = net_of.get((name, pin))
+            self.fail("pins", "%s is a %s, which does not fit its kind %s" % (name, master, kind))
+            return None
+        return is_flop
+
+    def check_unused(self, name, is_flop):
+        island, _ = self.spares[name]
+        tie = self.tie_of.get(island)
+        for pin, info in sorted(signal_pins(self.pins, self.components[name][0]).items()):
+            net = self.net_of.get((name, pin))
             if info["direction"] == "OUTPUT":
-                loads = loads_of(net, (name, pin))
+                loads = self.loads_of(net, (name, pin))
                 if not loads:
                     continue
-                if is_flop and reaches_scan_only(net, set()):
+                if is_flop and self.reaches_scan_only(net, set()):
                     continue
-                fail("pins", "%s output %s drives %s" % (name, pin, " ".join("%s/%s" % load for load in loads[:4])))
+                self.fail("pins", "%s output %s drives %s" % (name, pin, " ".join("%s/%s" % load for load in loads[:4])))
             elif is_flop and pin in ("CLK", "SI", "SE"):
                 if net is None:
-                    fail("pins", "%s input %s is open" % (name, pin))
-                elif net in tie_nets or TIE_NET.match(net):
-                    fail("pins", "%s input %s is on tie net %s" % (name, pin, net))
+                    self.fail("pins", "%s input %s is open" % (name, pin))
+                elif net in self.tie_nets or TIE_NET.match(net):
+                    self.fail("pins", "%s input %s is on tie net %s" % (name, pin, net))
             elif net is None:
-                fail("pins", "%s input %s is open, not on its tie net spare_%s_tie" % (name, pin, island))
+                self.fail("pins", "%s input %s is open, not on its tie net spare_%s_tie" % (name, pin, island))
             elif tie is not None and net != tie:
-                fail("pins", "%s input %s is on net %s, not on its tie net %s" % (name, pin, net, tie))
+                self.fail("pins", "%s input %s is on net %s, not on its tie net %s" % (name, pin, net, tie))
+
+    def check_used(self, start, name, is_flop, moved):
+        """Judge a spare that the change connected, against its own pins in the start layout."""
+        for pin, info in sorted(signal_pins(self.pins, self.components[name][0]).items()):
+            net = self.net_of.get((name, pin))
+            before = start["net_of"].get((name, pin))
+            if info["direction"] == "OUTPUT":
+                loads = self.loads_of(net, (name, pin))
+                lost = [load for load in start["nets"].get(before, []) if load != (name, pin) and load not in loads]
+                if net and (net in self.tie_nets or TIE_NET.match(net)):
+                    self.fail("used", "used spare %s output %s drives tie net %s" % (name, pin, net))
+                elif is_flop and lost:
+                    self.fail("used", "used spare %s output %s no longer drives %s as in the start layout" % (
+                        name, pin, " ".join("%s/%s" % load for load in lost[:4])))
+                elif is_flop and self.reaches_scan_only(net, set()):
+                    self.fail("used", "used spare %s output %s drives only scan inputs (%s)" % (name, pin, moved))
+                elif not loads:
+                    self.fail("used", "used spare %s output %s drives no load (%s)" % (name, pin, moved))
+            elif net is None:
+                self.fail("used", "used spare %s input %s is open" % (name, pin))
+            elif is_flop and pin in ("CLK", "SI", "SE") and net != before:
+                self.fail("used", "used spare %s input %s is on net %s, not on %s as in the start layout" % (name, pin, net, before))
+            elif is_flop and pin in ("CLK", "SI", "SE") and drivers_of(self.layout, self.pins, net) != drivers_of(start, self.pins, net):
+                self.fail("used", "used spare %s input %s is on net %s, which has other drivers than in the start layout" % (
+                    name, pin, net))
+            elif not drivers_of(self.layout, self.pins, net):
+                self.fail("used", "used spare %s input %s is on net %s, which has no driver" % (name, pin, net))
+
+
+def reach(spares, counted, limit, def_file):
+    """Return the logic cells with their nearest island, and each unit's cells, farthest cell, and islands and
+    gates and flops within reach. With a set of counted spares, only islands and spares in it are taken."""
+    centres = {island: content["centre"] for island, content in spares.islands.items()
+               if counted is None or any(name in counted for name, _ in content["spares"])}
+    cells = logic_cells(spares.layout, spares.macros, spares.pins)
+    if not cells:
+        print("SPARES FAIL: no logic cells in %s" % def_file)
+        sys.exit(1)
+    nearest = nearest_islands([point for _, point in cells], centres)
+    served = collections.defaultdict(set)
+    members = collections.Counter()
+    farthest = collections.defaultdict(float)
+    for (name, (x, y)), found in zip(cells, nearest):
+        unit = unit_of(name)
+        if unit:
+            members[unit] += 1
+            farthest[unit] = max(farthest[unit], found[1])
+            for island, (cx, cy) in centres.items():
+                if island not in served[unit] and math.hypot(x - cx, y - cy) <= limit:
+                    served[unit].add(island)
+    counts = {}
+    for unit in served:
+        kinds = [kind for island in served[unit] for name, kind in spares.islands[island]["spares"]
+                 if counted is None or name in counted]
+        counts[unit] = (sum(1 for kind in kinds if kind != "flop"), sum(1 for kind in kinds if kind == "flop"))
+    return {"cells": cells, "nearest": nearest, "centres": centres, "served": served, "members": members,
+            "farthest": farthest, "counts": counts}
+
+
+def check_start(args, macros, pins):
+    layout = open_layout(args.def_file, macros, pins)
+    spares = Spares(layout, macros, pins)
+    spares.find(args.def_file)
+    spares.print_counts()
+    spares.check_ties()
+
+    # Check the inputs and outputs of every combinational spare and the pins of every spare flop
+    checked = collections.Counter()
+    for name in sorted(spares.spares):
+        is_flop = spares.kind_fits(name)
+        if is_flop is None:
+            continue
+        checked["flops" if is_flop else "gates"] += 1
+        spares.check_unused(name, is_flop)
     print("spares: pins checked on %d combinational spares and %d spare flops" % (checked["gates"], checked["flops"]))
 
     # Measure the distance from every logic cell to its nearest island
-    centres = {island: content["centre"] for island, content in islands.items()}
-    cells = logic_cells(layout, macros, pins)
-    if not cells:
-        print("SPARES FAIL: no logic cells in %s" % args.def_file)
-        sys.exit(1)
-    nearest = nearest_islands([point for _, point in cells], centres)
+    found = reach(spares, None, args.distance, args.def_file)
+    cells, nearest = found["cells"], found["nearest"]
     worst = max(range(len(cells)), key=lambda index: nearest[index][1])
     cell, point = cells[worst]
     island, distance, _ = nearest[worst]
     print("spares: %d logic cells, farthest %s at (%.2f, %.2f) is %.2f um from island %s" % (
         len(cells), cell, point[0], point[1], distance, island))
     if distance > args.distance:
-        over = sum(1 for found in nearest if found[1] > args.distance)
-        fail("distance", "logic cell %s is %.2f um from its nearest island %s, over %.1f um (%d cells over)" % (
+        over = sum(1 for item in nearest if item[1] > args.distance)
+        spares.fail("distance", "logic cell %s is %.2f um from its nearest island %s, over %.1f um (%d cells over)" % (
             cell, distance, island, args.distance, over))
 
     # Count the spares in the islands within reach of each unit's cells
-    served = collections.defaultdict(set)
-    members = collections.Counter()
-    for name, (x, y) in cells:
-        unit = unit_of(name)
-        if unit:
-            members[unit] += 1
-            for island, (cx, cy) in centres.items():
-                if island not in served[unit] and math.hypot(x - cx, y - cy) <= args.distance:
-                    served[unit].add(island)
+    served = found["served"]
     if not served:
-        fail("units", "no logic cell carries a unit prefix")
+        spares.fail("units", "no logic cell carries a unit prefix")
     for unit in sorted(served):
-        gates = sum(1 for island in served[unit] for _, kind in islands[island]["spares"] if kind != "flop")
-        flops = sum(1 for island in served[unit] for _, kind in islands[island]["spares"] if kind == "flop")
+        gates, flops = found["counts"][unit]
         print("spares: unit %-22s %5d cells, islands %s: %d gates, %d flops" % (
-            unit, members[unit], " ".join(sorted(served[unit])), gates, flops))
+            unit, found["members"][unit], " ".join(sorted(served[unit])), gates, flops))
         if gates < args.gates or flops < args.flops:
-            fail("units", "unit %s has %d gates and %d flops within reach, fewer than %d and %d" % (
+            spares.fail("units", "unit %s has %d gates and %d flops within reach, fewer than %d and %d" % (
                 unit, gates, flops, args.gates, args.flops))
 
     # Write the islands table
+    kinds, islands, centres = spares.kinds, spares.islands, found["centres"]
+    by_kind = collections.Counter(kind for _, kind in spares.spares.values())
     with open(args.table, "w") as table:
         table.write(".. Generated by checks/spares.py from %s. Do not edit.\n\n" % args.def_file)
         table.write(".. csv-table:: Spare cell islands\n   :header-rows: 1\n\n")
@@ -347,16 +461,179 @@ def main():
             counts = collections.Counter(kind for _, kind in islands[island]["spares"])
             rows.append([island, "%.2f" % centres[island][0], "%.2f" % centres[island][1]]
                         + [str(counts[kind]) for kind in kinds] + [str(len(islands[island]["spares"]))])
-        rows.append(["All", "", ""] + [str(by_kind[kind]) for kind in kinds] + [str(len(spares))])
+        rows.append(["All", "", ""] + [str(by_kind[kind]) for kind in kinds] + [str(len(spares.spares))])
         for row in rows:
             table.write("   %s\n" % ", ".join(row))
     print("spares: islands table in %s" % args.table)
 
-    if failed:
-        print("SPARES FAIL: by check, %s" % ", ".join("%s %d" % (check, failed[check]) for check in sorted(failed)))
+    if spares.failed:
+        print("SPARES FAIL: by check, %s" % ", ".join("%s %d" % (check, spares.failed[check]) for check in sorted(spares.failed)))
         sys.exit(1)
     print("spares: pass, %d spares in %d islands, every logic cell within %.2f um of one, limit %.1f um" % (
-        len(spares), len(islands), distance, args.distance))
+        len(spares.spares), len(islands), distance, args.distance))
+
+
+def placement(component):
+    if component is None:
+        return "absent"
+    master, x, y, orient = component
+    return "%s at (%.3f, %.3f) %s" % (master, x, y, orient)
+
+
+def literal(name):
+    return "``%s``" % name if name else "open"
+
+
+def quoted(field):
+    return '"%s"' % field.replace('"', '""') if any(mark in field for mark in ',"') else field
+
+
+def check_changed(args, macros, pins):
+    start = open_layout(args.start, macros, pins)
+    changed = open_layout(args.def_file, macros, pins)
+
+    # Hold every cell to its master and place in the start layout
+    names = sorted(set(start["components"]) | set(changed["components"]))
+    differences = [name for name in names if start["components"].get(name) != changed["components"].get(name)]
+    if differences:
+        for name in differences[:5]:
+            print("SPARES FAIL: cell %s is %s in the start layout and %s in %s" % (
+                name, placement(start["components"].get(name)), placement(changed["components"].get(name)), args.def_file))
+        print("SPARES FAIL: %d cells added, removed, moved or given another master, which a metal-only change must not do"
+              % len(differences))
+        sys.exit(1)
+    print("spares: all %d cells at their start master and place" % len(names))
+
+    # Take a spare as used where one of its pins differs from the start
+    spares = Spares(changed, macros, pins)
+    spares.find(args.def_file)
+    used = {}
+    for name in sorted(spares.spares):
+        moves = []
+        for pin in changed_pins(start, changed, pins, name):
+            before, after = start["net_of"].get((name, pin)), changed["net_of"].get((name, pin))
+            if before == after:
+                moves.append("%s on %s with other loads" % (pin, after))
+            else:
+                moves.append("%s from %s to %s" % (pin, before or "open", after or "open"))
+        if moves:
+            used[name] = ", ".join(moves)
+    spares.print_counts(used)
+    spares.check_ties()
+
+    # List the used spares with the net on each pin
+    kinds = spares.kinds
+    order = sorted(used, key=lambda name: (spares.spares[name][0], kinds.index(spares.spares[name][1]), name))
+    listed = {}
+    for name in order:
+        island, kind = spares.spares[name]
+        listed[name] = [(pin, changed["net_of"].get((name, pin)))
+                        for pin in sorted(signal_pins(pins, changed["components"][name][0]))]
+        print("spares: used %s %-5s %s: %s" % (island, kind, name, ", ".join("%s %s" % (pin, net or "open") for pin, net in listed[name])))
+    print("spares: %d of %d spares used" % (len(used), len(spares.spares)))
+
+    # Hold unused spares to the rules of the start layout, and used ones to theirs
+    checked = collections.Counter()
+    for name in sorted(spares.spares):
+        is_flop = spares.kind_fits(name)
+        if is_flop is None:
+            continue
+        if name in used:
+            checked["used"] += 1
+            spares.check_used(start, name, is_flop, used[name])
+        else:
+            checked["flops" if is_flop else "gates"] += 1
+            spares.check_unused(name, is_flop)
+    print("spares: pins checked on %d unused combinational spares, %d unused spare flops and %d used spares" % (
+        checked["gates"], checked["flops"], checked["used"]))
+
+    # Report the distance and reach that the unused spares leave, without a limit,
+    # because a metal-only change may use up the spares around a unit
+    unused = set(spares.spares) - set(used)
+    found = reach(spares, unused, args.distance, args.def_file)
+    cells, nearest = found["cells"], found["nearest"]
+    worst = max(range(len(cells)), key=lambda index: nearest[index][1])
+    cell, point = cells[worst]
+    island, distance, _ = nearest[worst]
+    print("spares: %d logic cells, farthest %s at (%.2f, %.2f) is %.2f um from island %s, the nearest with unused spares" % (
+        len(cells), cell, point[0], point[1], distance, island))
+    over = sum(1 for item in nearest if item[1] > args.distance)
+    if over:
+        print("spares: note, %d logic cells are over %.1f um from an island with unused spares" % (over, args.distance))
+    served = found["served"]
+    for unit in sorted(served):
+        gates, flops = found["counts"][unit]
+        print("spares: unit %-22s %5d cells, islands %s: %d unused gates, %d unused flops" % (
+            unit, found["members"][unit], " ".join(sorted(served[unit])), gates, flops))
+        if gates < args.gates or flops < args.flops:
+            print("spares: note, unit %s has %d unused gates and %d unused flops within reach, fewer than %d and %d" % (
+                unit, gates, flops, args.gates, args.flops))
+
+    # Write the tables of the islands, the used spares and the reach
+    islands = spares.islands
+    with open(args.table, "w") as table:
+        table.write(".. Generated by checks/spares.py from %s against %s. Do not edit.\n\n" % (args.def_file, args.start))
+        table.write(".. csv-table:: Spare cell islands after the change, unused spares by kind\n   :header-rows: 1\n\n")
+        rows = [["Island", "x (um)", "y (um)"] + kinds + ["Used", "Total"]]
+        totals = collections.Counter()
+        for island in sorted(islands):
+            counts = collections.Counter(kind for name, kind in islands[island]["spares"] if name not in used)
+            count_used = sum(1 for name, _ in islands[island]["spares"] if name in used)
+            totals.update(counts)
+            totals["used"] += count_used
+            centre_x, centre_y = islands[island]["centre"]
+            rows.append([island, "%.2f" % centre_x, "%.2f" % centre_y] + [str(counts[kind]) for kind in kinds]
+                        + [str(count_used), str(len(islands[island]["spares"]))])
+        rows.append(["All", "", ""] + [str(totals[kind]) for kind in kinds] + [str(totals["used"]), str(len(spares.spares))])
+        for row in rows:
+            table.write("   %s\n" % ", ".join(row))
+
+        if used:
+            table.write("\n.. csv-table:: Spare cells used by the change\n   :header-rows: 1\n\n")
+            table.write("   Island, Kind, Cell, Nets\n")
+            for name in order:
+                island, kind = spares.spares[name]
+                nets = ", ".join("%s %s" % (pin, literal(net)) for pin, net in listed[name])
+                table.write("   %s, %s, %s, %s\n" % (island, kind, literal(name), quoted(nets)))
+        else:
+            table.write("\nThe change uses no spare cell.\n")
+
+        table.write("\n.. csv-table:: Unused spares within %.1f um of each unit\n   :header-rows: 1\n\n" % args.distance)
+        table.write("   Unit, Logic cells, Farthest cell (um), Islands, Gates, Flops\n")
+        for unit in sorted(served):
+            gates, flops = found["counts"][unit]
+            table.write("   %s, %d, %.2f, %d, %d, %d\n" % (
+                quoted(unit), found["members"][unit], found["farthest"][unit], len(served[unit]), gates, flops))
+        table.write("   All logic cells, %d, %.2f, %d, %d, %d\n" % (
+            len(cells), distance, len(found["centres"]), sum(1 for name in unused if spares.spares[name][1] != "flop"),
+            sum(1 for name in unused if spares.spares[name][1] == "flop")))
+    print("spares: islands, used spares and reach in %s" % args.table)
+
+    if spares.failed:
+        print("SPARES FAIL: by check, %s" % ", ".join("%s %d" % (check, spares.failed[check]) for check in sorted(spares.failed)))
+        sys.exit(1)
+    print("spares: pass, %d of %d spares used, %d unused left in %d islands" % (
+        len(used), len(spares.spares), len(unused), len(found["centres"])))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--table", required=True, help="reStructuredText table of the islands to write")
+    parser.add_argument("--start", help="layout that a metal-only change started from, which makes def_file the changed layout")
+    parser.add_argument("--distance", type=float, default=20.0, help="largest distance in um from a logic cell to an island")
+    parser.add_argument("--gates", type=int, default=40, help="fewest combinational spares near each unit")
+    parser.add_argument("--flops", type=int, default=8, help="fewest spare flops near each unit")
+    args = parser.parse_args()
+
+    print("spares: reading %d LEF files" % len(args.lef))
+    macros, _ = read_lef(args.lef)
+    pins = read_pins(macros)
+    if args.start:
+        check_changed(args, macros, pins)
+    else:
+        check_start(args, macros, pins)
 
 
 if __name__ == "__main__":

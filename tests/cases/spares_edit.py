@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
 from layout_read import read_lef  # noqa: E402
-from spares import SPARE, logic_cells, read_layout, read_pins, signal_pins  # noqa: E402
+from spares import SPARE, changed_pins, logic_cells, read_layout, read_pins, signal_pins  # noqa: E402
 
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -18,6 +18,7 @@ def arguments(name):
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--distance", type=float, default=20.0)
+    parser.add_argument("--start", help="layout that a metal-only change started from")
     return parser.parse_args()
 
 
@@ -29,10 +30,42 @@ def load(args):
     return macros, pins, layout
 
 
-def first_gate(layout, pins):
-    """Return the first combinational spare by name, with its input and output pins."""
+def load_start(args):
+    if not args.start:
+        sys.exit("spares case: no start layout given with --start")
+    start = read_layout(args.start)
+    start["net_of"] = {connection: net for net, connections in start["nets"].items() for connection in connections}
+    return start
+
+
+def used_spares(layout, start, pins):
+    """Return the spares with a pin that differs from the start layout, as the check finds them."""
+    return {name for name in layout["components"] if SPARE.match(name) and changed_pins(start, layout, pins, name)}
+
+
+def loads_of(layout, name, pin):
+    net = layout["net_of"].get((name, pin))
+    return [connection for connection in layout["nets"].get(net, []) if connection != (name, pin)]
+
+
+def driving(layout, pins, names):
+    """Return the combinational spares among the names whose output drives a load."""
+    found = set()
+    for name in names:
+        if SPARE.match(name).group(2) == "flop":
+            continue
+        outputs = [pin for pin, info in signal_pins(pins, layout["components"][name][0]).items() if info["direction"] == "OUTPUT"]
+        if any(loads_of(layout, name, pin) for pin in outputs):
+            found.add(name)
+    return found
+
+
+def first_gate(layout, pins, among=None):
+    """Return the first combinational spare by name, with its input and output pins, from a set if one is given."""
     for name in sorted(layout["components"]):
         if not SPARE.match(name) or SPARE.match(name).group(2) == "flop":
+            continue
+        if among is not None and name not in among:
             continue
         cell_pins = signal_pins(pins, layout["components"][name][0])
         inputs = sorted(pin for pin, info in cell_pins.items() if info["direction"] == "INPUT")
