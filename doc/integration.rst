@@ -485,7 +485,25 @@ The low-power revision ``twm_lp`` is the base revision's function at the same cl
      - see the slack table above
      - +47.3 ps; hold +10.6 ps at FF
 
-Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload whose flows fill both bucket memories or park more descriptors draws more.
+Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload that parks more descriptors draws more.
+
+On the sustained workload every flow keeps its bucket in the first bucket memory (``u_meter.u_bucket_ram0``), and the second is clocked only by the initialization sweep. Each descriptor reads and writes exactly one bucket memory, chosen by bit 7 of its flow index, so if you spread the flows evenly over both memories, about half of the first memory's 38,109 reads and 38,109 writes move to the second instead of being added to it. At 2.69 pJ on each clock edge (the macros' typical Liberty view, averaged over the run's 43,830 cycles as sign-off averages it), each memory then draws about 2.1 mW, and the two together draw the same 4.20 mW as before. The low-power revision's saving therefore stays at about 42.9 mW and its power at about 55.7 mW. These figures are an estimate from the access counts of ``make LEVEL=lp macro-clocks`` and the Liberty energy, for the same rate of metered descriptors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bucket memory
+     - Sustained workload (sign-off)
+     - Flows spread evenly (estimate)
+   * - First (``u_meter.u_bucket_ram0``)
+     - 4.19 mW
+     - 2.09 mW
+   * - Second (``u_meter.u_bucket_ram1``)
+     - 0.01 mW
+     - 2.11 mW
+   * - Both
+     - 4.20 mW
+     - 4.20 mW
 
 Spare cells. The layout carries 45 islands of spare cells for a later metal-only change, 648 cells in all, with every logic cell within 20 um of an island (16.8 um at most in the final layout). Each island holds one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1 (with an inverter, a 2:1 multiplexer), AO21x1 and OA21x2, and two SDFHx1 scan flops; islands among the calendar and meter registers hold one more INVx2, NAND2x1 and NOR2x1. Every input is tied to the island's TIELOx1 cell (``spare_<island>_tielo``, net ``spare_<island>_tie``) and every output is open. The spare flops are clocked from the nearest ``clk`` leaf and sit on the scan chains with their data input tied, so a change rewires only their data input and output and the scan flush still covers them. Instance names are ``spare_<island>_<kind>_<n>``. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 

@@ -39,3 +39,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 37,e099ac8,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.4 early-release ECO on run 36's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks with the supply comparison pass; patch applied without offset; DEF identical to runs 15, 18, 24 and 31"
 38,024d6f0,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.4 low-power revision with --record in the clone and build of runs 34 to 37, build/lp empty: SIGNOFF PASS twm_lp (28 passed); 16 figures recorded (commit a930ac5); own checks pass; DEF 76e7df9b as in run 33"
 39,a930ac5,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.4 low-power revision with --release in the same clone and build: SIGNOFF PASS twm_lp (29 passed, record and power goal included, 55.72 mW); own checks pass; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 38"
+40,b1cccbd,2026-12-25,trace,,,,,,,,"low-power layout's 1,463 extra hold buffers traced: mostly the placement draw (seeds 1 to 3: base 3,709 to 4,159, low power 3,965 to 5,172; no spares 5,159), +539 on scan hops across leaves and +773 on the pass-through's input registers; re-stitching by leaf after the tree left 3,772 in a trial"
