@@ -31,3 +31,8 @@ SIM_DUMP      = +vcd_arrays -vcd
 
 # ECO synthesis: the same script, with its run record in the ECO folder
 ECO_SYNTH_RUN = $(SYNTH_TOOL) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl
+
+# Metal-only change on the low-power revision: synthesis of the changed RTL, and
+# its new logic mapped onto the spare cells' masters
+LP_ECO_SYNTH_RUN = $(SYNTH_TOOL) --run-record $(LP_ECO_SYNTH)/run.json tools/synth.tcl
+LP_ECO_MAP_RUN   = $(SYNTH_TOOL) --run-record $(LP_ECO_MAP)/run.json tools/lp_eco_map.tcl
