@@ -777,3 +777,5 @@ own-checks-eco: $(ECO_FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory $(ECO_KEEP) own-checks CLOCK_DIR=$(ECO_FINAL_DIR) CHECK_STAGE=$(ECO_FINAL_DIR) \
 	    OWN_CHECKS="$(OWN_CHECKS) check-supply" SUPPLY_START=$(FINAL_DIR)/$(DESIGN).def \
 	    START_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v CHECKS_OUT=build/checks_eco SIM_ROOT=$(ECO_SRC) SIM_OUT=$(ECO_DIR)/sim
+
+-include flow/lp_eco.mk

@@ -1,0 +1,828 @@
+#!/usr/bin/env python3
+# Early-release change on the low-power layout's spare cells
+
+import argparse
+import collections
+import gzip
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from spares import read_layout  # noqa: E402
+
+SPARE = re.compile(r"spare_(i\d\d)_([a-z][a-z0-9]*)_(\d+)$")
+SPARE_MASTERS = {
+    "inv": "INVx2_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R", "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R", "and2": "AND2x2_ASAP7_75t_R", "or2": "OR2x2_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R", "ao22": "AO22x1_ASAP7_75t_R", "ao21": "AO21x1_ASAP7_75t_R",
+    "oa21": "OA21x2_ASAP7_75t_R", "flop": "SDFHx1_ASAP7_75t_R",
+}
+KIND_OF = {master: kind for kind, master in SPARE_MASTERS.items()}
+
+# Registers of the change: the changed ones keep their cells, the new ones take spare flops
+CHANGED = {
+    "limit": ["u_calendar.u_bound.limit_end_q[2][%d]" % bit for bit in range(9)],
+    "window": ["u_calendar.u_bound.window_end[%d]" % bit for bit in range(10)],
+    "rdata": ["u_regs.rdata_q[0]"],
+}
+NEW = {
+    "early": ["u_calendar.early"],
+    "early_en": ["u_regs.early_en_q"],
+    "idle": ["u_release.idle_count_q[%d]" % bit for bit in range(5)],
+}
+
+# Units that the change touches, by the registers that its gates sit between
+UNITS = {
+    "bound": "u_calendar.u_bound.",
+    "regs": "u_regs.",
+    "release": "u_release.",
+}
+
+
+def fail(message):
+    print("lp-eco: FAIL, %s" % message)
+    sys.exit(1)
+
+
+# ---- Liberty: pin directions and output functions ----
+
+def read_liberty(paths):
+    cells = {}
+    group = re.compile(r"^\s*(cell|pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
+    attribute = re.compile(r"^\s*(direction|function)\s*:\s*\"?([^\";]+)\"?\s*;")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = group.match(line)
+                if match:
+                    if match.group(1) == "cell":
+                        cell = match.group(2)
+                        cells.setdefault(cell, {})
+                    else:
+                        pin = match.group(2)
+                        cells[cell].setdefault(pin, {})
+                    continue
+                match = attribute.match(line)
+                if match and cell and pin:
+                    cells[cell][pin][match.group(1)] = match.group(2).strip()
+    return cells
+
+
+def compile_function(text):
+    """Turn a Liberty function into a Python expression over 0/1 bit masks."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!()*+^&|']", text.replace(" ", ""))
+    position = 0
+
+    def primary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "!":
+            return "(ALL ^ %s)" % primary()
+        if token == "(":
+            inner = expression()
+            position += 1
+            result = "(%s)" % inner
+        else:
+            result = "v['%s']" % token
+        while position < len(tokens) and tokens[position] == "'":
+            position += 1
+            result = "(ALL ^ %s)" % result
+        return result
+
+    def term():
+        nonlocal position
+        result = primary()
+        while position < len(tokens) and tokens[position] in ("*", "&", "^"):
+            operator = tokens[position]
+            position += 1
+            result = "(%s %s %s)" % (result, "^" if operator == "^" else "&", primary())
+        return result
+
+    def expression():
+        nonlocal position
+        result = term()
+        while position < len(tokens) and tokens[position] in ("+", "|"):
+            position += 1
+            result = "(%s | %s)" % (result, term())
+        return result
+
+    return compile(expression(), text, "eval")
+
+
+# ---- The routed layout as a netlist ----
+
+class Layout:
+    def __init__(self, def_path, liberty):
+        layout = read_layout(def_path)
+        self.components = layout["components"]
+        self.nets = layout["nets"]
+        self.liberty = liberty
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for instance, pin in pins:
+                if instance == "PIN":
+                    self.driver.setdefault(net, ("PIN", pin))
+                    continue
+                self.net_of[(instance, pin)] = net
+                master = self.components[instance][0]
+                direction = liberty.get(master, {}).get(pin, {}).get("direction")
+                if direction == "output":
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+        self.registers = {}
+        for name in self.components:
+            plain = name.replace("\\", "")
+            match = re.match(r"(.*)\$_[A-Z0-9_]+_$", plain)
+            if match:
+                self.registers[match.group(1)] = name
+
+    def place(self, instance):
+        return self.components[instance][1:3]
+
+    def register(self, name):
+        if name not in self.registers:
+            fail("no register %s in the low-power layout" % name)
+        return self.registers[name]
+
+    def pin_net(self, instance, pin):
+        net = self.net_of.get((instance, pin))
+        if net is None:
+            fail("%s has no net on %s" % (instance, pin))
+        return net
+
+    def function(self, net, variables, memo, depth=0):
+        """Give the net's truth table over the variables' nets, or None outside their cone."""
+        if net in variables:
+            return variables[net]
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        driver = self.driver.get(net)
+        if driver is None or driver[0] == "PIN" or depth > 12:
+            return None
+        instance, pin = driver
+        cell = self.liberty.get(self.components[instance][0], {})
+        text = cell.get(pin, {}).get("function")
+        if not text:
+            return None
+        inputs = {}
+        for name, attributes in cell.items():
+            if attributes.get("direction") != "input":
+                continue
+            source = self.net_of.get((instance, name))
+            value = self.function(source, variables, memo, depth + 1) if source else None
+            if value is None:
+                return None
+            inputs[name] = value
+        memo[net] = eval(compile_function(text), {"ALL": variables["ALL"]}, {"v": inputs})
+        return memo[net]
+
+
+def truth_tables(names):
+    """Give each of the variables its column of a full truth table, as bit masks."""
+    rows = 1 << len(names)
+    tables = {"ALL": (1 << rows) - 1}
+    for index, name in enumerate(names):
+        tables[name] = sum(1 << row for row in range(rows) if row >> index & 1)
+    return tables
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centre(points):
+    points = list(points)
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+# ---- Terms that the change reads ----
+
+def reset_nets(layout):
+    """Give every net that computes the core reset, with its polarity (1 for rst, 0 for its complement)."""
+    stage = layout.register("u_rst_sync_core.stage2_q")
+    stage_n = layout.pin_net(stage, "QN")
+    names = ["test_mode", "rst_n", stage_n]
+    tables = truth_tables(names)
+    variables = {"ALL": tables["ALL"], "test_mode": tables["test_mode"], "rst_n": tables["rst_n"],
+                 stage_n: tables[stage_n]}
+    reset = (tables["test_mode"] & (tables["ALL"] ^ tables["rst_n"])) | ((tables["ALL"] ^ tables["test_mode"]) & tables[stage_n])
+
+    # Walk forward from the three sources through combinational cells
+    found = {}
+    memo = {}
+    frontier = [net for net in layout.nets if layout.driver.get(net) == ("PIN", "test_mode")
+                or layout.driver.get(net) == ("PIN", "rst_n")] + [stage_n]
+    seen = set(frontier)
+    for _ in range(8):
+        following = []
+        for net in frontier:
+            value = layout.function(net, variables, memo)
+            if value == reset:
+                found[net] = 1
+            elif value == tables["ALL"] ^ reset:
+                found[net] = 0
+            for instance, _pin in layout.loads[net]:
+                master = layout.components[instance][0]
+                if re.match(r"(SDF|DFF|ICG|spare)", master) or SPARE.match(instance):
+                    continue
+                for pin, attributes in layout.liberty.get(master, {}).items():
+                    if attributes.get("direction") == "output":
+                        out = layout.net_of.get((instance, pin))
+                        if out and out not in seen:
+                            seen.add(out)
+                            following.append(out)
+        frontier = following
+    return found
+
+
+def true_net(layout, register):
+    """Give the output of an inverter on the register's QN net, which is the register's value."""
+    qn = layout.pin_net(register, "QN")
+    for instance, pin in layout.loads[qn]:
+        master = layout.components[instance][0]
+        if re.match(r"INV", master) and not SPARE.match(instance):
+            net = layout.net_of.get((instance, "Y"))
+            if net:
+                return net
+    return None
+
+
+def free_spares(layout):
+    spares = collections.defaultdict(list)
+    for name, (master, x, y, _orient) in layout.components.items():
+        match = SPARE.match(name)
+        if match:
+            spares[match.group(2)].append((name, match.group(1), (x, y)))
+    return spares
+
+
+class Ports:
+    """Ports of the change's logic, each bound to a net of the layout."""
+
+    def __init__(self):
+        self.inputs = []
+        self.outputs = []
+        self.lines = []
+
+    def register_input(self, layout, signal, register, want_true=True):
+        instance = layout.register(register)
+        net = true_net(layout, instance) if want_true else None
+        port = "p_" + re.sub(r"\W+", "_", signal).strip("_")
+        if net:
+            self.inputs.append((port + "_q", net, register))
+            self.lines.append("    wire %s = %s_q;" % (signal, port))
+        else:
+            self.inputs.append((port + "_n", layout.pin_net(instance, "QN"), register))
+            self.lines.append("    wire %s = ~%s_n;" % (signal, port))
+
+    def net_input(self, signal, net, source):
+        port = "p_" + re.sub(r"\W+", "_", signal).strip("_")
+        self.inputs.append((port, net, source))
+        self.lines.append("    wire %s = %s;" % (signal, port))
+
+    def output(self, signal, target):
+        port = re.sub(r"\W+", "_", signal).strip("_")
+        self.outputs.append((port, target))
+        return port
+
+
+def prepare(args, liberty):
+    layout = Layout(args.def_file, liberty)
+    ports = Ports()
+    spares = free_spares(layout)
+    resets = reset_nets(layout)
+    print("lp-eco: %d nets compute the core reset (%d of them its complement)" % (
+        len(resets), sum(1 for polarity in resets.values() if not polarity)))
+    if not resets:
+        fail("no net computes the core reset")
+
+    # Place each unit by its registers
+    unit_places = {}
+    for unit, prefix in UNITS.items():
+        points = [layout.place(instance) for register, instance in layout.registers.items()
+                  if register.startswith(prefix)]
+        unit_places[unit] = centre(points)
+
+    # Take the reset net nearest each unit, driven by an ordinary cell
+    def nearest_reset(unit):
+        best = None
+        for net, polarity in resets.items():
+            driver = layout.driver.get(net)
+            if not driver or driver[0] == "PIN":
+                continue
+            reach = distance(layout.place(driver[0]), unit_places[unit])
+            if best is None or reach < best[0]:
+                best = (reach, net, polarity)
+        return best
+
+    for unit in UNITS:
+        reach, net, polarity = nearest_reset(unit)
+        ports.net_input("%s_reset" % unit, net, "core reset")
+        ports.lines[-1] = "    wire %s_rst = %sp_%s_reset;" % (unit, "" if polarity else "~", unit)
+        print("lp-eco: %s reads the core reset from %s (%s), %.1f um away" % (
+            unit, net, "asserted high" if polarity else "asserted low", reach))
+
+    # Give the new registers spare flops near the registers that they read
+    near = {
+        "early": centre([layout.place(layout.register("u_calendar.u_bound.limit_end_q[2][%d]" % bit)) for bit in range(10)]),
+        "early_en": centre([layout.place(layout.register(name)) for name in
+                            ["u_regs.addr_q[0]", "u_regs.wdata_q[0]", "u_regs.state_q[0]", "u_regs.rdata_q[0]"]]),
+        "idle": layout.place(layout.register("u_release.head_valid_q")),
+    }
+    flops = {}
+    taken = set()
+    for group, registers in NEW.items():
+        for register in registers:
+            choice = min((spare for spare in spares["flop"] if spare[0] not in taken),
+                         key=lambda spare: distance(spare[2], near[group]))
+            taken.add(choice[0])
+            flops[register] = choice[0]
+            print("lp-eco: %s takes spare flop %s, %.1f um from its unit" % (
+                register, choice[0], distance(choice[2], near[group])))
+
+    def new_register(signal, register):
+        net = layout.pin_net(flops[register], "QN")
+        port = "p_" + re.sub(r"\W+", "_", signal).strip("_") + "_n"
+        ports.inputs.append((port, net, register))
+        ports.lines.append("    wire %s = ~%s;" % (signal, port))
+
+    # Bound unit: the limit's step and the held window end
+    for bit in range(10):
+        ports.net_input("limit_d[%d]" % bit, layout.pin_net(layout.register(CHANGED["limit"][0][:-3] + "[%d]" % bit), "D"),
+                        "next state of limit_end_q[2][%d]" % bit)
+        ports.register_input(layout, "limit_q[%d]" % bit, "u_calendar.u_bound.limit_end_q[2][%d]" % bit)
+        ports.register_input(layout, "window_q[%d]" % bit, "u_calendar.u_bound.window_end[%d]" % bit)
+        ports.net_input("window_d[%d]" % bit, layout.pin_net(layout.register(CHANGED["window"][bit]), "D"),
+                        "next state of window_end[%d]" % bit)
+    for bit in range(2):
+        ports.register_input(layout, "page_state[%d]" % bit, "u_calendar.page_state[%d]" % bit, want_true=False)
+    new_register("early", "u_calendar.early")
+
+    # Register unit: EARLY_EN and its read-back
+    for bit in range(10):
+        ports.register_input(layout, "addr[%d]" % bit, "u_regs.addr_q[%d]" % bit, want_true=False)
+    for bit in range(2):
+        ports.register_input(layout, "state[%d]" % bit, "u_regs.state_q[%d]" % bit, want_true=False)
+    ports.register_input(layout, "write", "u_regs.write_q", want_true=False)
+    ports.register_input(layout, "wdata", "u_regs.wdata_q[0]", want_true=False)
+    ports.register_input(layout, "cfg_ack", "u_meter.cfg_ack", want_true=False)
+    ports.net_input("rdata_d", layout.pin_net(layout.register("u_regs.rdata_q[0]"), "D"), "next state of rdata_q[0]")
+    new_register("early_en", "u_regs.early_en_q")
+
+    # Release unit: the idle count
+    ports.register_input(layout, "head_valid", "u_release.head_valid_q", want_true=False)
+    for bit in range(5):
+        new_register("idle[%d]" % bit, "u_release.idle_count_q[%d]" % bit)
+
+    # Outputs and the registers whose data input each one drives
+    targets = []
+    for bit in range(9):
+        targets.append(("limit_next[%d]" % bit, "D", layout.register(CHANGED["limit"][bit])))
+    for bit in range(10):
+        targets.append(("window_next[%d]" % bit, "D", layout.register(CHANGED["window"][bit])))
+    targets.append(("rdata_next", "D", layout.register("u_regs.rdata_q[0]")))
+    targets.append(("early_next", "D", flops["u_calendar.early"]))
+    targets.append(("early_en_next", "D", flops["u_regs.early_en_q"]))
+    for bit in range(5):
+        targets.append(("idle_next[%d]" % bit, "D", flops["u_release.idle_count_q[%d]" % bit]))
+    for signal, pin, instance in targets:
+        ports.output(signal, "%s/%s" % (instance, pin))
+
+    write_logic(args.out, ports)
+    bindings = {
+        "inputs": [{"port": port, "net": net, "source": source} for port, net, source in ports.inputs],
+        "outputs": [{"port": port, "pin": target} for port, target in ports.outputs],
+        "flops": flops,
+        "units": {unit: list(place) for unit, place in unit_places.items()},
+    }
+    with open(os.path.join(args.out, "bindings.json"), "w") as out:
+        json.dump(bindings, out, indent=1)
+    with open(os.path.join(args.out, "bindings.tsv"), "w") as out:
+        for port, net, _source in ports.inputs:
+            out.write("input\t%s\t%s\n" % (port, net))
+        for port, target in ports.outputs:
+            out.write("output\t%s\t%s\n" % (port, target))
+    print("lp-eco: %d inputs and %d outputs bound, logic in %s" % (
+        len(ports.inputs), len(ports.outputs), os.path.join(args.out, "logic.v")))
+
+
+# The change's next-state functions, as the changed RTL gives them, on the
+# nets that the layout already has: each changed register's old next state
+# (_d), the registers' values and the core reset near each unit
+LOGIC = """
+    // Early step while the release link is idle
+    assign early_next = ~bound_rst & early_en & idle[4];
+
+    // Step the limit one slot while early and below the no-slot value
+    wire       step = early & ~bound_rst & (limit_d < 10'd384);
+    wire [9:0] limit_step = limit_d + 10'd1;
+    assign limit_next = step ? limit_step[8:0] : limit_d[8:0];
+
+    // Hold the window end while the page runs and the limit lies below it
+    wire hold = ~bound_rst & (page_state == 2'd0) & (limit_q < window_q);
+    assign window_next = hold ? window_q : window_d;
+
+    // Write and read back EARLY_EN
+    wire ctrl = addr == 10'h001;
+    wire write_ctrl = (state == 2'd1) & write & ctrl;
+    wire memory_done = (state == 2'd2) & cfg_ack;
+    assign early_en_next = ~regs_rst & (write_ctrl ? wdata : early_en);
+    assign rdata_next = rdata_d | (~memory_done & ctrl & early_en);
+
+    // Count idle cycles of the release link up to 16
+    wire clear = release_rst | ~early_en | head_valid;
+    assign idle_next = clear ? 5'd0 : (idle[4] ? idle : idle + 5'd1);
+"""
+
+WIDTHS = {"limit_d": 10, "limit_q": 10, "window_q": 10, "window_d": 10, "page_state": 2, "addr": 10,
+          "state": 2, "idle": 5, "limit_next": 9, "window_next": 10, "idle_next": 5}
+
+
+def write_logic(folder, ports):
+    os.makedirs(folder, exist_ok=True)
+    names = [port for port, _net, _source in ports.inputs] + [port for port, _target in ports.outputs]
+    lines = ["// Generated by flow/lp_eco_patch.py from the low-power layout; do not edit",
+             "module lp_eco_logic (", ",\n".join("    %s wire %s" % ("input " if index < len(ports.inputs) else "output",
+                                                                  name) for index, name in enumerate(names)), ");", ""]
+    declared = set()
+    for name, width in WIDTHS.items():
+        lines.append("    wire [%d:0] %s;" % (width - 1, name))
+        declared.add(name)
+    for line in ports.lines:
+        match = re.match(r"    wire (\w+)(\[\d+\])? = (.*);", line)
+        name, index, value = match.groups()
+        if name in declared:
+            lines.append("    assign %s%s = %s;" % (name, index or "", value))
+        else:
+            lines.append("    wire %s = %s;" % (name, value))
+    lines.append(LOGIC)
+    for port, target in ports.outputs:
+        signal = re.sub(r"_(\d+)$", r"[\1]", port) if re.search(r"_\d+$", port) else port
+        lines.append("    assign %s = %s;" % (port, signal))
+    lines.append("")
+    lines.append("endmodule")
+    with open(os.path.join(folder, "logic.v"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+
+# ---- Mapped logic ----
+
+def read_mapped(path):
+    """Give the mapped cells with their kind and pins, and the module's ports."""
+    with open(path) as source:
+        text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+    if re.search(r"^\s*assign\b", text, flags=re.M):
+        fail("%s joins nets by assign, which the patch does not read" % path)
+    cells = {}
+    for master, name, body in re.findall(r"(\w+_ASAP7_75t_R)\s+(\S+)\s*\((.*?)\);", text, flags=re.S):
+        if master not in KIND_OF:
+            fail("%s uses %s, which no spare has" % (path, master))
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^\s()]+)\s*\)", body))
+        cells[name] = {"kind": KIND_OF[master], "pins": pins}
+    return cells
+
+
+OUTPUT_PIN = "Y"
+INPUT_PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "and2": ["A", "B"],
+              "or2": ["A", "B"], "xor2": ["A", "B"], "ao22": ["A1", "A2", "B1", "B2"], "ao21": ["A1", "A2", "B"],
+              "oa21": ["A1", "A2", "B"]}
+STRONG = {"inv", "buf", "and2", "or2", "oa21"}
+
+# Each kind written with other kinds, for a gate whose own kind runs out nearby
+REWRITES = {
+    "ao22": [("nand2", {"A": "A1", "B": "A2"}), ("nand2", {"A": "B1", "B": "B2"}), ("nand2", {"A": 0, "B": 1})],
+    "ao21": [("and2", {"A": "A1", "B": "A2"}), ("or2", {"A": 0, "B": "B"})],
+    "oa21": [("or2", {"A": "A1", "B": "A2"}), ("and2", {"A": 0, "B": "B"})],
+    "xor2": [("nand2", {"A": "A", "B": "B"}), ("oa21", {"A1": "A", "A2": "B", "B": 0})],
+    "and2": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "or2": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "nand2": [("and2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "nor2": [("or2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "inv": [("nand2", {"A": "A", "B": "A"})],
+    "buf": [("inv", {"A": "A"}), ("inv", {"A": 0})],
+}
+MAX_WIRE = {"x1": 100.0, "x2": 200.0}
+
+
+class Patch:
+    def __init__(self, layout, cells, bindings):
+        self.layout = layout
+        self.cells = cells
+        self.fixed = {}
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        self.net_name = {}
+        self.unit = {}
+        self.spares = free_spares(layout)
+        self.used = {}
+        self.count = 0
+        for entry in bindings["inputs"]:
+            driver = layout.driver.get(entry["net"])
+            if not driver or driver[0] == "PIN":
+                fail("input %s has no driving cell" % entry["port"])
+            self.net_name[entry["port"]] = entry["net"]
+            self.fixed[("port", entry["port"])] = layout.place(driver[0])
+            self.driver[entry["port"]] = ("port", entry["port"])
+        self.targets = {}
+        for entry in bindings["outputs"]:
+            instance, pin = entry["pin"].rsplit("/", 1)
+            self.targets[entry["port"]] = (instance, pin)
+            self.net_name[entry["port"]] = "lp_eco_%s" % entry["port"][2:] if entry["port"].startswith("p_") else \
+                "lp_eco_%s" % entry["port"]
+            self.fixed[("target", entry["port"])] = layout.place(instance)
+            self.loads[entry["port"]].append(("target", entry["port"]))
+        self.target_net = {port: port for port in self.targets}
+        for name in cells:
+            self.add_links(name)
+
+    def add_links(self, name):
+        cell = self.cells[name]
+        for pin, net in cell["pins"].items():
+            if pin == OUTPUT_PIN:
+                self.driver[net] = ("cell", name)
+            else:
+                self.loads[net].append(("cell", name))
+
+    def drop_links(self, name):
+        cell = self.cells[name]
+        for pin, net in cell["pins"].items():
+            if pin == OUTPUT_PIN:
+                self.driver.pop(net, None)
+            else:
+                self.loads[net].remove(("cell", name))
+
+    def new_net(self):
+        self.count += 1
+        return "_r%03d_" % self.count
+
+    def place_of(self, node, places):
+        return self.fixed.get(node) or places.get(node[1])
+
+    def estimate(self, iterations=30):
+        """Place each unassigned cell at the middle of what it connects to."""
+        places = {name: self.used[name][2] for name in self.used}
+        start = centre(self.fixed.values())
+        for name in self.cells:
+            places.setdefault(name, start)
+        for _ in range(iterations):
+            for name, cell in self.cells.items():
+                if name in self.used:
+                    continue
+                points = []
+                for pin, net in cell["pins"].items():
+                    ends = self.loads[net] if pin == OUTPUT_PIN else [self.driver[net]]
+                    points.extend(self.place_of(end, places) for end in ends if end != ("cell", name))
+                if points:
+                    places[name] = centre(points)
+        return places
+
+    def cone(self, ports, forward):
+        seen = set()
+        nets = list(ports)
+        while nets:
+            net = nets.pop()
+            ends = self.loads[net] if forward else [self.driver.get(net)]
+            for end in ends:
+                if not end or end[0] != "cell" or end[1] in seen:
+                    continue
+                seen.add(end[1])
+                cell = self.cells[end[1]]
+                if forward:
+                    nets.append(cell["pins"][OUTPUT_PIN])
+                else:
+                    nets.extend(net for pin, net in cell["pins"].items() if pin != OUTPUT_PIN)
+        return seen
+
+    def nearest(self, kind, place):
+        free = [spare for spare in self.spares[kind] if spare[0] not in self.taken]
+        if not free:
+            return None
+        return min(free, key=lambda spare: (distance(spare[2], place), spare[0]))
+
+    def rewrite(self, name):
+        """Write one cell with the kinds of its rewrite, and give the new cells' names."""
+        cell = self.cells[name]
+        self.drop_links(name)
+        del self.cells[name]
+        made = []
+        for index, (kind, pins) in enumerate(REWRITES[cell["kind"]]):
+            last = index == len(REWRITES[cell["kind"]]) - 1
+            connections = {}
+            for pin, source in pins.items():
+                connections[pin] = self.cells[made[source]]["pins"][OUTPUT_PIN] if isinstance(source, int) \
+                    else cell["pins"][source]
+            connections[OUTPUT_PIN] = cell["pins"][OUTPUT_PIN] if last else self.new_net()
+            new = "%s_%d" % (name, index)
+            self.cells[new] = {"kind": kind, "pins": connections}
+            self.add_links(new)
+            made.append(new)
+        return made
+
+    def assign(self, order, reach):
+        self.taken = set(spare for spare, _kind, _place in self.used.values())
+        self.rewritten = set()
+        queue = list(order)
+        while queue:
+            name = queue.pop(0)
+            if name not in self.cells or name in self.used:
+                continue
+            places = self.estimate()
+            kind = self.cells[name]["kind"]
+            spare = self.nearest(kind, places[name])
+            far = spare is None or distance(spare[2], places[name]) > reach.get(self.unit_of(name), 40.0)
+            if far and kind in REWRITES and name not in self.rewritten:
+                made = self.rewrite(name)
+                for new in made:
+                    self.unit[new] = self.unit_of(name)
+                    self.rewritten.add(new)
+                print("lp-eco: %s (%s) has no free %s within reach, written as %s" % (
+                    name, self.unit_of(name), kind, " ".join(self.cells[new]["kind"] for new in made)))
+                queue[0:0] = made
+                continue
+            if spare is None:
+                fail("no free %s for %s" % (kind, name))
+            self.used[name] = (spare[0], kind, spare[2])
+            self.taken.add(spare[0])
+
+    def unit_of(self, name):
+        return self.unit.get(name, "")
+
+    def net_length(self, net, places):
+        points = [self.place_of(self.driver[net], places)] + [self.place_of(end, places) for end in self.loads[net]]
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        length = (max(xs) - min(xs)) + (max(ys) - min(ys))
+        return length * (1.0 if len(points) <= 3 else 1.0 + 0.1 * min(len(points) - 3, 5))
+
+    def drive(self, net):
+        driver = self.driver[net]
+        if driver[0] == "cell":
+            return "x2" if self.cells[driver[1]]["kind"] in STRONG else "x1"
+        instance = self.layout.driver[self.net_name[net]][0]
+        master = self.layout.components[instance][0]
+        return "x1" if re.search(r"x1_|xp\d|x1p", master) else "x2"
+
+    def repeat(self):
+        """Put a spare buffer ahead of the far loads of every net too long for its driver."""
+        inserted = 0
+        changed = True
+        while changed:
+            changed = False
+            places = self.estimate()
+            for net in list(self.loads):
+                if net not in self.driver or not self.loads[net]:
+                    continue
+                limit = MAX_WIRE[self.drive(net)]
+                length = self.net_length(net, places)
+                if length <= limit:
+                    continue
+                origin = self.place_of(self.driver[net], places)
+                far = [end for end in self.loads[net] if distance(self.place_of(end, places), origin) > 25.0]
+                if not far:
+                    continue
+                spare = self.nearest("buf", origin if self.drive(net) == "x1" else
+                                     centre(self.place_of(end, places) for end in far))
+                if spare is None:
+                    fail("no free spare buffer to repeat %s" % net)
+                name = "_b%02d_" % inserted
+                out = self.new_net()
+                self.cells[name] = {"kind": "buf", "pins": {"A": net, OUTPUT_PIN: out}}
+                for end in far:
+                    self.loads[net].remove(end)
+                    if end[0] == "cell":
+                        pins = self.cells[end[1]]["pins"]
+                        for pin in pins:
+                            if pin != OUTPUT_PIN and pins[pin] == net:
+                                pins[pin] = out
+                    else:
+                        self.target_net[end[1]] = out
+                    self.loads[out].append(end)
+                self.loads[net].append(("cell", name))
+                self.driver[out] = ("cell", name)
+                self.used[name] = (spare[0], "buf", spare[2])
+                self.taken.add(spare[0])
+                self.unit[name] = "repeater"
+                inserted += 1
+                print("lp-eco: %s (%s drive, about %.0f um) repeated by %s ahead of %d far loads" % (
+                    self.net_name.get(net, net), self.drive(net), length, spare[0], len(far)))
+                changed = True
+                break
+        return inserted
+
+
+
+KIND_CLASSES = [("XOR", ["xor2"]), ("AND-OR", ["ao22", "ao21", "oa21"]),
+                ("simple", ["inv", "nand2", "nor2", "and2", "or2"]), ("buffers", ["buf"]), ("flops", ["flop"])]
+UNIT_OUTPUTS = {"bound": ("limit_next", "window_next", "early_next"), "regs": ("early_en_next", "rdata_next"),
+                "release": ("idle_next",)}
+
+
+def feasibility(patch, bindings, flops, path):
+    """Write the gates needed by kind and unit against the spares within 20, 40 and 60 um of each unit."""
+    rows = []
+    for unit in UNITS:
+        place = bindings["units"][unit]
+        needed = collections.Counter(patch.cells[name]["kind"] for name in patch.cells if patch.unit.get(name) == unit)
+        needed["flop"] = sum(1 for register in flops if register.startswith(UNITS[unit].replace("u_bound.", "")))
+        for label, kinds in KIND_CLASSES:
+            within = [sum(1 for kind in kinds for spare in patch.spares[kind] if distance(spare[2], place) <= reach)
+                      for reach in (20.0, 40.0, 60.0)]
+            rows.append((unit, label, sum(needed[kind] for kind in kinds), within))
+    shared = collections.Counter(patch.cells[name]["kind"] for name in patch.cells if patch.unit.get(name) not in UNITS)
+    with open(path, "w") as out:
+        out.write(".. Generated by flow/lp_eco_patch.py; do not edit\n\n")
+        out.write(".. list-table::\n   :header-rows: 1\n\n")
+        out.write("   * - Unit\n     - Kind\n     - Needed\n     - Free within 20 um\n     - 40 um\n     - 60 um\n")
+        for unit, label, count, within in rows:
+            out.write("   * - %s\n     - %s\n     - %d\n     - %d\n     - %d\n     - %d\n" % (unit, label, count, *within))
+        out.write("\nCells shared between units or repeating long nets: %s.\n" % (
+            ", ".join("%d %s" % (count, kind) for kind, count in sorted(shared.items())) or "none"))
+    return rows
+
+
+def assign(args, liberty):
+    layout = Layout(args.def_file, liberty)
+    with open(os.path.join(args.out, "bindings.json")) as source:
+        bindings = json.load(source)
+    cells = read_mapped(args.mapped)
+    patch = Patch(layout, cells, bindings)
+    print("lp-eco: %d mapped cells: %s" % (len(cells), ", ".join(
+        "%d %s" % (count, kind) for kind, count in sorted(collections.Counter(c["kind"] for c in cells.values()).items()))))
+
+    # Label each cell with the unit whose outputs it feeds
+    for unit, prefixes in UNIT_OUTPUTS.items():
+        ports = [port for port in patch.targets if port.startswith(prefixes)]
+        for name in patch.cone(ports, forward=False):
+            patch.unit[name] = unit if name not in patch.unit else "shared"
+    loop = patch.cone([port for port in patch.net_name if port.startswith(("p_window_q", "p_limit_q"))], forward=True) & \
+        patch.cone([port for port in patch.targets if port.startswith("window_next")], forward=False)
+    print("lp-eco: %d cells on the window-end loop" % len(loop))
+
+    # The loop first, then each unit, each in the order of its mapped netlist
+    order = sorted(loop) + [name for unit in ("bound", "regs", "release", "shared") for name in sorted(cells)
+                            if patch.unit.get(name) == unit and name not in loop]
+    for name in loop:
+        patch.unit.setdefault(name, "bound")
+    patch.assign(order, {"bound": 30.0, "regs": 40.0, "release": 40.0, "shared": 60.0})
+    repeated = patch.repeat()
+    feasibility(patch, bindings, bindings["flops"], os.path.join(args.out, "feasibility.rst"))
+
+    # Name the new nets, and write the edits
+    names = dict(patch.net_name)
+    for port, net in patch.target_net.items():
+        names.setdefault(net, "lp_eco_%s" % port)
+    internal = sorted(net for net in set(patch.driver) | set(patch.loads) if net not in names)
+    for index, net in enumerate(internal):
+        names[net] = "lp_eco_n%03d" % index
+    lines = []
+    for name in sorted(patch.used, key=lambda name: patch.used[name][0]):
+        spare, kind, _place = patch.used[name]
+        pins = patch.cells[name]["pins"]
+        lines.append("use %s %s %s" % (spare, SPARE_MASTERS[kind], " ".join(
+            "%s=%s" % (pin, names[pins[pin]]) for pin in INPUT_PINS[kind] + [OUTPUT_PIN])))
+    for port, (instance, pin) in sorted(patch.targets.items()):
+        lines.append("connect %s %s %s" % (instance, pin, names[patch.target_net[port]]))
+    with open(os.path.join(args.out, "patch.txt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+    # Report the use by kind and island
+    kinds = collections.Counter(kind for _spare, kind, _place in patch.used.values())
+    islands = collections.Counter(SPARE.match(spare).group(1) for spare, _kind, _place in patch.used.values())
+    print("lp-eco: %d spares used (%d repeaters): %s" % (len(patch.used), repeated, ", ".join(
+        "%d %s" % (count, kind) for kind, count in sorted(kinds.items()))))
+    print("lp-eco: islands used: %s" % ", ".join("%s %d" % item for item in sorted(islands.items())))
+    places = patch.estimate()
+    longest = sorted(((patch.net_length(net, places), names[net], patch.drive(net)) for net in patch.driver
+                      if patch.loads[net]), reverse=True)[:5]
+    for length, net, drive in longest:
+        print("lp-eco: net %s about %.0f um, %s drive" % (net, length, drive))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["prepare", "assign"])
+    parser.add_argument("--def", dest="def_file", required=True, help="the low-power revision's routed DEF")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="folder for the logic, bindings and patch")
+    parser.add_argument("--mapped", help="the change's logic mapped onto spare kinds")
+    args = parser.parse_args()
+    liberty = read_liberty(args.liberty)
+    if args.step == "prepare":
+        prepare(args, liberty)
+    else:
+        assign(args, liberty)
+
+
+if __name__ == "__main__":
+    main()
