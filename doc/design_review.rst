@@ -266,3 +266,45 @@ The plan's section on the low-power revision was read against its budgets, limit
      - the base, early-release, compact and speed-grade stage stamps unchanged after the level's commits, and their final DEFs and the early-release patch compared with runs 28 to 31 at release (runs 34 to 37); the level's equivalence and bench on its own file list (runs 38 and 39)
 
 Lesser points. The 1.45 mW of leakage is almost all the macros', so Vt recovery on standard cells gains little at TT, and the base's worst clock-pin slew of 59.7 ps leaves no room for smaller clock buffers; neither step was needed. The Makefile's level check and the recorded-pin step are selected per level, so "unchanged" means that the released levels' recipes and inputs stay the same, which their stamps and checksums show. A spare flop kept from the tree builder stops it, so only the combinational spares, the tie cells and the tie nets are kept, and the spare flops are created before the stitch so that they join the chains. No sign-off check covers skew between one macro's read and write clocks, so the clock report measures it. The drain loop has over 400 ps of slack at 1.111 ns, ample for a gate's enable setup. A gate enable stuck at 1 changes only power, which the bench cannot see, so ``make LEVEL=lp macro-clocks`` compares every macro clock edge with an access on the workload; it catches sign-off's mutant 4 on the level.
+
+Metal-only change on the low-power revision
+-------------------------------------------
+
+The plan's section on the metal-only change was read against the early-release RTL change, the low-power layout's spare islands, the kit's Liberty at SS and sign-off's frozen check. Estimates came from Liberty tables and the platform's wire values, not from extracted wires. The change fits by count but not, as first planned, by place, kind or timing. The rows give the failing case and the run or test that answers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The change holds ``window_end`` while the page runs and the limit lies below it, so the register feeds its own comparison and select: a new one-cycle loop that the plan had put in the bound unit's pipeline. A ripple comparison over nine islands' AO22 cells takes about 1,225 ps at SS against about 1,025 ps.
+     - major
+     - The loop is a group of its own in the timing report, at the assignment, at global route and final. The comparison was mapped timed from measured arrivals, and in a third attempt as a balanced tree of kept nodes.
+     - the report by group on the changed layout (run 41): -264.6 ps at the assignment and global route, -145.4 ps final; not met, a listed miss
+   * - M2
+     - The bound unit needs 50 to 70 spare gates with nine XOR functions and about 19 AND-OR cells, while each island holds one XOR2 and one AO22, and only three islands lie within 20 um of the limit registers.
+     - major
+     - The mapping uses few scarce kinds, a kind that runs out nearby is written with others (an XOR as NAND2 and OA21, an AO22 as three NAND2), and the feasibility table counts the gates by kind and unit against the spares within 20, 40 and 60 um before routing.
+     - the feasibility table and the list of used spares by island (run 41): about 100 gates needed against 22 spares within 20 um; the cause of the miss
+   * - M3
+     - An x1 spare, the scan flop included, reaches the 320 ps slew limit at SS at about 22 fF, about 120 um of wire, and ``early_en_q`` must reach both the west and the east of the die.
+     - major
+     - The assignment repeats every net longer than 100 um from an x1 driver or 200 um from an x2 one with a spare BUFx2 ahead of its far loads.
+     - the repeats listed by ``make eco-lp-map``; sign-off's electrical check was not run, since the level misses setup
+   * - M4
+     - The low-power spare check fails on every used spare and counts all spares, so it cannot show what is left.
+     - minor
+     - ``checks/spares.py --start`` lists the used spares by island and net and holds only the unused ones to their ties and open outputs; three bad cases fail.
+     - ``make LEVEL=lp check-spares-changed check-spares-changed-fails`` on the changed layout (run 41): 153 used, 495 left
+   * - M5
+     - No net compares ``limit_end_q[1]`` with the no-slot value 384, and the base's address decode of ``CTRL`` was merged away, so the terms that the plan meant to reuse do not exist.
+     - minor
+     - Both are new gates. Old nets are used only where they compute a term exactly: a changed register's old next state, a register's output or an inverter on it, and a net proved to compute the core reset.
+     - the equivalence tool and sign-off's equiv and rtl checks were not run to an end on the changed netlist in this release
+
+Lesser points. The frozen check does not compare supply shapes on M1 to M7 or clock wires, so the supply-shape comparison and the clock report are part of ``make own-checks-lp-eco``. The combinational spares and their tie nets carry a don't-touch flag, which the stage lifts for each edit and clears on each used spare. The due-slot search is not touched by the change and keeps 148.2 ps against its 60 ps reserve.

@@ -919,3 +919,14 @@ Figures that move
 ~~~~~~~~~~~~~~~~~
 
 Gating removes the macros' idle edges: by the counts of run 32 about 8.5 mW of the 50.8 mW remain. Gating adds 21 clock gates and the spares 693 cells with their ties, so the placed count rises by about 2%. The static drop falls with the cells' power, while the locked macro power for the drop is unchanged. The first step met the goal (run 33): 55.72 mW, of which the macros' Liberty power is 7.77 mW, with +51.7 ps of setup at SS, +10.5 ps of hold at FF and the bucket read into the elapsed-time subtraction at +49.0 ps, so the second and third steps were not taken. Had the goal been missed after three attempts at different causes, each recorded with its power by group, the miss would have stayed listed under ``twm_lp`` with the best figure and what limits it.
+
+Metal-only change on the low-power revision
+-------------------------------------------
+
+A chip whose base layers are made with the low-power revision takes the early-release function by a change in the metal and via layers alone, as the level ``twm_lp_eco``. The change starts from the low-power revision's final routed database, rebuilt from the committed files. Its function is the early-release revision's (``eco/rtl.patch`` on the low-power sources), and its clocks, modes, budgets, outline and pins are the base's. Only signal wires and vias on M1 to M7 may change. Every cell keeps its master and place, and the clock tree, the supply grid, M8, M9 and their vias stay as they are. Timing, slew and hold are met by the choice of spares and by routing, since no cell can be sized, added or moved.
+
+The change's registers are the early-release revision's. Seven are new (``u_calendar.early``, ``u_regs.early_en_q``, ``u_release.idle_count_q[4:0]``) and take spare scan flops, which already sit on ``clk`` leaves and in the chains. Twenty change their next state: ``limit_end_q[2][8:0]`` and ``window_end`` of the calendar's bound unit, and ``rdata_q[0]``. Bit 9 of the limit never changes, because a limit below the no-slot value 384 steps at most to 384. The new logic is written on the nets that the layout has: each changed register's old next state, the registers' outputs, and a net that computes the core reset, proved by simulation over the reset synchronizer's inputs. Neither the decode of ``CTRL`` (the base reads it as zero) nor a comparison of the limit with the no-slot value exists in the netlist, so both are new gates.
+
+The held window end is a new one-cycle loop. ``window_end`` feeds its own comparison with ``limit_end_q[2]`` and its own select, so skew cannot help it, and it is a group of its own in the timing report, reported at the spares' assignment, at global route and on the final layout, beside the token loop, the due-slot search with its 60 ps reserve, the drain loop and hold at the macro inputs at FF.
+
+Spares are given by kind, distance and load. Each mapped gate takes the nearest free spare of its kind to the middle of what it connects to, a kind that runs out nearby is written with other kinds, no x1 spare drives more than 100 um of wire, and longer nets are repeated with spare buffers. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the loop and the limit's step cross islands 20 to 60 um apart and miss setup at SS by 145 and 284 ps. The change is therefore a listed miss after three attempts, and the level is not signed off.
