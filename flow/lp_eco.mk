@@ -122,3 +122,12 @@ signoff-lp-eco:
 
 drc-die-lp-eco:
 	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(LP_ECO_FINAL)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/lp_eco
+
+# The changed layout's cells by unit, with the used spares apart from the unused ones
+.PHONY: pictures-lp-eco
+pictures-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).odb
+	$(PYTHON_EXE) flow/unit_picture.py --def $(LP_ECO_FINAL)/$(DESIGN).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --out $(LP_ECO_FINAL)/$(DESIGN)_units.png --caption $(LP_ECO_FINAL)/$(DESIGN)_units.txt --used $(LP_ECO_MAP)/patch.txt \
+	    --stage "changed layout, the early-release change on the spare cells" > $(LP_ECO_FINAL)/units.log 2>&1 \
+	    || { tail -20 $(LP_ECO_FINAL)/units.log; exit 1; }
+	@grep -E '^units: ' $(LP_ECO_FINAL)/units.log

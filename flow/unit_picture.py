@@ -18,6 +18,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--caption", required=True)
 parser.add_argument("--stage", required=True, help="the layout's stage, for the caption")
 parser.add_argument("--width", type=int, default=2400)
+parser.add_argument("--used", help="file whose lines 'use SPARE ...' name the spares that a change wired")
 args = parser.parse_args()
 
 UNITS = [
@@ -32,6 +33,7 @@ UNITS = [
 NEUTRAL = ("clock-tree, port and repair buffers", 0xB0B0B0)
 UNKNOWN = ("no unit", 0x000000)
 SPARE = ("spare cells", 0xFF00FF)
+USED = ("spare cells used by the change", 0x005050)
 
 BUFFERS = re.compile(r"^(clkbuf_|clkload|macro_clkbuf|hold\d|rebuffer\d|load_slew\d|split\d|wire\d|input\d|output\d)")
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY_EDGE)")
@@ -156,11 +158,21 @@ print(f"units: {len(logic)} logic cells, {len(by_prefix.intersection(logic))} by
       f"{len(by_loads.intersection(logic))} by their loads, {len(by_drivers.intersection(logic))} by their drivers, "
       f"{len(missing)} without a unit")
 print(f"units: {len(buffers)} clock-tree, port and repair buffers in the neutral colour, {len(macros)} macros")
+used = set()
+if args.used:
+    with open(args.used) as patch:
+        used = {line.split()[1] for line in patch if line.split()[:1] == ["use"]}
+    for line in open(args.used):
+        words = line.split()
+        if words[:1] == ["connect"] and words[1].startswith("spare_"):
+            used.add(words[1])
+    if not used or not used <= set(spares):
+        sys.exit("units: FAIL, %s names no spare cell of this layout" % args.used)
 if spares:
-    print(f"units: {len(spares)} spare cells and their tie cells in their own colour")
+    print(f"units: {len(spares)} spare cells and their tie cells in their own colour, {len(used)} of them used")
 
 # Show the spare cells, where the layout has them, in a colour and key entry of their own
-shown = UNITS + [NEUTRAL, UNKNOWN] + ([SPARE] if spares else [])
+shown = UNITS + [NEUTRAL, UNKNOWN] + ([SPARE] if spares else []) + ([USED] if used else [])
 
 # Draw each cell as its placed box on its unit's layer
 layout = db.Layout()
@@ -186,7 +198,7 @@ for name in logic:
 for name in buffers:
     top.shapes(layers[NEUTRAL[0]]).insert(footprint(name))
 for name in spares:
-    top.shapes(layers[SPARE[0]]).insert(footprint(name))
+    top.shapes(layers[USED[0] if name in used else SPARE[0]]).insert(footprint(name))
 
 # Outline the die and the macros, and label each macro by its memory
 x0, y0, x1, y1 = die
@@ -204,7 +216,8 @@ for name in macros:
 # Add the key below the die
 counts = Counter(unit.get(name, UNKNOWN[0]) for name in logic)
 counts[NEUTRAL[0]] = len(buffers)
-counts[SPARE[0]] = len(spares)
+counts[SPARE[0]] = len(spares) - len(used)
+counts[USED[0]] = len(used)
 step = round(4.0 * dbu)
 swatch = round(2.5 * dbu)
 key = shown
