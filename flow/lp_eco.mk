@@ -10,6 +10,7 @@ LP_START        := build/lp/final
 LP_ECO_COMMON   := flow/settings.tcl flow/settings_lp.tcl flow/settings_lp_eco.tcl flow/setup.tcl
 LP_ECO_WRAPPERS := $(wildcard rtl_lp/*.v)
 LP_ECO_WIRE_MARGIN ?= 150
+LP_ECO_ROUNDS      ?= 20000
 SPARE_MASTERS   := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
 	OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R
 
@@ -21,7 +22,7 @@ $(LP_ECO_DIR)/rtl.sha256: $(ECO_PATCHES) $(ECO_COPIED) $(LP_ECO_WRAPPERS) design
 
 $(LP_ECO_SRC)/design.json: $(LP_ECO_DIR)/rtl.sha256
 	rm -rf $(LP_ECO_SRC) && mkdir -p $(LP_ECO_SRC)
-	cp -r rtl tb $(LP_ECO_SRC)/
+	cp -r rtl rtl_lp tb $(LP_ECO_SRC)/
 	@rm -f $(LP_ECO_DIR)/patch.log; for patch in $(ECO_PATCHES); do \
 	    echo "eco-lp-rtl: applying $$patch"; \
 	    patch -p1 --batch --no-backup-if-mismatch -d $(LP_ECO_SRC) < $$patch >> $(LP_ECO_DIR)/patch.log 2>&1 \
@@ -51,7 +52,7 @@ eco-lp-synth: $(LP_ECO_SYNTH)/$(DESIGN).v
 LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef flow/lp_eco_patch.py \
 	flow/lp_eco_arrivals.tcl flow/corner.tcl checks/spares.py tools/lp_eco_map.tcl constraints/func.sdc
 $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
-	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN))
+	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_ROUNDS))
 
 $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@rm -f $@
@@ -64,7 +65,8 @@ $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	    || { tail -20 $(LP_ECO_MAP)/map.log; exit 1; }
 	@grep -E 'ASAP7|cells' $(LP_ECO_MAP)/cells.rpt | sed 's/^/eco-lp-map: /'
 	python3 flow/lp_eco_patch.py assign --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) \
-	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v
+	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v --arrivals $(LP_ECO_MAP)/arrivals.log --margin $(LP_ECO_WIRE_MARGIN) \
+	    --rounds $(LP_ECO_ROUNDS)
 
 eco-lp-map: $(LP_ECO_MAP)/patch.txt
 
@@ -109,8 +111,14 @@ own-checks-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory LEVEL=lp $(LP_ECO_KEEP) own-checks CLOCK_DIR=$(LP_ECO_FINAL) CHECK_STAGE=$(LP_ECO_FINAL) \
 	    OWN_CHECKS="check-scan check-vt check-outline check-pins check-supply check-spares-changed check-spares-changed-fails" \
 	    SUPPLY_START=$(LP_START)/$(DESIGN).def START_NETLIST=$(LP_ECO_SYNTH)/$(DESIGN).v CHECKS_OUT=$(LP_ECO_DIR)/checks \
-	    SIM_ROOT=$(LP_ECO_SRC) SIM_OUT=$(LP_ECO_DIR)/sim
+	    SIM_ROOT=$(LP_ECO_SRC) SIM_OUT=$(LP_ECO_DIR)/sim FLOW_LEVEL=lp_eco TIMING_FROM=$(LP_ECO_FINAL) \
+	    MORE_CHECKS="clock-report xcheck timing-groups macro-clocks-lp-eco"
 	$(MAKE) --no-print-directory masks-lp-eco masks-lp-eco-fails
+
+# The macro clock test on the changed function, whose early step changes when the calendar's memories are read
+.PHONY: macro-clocks-lp-eco
+macro-clocks-lp-eco:
+	@SIM_ROOT=$(LP_ECO_SRC) MACRO_CLOCKS_OUT=$(LP_ECO_DIR)/macro_clocks tests/macro_clocks/run.sh rtl_lp/files.f
 
 # The change's sign-off, which reads the files above
 signoff-lp-eco:

@@ -358,8 +358,7 @@ def prepare(args, liberty):
 
     # Bound unit: the limit's step and the held window end
     for bit in range(10):
-        ports.net_input("limit_d[%d]" % bit, layout.pin_net(layout.register(CHANGED["limit"][0][:-3] + "[%d]" % bit), "D"),
-                        "next state of limit_end_q[2][%d]" % bit)
+        ports.register_input(layout, "limit_d[%d]" % bit, "u_calendar.u_bound.limit_end_q[1][%d]" % bit)
         ports.register_input(layout, "limit_q[%d]" % bit, "u_calendar.u_bound.limit_end_q[2][%d]" % bit)
         ports.register_input(layout, "window_q[%d]" % bit, "u_calendar.u_bound.window_end[%d]" % bit)
         ports.net_input("window_d[%d]" % bit, layout.pin_net(layout.register(CHANGED["window"][bit]), "D"),
@@ -417,20 +416,22 @@ def prepare(args, liberty):
 
 
 # The change's next-state functions, as the changed RTL gives them, on the
-# nets that the layout already has: each changed register's old next state
-# (_d), the registers' values and the core reset near each unit
+# nets that the layout already has: the window end's and the read data's old
+# next state (_d), the registers' values and the core reset near each unit
 LOGIC = """
     // Early step while the release link is idle
     assign early_next = ~bound_rst & early_en & idle[4];
 
     // Step the limit one slot while early and below the no-slot value
-    wire       step = early & ~bound_rst & (limit_d < 10'd384);
+    // The reset arrives late at the calendar, so it comes last.
+    wire       step = early & (limit_d < 10'd384);
     wire [9:0] limit_step = limit_d + 10'd1;
-    assign limit_next = step ? limit_step[8:0] : limit_d[8:0];
+    assign limit_next = {9{~bound_rst}} & (step ? limit_step[8:0] : limit_d[8:0]);
 
     // Hold the window end while the page runs and the limit lies below it
-    wire hold = ~bound_rst & (page_state == 2'd0) & (limit_q < window_q);
-    assign window_next = hold ? window_q : window_d;
+    // The old next state is already zero in reset, so only the held value needs the reset.
+    wire hold = (page_state == 2'd0) & (limit_q < window_q);
+    assign window_next = hold ? (window_q & {10{~bound_rst}}) : window_d;
 
     // Write and read back EARLY_EN
     wire ctrl = addr == 10'h001;
@@ -513,6 +514,7 @@ REWRITES = {
     "buf": [("inv", {"A": "A"}), ("inv", {"A": 0})],
 }
 MAX_WIRE = {"x1": 100.0, "x2": 200.0}
+MAX_LOADS = {"x1": 4, "x2": 12}
 
 
 class Patch:
@@ -685,14 +687,17 @@ class Patch:
                     continue
                 limit = MAX_WIRE[self.drive(net)]
                 length = self.net_length(net, places)
-                if length <= limit:
-                    continue
                 origin = self.place_of(self.driver[net], places)
-                far = [end for end in self.loads[net] if distance(self.place_of(end, places), origin) > 25.0]
+                if length > limit:
+                    far = [end for end in self.loads[net] if distance(self.place_of(end, places), origin) > 25.0]
+                elif len(self.loads[net]) > MAX_LOADS[self.drive(net)]:
+                    far = sorted(self.loads[net], key=lambda end: distance(self.place_of(end, places), origin))[1:]
+                else:
+                    continue
                 if not far:
                     continue
-                spare = self.nearest("buf", origin if self.drive(net) == "x1" else
-                                     centre(self.place_of(end, places) for end in far))
+                ends = centre(self.place_of(end, places) for end in far)
+                spare = self.nearest("buf", ((origin[0] + ends[0]) / 2, (origin[1] + ends[1]) / 2))
                 if spare is None:
                     fail("no free spare buffer to repeat %s" % net)
                 name = "_b%02d_" % inserted
@@ -714,12 +719,180 @@ class Patch:
                 self.taken.add(spare[0])
                 self.unit[name] = "repeater"
                 inserted += 1
-                print("lp-eco: %s (%s drive, about %.0f um) repeated by %s ahead of %d far loads" % (
-                    self.net_name.get(net, net), self.drive(net), length, spare[0], len(far)))
+                print("lp-eco: %s (%s drive, about %.0f um, %d loads) repeated by %s ahead of %d loads" % (
+                    self.net_name.get(net, net), self.drive(net), length, len(self.loads[net]) + len(far) - 1,
+                    spare[0], len(far)))
                 changed = True
                 break
         return inserted
 
+
+
+# Delay of a spare gate at SS in ps: its own delay, what each um of its output
+# net and each load add, and a share of its input's load part for the input
+# slew, set from the routed change's paths (run 41)
+OWN_DELAY = {"inv": 20.0, "buf": 45.0, "nand2": 60.0, "nor2": 55.0, "and2": 45.0, "or2": 45.0, "xor2": 55.0,
+             "ao22": 55.0, "ao21": 50.0, "oa21": 50.0}
+PER_UM = {"x1": 0.8, "x2": 0.4, "layout": 0.4}
+PER_LOAD = {"x1": 8.0, "x2": 4.0}
+SLEW_SHARE = 0.3
+
+
+class Timing:
+    """Estimate arrival and slack of the change's logic on its spares' places."""
+
+    def __init__(self, patch, arrivals, required):
+        self.patch = patch
+        self.arrivals = arrivals
+        self.required = required
+        self.order = self.topological()
+
+    def topological(self):
+        patch = self.patch
+        order = []
+        done = set()
+
+        def visit(name):
+            if name in done:
+                return
+            done.add(name)
+            for pin, net in patch.cells[name]["pins"].items():
+                driver = patch.driver.get(net)
+                if pin != OUTPUT_PIN and driver and driver[0] == "cell":
+                    visit(driver[1])
+            order.append(name)
+
+        for name in sorted(patch.cells):
+            visit(name)
+        return order
+
+    def net_delay(self, net, places):
+        """Give the driver's own delay and the part that the net's load adds."""
+        patch = self.patch
+        length = patch.net_length(net, places)
+        driver = patch.driver[net]
+        if driver[0] == "cell":
+            kind = patch.cells[driver[1]]["kind"]
+            drive = patch.drive(net)
+            return OWN_DELAY[kind], PER_UM[drive] * length + PER_LOAD[drive] * len(patch.loads[net])
+        return 0.0, PER_UM["layout"] * length
+
+    def slacks(self, places):
+        """Give the worst slack at each output port, and the arrival at each net."""
+        patch = self.patch
+
+        # A gate behind a heavily loaded net is slowed by its input's slew as well
+        arrival = {}
+        loaded = {}
+        for net in patch.driver:
+            if patch.driver[net][0] == "port":
+                own, load = self.net_delay(net, places)
+                arrival[net] = self.arrivals[net] + own + load
+                loaded[net] = load
+        for name in self.order:
+            pins = patch.cells[name]["pins"]
+            inputs = [net for pin, net in pins.items() if pin != OUTPUT_PIN]
+            latest = max(arrival[net] for net in inputs)
+            slew = SLEW_SHARE * max(loaded[net] for net in inputs)
+            out = pins[OUTPUT_PIN]
+            own, load = self.net_delay(out, places)
+            arrival[out] = latest + slew + own + load
+            loaded[out] = load
+        return {port: self.required[port] - arrival[patch.target_net[port]] for port in patch.targets}, arrival
+
+
+def read_times(path, margin):
+    """Read the arrivals and required times that the arrival step printed."""
+    arrivals = {}
+    required = {}
+    with open(path) as log:
+        for line in log:
+            match = re.match(r"lp-eco: (\S+)\s+arrives at\s+(-?[\d.]+) ps", line)
+            if match:
+                arrivals[match.group(1)] = float(match.group(2))
+            match = re.match(r"lp-eco: (\S+)\s+needed by\s+(-?[\d.]+) ps", line)
+            if match:
+                required[match.group(1)] = float(match.group(2)) + margin
+    if not arrivals or not required:
+        fail("no arrivals or required times in %s" % path)
+    return arrivals, required
+
+
+def refine(patch, timing, rounds, seed=1, temperature=50.0):
+    """Move cells between free spares of their kind while the worst estimated slack improves."""
+    import random
+    generator = random.Random(seed)
+
+    def places():
+        return {name: patch.used[name][2] for name in patch.used}
+
+    def score():
+        slacks, _ = timing.slacks(places())
+        worst = min(slacks.values())
+        negative = sum(min(0.0, value) for value in slacks.values())
+        length = sum(patch.net_length(net, places()) for net in patch.driver if patch.loads[net])
+        return worst, negative, length
+
+    def cost(value):
+        worst, negative, length = value
+        return -10.0 * worst - negative + 0.05 * length
+
+    current = score()
+    print("lp-eco: before refinement, worst estimated slack %.1f ps, %.0f um of new wire" % (current[0], current[2]))
+    free = collections.defaultdict(list)
+    for kind, spares in patch.spares.items():
+        for spare in spares:
+            if spare[0] not in patch.taken:
+                free[kind].append(spare)
+    names = sorted(patch.used)
+    best = (cost(current), dict(patch.used), current)
+    for step in range(rounds):
+        name = generator.choice(names)
+        spare, kind, place = patch.used[name]
+        if kind == "flop":
+            continue
+        candidates = [other for other in free[kind] if distance(other[2], place) < 40.0]
+        mates = [other for other in names if other != name and patch.used[other][1] == kind
+                 and distance(patch.used[other][2], place) < 40.0]
+        if not candidates and not mates:
+            continue
+        if mates and (not candidates or generator.random() < 0.5):
+            other = generator.choice(mates)
+            patch.used[name], patch.used[other] = (patch.used[other][0], kind, patch.used[other][2]), (spare, kind, place)
+            trial = score()
+            if cost(trial) <= cost(current) or generator.random() < math.exp((cost(current) - cost(trial)) / temperature):
+                current = trial
+            else:
+                patch.used[name], patch.used[other] = (spare, kind, place), (patch.used[name][0], kind, patch.used[name][2])
+        else:
+            index = generator.randrange(len(candidates))
+            target = candidates[index]
+            patch.used[name] = (target[0], kind, target[2])
+            trial = score()
+            if cost(trial) <= cost(current) or generator.random() < math.exp((cost(current) - cost(trial)) / temperature):
+                current = trial
+                free[kind].remove(target)
+                free[kind].append((spare, SPARE.match(spare).group(1), place))
+            else:
+                patch.used[name] = (spare, kind, place)
+        temperature = max(0.5, temperature * 0.9995)
+        if cost(current) < best[0]:
+            best = (cost(current), dict(patch.used), current)
+
+    # Keep the best assignment seen
+    patch.used = best[1]
+    current = best[2]
+    patch.taken = set(spare for spare, _kind, _place in patch.used.values())
+    print("lp-eco: after refinement, worst estimated slack %.1f ps, %.0f um of new wire" % (current[0], current[2]))
+    slacks, arrival = timing.slacks(places())
+    with open(os.path.join(patch.folder, "estimate.tsv"), "w") as out:
+        for name in sorted(patch.used):
+            net = patch.cells[name]["pins"][OUTPUT_PIN]
+            out.write("%s\t%.1f\t%.1f\t%d\n" % (patch.used[name][0], arrival[net], patch.net_length(net, places()),
+                                                 len(patch.loads[net])))
+    for port in sorted(slacks, key=slacks.get)[:5]:
+        print("lp-eco: estimated slack at %s %.1f ps" % (port, slacks[port]))
+    return current
 
 
 KIND_CLASSES = [("XOR", ["xor2"]), ("AND-OR", ["ao22", "ao21", "oa21"]),
@@ -757,6 +930,7 @@ def assign(args, liberty):
         bindings = json.load(source)
     cells = read_mapped(args.mapped)
     patch = Patch(layout, cells, bindings)
+    patch.folder = args.out
     print("lp-eco: %d mapped cells: %s" % (len(cells), ", ".join(
         "%d %s" % (count, kind) for kind, count in sorted(collections.Counter(c["kind"] for c in cells.values()).items()))))
 
@@ -775,7 +949,14 @@ def assign(args, liberty):
     for name in loop:
         patch.unit.setdefault(name, "bound")
     patch.assign(order, {"bound": 30.0, "regs": 40.0, "release": 40.0, "shared": 60.0})
+    # Refine the places by estimated slack, then repeat the nets still too long, and refine again
+    if args.arrivals:
+        arrivals, required = read_times(args.arrivals, args.margin)
+        arrivals = {port: arrivals[port] for port in patch.net_name if port in arrivals}
+        refine(patch, Timing(patch, arrivals, required), args.rounds)
     repeated = patch.repeat()
+    if args.arrivals and repeated:
+        refine(patch, Timing(patch, arrivals, required), args.rounds // 4, seed=2, temperature=5.0)
     feasibility(patch, bindings, bindings["flops"], os.path.join(args.out, "feasibility.rst"))
 
     # Name the new nets, and write the edits
@@ -816,6 +997,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the logic, bindings and patch")
     parser.add_argument("--mapped", help="the change's logic mapped onto spare kinds")
+    parser.add_argument("--arrivals", help="the arrival step's log, to refine the assignment by estimated slack")
+    parser.add_argument("--margin", type=float, default=0.0, help="wire margin that the arrival step took off")
+    parser.add_argument("--rounds", type=int, default=20000, help="moves tried in the refinement")
     args = parser.parse_args()
     liberty = read_liberty(args.liberty)
     if args.step == "prepare":
