@@ -10,6 +10,7 @@ LP_START        := build/lp/final
 LP_ECO_COMMON   := flow/settings.tcl flow/settings_lp.tcl flow/settings_lp_eco.tcl flow/setup.tcl
 LP_ECO_WRAPPERS := $(wildcard rtl_lp/*.v)
 LP_ECO_WIRE_MARGIN ?= 150
+LP_ECO_LOOP_MARGIN ?= 300
 LP_ECO_ROUNDS      ?= 20000
 SPARE_MASTERS   := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
 	OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R
@@ -52,20 +53,20 @@ eco-lp-synth: $(LP_ECO_SYNTH)/$(DESIGN).v
 LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef flow/lp_eco_patch.py \
 	flow/lp_eco_arrivals.tcl flow/corner.tcl checks/spares.py tools/lp_eco_map.tcl constraints/func.sdc
 $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
-	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_ROUNDS))
+	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_LOOP_MARGIN) $(LP_ECO_ROUNDS))
 
 $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@rm -f $@
 	python3 flow/lp_eco_patch.py prepare --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) --out $(LP_ECO_MAP)
 	FLOW_LEVEL=lp_eco FLOW_INPUT=$(LP_START)/$(DESIGN).odb FLOW_SPEF=$(LP_START)/$(DESIGN).spef FLOW_SDC=constraints/func.sdc \
 	CORNER_LIBS="$(SS_LIBS)" LP_ECO_BINDINGS=$(LP_ECO_MAP)/bindings.tsv LP_ECO_SDC=$(LP_ECO_MAP)/logic.sdc \
-	LP_ECO_SETUP=40 LP_ECO_WIRE_MARGIN=$(LP_ECO_WIRE_MARGIN) $(PNR_RUN) -log $(LP_ECO_MAP)/arrivals.log flow/lp_eco_arrivals.tcl > /dev/null \
+	LP_ECO_SETUP=40 LP_ECO_WIRE_MARGIN=$(LP_ECO_WIRE_MARGIN) LP_ECO_LOOP_MARGIN=$(LP_ECO_LOOP_MARGIN) $(PNR_RUN) -log $(LP_ECO_MAP)/arrivals.log flow/lp_eco_arrivals.tcl > /dev/null \
 	    || { tail -20 $(LP_ECO_MAP)/arrivals.log; exit 1; }
 	LP_ECO_DIR=$(LP_ECO_MAP) SS_LIBS="$(SS_LIBS)" SPARE_MASTERS="$(SPARE_MASTERS)" $(LP_ECO_MAP_RUN) > $(LP_ECO_MAP)/map.log 2>&1 \
 	    || { tail -20 $(LP_ECO_MAP)/map.log; exit 1; }
 	@grep -E 'ASAP7|cells' $(LP_ECO_MAP)/cells.rpt | sed 's/^/eco-lp-map: /'
 	python3 flow/lp_eco_patch.py assign --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) \
-	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v --arrivals $(LP_ECO_MAP)/arrivals.log --margin $(LP_ECO_WIRE_MARGIN) \
+	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v --arrivals $(LP_ECO_MAP)/arrivals.log --margin $(LP_ECO_WIRE_MARGIN) --loop-margin $(LP_ECO_LOOP_MARGIN) \
 	    --rounds $(LP_ECO_ROUNDS)
 
 eco-lp-map: $(LP_ECO_MAP)/patch.txt

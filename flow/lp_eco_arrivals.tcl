@@ -36,12 +36,13 @@ foreach entry $bindings {
 }
 
 # Outputs must reach their register a setup time and the wire margin before its clock
-set margin $::env(LP_ECO_WIRE_MARGIN)
+# The window end's selects close a loop over several islands, so they get a margin of their own.
 foreach entry $bindings {
     lassign [split $entry "\t"] side port target
     if {$side ne "output"} continue
     set instance [file dirname $target]
     set clock [get_property [get_pins "$instance/CLK"] arrival_max_rise]
+    set margin [expr {[string match window_next* $port] ? $::env(LP_ECO_LOOP_MARGIN) : $::env(LP_ECO_WIRE_MARGIN)}]
     set delay [expr {$::env(LP_ECO_SETUP) + $margin - $clock}]
     puts $sdc [format "set_output_delay -clock clk %.1f \[get_ports %s\]" $delay $port]
     puts [format "lp-eco: %-22s needed by %6.1f ps" $port [expr {$period - $delay}]]

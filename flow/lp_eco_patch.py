@@ -801,7 +801,7 @@ class Timing:
         return {port: self.required[port] - arrival[patch.target_net[port]] for port in patch.targets}, arrival
 
 
-def read_times(path, margin):
+def read_times(path, margin, loop_margin):
     """Read the arrivals and required times that the arrival step printed."""
     arrivals = {}
     required = {}
@@ -812,7 +812,8 @@ def read_times(path, margin):
                 arrivals[match.group(1)] = float(match.group(2))
             match = re.match(r"lp-eco: (\S+)\s+needed by\s+(-?[\d.]+) ps", line)
             if match:
-                required[match.group(1)] = float(match.group(2)) + margin
+                port = match.group(1)
+                required[port] = float(match.group(2)) + (loop_margin if port.startswith("window_next") else margin)
     if not arrivals or not required:
         fail("no arrivals or required times in %s" % path)
     return arrivals, required
@@ -951,7 +952,7 @@ def assign(args, liberty):
     patch.assign(order, {"bound": 30.0, "regs": 40.0, "release": 40.0, "shared": 60.0})
     # Refine the places by estimated slack, then repeat the nets still too long, and refine again
     if args.arrivals:
-        arrivals, required = read_times(args.arrivals, args.margin)
+        arrivals, required = read_times(args.arrivals, args.margin, args.loop_margin)
         arrivals = {port: arrivals[port] for port in patch.net_name if port in arrivals}
         refine(patch, Timing(patch, arrivals, required), args.rounds)
     repeated = patch.repeat()
@@ -999,6 +1000,7 @@ def main():
     parser.add_argument("--mapped", help="the change's logic mapped onto spare kinds")
     parser.add_argument("--arrivals", help="the arrival step's log, to refine the assignment by estimated slack")
     parser.add_argument("--margin", type=float, default=0.0, help="wire margin that the arrival step took off")
+    parser.add_argument("--loop-margin", type=float, default=0.0, help="wire margin taken off the window end's selects")
     parser.add_argument("--rounds", type=int, default=20000, help="moves tried in the refinement")
     args = parser.parse_args()
     liberty = read_liberty(args.liberty)
