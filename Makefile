@@ -539,7 +539,7 @@ ci-cascade:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp ci-lp-eco
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

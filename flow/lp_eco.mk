@@ -57,7 +57,10 @@ $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
 
 $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@rm -f $@
-	python3 flow/lp_eco_patch.py prepare --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) --out $(LP_ECO_MAP)
+	@mkdir -p $(LP_ECO_MAP)
+	@python3 flow/lp_eco_patch.py prepare --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) --out $(LP_ECO_MAP) \
+	    > $(LP_ECO_MAP)/prepare.log || { cat $(LP_ECO_MAP)/prepare.log; exit 1; }
+	@cat $(LP_ECO_MAP)/prepare.log
 	FLOW_LEVEL=lp_eco FLOW_INPUT=$(LP_START)/$(DESIGN).odb FLOW_SPEF=$(LP_START)/$(DESIGN).spef FLOW_SDC=constraints/func.sdc \
 	CORNER_LIBS="$(SS_LIBS)" LP_ECO_BINDINGS=$(LP_ECO_MAP)/bindings.tsv LP_ECO_SDC=$(LP_ECO_MAP)/logic.sdc \
 	LP_ECO_SETUP=40 LP_ECO_WIRE_MARGIN=$(LP_ECO_WIRE_MARGIN) LP_ECO_LOOP_MARGIN=$(LP_ECO_LOOP_MARGIN) $(PNR_RUN) -log $(LP_ECO_MAP)/arrivals.log flow/lp_eco_arrivals.tcl > /dev/null \
@@ -65,9 +68,10 @@ $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	LP_ECO_DIR=$(LP_ECO_MAP) SS_LIBS="$(SS_LIBS)" SPARE_MASTERS="$(SPARE_MASTERS)" $(LP_ECO_MAP_RUN) > $(LP_ECO_MAP)/map.log 2>&1 \
 	    || { tail -20 $(LP_ECO_MAP)/map.log; exit 1; }
 	@grep -E 'ASAP7|cells' $(LP_ECO_MAP)/cells.rpt | sed 's/^/eco-lp-map: /'
-	python3 flow/lp_eco_patch.py assign --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) \
+	@python3 flow/lp_eco_patch.py assign --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) \
 	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v --arrivals $(LP_ECO_MAP)/arrivals.log --margin $(LP_ECO_WIRE_MARGIN) --loop-margin $(LP_ECO_LOOP_MARGIN) \
-	    --rounds $(LP_ECO_ROUNDS)
+	    --rounds $(LP_ECO_ROUNDS) > $(LP_ECO_MAP)/assign.log || { cat $(LP_ECO_MAP)/assign.log; exit 1; }
+	@grep -v -E 'written as|estimated slack at' $(LP_ECO_MAP)/assign.log
 
 eco-lp-map: $(LP_ECO_MAP)/patch.txt
 
@@ -119,6 +123,7 @@ own-checks-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).gds
 # The macro clock test on the changed function, whose early step changes when the calendar's memories are read
 .PHONY: macro-clocks-lp-eco
 macro-clocks-lp-eco:
+	@mkdir -p $(LP_ECO_SRC)/tests && cp -r tests/macro_clocks $(LP_ECO_SRC)/tests/
 	@SIM_ROOT=$(LP_ECO_SRC) MACRO_CLOCKS_OUT=$(LP_ECO_DIR)/macro_clocks tests/macro_clocks/run.sh rtl_lp/files.f
 
 # The change's sign-off, which reads the files above
@@ -140,3 +145,31 @@ pictures-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).odb
 	    --stage "changed layout, the early-release change on the spare cells" > $(LP_ECO_FINAL)/units.log 2>&1 \
 	    || { tail -20 $(LP_ECO_FINAL)/units.log; exit 1; }
 	@grep -E '^units: ' $(LP_ECO_FINAL)/units.log
+
+# Equivalence of the changed netlist with the changed RTL's synthesized netlist, scan held off
+# The new registers keep their spare flops' names, so the proof starts both designs from the reset.
+LP_ECO_EQUIV := $(LP_ECO_DIR)/equiv
+.PHONY: eco-lp-equiv handoff-lp-eco
+eco-lp-equiv: $(LP_ECO_FINAL)/$(DESIGN).odb $(LP_ECO_SYNTH)/$(DESIGN).v tools/lp_eco_equiv.yaml
+	@rm -rf $(LP_ECO_EQUIV) && mkdir -p $(LP_ECO_EQUIV)/in
+	@echo "eco-lp-equiv: both netlists with the scan outputs taken off"
+	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
+	    $(LP_ECO_SYNTH)/$(DESIGN).v > $(LP_ECO_EQUIV)/in/reference.v
+	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
+	    $(LP_ECO_FINAL)/$(DESIGN).v > $(LP_ECO_EQUIV)/in/netlist.v
+	@echo '/* macros from Liberty */' > $(LP_ECO_EQUIV)/in/macros.boxes
+	cp -r $(LP_ECO_SYNTH)/stages $(LP_ECO_EQUIV)/in/stages
+	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SS_LIBS) $(MACRO_LIBS)))'|" -e 's|@TOP@|$(TOP)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/lp_eco_equiv.yaml > $(LP_ECO_EQUIV)/job.yaml
+	@echo "eco-lp-equiv: proving, log in $(LP_ECO_EQUIV)/equiv.log"
+	cd $$(realpath $(LP_ECO_EQUIV)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+
+# Hand-off views of the changed layout, as the early-release revision's are made
+handoff-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).gds
+	@$(MAKE) --no-print-directory LEVEL=lp handoff REVISION=eco HANDOFF_FROM=$(LP_ECO_FINAL) \
+	    HANDOFF_VIEWS=$(LP_ECO_DIR)/handoff/$(DESIGN) HANDOFF_WORK=$(LP_ECO_DIR)/handoff/work ECO_SRC=$(LP_ECO_SRC)
+
+# The changed RTL's bench and coverage on the patched copy of the low-power sources
+.PHONY: ci-lp-eco
+ci-lp-eco: eco-lp-rtl
+	signoff run signoff/twm_lp_eco.toml --only design,bench,coverage --out $(CI_DIR)/lp_eco
