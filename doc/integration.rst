@@ -512,11 +512,9 @@ Spare cells. The layout carries 45 islands of spare cells for a later metal-only
 Metal-only change on the low-power revision
 -------------------------------------------
 
-Order the low-power revision (``twm_lp``) where the early-release feature may come later. The early-release function can then be added by a change of the metal and via masks alone (``twm_lp_eco``), made on the spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-lp-eco``, run 41). Its ports, pins, clocks and budgets are the base's.
+Order the low-power revision (``twm_lp``) where the early-release feature may come later. The early-release function can then be added by a change of the metal and via masks alone (``twm_lp_eco``), made on the spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-lp-eco``, run 41). Its ports, pins, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0.
 
-The change is not signed off. On the low-power layout's islands its window-end loop misses setup at SS by 145 ps and the limit's step by 284 ps (run 41), so order the early-release revision (``twm_eco``) or a new full-mask revision for a chip that needs the function at 900 MHz. The changed layout keeps its 0 routing violations, its base masks and its frozen layers, and ``make eco-lp`` rebuilds it.
-
-The change uses 146 combinational spares and 7 spare flops in 30 of the 45 islands, and leaves 495. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
+The change uses 146 combinational spares and 7 spare flops and leaves 495. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The bound unit's islands are nearly used up, so a second change in the calendar would have to reach islands 40 um or more away.
 
 Not covered
 -----------

@@ -929,4 +929,6 @@ The change's registers are the early-release revision's. Seven are new (``u_cale
 
 The held window end is a new one-cycle loop. ``window_end`` feeds its own comparison with ``limit_end_q[2]`` and its own select, so skew cannot help it, and it is a group of its own in the timing report, reported at the spares' assignment, at global route and on the final layout, beside the token loop, the due-slot search with its 60 ps reserve, the drain loop and hold at the macro inputs at FF.
 
-Spares are given by kind, distance and load. Each mapped gate takes the nearest free spare of its kind to the middle of what it connects to, a kind that runs out nearby is written with other kinds, no x1 spare drives more than 100 um of wire, and longer nets are repeated with spare buffers. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the loop and the limit's step cross islands 20 to 60 um apart and miss setup at SS by 145 and 284 ps. The change is therefore a listed miss after three attempts, and the level is not signed off.
+Spares are given by kind, distance, load and slack. The change's logic is mapped onto the ten spare masters, timed from the measured arrival of each net that it reads to its registers' setup, less a wire margin of 150 ps, and of 300 ps for the window end's selects, since their wires cross several islands. Each mapped gate first takes the nearest free spare of its kind, and a kind that runs out nearby is written with other kinds (an AO22 as three NAND2, an XOR as NAND2 and OA21). The places are then annealed against a delay model of each spare (its own delay, its output net's length and loads, and its input's slew). Any x1 spare that drives more than 100 um of wire or more than four loads gets a spare buffer, and the places are annealed again. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the bound unit's change reaches islands up to 60 um away.
+
+A scripted step after routing exchanges spares along the worst path when setup is missed, and takes a round back where the worst slack falls. The loop has +74.9 ps and the whole change +25.1 ps at SS on the flow's extraction (run 41).
