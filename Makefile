@@ -746,20 +746,26 @@ eco-timing: $(ECO_FINAL_DIR)/$(DESIGN).odb
 	    done; done; \
 	done
 
-# Equivalence of the ECO's final netlist with the changed RTL's synthesized netlist, scan held off
-eco-equiv: $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_SYNTH_DIR)/$(DESIGN).v tools/eco_equiv.yaml
-	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	@echo "eco-equiv: both netlists with the scan outputs taken off"
+# Equivalence of a changed layout's netlist with its RTL's synthesized netlist, scan held off
+# Arguments: the target's name, the synthesis folder, the final folder, the work folder and the job file
+define equiv_changed
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@echo "$(1): both netlists with the scan outputs taken off"
 	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
-	    $(ECO_SYNTH_DIR)/$(DESIGN).v > $(ECO_EQUIV_DIR)/in/reference.v
+	    $(2)/$(DESIGN).v > $(4)/in/reference.v
 	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
-	    $(ECO_FINAL_DIR)/$(DESIGN).v > $(ECO_EQUIV_DIR)/in/netlist.v
-	@echo '/* macros from Liberty */' > $(ECO_EQUIV_DIR)/in/macros.boxes
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	    $(3)/$(DESIGN).v > $(4)/in/netlist.v
+	@echo '/* macros from Liberty */' > $(4)/in/macros.boxes
+	cp -r $(2)/stages $(4)/in/stages
 	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SS_LIBS) $(MACRO_LIBS)))'|" -e 's|@TOP@|$(TOP)|' \
-	    -e 's|@THREADS@|$(THREADS)|' tools/eco_equiv.yaml > $(ECO_EQUIV_DIR)/job.yaml
-	@echo "eco-equiv: proving, log in $(ECO_EQUIV_DIR)/equiv.log"
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+	    -e 's|@THREADS@|$(THREADS)|' $(5) > $(4)/job.yaml
+	@echo "$(1): proving, log in $(4)/equiv.log"
+	cd $$(realpath $(4)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+endef
+
+# The ECO's final netlist against the changed RTL
+eco-equiv: $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_SYNTH_DIR)/$(DESIGN).v tools/eco_equiv.yaml
+	$(call equiv_changed,eco-equiv,$(ECO_SYNTH_DIR),$(ECO_FINAL_DIR),$(ECO_EQUIV_DIR),tools/eco_equiv.yaml)
 
 # Scan shift through every chain of the ECO's final netlist
 eco-check-scan: $(ECO_FINAL_DIR)/$(DESIGN).odb

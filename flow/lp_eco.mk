@@ -151,18 +151,7 @@ pictures-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).odb
 LP_ECO_EQUIV := $(LP_ECO_DIR)/equiv
 .PHONY: eco-lp-equiv handoff-lp-eco
 eco-lp-equiv: $(LP_ECO_FINAL)/$(DESIGN).odb $(LP_ECO_SYNTH)/$(DESIGN).v tools/lp_eco_equiv.yaml
-	@rm -rf $(LP_ECO_EQUIV) && mkdir -p $(LP_ECO_EQUIV)/in
-	@echo "eco-lp-equiv: both netlists with the scan outputs taken off"
-	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
-	    $(LP_ECO_SYNTH)/$(DESIGN).v > $(LP_ECO_EQUIV)/in/reference.v
-	sed -e '/^module $(TOP)/,/;/s/ *scan_out,//' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/  wire \1 scan_out;/' \
-	    $(LP_ECO_FINAL)/$(DESIGN).v > $(LP_ECO_EQUIV)/in/netlist.v
-	@echo '/* macros from Liberty */' > $(LP_ECO_EQUIV)/in/macros.boxes
-	cp -r $(LP_ECO_SYNTH)/stages $(LP_ECO_EQUIV)/in/stages
-	sed -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(SS_LIBS) $(MACRO_LIBS)))'|" -e 's|@TOP@|$(TOP)|' \
-	    -e 's|@THREADS@|$(THREADS)|' tools/lp_eco_equiv.yaml > $(LP_ECO_EQUIV)/job.yaml
-	@echo "eco-lp-equiv: proving, log in $(LP_ECO_EQUIV)/equiv.log"
-	cd $$(realpath $(LP_ECO_EQUIV)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+	$(call equiv_changed,eco-lp-equiv,$(LP_ECO_SYNTH),$(LP_ECO_FINAL),$(LP_ECO_EQUIV),tools/lp_eco_equiv.yaml)
 
 # Hand-off views of the changed layout, as the early-release revision's are made
 handoff-lp-eco: $(LP_ECO_FINAL)/$(DESIGN).gds

@@ -135,3 +135,15 @@ def write(source, target, removed=(), added=None, dropped_cells=(), dropped_nets
                 if plus or ";" in head:
                     connections = False
             out.write(line)
+
+
+def first_used_gate(case):
+    """Load the case's layouts and give the first combinational spare that the change used to drive a load."""
+    args = arguments(case)
+    macros, pins, layout = load(args)
+    start = load_start(args)
+    driving_spares = driving(layout, pins, used_spares(layout, start, pins))
+    if not driving_spares:
+        sys.exit("%s: no used combinational spare drives a load in %s" % (case, args.def_file))
+    spare, inputs, outputs = first_gate(layout, pins, driving_spares)
+    return args, layout, start, spare, inputs, outputs

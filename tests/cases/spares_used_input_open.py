@@ -5,16 +5,8 @@ import sys
 
 import spares_edit
 
-args = spares_edit.arguments("spares_used_input_open")
-macros, pins, layout = spares_edit.load(args)
-start = spares_edit.load_start(args)
-
 # Take the first combinational spare that the change used to drive a load
-used = spares_edit.used_spares(layout, start, pins)
-driving = spares_edit.driving(layout, pins, used)
-if not driving:
-    sys.exit("spares_used_input_open: no used combinational spare drives a load in %s" % args.def_file)
-spare, inputs, _ = spares_edit.first_gate(layout, pins, driving)
+args, layout, _, spare, inputs, _ = spares_edit.first_used_gate("spares_used_input_open")
 
 # Take its first input off its net, preferring one that the change moved off the tie
 connected = [pin for pin in inputs if (spare, pin) in layout["net_of"]]

@@ -6,16 +6,8 @@ import sys
 
 import spares_edit
 
-args = spares_edit.arguments("spares_used_output_unloaded")
-macros, pins, layout = spares_edit.load(args)
-start = spares_edit.load_start(args)
-
 # Take the first combinational spare that the change used to drive a load
-used = spares_edit.used_spares(layout, start, pins)
-driving = spares_edit.driving(layout, pins, used)
-if not driving:
-    sys.exit("spares_used_output_unloaded: no used combinational spare drives a load in %s" % args.def_file)
-spare, _, outputs = spares_edit.first_gate(layout, pins, driving)
+args, layout, start, spare, _, outputs = spares_edit.first_used_gate("spares_used_output_unloaded")
 pin = outputs[0]
 net = layout["net_of"][(spare, pin)]
 
