@@ -488,9 +488,36 @@ def quoted(field):
     return '"%s"' % field.replace('"', '""') if any(mark in field for mark in ',"') else field
 
 
+def renamed_flops(start, changed):
+    """Give the changed layout's new name of each start spare flop that stands there under another name, and
+    rename it back in the changed layout."""
+    lost = {name: component for name, component in start["components"].items() if name not in changed["components"]}
+    new = {}
+    for name, component in changed["components"].items():
+        if name not in start["components"]:
+            new.setdefault(component, []).append(name)
+    renamed = {}
+    for name, component in lost.items():
+        match = SPARE.match(name)
+        if match and match.group(2) == "flop" and len(new.get(component, [])) == 1:
+            renamed[new[component][0]] = name
+    for new_name, name in renamed.items():
+        changed["components"][name] = changed["components"].pop(new_name)
+        for net, connections in changed["nets"].items():
+            changed["nets"][net] = [(name if instance == new_name else instance, pin) for instance, pin in connections]
+    if renamed:
+        changed["net_of"] = {connection: net for net, connections in changed["nets"].items() for connection in connections}
+    return renamed
+
+
 def check_changed(args, macros, pins):
     start = open_layout(args.start, macros, pins)
     changed = open_layout(args.def_file, macros, pins)
+
+    # A used spare flop may take its register's name: pair it by master and place
+    renamed = renamed_flops(start, changed)
+    for new_name, name in sorted(renamed.items()):
+        print("spares: %s is named %s in %s" % (name, new_name, args.def_file))
 
     # Hold every cell to its master and place in the start layout
     names = sorted(set(start["components"]) | set(changed["components"]))

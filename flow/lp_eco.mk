@@ -50,7 +50,7 @@ $(LP_ECO_SYNTH)/$(DESIGN).v: $(LP_ECO_SYNTH)/inputs.sha256
 eco-lp-synth: $(LP_ECO_SYNTH)/$(DESIGN).v
 
 # The change's logic on the layout's nets, mapped onto spare masters and given spare cells
-LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef flow/lp_eco_patch.py \
+LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef $(LP_ECO_SYNTH)/$(DESIGN).v flow/lp_eco_patch.py \
 	flow/lp_eco_arrivals.tcl flow/corner.tcl checks/spares.py tools/lp_eco_map.tcl constraints/func.sdc
 $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
 	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_LOOP_MARGIN) $(LP_ECO_ROUNDS))
@@ -59,6 +59,7 @@ $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@rm -f $@
 	@mkdir -p $(LP_ECO_MAP)
 	@python3 flow/lp_eco_patch.py prepare --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) --out $(LP_ECO_MAP) \
+	    --synth $(LP_ECO_SYNTH)/$(DESIGN).v \
 	    > $(LP_ECO_MAP)/prepare.log || { cat $(LP_ECO_MAP)/prepare.log; exit 1; }
 	@cat $(LP_ECO_MAP)/prepare.log
 	FLOW_LEVEL=lp_eco FLOW_INPUT=$(LP_START)/$(DESIGN).odb FLOW_SPEF=$(LP_START)/$(DESIGN).spef FLOW_SDC=constraints/func.sdc \

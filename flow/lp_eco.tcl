@@ -104,8 +104,23 @@ if {[file exists $reports/lp_eco_drc.rpt]} {
 }
 puts "lp-eco: $rerouted nets routed again, $violations routing violations, $antennas antenna violations"
 
+# Give each used spare flop its register's name, as the changed RTL's netlist has it
+set renamed {}
+foreach line $lines {
+    set words [split $line]
+    if {[lindex $words 0] ne "name"} continue
+    lassign $words - spare register
+    set inst [cell $spare]
+    $inst rename [string map {[ \\[ ] \\]} $register]
+    dict set renamed [$inst getName] $spare
+}
+puts "lp-eco: [dict size $renamed] spare flops named after their registers"
+
 # Every cell keeps its master and place
-set places [cell_places]
+set places {}
+dict for {name place} [cell_places] {
+    dict set places [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}] $place
+}
 set changed 0
 dict for {name place} $start_places {
     if {![dict exists $places $name] || [dict get $places $name] ne $place} { incr changed }

@@ -296,6 +296,19 @@ class Ports:
         return port
 
 
+def register_names(path, flops):
+    """Give each spare flop that a new register takes the register's instance name in the changed RTL's netlist."""
+    with open(path) as netlist:
+        text = netlist.read()
+    names = {}
+    for register, spare in flops.items():
+        found = sorted(set(re.findall(r"\\?(%s\$_[A-Z0-9_]+_)\s" % re.escape(register), text)))
+        if len(found) != 1:
+            fail("%s is named %d times in %s" % (register, len(found), path))
+        names[spare] = found[0]
+    return names
+
+
 def prepare(args, liberty):
     layout = Layout(args.def_file, liberty)
     ports = Ports()
@@ -402,6 +415,7 @@ def prepare(args, liberty):
         "inputs": [{"port": port, "net": net, "source": source} for port, net, source in ports.inputs],
         "outputs": [{"port": port, "pin": target} for port, target in ports.outputs],
         "flops": flops,
+        "names": register_names(args.synth, flops),
         "units": {unit: list(place) for unit, place in unit_places.items()},
     }
     with open(os.path.join(args.out, "bindings.json"), "w") as out:
@@ -975,6 +989,10 @@ def assign(args, liberty):
             "%s=%s" % (pin, names[pins[pin]]) for pin in INPUT_PINS[kind] + [OUTPUT_PIN])))
     for port, (instance, pin) in sorted(patch.targets.items()):
         lines.append("connect %s %s %s" % (instance, pin, names[patch.target_net[port]]))
+
+    # The spare flops take their registers' names, so that equivalence pairs them by name
+    for spare, register in sorted(bindings["names"].items()):
+        lines.append("name %s %s" % (spare, register))
     with open(os.path.join(args.out, "patch.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -998,6 +1016,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder for the logic, bindings and patch")
     parser.add_argument("--mapped", help="the change's logic mapped onto spare kinds")
+    parser.add_argument("--synth", help="the changed RTL's synthesized netlist, for the new registers' names")
     parser.add_argument("--arrivals", help="the arrival step's log, to refine the assignment by estimated slack")
     parser.add_argument("--margin", type=float, default=0.0, help="wire margin that the arrival step took off")
     parser.add_argument("--loop-margin", type=float, default=0.0, help="wire margin taken off the window end's selects")

@@ -149,7 +149,24 @@ while frontier:
 # Sort the placed cells for drawing
 macros = [name for name in instances if instances[name][0] in blocks]
 buffers = [name for name in instances if BUFFERS.match(name)]
-spares = [name for name in instances if name.startswith("spare_")]
+
+# A change's used spares, the flops among them under their registers' names
+used = set()
+renamed = set()
+if args.used:
+    plain = {name.replace("\\", ""): name for name in instances}
+    with open(args.used) as patch:
+        for line in patch:
+            words = line.split()
+            if words[:1] == ["use"]:
+                used.add(words[1])
+            elif words[:1] == ["name"] and words[2] in plain:
+                used.add(plain[words[2]])
+                renamed.add(plain[words[2]])
+    spares_found = {name for name in instances if name.startswith("spare_")} | renamed
+    if not used or not used <= spares_found:
+        sys.exit("units: FAIL, %s names no spare cell of this layout" % args.used)
+spares = [name for name in instances if name.startswith("spare_") or name in renamed]
 logic = [name for name in instances
          if not SKIPPED.match(name) and not BUFFERS.match(name) and name not in macros and name not in spares]
 missing = [name for name in logic if name not in unit]
@@ -158,16 +175,6 @@ print(f"units: {len(logic)} logic cells, {len(by_prefix.intersection(logic))} by
       f"{len(by_loads.intersection(logic))} by their loads, {len(by_drivers.intersection(logic))} by their drivers, "
       f"{len(missing)} without a unit")
 print(f"units: {len(buffers)} clock-tree, port and repair buffers in the neutral colour, {len(macros)} macros")
-used = set()
-if args.used:
-    with open(args.used) as patch:
-        used = {line.split()[1] for line in patch if line.split()[:1] == ["use"]}
-    for line in open(args.used):
-        words = line.split()
-        if words[:1] == ["connect"] and words[1].startswith("spare_"):
-            used.add(words[1])
-    if not used or not used <= set(spares):
-        sys.exit("units: FAIL, %s names no spare cell of this layout" % args.used)
 if spares:
     print(f"units: {len(spares)} spare cells and their tie cells in their own colour, {len(used)} of them used")
 

@@ -40,11 +40,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # The change uses spare cells where they stand and moves no cell, so the base
 # layers, the clock tree and the pins stay as they are. M8 and M9 carry only
 # the supply grid. Supply shapes on M1 to M7 are compared by make own-checks-lp-eco.
+# make eco-lp prints which spare flop each new register takes ("takes spare flop").
 [frozen]
 start = "build/lp/final/twm.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change: the base layers of the low-power revision are made, so only signal wires and vias up to M7 may change"
+except = [
+    "spare_i00_flop_1", "spare_i22_flop_1", "spare_i26_flop_0", "spare_i26_flop_1",
+    "spare_i29_flop_0", "spare_i29_flop_1", "spare_i35_flop_1",
+    "u_calendar.early*",
+    "u_regs.early_en_q*",
+    "u_release.idle_count_q*",
+]
+reason = "a metal-only change: the base layers of the low-power revision are made, so only signal wires and vias up to M7 may change; the seven spare flops that the new registers use stay on their clock leaves but take the registers' names, so the clock tree's sink list names them anew"
 
 # Resets: each port enters a two-flop synchronizer in each domain that it clears
 [[crossing]]
