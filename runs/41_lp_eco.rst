@@ -296,6 +296,8 @@ Timing by group (``make LEVEL=lp timing-groups FLOW_LEVEL=lp_eco``), setup at SS
 
 The release's ``head_valid_q`` now also feeds the idle count, so its path to the port ``rel_valid`` has 12.2 ps in a session with the slow corner alone, and the port budget still holds. Sign-off's checks on this layout with ``--only`` (``build/signoff/lp_eco_try2``): frozen (10 items), placement, routing, parasitics, corners, slack (36 items, setup +51.6 ps and hold +10.5 ps over the whole block), electrical (13 items), equiv, rtl (114 of 28,997 points rest on random runs), clocks, sdc, constrained and exceptions pass, and antenna has nothing to judge.
 
+The equivalence tool proves the changed netlist equal to the changed RTL's synthesized netlist (``make eco-lp-equiv``, EQUIVALENT, exit 0), from the reset (``tools/lp_eco_equiv.yaml``). With the spare flops under their own names it found no relation between the registers (INCONCLUSIVE, exit 2, in 517 s), so the stage gives each used spare flop its register's name from that netlist (``u_calendar.early$_DFF_P_`` for ``spare_i35_flop_1``, and so on), and the configuration's ``[frozen]`` list names the seven, whose clock leaves and places stay the same.
+
 The project's own checks (``make own-checks-lp-eco``) pass: scan flush through all nine chains with the used spare flops, Vt share 6.5% SLVT, outline, pins, the supply wiring identical to the low-power layout's on every layer, the spare check for a changed layout (153 of 648 used, 495 left) with its three bad cases, the clock report at every corner in both modes, the four-state check, the timing report by group, and the macro clock test on the changed sources (every edge with an access and every access with an edge on 21 pins). The hand-off (``make handoff-lp-eco``) wrote its 29 views in 34 s.
 
 Masks that change (``make masks-lp-eco``): M1 to M7 and V1 to V6. The 15 base masks and V7, M8, V8, M9 and V9 are identical. The comparison fails on the base revision's layout as a bad case.
