@@ -60,7 +60,7 @@ set patch [open $::env(FLOW_PATCH)]
 set lines [split [string trim [read $patch]] "\n"]
 close $patch
 
-# Wire each used spare, and free it for the router and repair
+# Wire each used spare and clear its don't-touch flag
 set used 0
 foreach line $lines {
     set words [split $line]
