@@ -516,6 +516,8 @@ Order the low-power revision (``twm_lp``) where the early-release feature may co
 
 The change uses 146 combinational spares and 7 spare flops and leaves 495. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The bound unit's islands are nearly used up, so a second change in the calendar would have to reach islands 40 um or more away.
 
+.. include:: lp_eco_spares.rst
+
 Not covered
 -----------
 
