@@ -40,3 +40,9 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 38,024d6f0,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.4 low-power revision with --record in the clone and build of runs 34 to 37, build/lp empty: SIGNOFF PASS twm_lp (28 passed); 16 figures recorded (commit a930ac5); own checks pass; DEF 76e7df9b as in run 33"
 39,a930ac5,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.4 low-power revision with --release in the same clone and build: SIGNOFF PASS twm_lp (29 passed, record and power goal included, 55.72 mW); own checks pass; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 38"
 40,b1cccbd,2026-12-25,trace,,,,,,,,"low-power layout's 1,463 extra hold buffers traced: mostly the placement draw (seeds 1 to 3: base 3,709 to 4,159, low power 3,965 to 5,172; no spares 5,159), +539 on scan hops across leaves and +773 on the pass-through's input registers; re-stitching by leaf after the tree left 3,772 in a trial"
+41,cdafb47,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"metal-only early-release change on the low-power layout, four attempts: setup at SS -467.7, -283.6 and -555.5 ps, then +25.1 ps on the flow's extraction with the spares annealed by estimated slack; 153 of 648 spares used, 0 cells changed; sign-off's frozen, equiv, rtl, slack and electrical checks pass with --only"
+42,6ba5423,2026-12-25,signoff,0.0312,0.000,0.0106,0,0,6336.5,40901,"release 1.5 speed grade from a fresh clone with an empty build, the new bench and --release: SIGNOFF PASS twm_1g (29 passed), mutant 22 caught (29 of 30); own checks pass; DEF identical to runs 28 and 34"
+43,6ba5423,2026-12-25,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,"release 1.5 compact derivative in the same clone and build with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF identical to runs 22, 29 and 35"
+44,6ba5423,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.5 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 30 and 36"
+45,6ba5423,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.5 early-release ECO on run 44's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks pass; both patches applied without offset; DEF identical to runs 31 and 37"
+46,6ba5423,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.5 low-power revision in the same clone and build with --release: SIGNOFF PASS twm_lp (29 passed, record and power goal included, 55.72 mW); own checks pass; DEF identical to runs 33, 38 and 39"
