@@ -78,9 +78,10 @@ for path in (args.start, args.changed):
     layouts.append(layout)
 
 # Compare cell by cell, so that a placed cell counts once, not by its shapes
+# Instance names ride on the placements as properties, and a renamed cell changes no mask.
 diff = Counter()
 diff.layouts = layouts
-diff.compare(layouts[0], layouts[1], db.LayoutDiff.Verbose | db.LayoutDiff.SmartCellMapping)
+diff.compare(layouts[0], layouts[1], db.LayoutDiff.Verbose | db.LayoutDiff.SmartCellMapping | db.LayoutDiff.NoProperties)
 
 rows = []
 failures = 0
