@@ -79,3 +79,19 @@ twm_lp,setup_slack_ns,0.051713
 twm_lp,synth_cells,30983
 twm_lp,timed_endpoints,39088
 twm_lp,wire_length_um,321462
+twm_lp_eco,bench_admit_per_cycle,0.9801
+twm_lp_eco,bench_cycles,44120
+twm_lp_eco,bench_release_per_cycle,0.9904
+twm_lp_eco,cell_area_um2,6495.4
+twm_lp_eco,core_area_um2,16853.9
+twm_lp_eco,die_area_um2,17454.6
+twm_lp_eco,excepted_endpoints,320
+twm_lp_eco,exceptions,11
+twm_lp_eco,hold_slack_ns,0.010465
+twm_lp_eco,max_delays_ns,1
+twm_lp_eco,period_ns,1.111
+twm_lp_eco,power_mw,55.7256
+twm_lp_eco,setup_slack_ns,0.051641
+twm_lp_eco,synth_cells,31361
+twm_lp_eco,timed_endpoints,39102
+twm_lp_eco,wire_length_um,327190
