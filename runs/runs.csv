@@ -46,3 +46,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 44,6ba5423,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.5 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF identical to runs 30 and 36"
 45,6ba5423,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.5 early-release ECO on run 44's base with --release: SIGNOFF PASS twm_eco (30 passed); own checks pass; both patches applied without offset; DEF identical to runs 31 and 37"
 46,6ba5423,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.5 low-power revision in the same clone and build with --release: SIGNOFF PASS twm_lp (29 passed, record and power goal included, 55.72 mW); own checks pass; DEF identical to runs 33, 38 and 39"
+47,beecbe0,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --record in the clone and build of runs 42 to 46, build/lp_eco empty: SIGNOFF PASS twm_lp_eco (29 passed); 16 figures recorded (commit 03938dc); own checks pass but the mask comparison, mended in fb51c30; DEF 85da6312 as in the working checkout"
+48,03938dc,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --release in the same clone and build: SIGNOFF PASS twm_lp_eco (30 passed, record, frozen and goals included, 55.73 mW); own checks pass, masks M1 to M7 and V1 to V6; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 47"
