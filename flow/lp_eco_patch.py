@@ -7,6 +7,7 @@ import gzip
 import json
 import math
 import os
+import random
 import re
 import sys
 
@@ -431,7 +432,8 @@ def prepare(args, liberty):
 
 # The change's next-state functions, as the changed RTL gives them, on the
 # nets that the layout already has: the window end's and the read data's old
-# next state (_d), the registers' values and the core reset near each unit
+# next state (_d), the registers' values and the core reset near each unit.
+# limit_d is limit_end_q[1], the limit's old next state out of reset.
 LOGIC = """
     // Early step while the release link is idle
     assign early_next = ~bound_rst & early_en & idle[4];
@@ -835,7 +837,6 @@ def read_times(path, margin, loop_margin):
 
 def refine(patch, timing, rounds, seed=1, temperature=50.0):
     """Move cells between free spares of their kind while the worst estimated slack improves."""
-    import random
     generator = random.Random(seed)
 
     def places():
@@ -964,6 +965,7 @@ def assign(args, liberty):
     for name in loop:
         patch.unit.setdefault(name, "bound")
     patch.assign(order, {"bound": 30.0, "regs": 40.0, "release": 40.0, "shared": 60.0})
+
     # Refine the places by estimated slack, then repeat the nets still too long, and refine again
     if args.arrivals:
         arrivals, required = read_times(args.arrivals, args.margin, args.loop_margin)
