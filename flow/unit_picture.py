@@ -160,7 +160,9 @@ if args.used:
             words = line.split()
             if words[:1] == ["use"]:
                 used.add(words[1])
-            elif words[:1] == ["name"] and words[2] in plain:
+            elif words[:1] == ["name"]:
+                if words[2] not in plain:
+                    sys.exit("units: FAIL, %s names %s, which this layout lacks" % (args.used, words[2]))
                 used.add(plain[words[2]])
                 renamed.add(plain[words[2]])
     spares_found = {name for name in instances if name.startswith("spare_")} | renamed
