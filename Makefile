@@ -680,8 +680,8 @@ eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 # Both RTL revisions are compared bit by bit, with registers, ports and macro
 # pins as leaves, because the two netlists differ also where synthesis used
 # the reachable states of each revision.
-ECO_DIFF_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v flow/eco_patch.py
-$(ECO_DIFF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(BASE_FINAL) flow/eco_patch.py FORCE
+ECO_DIFF_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v flow/eco_patch.py flow/liberty_pins.py
+$(ECO_DIFF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(BASE_FINAL) flow/eco_patch.py flow/liberty_pins.py FORCE
 	$(call content_stamp,$(ECO_DIFF_INPUTS) $(RTL_FILES) $(ECO_SRC)/rtl/*.v,$(SS_LIBS) $(MACRO_LIBS))
 
 $(ECO_DIFF_DIR)/patch.txt: $(ECO_DIFF_DIR)/inputs.sha256
@@ -707,7 +707,7 @@ eco-diff: $(ECO_DIFF_DIR)/patch.txt
 
 # The patch on the base's final database: cones, placement, clock leaves,
 # scan chains, incremental routing and fill
-ECO_INPUTS := $(ECO_DIFF_DIR)/patch.txt $(BASE_FINAL) $(FLOW_COMMON) flow/eco.tcl flow/report.tcl $(SDC_FILES)
+ECO_INPUTS := $(ECO_DIFF_DIR)/patch.txt $(BASE_FINAL) $(FLOW_COMMON) flow/eco.tcl flow/incremental_route.tcl flow/report.tcl $(SDC_FILES)
 $(ECO_FINAL_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(SS_LIBS) $(FF_LIBS))
 

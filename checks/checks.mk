@@ -189,7 +189,8 @@ check-spares-fails: $(CHECK_DEF)
 # The islands after a metal-only change, against the layout that it started from
 SPARES_START         ?= build/lp/final/$(DESIGN).def
 SPARES_CHANGED_TABLE ?= $(CHECKS_OUT)/spares_changed.rst
-SPARES_CHANGED_CASES := spares_unused_input_moved spares_used_output_unloaded spares_used_input_open
+SPARES_CHANGED_CASES := spares_unused_input_moved spares_used_output_unloaded spares_used_input_open \
+	spares_register_renamed spares_renamed_flop_moved
 
 .PHONY: check-spares-changed check-spares-changed-fails
 
@@ -197,8 +198,9 @@ check-spares-changed: $(CHECK_DEF) $(SPARES_START)
 	@mkdir -p $(dir $(SPARES_CHANGED_TABLE))
 	@python3 checks/spares.py $(CHECK_DEF) --start $(SPARES_START) --lef $(CHECK_LEFS) --table $(SPARES_CHANGED_TABLE)
 
-# Each case edits the changed layout in CHECK_DEF, and every failure that the
-# check reports on its copy must be the one that the case names
+# Each case edits the changed layout in CHECK_DEF and names one or more failures.
+# Every failure that the check reports on its copy must carry one of the case's
+# texts, and every text must be reported.
 check-spares-changed-fails: $(CHECK_DEF) $(SPARES_START)
 	@mkdir -p $(CHECKS_OUT)/cases
 	@for case in $(SPARES_CHANGED_CASES); do \
@@ -206,13 +208,17 @@ check-spares-changed-fails: $(CHECK_DEF) $(SPARES_START)
 	    echo "check-spares-changed-fails: $$case"; \
 	    python3 tests/cases/$$case.py $(CHECK_DEF) $$copy.def --start $(SPARES_START) --lef $(CHECK_LEFS) > $$copy.edit.log 2>&1 \
 	        || { cat $$copy.edit.log; echo "check-spares-changed-fails: FAIL, $$case could not be made"; exit 1; }; \
-	    expect=$$(sed -n 's/^expect: //p' $$copy.edit.log); \
-	    if [ -z "$$expect" ]; then echo "check-spares-changed-fails: FAIL, $$case names no failure"; exit 1; fi; \
+	    sed -n 's/^expect: //p' $$copy.edit.log > $$copy.expect; \
+	    if [ ! -s $$copy.expect ]; then echo "check-spares-changed-fails: FAIL, $$case names no failure"; exit 1; fi; \
 	    if $(RECURSE) check-spares-changed CHECK_DEF=$$copy.def SPARES_CHANGED_TABLE=$$copy.rst > $$copy.log 2>&1; then \
 	        echo "check-spares-changed-fails: FAIL, $$case passed"; exit 1; fi; \
 	    grep -F "SPARES FAIL" $$copy.log | grep -v -F "SPARES FAIL: by check" > $$copy.failures; \
-	    if ! grep -q -F -- "$$expect" $$copy.failures || grep -q -v -F -- "$$expect" $$copy.failures; then \
-	        cat $$copy.failures; echo "check-spares-changed-fails: FAIL, $$case did not fail on exactly: $$expect"; exit 1; fi; \
+	    if [ ! -s $$copy.failures ] || grep -q -v -F -f $$copy.expect $$copy.failures; then \
+	        cat $$copy.failures; echo "check-spares-changed-fails: FAIL, $$case reported a failure that it does not name"; exit 1; fi; \
+	    while IFS= read -r text; do \
+	        grep -q -F -- "$$text" $$copy.failures \
+	            || { cat $$copy.failures; echo "check-spares-changed-fails: FAIL, $$case did not fail on: $$text"; exit 1; }; \
+	    done < $$copy.expect; \
 	    cat $$copy.failures; \
 	done; \
 	echo "check-spares-changed-fails: pass, $(words $(SPARES_CHANGED_CASES)) bad cases failed"

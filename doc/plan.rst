@@ -931,4 +931,4 @@ The held window end is a new one-cycle loop. ``window_end`` feeds its own compar
 
 Spares are given by kind, distance, load and slack. The change's logic is mapped onto the ten spare masters, timed from the measured arrival of each net that it reads to its registers' setup, less a wire margin of 150 ps, and of 300 ps for the window end's selects, since their wires cross several islands. Each mapped gate first takes the nearest free spare of its kind, and a kind that runs out nearby is written with other kinds (an AO22 as three NAND2, an XOR as NAND2 and OA21). The places are then annealed against a delay model of each spare (its own delay, its output net's length and loads, and its input's slew). Any x1 spare that drives more than 100 um of wire or more than four loads gets a spare buffer, and the places are annealed again. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the bound unit's change reaches islands up to 60 um away.
 
-A scripted step after routing exchanges spares along the worst path when setup is missed, and takes a round back where the worst slack falls. The loop has +74.9 ps and the whole change +25.1 ps at SS on the flow's extraction (run 41).
+An exchange of spares along the worst path after routing was tried and removed, because it never raised the worst slack (run 41). The loop has +74.9 ps and the whole change +25.1 ps at SS on the flow's extraction (run 41).

@@ -82,9 +82,8 @@ proc patch_net {ref} {
 }
 
 # Start the incremental route before any edit
-foreach {layer share} $flow(route_adjustments) { set_global_routing_layer_adjustment $layer $share }
-global_route -start_incremental
-set old_shapes [net_shapes]
+source flow/incremental_route.tcl
+set old_shapes [start_incremental_route]
 
 # Read the patch
 set patch [open $::env(FLOW_PATCH)]

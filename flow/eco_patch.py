@@ -3,10 +3,11 @@
 
 import argparse
 import collections
-import gzip
 import json
 import re
 import sys
+
+from liberty_pins import read_pins
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--base-rtl", required=True, help="bit-level JSON of the base RTL")
@@ -34,24 +35,10 @@ def fail(message):
 
 def read_directions(paths):
     directions = collections.defaultdict(dict)
-    group = re.compile(r"^\s*(cell|pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
-    direction = re.compile(r"^\s*direction\s*:\s*(\w+)")
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell = None
-        pin = None
-        with opener(path, "rt") as liberty:
-            for line in liberty:
-                match = group.match(line)
-                if match:
-                    if match.group(1) == "cell":
-                        cell = match.group(2)
-                    else:
-                        pin = match.group(2)
-                    continue
-                match = direction.match(line)
-                if match and cell and pin:
-                    directions[cell][pin] = match.group(1)
+    for cell, pins in read_pins(paths).items():
+        for pin, attributes in pins.items():
+            if "direction" in attributes:
+                directions[cell][pin] = attributes["direction"]
     return directions
 
 

@@ -50,7 +50,7 @@ $(LP_ECO_SYNTH)/$(DESIGN).v: $(LP_ECO_SYNTH)/inputs.sha256
 eco-lp-synth: $(LP_ECO_SYNTH)/$(DESIGN).v
 
 # The change's logic on the layout's nets, mapped onto spare masters and given spare cells
-LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef $(LP_ECO_SYNTH)/$(DESIGN).v flow/lp_eco_patch.py \
+LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef $(LP_ECO_SYNTH)/$(DESIGN).v flow/lp_eco_patch.py flow/liberty_pins.py \
 	flow/lp_eco_arrivals.tcl flow/corner.tcl checks/spares.py tools/lp_eco_map.tcl constraints/func.sdc
 $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
 	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_LOOP_MARGIN) $(LP_ECO_ROUNDS))
@@ -77,7 +77,7 @@ $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 eco-lp-map: $(LP_ECO_MAP)/patch.txt
 
 # The patch on the low-power revision's final database, routed incrementally
-LP_ECO_INPUTS := $(LP_ECO_MAP)/patch.txt $(LP_START)/$(DESIGN).odb $(LP_ECO_COMMON) flow/lp_eco.tcl flow/report.tcl $(SDC_FILES)
+LP_ECO_INPUTS := $(LP_ECO_MAP)/patch.txt $(LP_START)/$(DESIGN).odb $(LP_ECO_COMMON) flow/lp_eco.tcl flow/incremental_route.tcl flow/report.tcl $(SDC_FILES)
 $(LP_ECO_FINAL)/inputs.sha256: $(LP_ECO_INPUTS) FORCE
 	$(call content_stamp,$(LP_ECO_INPUTS),$(SS_LIBS) $(FF_LIBS) $(THREADS))
 

@@ -51,9 +51,8 @@ proc move_pin {inst pin net} {
 }
 
 # Start the incremental route before any edit
-foreach {layer share} $flow(route_adjustments) { set_global_routing_layer_adjustment $layer $share }
-global_route -start_incremental
-set old_shapes [net_shapes]
+source flow/incremental_route.tcl
+set old_shapes [start_incremental_route]
 
 # Read the patch
 set patch [open $::env(FLOW_PATCH)]
@@ -129,141 +128,7 @@ incr changed [expr {[dict size $places] - [dict size $start_places]}]
 puts "lp-eco: [dict size $places] cells, $changed added, removed, moved or resized"
 if {$changed} { error "lp-eco: the change moved, resized, added or removed cells" }
 
-# Time the change on extracted wires
+# Save the stage and time it on extracted wires
 extract_wires
-
-# Give the half-perimeter of a net's pins, one instance taken as standing at a place
-proc net_span {net moved place} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lassign [expr {$inst eq $moved ? $place : [$inst getLocation]}] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {[llength $xs] < 2} { return 0 }
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-# Give the summed span of an instance's signal nets, with the instance at a place
-proc cell_span {inst place} {
-    set span 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie [$net getName]]} continue
-        set span [expr {$span + [net_span $net $inst $place]}]
-    }
-    return $span
-}
-
-# Exchange the signal connections of two spares of one master
-proc swap_spares {first second} {
-    set pins {}
-    foreach inst [list $first $second] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            dict set pins $inst [[$iterm getMTerm] getName] $net
-        }
-    }
-    foreach {from to} [list $first $second $second $first] {
-        if {![dict exists $pins $from]} continue
-        dict for {pin net} [dict get $pins $from] {
-            move_pin $to $pin $net
-        }
-    }
-    foreach inst [list $first $second] {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && (![dict exists $pins $inst] || ![dict exists [dict get $pins $inst] [[$iterm getMTerm] getName]])} {
-                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-            }
-        }
-    }
-}
-
-# Give the setup slack through a spare's output, or a large value for an unused spare
-proc partner_slack {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-        return [expr {$slack > 1e20 ? 1e6 : $slack}]
-    }
-    return 1e6
-}
-
-# Route again the nets that a round of exchanges changed
-proc route_again {old_shapes reports} {
-    set count [unroute_changed $old_shapes]
-    global_route -end_incremental
-    detailed_route -output_drc $reports/lp_eco_drc.rpt -verbose 1
-    extract_wires
-    return $count
-}
-
-# Fix the last setup misses by exchanging spares along the worst path
-# Each spare on the path trades places with the spare of its master that most
-# shortens the nets of both, among the unused ones and those with ample slack,
-# the changed nets are routed again, and a round that leaves the worst slack
-# lower is taken back.
-set spare_masters {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *tielo [$inst getName]]} {
-        dict lappend spare_masters [[$inst getMaster] getName] $inst
-    }
-}
-for {set round 1} {$round <= $flow(eco_fix_rounds)} {incr round} {
-    set before [worst_slack -max]
-    if {$before >= 0} break
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
-    set on_path {}
-    foreach point [get_property $path points] {
-        set inst [[get_property $point pin] instance]
-        set name [get_full_name $inst]
-        if {[string match spare_* $name] && $name ni $on_path} { lappend on_path $name }
-    }
-    foreach {layer share} $flow(route_adjustments) { set_global_routing_layer_adjustment $layer $share }
-    global_route -start_incremental
-    set old_shapes [net_shapes]
-    set taken {}
-    set swaps {}
-    foreach name $on_path {
-        set inst [$block findInst $name]
-        set here [$inst getLocation]
-        set best ""
-        set best_gain $flow(eco_fix_gain)
-        foreach other [dict get $spare_masters [[$inst getMaster] getName]] {
-            if {$other eq $inst || [$other getName] in $on_path || [dict exists $taken $other]} continue
-            if {[partner_slack $other] < $flow(eco_fix_partner_slack)} continue
-            set there [$other getLocation]
-            set gain [expr {[cell_span $inst $here] + [cell_span $other $there] - [cell_span $inst $there] - [cell_span $other $here]}]
-            if {$gain > $best_gain} {
-                set best $other
-                set best_gain $gain
-            }
-        }
-        if {$best eq ""} continue
-        dict set taken $best 1
-        $best setDoNotTouch 0
-        swap_spares $inst $best
-        lappend swaps $inst $best
-        puts [format "lp-eco: round %d, %s exchanged with %s, %.1f um shorter" $round $name [$best getName] \
-            [expr {$best_gain / double([$block getDbUnitsPerMicron])}]]
-    }
-    if {![llength $swaps]} break
-    route_again $old_shapes $reports
-    set after [worst_slack -max]
-    puts [format "lp-eco: round %d, worst setup %.1f ps before, %.1f ps after" $round $before $after]
-    if {$after < $before} {
-        global_route -start_incremental
-        set old_shapes [net_shapes]
-        foreach {inst other} $swaps { swap_spares $inst $other }
-        route_again $old_shapes $reports
-        puts [format "lp-eco: round %d taken back, worst setup %.1f ps" $round [worst_slack -max]]
-        break
-    }
-}
-
-# Save the stage and time it
 save_stage
 source flow/report.tcl

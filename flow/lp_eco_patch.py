@@ -3,7 +3,6 @@
 
 import argparse
 import collections
-import gzip
 import json
 import math
 import os
@@ -13,6 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
 from spares import read_layout  # noqa: E402
+from liberty_pins import read_pins  # noqa: E402
 
 SPARE = re.compile(r"spare_(i\d\d)_([a-z][a-z0-9]*)_(\d+)$")
 SPARE_MASTERS = {
@@ -49,30 +49,6 @@ def fail(message):
 
 
 # ---- Liberty: pin directions and output functions ----
-
-def read_liberty(paths):
-    cells = {}
-    group = re.compile(r"^\s*(cell|pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
-    attribute = re.compile(r"^\s*(direction|function)\s*:\s*\"?([^\";]+)\"?\s*;")
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell = pin = None
-        with opener(path, "rt") as liberty:
-            for line in liberty:
-                match = group.match(line)
-                if match:
-                    if match.group(1) == "cell":
-                        cell = match.group(2)
-                        cells.setdefault(cell, {})
-                    else:
-                        pin = match.group(2)
-                        cells[cell].setdefault(pin, {})
-                    continue
-                match = attribute.match(line)
-                if match and cell and pin:
-                    cells[cell][pin][match.group(1)] = match.group(2).strip()
-    return cells
-
 
 def compile_function(text):
     """Turn a Liberty function into a Python expression over 0/1 bit masks."""
@@ -1024,7 +1000,7 @@ def main():
     parser.add_argument("--loop-margin", type=float, default=0.0, help="wire margin taken off the window end's selects")
     parser.add_argument("--rounds", type=int, default=20000, help="moves tried in the refinement")
     args = parser.parse_args()
-    liberty = read_liberty(args.liberty)
+    liberty = read_pins(args.liberty)
     if args.step == "prepare":
         prepare(args, liberty)
     else:

@@ -5,10 +5,3 @@ source flow/settings_lp.tcl
 # The held window end feeds its own comparison and select in one cycle
 set flow(timing_groups) [linsert $flow(timing_groups) 0 \
     window_end_loop {u_calendar.u_bound.window_end*} {u_calendar.u_bound.window_end*}]
-
-# Last setup misses
-# Rounds of spare exchanges along the worst path after routing, and the least
-# shortening in database units that makes an exchange worth its routing
-set flow(eco_fix_rounds) 3
-set flow(eco_fix_gain) 4000
-set flow(eco_fix_partner_slack) 150

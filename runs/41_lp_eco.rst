@@ -348,3 +348,10 @@ Masks that change (``make masks-lp-eco``): M1 to M7 and V1 to V6. The 15 base ma
 The changes above M4 come from nets that cross 40 um or more between islands: the early enable from the register unit in the west to the release unit and the calendar (``lp_eco_n117`` and its repeat, about 130 um), the bound unit's reset net (``net2049``, about 105 um with its new loads), and the comparison and select nets between the calendar's islands.
 
 A later revision meant to take such a change should place spare islands by the expected change's cell count per unit, not by distance from every cell alone: the bound unit has used up its islands i34, i35, i39 and i43.
+
+Later changes
+-------------
+
+The step after routing that exchanged spares along the worst path is removed. It ran on two layouts that missed setup and raised the worst slack on neither, so each of its rounds was taken back. On attempt 4's layout setup is met and the step stopped before its first round. The changed layout was rebuilt without it, at 8 threads, and its final DEF is byte-identical to the signed-off one (sha256 ``85da6312...``).
+
+The window-end loop's mapping margin of 300 ps is an empirical bound, listed as the compact derivative's strap clearance is. The feasibility figures bound it but do not fix it. A spare x1 gate with its wire to the next island takes 50 to 140 ps at SS against about 25 ps for a placed gate, so each island that the loop crosses costs 25 to 115 ps more than synthesis counts. In attempt 1 the loop crossed six islands, which gives 150 to 690 ps. The margin of 300 ps was found by trial in attempt 4, within that range, and it left the routed loop at +74.9 ps.

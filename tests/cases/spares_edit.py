@@ -147,3 +147,25 @@ def first_used_gate(case):
         sys.exit("%s: no used combinational spare drives a load in %s" % (case, args.def_file))
     spare, inputs, outputs = first_gate(layout, pins, driving_spares)
     return args, layout, start, spare, inputs, outputs
+
+
+def edit_components(source, target, renames=None, moves=None):
+    """Copy a DEF, renaming cells in their statements and connections, and moving cells by a step in um."""
+    renames, moves = renames or {}, moves or {}
+    section = None
+    with open(source) as text, open(target, "w") as out:
+        for line in text:
+            words = line.split()
+            if words[:1] in (["COMPONENTS"], ["NETS"]):
+                section = words[0]
+            elif words[:1] == ["END"]:
+                section = None
+            elif section == "COMPONENTS" and words[:1] == ["-"] and words[1] in moves:
+                dx, dy = moves[words[1]]
+                line = re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", lambda m: "( %d %d )" % (
+                    int(m.group(1)) + round(dx * 1000), int(m.group(2)) + round(dy * 1000)), line, count=1)
+            if section == "COMPONENTS" and words[:1] == ["-"] and words[1] in renames:
+                line = line.replace("- %s " % words[1], "- %s " % renames[words[1]], 1)
+            elif section == "NETS":
+                line = PAIR.sub(lambda m: "( %s %s )" % (renames.get(m.group(1), m.group(1)), m.group(2)), line)
+            out.write(line)
