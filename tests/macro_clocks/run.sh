@@ -19,6 +19,7 @@ out=${MACRO_CLOCKS_OUT:-build/tests/macro_clocks}
 limit=${MACRO_CLOCKS_LIMIT:-600}
 pins=${MACRO_CLOCKS_PINS:-21}
 here=tests/macro_clocks
+bind=${MACRO_CLOCKS_BIND:-$here/twm_macro_clock_bind.sv}
 mkdir -p "$out"
 rm -f "$out"/run.log "$out"/table.txt "$out"/counts.txt
 
@@ -36,8 +37,9 @@ else
     fail "no RTL list or folder $source_list"
 fi
 echo "$here/twm_macro_clock_check.sv" >> "$out/files.f"
-echo "$here/twm_macro_clock_bind.sv" >> "$out/files.f"
-echo "macro_clocks: $(($(wc -l < "$out/files.f") - 2)) RTL files from $source_list, $([ $check = 1 ] && echo checking || echo counting only)"
+[ -s "$bind" ] || fail "no bind file $bind"
+echo "$bind" >> "$out/files.f"
+echo "macro_clocks: $(($(wc -l < "$out/files.f") - 2)) RTL files from $source_list, checkers bound by $bind, $([ $check = 1 ] && echo checking || echo counting only)"
 
 # Run the workload with the checker bound into both memory wrappers
 echo "macro_clocks: simulating the sustained workload, at most $limit s"
@@ -74,17 +76,19 @@ echo "macro_clocks: $found macro clock pins counted"
 # Print both tables
 awk -v start="$start" '
     function row(name, pin, n, first) {
-        printf "%-42s %-5s %8d %9d %9d %21d %21d %8d\n", name, pin, value[n, first], value[n, first + 1],
+        printf "%-42s %-" width "s %8d %9d %9d %21d %21d %8d\n", name, pin, value[n, first], value[n, first + 1],
             value[n, first + 2], value[n, first + 3], value[n, first + 4], value[n, first + 5]
     }
     function header(title) {
         print title
-        printf "%-42s %-5s %8s %9s %9s %21s %21s %8s\n", "instance", "pin", "cycles", "accesses", "edges",
+        printf "%-42s %-" width "s %8s %9s %9s %21s %21s %8s\n", "instance", "pin", "cycles", "accesses", "edges",
             "edges_without_access", "accesses_without_edge", "unknown"
     }
+    BEGIN { width = 5 }
     {
         split($1, key, "/")
         name[NR] = key[1]; pin[NR] = key[2]
+        if (length(key[2]) > width) width = length(key[2])
         for (i = 3; i <= 14; i++) {
             value[NR, i] = $i
             total[i] += $i
@@ -107,15 +111,32 @@ awk -v start="$start" '
 late=$(awk -v start="$start" '$2 != start { print $1 }' "$out/counts.txt")
 [ -z "$late" ] || fail "window not opened after cycle $start for: $late"
 
-# Fail on counts of zero. The workload's flows (0 to 71) all keep their buckets in the
-# first bank, so the second bucket macro is never accessed in it and has no edges when gated.
-idle=twm_tb.dut.u_meter.u_bucket_ram1
-empty=$(awk -v idle="$idle" '
-    { split($1, key, "/") }
-    $3 == 0 || $9 == 0 { print $1; next }
-    key[1] != idle && ($4 == 0 || $5 == 0 || $10 == 0 || $11 == 0) { print $1 }' "$out/counts.txt")
-[ -z "$empty" ] || fail "counts of zero for: $empty"
-echo "macro_clocks: no empty counts, $idle idle as expected"
+# List the macro clock pins that the workload never accesses, as instance/pin, or instance/* for
+# every pin of a wrapper. Its flows (0 to 71) all keep their buckets in the first bank, so the
+# second bucket wrapper is idle on every level, with both halves on the 64-word derivative. All
+# other halves are accessed there, the first bank's upper half by flows 64 to 71.
+idle_pins="twm_tb.dut.u_meter.u_bucket_ram1/*"
+
+# Sort the pins: counts of zero outside the list, accessed in it, or idle as listed
+verdicts=$(awk -v list="$idle_pins" '
+    BEGIN { count = split(list, idle, " ") }
+    {
+        split($1, key, "/")
+        listed = 0
+        for (i = 1; i <= count; i++) {
+            if (idle[i] == $1 || idle[i] == key[1] "/*") listed = 1
+        }
+        if ($3 == 0 || $9 == 0) print "empty", $1
+        else if (listed && $4 > 0) print "accessed", $1
+        else if (listed) print "idle", $1
+        else if ($4 == 0 || $5 == 0 || $10 == 0 || $11 == 0) print "empty", $1
+    }' "$out/counts.txt")
+empty=$(echo "$verdicts" | awk '$1 == "empty" { print $2 }')
+[ -z "$empty" ] || fail "counts of zero for: $(echo $empty)"
+accessed=$(echo "$verdicts" | awk '$1 == "accessed" { print $2 }')
+[ -z "$accessed" ] || fail "listed as idle but accessed in the workload: $(echo $accessed)"
+idle=$(echo "$verdicts" | awk '$1 == "idle" { print $2 }')
+echo "macro_clocks: no empty counts, $(echo "$idle" | grep -c .) pins idle as expected: $(echo $idle)"
 
 # Fail on an unknown enable or clock in the workload. Before reset they are expected, and only counted.
 doubtful=$(awk '$8 > 0 { print $1 }' "$out/counts.txt")

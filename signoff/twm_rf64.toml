@@ -1,0 +1,91 @@
+# Gniezno-TWM sign-off, the 64-word register-file derivative twm_rf64 of the low-power revision, flat
+include = "signoff/twm_rf64.limits.toml"
+design = "design_rf64.json"
+
+[files]
+synth = "build/rf64/synth/twm.v"
+def = "build/rf64/final/twm.def"
+gds = "build/rf64/final/twm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/rf64.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/rf64.sdc"]
+
+# Macros with the project's own behavioural models; views are the kit's
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl_rf64/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# Scan is stitched after synthesis; the functional netlist is compared with shift off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, scan_out is tied low in the RTL"
+
+# Resets: each port enters a two-flop synchronizer in each domain that it clears
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, synchronized on both clocks before use"
+
+# AHB-Lite request into the core: toggle through a synchronizer, then the held bundle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle_q"]
+reason = "request toggle of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr_q", "u_ahb.req_write_q", "u_ahb.req_wdata_q"]
+reason = "request bundle, held from the toggle until the response returns"
+
+# Core response back to the AHB-Lite side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle_q"]
+reason = "response toggle of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+reason = "response data, held from the toggle until the next request"
+
+# Timestamp bits that the calendar never reads
+[[allow]]
+what = "unread_input"
+names = ["ts_now[0]", "ts_now[1]", "ts_now[2]", "ts_now[3]", "ts_now[4]", "ts_now[5]"]
+reason = "a wheel tick is 64 ns, so the tick number starts at ts_now[6]"
+
+[[allow]]
+what = "unread_input"
+names = ["ts_now[26]", "ts_now[27]", "ts_now[28]", "ts_now[29]", "ts_now[30]", "ts_now[31]", "ts_now[32]", "ts_now[33]", "ts_now[34]", "ts_now[35]", "ts_now[36]", "ts_now[37]", "ts_now[38]", "ts_now[39]", "ts_now[40]", "ts_now[41]", "ts_now[42]", "ts_now[43]", "ts_now[44]", "ts_now[45]", "ts_now[46]", "ts_now[47]"]
+reason = "ticks are kept modulo 2^20 and compared modulo 2^20, and the refresh sweep keeps every stored tick within half that range"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ (10) and SEQ (11) are both transfers and IDLE (00) and BUSY (01) are not, so only ahb_htrans[1] decides"
+
+# Port environment, and the scan ports and shift mode that the specification's budgets leave out
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Static drop: the sustained workload, with the chip's grid feeding the block over its
+# supply pins, the M9 straps
+[power]
+workload = "test=workload"
