@@ -5,8 +5,9 @@ TOP     := twm_top
 THREADS ?= 8
 
 # Level: the released outline (base), the compact derivative, the 1.0 GHz
-# speed grade or the low-power revision, each with its own settings file on top
-# of the flow's settings, and its own build folder
+# speed grade, the low-power revision or its 64-word register-file derivative,
+# each with its own settings file on top of the flow's settings, and its own
+# build folder
 LEVEL ?= base
 ifeq ($(LEVEL),base)
 BUILD := build/flow
@@ -16,8 +17,10 @@ else ifeq ($(LEVEL),1g)
 BUILD := build/1g
 else ifeq ($(LEVEL),lp)
 BUILD := build/lp
+else ifeq ($(LEVEL),rf64)
+BUILD := build/rf64
 else
-$(error LEVEL is base, compact, 1g or lp, not $(LEVEL))
+$(error LEVEL is base, compact, 1g, lp or rf64, not $(LEVEL))
 endif
 LEVEL_SETTINGS := $(wildcard flow/settings_$(LEVEL).tcl)
 FLOW_LEVEL     := $(LEVEL)
@@ -26,10 +29,11 @@ export FLOW_LEVEL
 include tools/tools.mk
 
 # RTL, less the macros' own models, which are for simulation only; the low-power
-# revision reads its own file list, with its gated memory wrappers
-ifeq ($(LEVEL),lp)
-RTL_FILES ?= $(shell grep -v '^\#' rtl_lp/files.f)
-SIM_FILE_LIST := rtl_lp/files.f
+# revision and the register-file derivative read their own file lists, with
+# their memory wrappers
+ifneq ($(filter lp rf64,$(LEVEL)),)
+SIM_FILE_LIST := rtl_$(LEVEL)/files.f
+RTL_FILES ?= $(filter-out %/fakeregfile_64x64.v,$(shell grep -v '^\#' $(SIM_FILE_LIST)))
 export SIM_FILE_LIST
 else
 RTL_FILES ?= $(sort $(filter-out rtl/macros/%,$(wildcard rtl/*.v rtl/*.sv)))
@@ -42,7 +46,7 @@ VTS          := R L SL
 lib_set       = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
 SS_LIBS      := $(call lib_set,SS)
 FF_LIBS      := $(call lib_set,FF)
-MACROS       := fakeregfile_128x64 fakeram_256x64
+MACROS       := $(if $(filter rf64,$(LEVEL)),fakeregfile_64x64,fakeregfile_128x64) fakeram_256x64
 MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -51,11 +55,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* I
 
 # The speed grade has its own functional and layout constraints, synthesis
 # options and design file; the other levels read the base's constraints and
-# options, and the low-power revision its own design file
+# options, the low-power revision its own design file, and the register-file
+# derivative its own design file and a constraints file read after the base's
 GRADE        := $(if $(filter 1g,$(LEVEL)),_1g)
-OWN_DESIGN   := $(if $(filter 1g lp,$(LEVEL)),_$(LEVEL))
-FUNC_SDC     := constraints/func$(GRADE).sdc
-SHIFT_SDC    := constraints/shift.sdc
+OWN_DESIGN   := $(if $(filter 1g lp rf64,$(LEVEL)),_$(LEVEL))
+LEVEL_SDC    := $(if $(filter rf64,$(LEVEL)),constraints/rf64.sdc)
+FUNC_SDC     := constraints/func$(GRADE).sdc $(LEVEL_SDC)
+SHIFT_SDC    := constraints/shift.sdc $(LEVEL_SDC)
 DESIGN_FILE  := design$(OWN_DESIGN).json
 SYNTH_SCRIPT := tools/synth$(GRADE).tcl
 SIGNOFF_CONFIG := signoff/twm$(OWN_DESIGN).toml
@@ -64,7 +70,7 @@ SIM_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.
 export SIM_PERIOD_NS
 # The constraints of the mode named by the shell variable mode, in a recipe's loop
 MODE_SDC      = $$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi)
-SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) constraints/twm_io.sdc
+SDC_FILES    := $(FUNC_SDC) constraints/shift.sdc constraints/twm_io.sdc
 
 export THREADS TOP DESIGN PLATFORM_DIR SS_LIBS FF_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -103,23 +109,25 @@ $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
 	rm -rf $(SYNTH_DIR)/stages
-	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(firstword $(FUNC_SDC)) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|cells' $(SYNTH_DIR)/results.rpt | head -20 || true
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # ---- Floorplan, pins, grid, taps and scan swap ----
-# The speed grade and the low-power revision then put their pins at the base's recorded places
+# The speed grade and the low-power revision then put their pins at the base's recorded
+# places. The register-file derivative has its own floorplan step for its pairs of halves.
 FP_PINS   := $(if $(filter 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
-FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/bands.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
+FP_STEPS  := $(if $(filter rf64,$(LEVEL)),flow/floorplan_rf64.tcl flow/macros_rf64.tcl flow/bands_rf64.tcl flow/pins.tcl flow/pdn_rf64.tcl,\
+	flow/floorplan.tcl flow/macros.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl)
+FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) $(FP_STEPS) flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
 	$(call content_stamp,$(FP_INPUTS),$(SS_LIBS) $(FF_LIBS))
 
 $(FP_DIR)/$(DESIGN).odb: $(FP_DIR)/inputs.sha256
 	FLOW_NETLIST=$(SYNTH_DIR)/$(DESIGN).v FLOW_SDC="$(FUNC_SDC)" FLOW_OUTPUT=$(FP_DIR)/$(DESIGN) \
-	$(PNR_RUN) -log $(FP_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -30 $(FP_DIR)/floorplan.log; exit 1; }
+	$(PNR_RUN) -log $(FP_DIR)/floorplan.log $(firstword $(FP_STEPS)) > /dev/null || { tail -30 $(FP_DIR)/floorplan.log; exit 1; }
 	@grep -E '^(floorplan|macros|bands|pins|scan):' $(FP_DIR)/floorplan.log
 	$(if $(FP_PINS),FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(FP_DIR)/$(DESIGN) \
 	$(PNR_RUN) -log $(FP_DIR)/pins.log $(FP_PINS) > /dev/null || { tail -30 $(FP_DIR)/pins.log; exit 1; }; grep '^pins:' $(FP_DIR)/pins.log)
@@ -140,8 +148,8 @@ pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
 # ---- Placement, scan stitch and timing at SS ----
 # Placement, the clock trees and routing read the layout constraints, with the test inputs free.
 # The low-power revision places its spare cells between global placement and the stitch.
-PNR_SDC := constraints/flow$(GRADE).sdc
-LOW_POWER    := $(if $(filter lp,$(LEVEL)),_lp)
+PNR_SDC := constraints/flow$(GRADE).sdc $(LEVEL_SDC)
+LOW_POWER    := $(if $(filter lp rf64,$(LEVEL)),_lp)
 PLACE_SCRIPT := flow/place$(LOW_POWER).tcl
 PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPT) $(if $(LOW_POWER),flow/spares.tcl) \
 	flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
@@ -156,8 +164,9 @@ $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 place: $(PLACE_DIR)/$(DESIGN).odb
 
 # ---- Clock trees, with repair after them ----
-# The low-power revision's own step also drives the gated macro clocks
-CTS_SCRIPT := flow/cts$(LOW_POWER).tcl
+# The low-power revision's own step also drives the gated macro clocks, and the
+# register-file derivative's spreads its halves' gates over the parent nets
+CTS_SCRIPT := flow/cts$(if $(filter rf64,$(LEVEL)),_rf64,$(LOW_POWER)).tcl
 CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(CTS_SCRIPT) flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))
@@ -246,7 +255,7 @@ clock-report-fails: $(CLOCK_DIR)/$(DESIGN).odb
 	@mkdir -p $(CLOCK_DIR)/cases
 	@for case in $(CLOCK_CASES); do \
 	    if FLOW_INPUT=$(CLOCK_DIR)/$(DESIGN).odb FLOW_SPEF=$(CLOCK_DIR)/$(DESIGN).spef FLOW_MODE=func \
-	        FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/$$case.tcl \
+	        FLOW_SDC="$(FUNC_SDC)" FLOW_CORNER=ss CORNER_LIBS="$(SS_LIBS)" FLOW_CASE=tests/cases/$$case.tcl \
 	        $(PNR_RUN) -log $(CLOCK_DIR)/cases/$$case.log flow/clock_report.tcl > /dev/null; then \
 	        echo "clock-report-fails: FAIL, $$case passed"; exit 1; fi; \
 	    grep -E '^(case|CLOCK)' $(CLOCK_DIR)/cases/$$case.log; \
@@ -264,9 +273,9 @@ TIMING_OUT    ?= $(TIMING_FROM)/groups
 TIMING_CORNER ?= ss
 TIMING_LOG     = $(TIMING_OUT)/groups$(if $(filter-out ss,$(TIMING_CORNER)),_$(TIMING_CORNER))$(if $(TIMING_CASE),_case).log
 timing-groups: $(TIMING_DB)
-	@test -n "$(filter 1g lp,$(LEVEL))" || { echo "timing-groups: FAIL, the groups are the speed grade's and the low-power revision's; use LEVEL=1g or lp"; exit 1; }
+	@test -n "$(filter 1g lp rf64,$(LEVEL))" || { echo "timing-groups: FAIL, the groups are the speed grade's, the low-power revision's and the register-file derivative's; use LEVEL=1g, lp or rf64"; exit 1; }
 	@mkdir -p $(TIMING_OUT); FLOW_INPUT=$(TIMING_DB) FLOW_SPEF=$(TIMING_SPEF) FLOW_MODE=func \
-	    FLOW_SDC=$(FUNC_SDC) FLOW_CORNER=$(TIMING_CORNER) CORNER_LIBS="$(if $(filter ff,$(TIMING_CORNER)),$(FF_LIBS),$(SS_LIBS))" \
+	    FLOW_SDC="$(FUNC_SDC)" FLOW_CORNER=$(TIMING_CORNER) CORNER_LIBS="$(if $(filter ff,$(TIMING_CORNER)),$(FF_LIBS),$(SS_LIBS))" \
 	    FLOW_REPORTS=$(TIMING_OUT) $(if $(TIMING_CASE),FLOW_CASE=$(TIMING_CASE)) $(if $(TIMING_IDEAL),FLOW_IDEAL_CLOCKS=1) \
 	    $(PNR_RUN) -log $(TIMING_LOG) flow/timing_groups.tcl > /dev/null; status=$$?; \
 	grep -E '^(case|timing|TIMING)' $(TIMING_LOG); exit $$status
@@ -315,6 +324,13 @@ pictures: $(FINAL_DIR)/$(DESIGN).odb
 	    || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
 	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"
+
+# The congestion map of the first global route alone, to judge a floorplan before routing
+.PHONY: congestion
+congestion: $(ROUTE_DIR)/$(DESIGN).global.odb
+	FLOW_DEF=$(ROUTE_DIR)/$(DESIGN).global.first.def FLOW_IMAGE=$(ROUTE_DIR)/congestion.png FLOW_RESOLUTION=0.15 \
+	$(IMAGE_GUI_RUN) flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
+	@echo "congestion: $(ROUTE_DIR)/congestion.png"
 
 # ---- Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC, with timing, drop and pin reports ----
 # make handoff reads the base layout in build/flow/final and make handoff-eco the
@@ -375,7 +391,7 @@ handoff-eco:
 # Liberty, clock latency and timing reports of one corner, each mode in a session of its own
 $(HANDOFF_CORNERS:%=handoff-%): handoff-%:
 	@started=$$(date +%s); echo "handoff: $* corner started"; \
-	$(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SDC=$(HANDOFF_WORK)/model/func.sdc \
+	$(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SDC="$(HANDOFF_WORK)/model/func.sdc $(LEVEL_SDC:constraints/%=$(HANDOFF_WORK)/model/%)" \
 	FLOW_OUTPUT=$(HANDOFF_VIEWS)/$(DESIGN) $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/model_$*.log; echo "handoff: FAIL, timing model at $*"; exit 1; }; \
 	grep '^handoff:' $(HANDOFF_WORK)/model_$*.log; \
@@ -395,7 +411,7 @@ handoff-drop:
 	    --from-cycle "$$(sed -n 's/^\[\([0-9]*\)\] workload: workload started.*/\1/p' $(HANDOFF_WORK)/workload.log)" \
 	    > $(HANDOFF_WORK)/activity.log 2>&1; status=$$?; \
 	sed 's/^/handoff: /' $(HANDOFF_WORK)/activity.log; [ $$status -eq 0 ] || exit 1; \
-	$(HANDOFF_ENV) FLOW_CORNER=tt CORNER_LIBS="$(TT_LIBS)" FLOW_SDC=$(FUNC_SDC) HANDOFF_ACTIVITY=$(HANDOFF_WORK)/activity.txt \
+	$(HANDOFF_ENV) FLOW_CORNER=tt CORNER_LIBS="$(TT_LIBS)" FLOW_SDC="$(FUNC_SDC)" HANDOFF_ACTIVITY=$(HANDOFF_WORK)/activity.txt \
 	HANDOFF_MACRO_MW="$(HANDOFF_MACRO_MW)" $(PNR_RUN) -log $(HANDOFF_WORK)/drop.log flow/handoff_ir.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/drop.log; echo "handoff: FAIL, power and static drop"; exit 1; }; \
 	grep '^handoff:' $(HANDOFF_WORK)/drop.log; \
@@ -502,15 +518,28 @@ unit:
 # access with an edge, after the base revision's counts for comparison
 .PHONY: macro-clocks macro-clocks-fails
 MACRO_CLOCKS_OUT := $(BUILD)/tests/macro_clocks
+MACRO_CLOCKS_ENV_lp    :=
+MACRO_CLOCKS_ENV_rf64  := MACRO_CLOCKS_BIND=tests/macro_clocks/twm_macro_clock_bind_rf64.sv MACRO_CLOCKS_PINS=41
+MACRO_CLOCKS_CASE_lp   :=
+MACRO_CLOCKS_CASE_rf64 := MACRO_CLOCKS_CASE=tests/cases/rf64_read_gate_stuck.sed MACRO_CLOCKS_FAILING_PIN=rclk_upper
 macro-clocks:
-	@test "$(LEVEL)" = lp || { echo "macro-clocks: FAIL, only LEVEL=lp gates its macro clocks, not $(LEVEL)"; exit 1; }
+	@test -n "$(filter lp rf64,$(LEVEL))" || { echo "macro-clocks: FAIL, only LEVEL=lp and rf64 gate their macro clocks, not $(LEVEL)"; exit 1; }
 	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT)/base tests/macro_clocks/run.sh --count-only rtl
-	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run.sh $(SIM_FILE_LIST)
+	@$(MACRO_CLOCKS_ENV_$(LEVEL)) MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run.sh $(SIM_FILE_LIST)
 
 # The test must fail on a read clock gate whose enable is stuck at 1
 macro-clocks-fails:
-	@test "$(LEVEL)" = lp || { echo "macro-clocks-fails: FAIL, only LEVEL=lp gates its macro clocks, not $(LEVEL)"; exit 1; }
-	@MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run_fails.sh $(SIM_FILE_LIST)
+	@test -n "$(filter lp rf64,$(LEVEL))" || { echo "macro-clocks-fails: FAIL, only LEVEL=lp and rf64 gate their macro clocks, not $(LEVEL)"; exit 1; }
+	@$(MACRO_CLOCKS_ENV_$(LEVEL)) $(MACRO_CLOCKS_CASE_$(LEVEL)) MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run_fails.sh $(SIM_FILE_LIST)
+
+# The register-file derivative's wrapper against one 128 x 64 model, and its bad cases
+.PHONY: rf64-wrapper rf64-wrapper-fails
+RF64_WRAPPER_OUT := $(BUILD)/tests/rf64_wrapper
+rf64-wrapper:
+	SIM_VERILATE="$(SIM_VERILATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run.sh
+
+rf64-wrapper-fails:
+	SIM_VERILATE="$(SIM_VERILATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run_fails.sh
 
 # Ingress and STATUS.CASCADE through whole cascades, at the level's clock period
 .PHONY: cascade-hold cascade-hold-fails ci-cascade
@@ -539,7 +568,7 @@ ci-cascade:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp ci-lp-eco
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp ci-lp-eco ci-rf64
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -590,10 +619,11 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
-# The compact derivative, the speed grade and the low-power revision: the level's
-# layout to GDS, the whole sign-off and its own checks, and its hand-off
-LEVELS := compact 1g lp
-.PHONY: $(LEVELS:%=signoff-%) $(LEVELS:%=handoff-%) density ci-1g ci-lp power-groups
+# The compact derivative, the speed grade, the low-power revision and the
+# register-file derivative: the level's layout to GDS, the whole sign-off and
+# its own checks, and its hand-off
+LEVELS := compact 1g lp rf64
+.PHONY: $(LEVELS:%=signoff-%) $(LEVELS:%=handoff-%) density ci-1g ci-lp ci-rf64 power-groups
 $(LEVELS:%=signoff-%): signoff-%:
 	@$(MAKE) --no-print-directory LEVEL=$* final
 	@mkdir -p $(SIGNOFF_DIR)
@@ -609,6 +639,12 @@ $(LEVELS:%=handoff-%): handoff-%:
 # The low-power revision through placement, with its flow and floorplan checks and its spares
 ci-lp:
 	$(MAKE) --no-print-directory LEVEL=lp ci-flow check-spares check-spares-fails
+
+# The register-file derivative's design and bench checks, its wrapper test, and
+# its flow through placement with the flow and floorplan checks and its spares
+ci-rf64:
+	signoff run signoff/twm_rf64.toml --only design,bench --out $(CI_DIR)/rf64
+	$(MAKE) --no-print-directory LEVEL=rf64 rf64-wrapper rf64-wrapper-fails ci-flow check-spares check-spares-fails
 
 # Power by group of sign-off's runs, the base's and the low-power revision's by default
 POWER_RUNS ?= base=$(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv lp=$(SIGNOFF_DIR)/$(DESIGN)_lp/power/instances.tsv

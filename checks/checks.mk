@@ -21,12 +21,14 @@ SIM_VERILATE  ?= verilator
 # Further checks of the Makefile, run by own-checks where they are defined.
 # They run on the layout as it stands, because their prerequisites would
 # otherwise rebuild any stale stage of the flow.
-MORE_CHECKS   ?= clock-report xcheck $(if $(filter 1g lp,$(LEVEL)),timing-groups) $(if $(filter lp,$(LEVEL)),macro-clocks)
+MORE_CHECKS   ?= clock-report xcheck $(if $(filter 1g lp rf64,$(LEVEL)),timing-groups) $(if $(filter lp rf64,$(LEVEL)),macro-clocks) \
+	$(if $(filter rf64,$(LEVEL)),rf64-wrapper rf64-wrapper-fails)
 KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
 
-OWN_CHECKS    := check-scan check-vt check-outline check-pins $(if $(filter lp,$(LEVEL)),check-spares)
+OWN_CHECKS    := check-scan check-vt check-outline check-pins $(if $(filter lp rf64,$(LEVEL)),check-spares)
 CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g lp,$(LEVEL)),,check-pins-order-fails) \
-	$(if $(filter 1g lp,$(LEVEL)),timing-groups-fails pins-recorded-fails) $(if $(filter lp,$(LEVEL)),macro-clocks-fails)
+	$(if $(filter 1g lp,$(LEVEL)),pins-recorded-fails) $(if $(filter 1g lp rf64,$(LEVEL)),timing-groups-fails) \
+	$(if $(filter lp rf64,$(LEVEL)),macro-clocks-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails \
@@ -163,11 +165,15 @@ pin-order: $(CHECK_DEF)
 # ---- Spare cells of the low-power revision ----
 
 SPARES_TABLE ?= $(CHECKS_OUT)/spares.rst
-SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_removed
+SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_removed $(if $(filter rf64,$(LEVEL)),spares_bound_islands_removed)
 
+# The register-file derivative also holds the islands around the registers that
+# the early-release change rewrites in the calendar's bound unit to that change's size
+BOUND_CHANGE := '^u_calendar\.u_bound\.(limit_end_q\[2\]|window_end)'
+SPARES_NEAR ?= $(if $(filter rf64,$(LEVEL)),--near $(BOUND_CHANGE) 40 100 8)
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(dir $(SPARES_TABLE))
-	@python3 checks/spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --table $(SPARES_TABLE)
+	@python3 checks/spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --table $(SPARES_TABLE) $(SPARES_NEAR)
 
 # Each case names the failure that the check must report on its copy
 check-spares-fails: $(CHECK_DEF)

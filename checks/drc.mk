@@ -9,7 +9,7 @@ DRC_DIE_DEF ?= $(DRC_DIE_GDS:.gds=.def)
 DRC_DIE_OUT ?= build/drc_die/$(LEVEL)
 DRC_TILES   := $(PYTHON_EXE) checks/drc_tiles.py
 
-.PHONY: drc-die drc-die-eco drc-die-compact drc-die-1g drc-die-lp drc-die-fails
+.PHONY: drc-die drc-die-eco drc-die-compact drc-die-1g drc-die-lp drc-die-rf64 drc-die-fails
 
 # Cut the clips, run the deck on each, judge the markers in each window.
 # The layout is never a prerequisite, so that no stage of the flow is rebuilt.
@@ -32,6 +32,9 @@ drc-die-1g:
 
 drc-die-lp:
 	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=build/lp/final/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/lp
+
+drc-die-rf64:
+	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=build/rf64/final/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/rf64
 
 # Plant a corner-to-corner M2 spacing error in one clip of the base layout,
 # and show that the judgement fails on that rule

@@ -450,6 +450,25 @@ def check_start(args, macros, pins):
             spares.fail("units", "unit %s has %d gates and %d flops within reach, fewer than %d and %d" % (
                 unit, gates, flops, args.gates, args.flops))
 
+    # Count the spares in the islands within a distance of the centre of the cells that a pattern names
+    for pattern, limit, gates_needed, flops_needed in args.near or []:
+        limit, gates_needed, flops_needed = float(limit), int(gates_needed), int(flops_needed)
+        points = [point for name, point in cells if re.search(pattern, name.replace("\\", ""))]
+        if not points:
+            spares.fail("near", "no logic cell matches %s" % pattern)
+            continue
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        near = sorted(island for island, (cx, cy) in found["centres"].items()
+                      if math.hypot(middle[0] - cx, middle[1] - cy) <= limit)
+        kinds_near = [kind for island in near for _, kind in spares.islands[island]["spares"]]
+        gates = sum(1 for kind in kinds_near if kind != "flop")
+        flops = len(kinds_near) - gates
+        print("spares: %d cells match %s, about (%.2f, %.2f), islands within %.0f um %s: %d gates, %d flops" % (
+            len(points), pattern, middle[0], middle[1], limit, " ".join(near), gates, flops))
+        if gates < gates_needed or flops < flops_needed:
+            spares.fail("near", "the islands about the cells that match %s have %d gates and %d flops within %.0f um, fewer than %d and %d" % (
+                pattern, gates, flops, limit, gates_needed, flops_needed))
+
     # Write the islands table
     kinds, islands, centres = spares.kinds, spares.islands, found["centres"]
     by_kind = collections.Counter(kind for _, kind in spares.spares.values())
@@ -652,6 +671,8 @@ def main():
     parser.add_argument("--distance", type=float, default=20.0, help="largest distance in um from a logic cell to an island")
     parser.add_argument("--gates", type=int, default=40, help="fewest combinational spares near each unit")
     parser.add_argument("--flops", type=int, default=8, help="fewest spare flops near each unit")
+    parser.add_argument("--near", nargs=4, action="append", metavar=("PATTERN", "UM", "GATES", "FLOPS"),
+                        help="fewest gates and flops in the islands within UM of the centre of the cells whose names match PATTERN")
     args = parser.parse_args()
 
     print("spares: reading %d LEF files" % len(args.lef))

@@ -7,7 +7,7 @@ read_corner $corner
 # A driving cell on the clock port would be counted into every arc of the model,
 # which makes hold look better at the level above than it is.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # Write the timing model of this corner

@@ -11,7 +11,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.6e-1
 
 # Read the functional constraints
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # Annotate the workload's activity at registers, clock gates, macro outputs and inputs

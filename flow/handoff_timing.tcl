@@ -7,7 +7,7 @@ read_corner $corner
 
 # Read the mode's constraints as they are signed off
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold paths of each path group, worst first

@@ -1,0 +1,219 @@
+# Clock trees with gated macro clocks, and repair, for pairs of register-file halves
+# The low-power revision's clock-tree step is an input of its released layout, so
+# it is repeated here with one change: each macro's gates hang on a clock buffer of
+# their own at the macro's pins, which the parent of the nearest leaf drives, as
+# the base's macro buffer does. The halves of a pair share their nearest leaf, and
+# their gates straight on one parent left 73 to 80 ps of slew at their clock pins.
+source flow/setup.tcl
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_wire_rc -clock -layer $flow(clock_wire_layer)
+set block [ord::get_db_block]
+
+# Buffer every port, keeping the pass-through buffers in their bands
+buffer_ports -inputs -outputs -buffer_cell $flow(port_buffer)
+set banded 0
+foreach side {north south} prefix {ptn_ pts_} {
+    set region [$block findRegion passthru_$side]
+    foreach bterm [$block getBTerms] {
+        if {![string match ${prefix}* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [$inst getRegion] eq "NULL"} {
+                $region addInst $inst
+                incr banded
+            }
+        }
+    }
+}
+puts "ports: $banded port buffers kept in the pass-through bands"
+
+# Take the macro clock gates off the clock nets
+# A gate taken as an ordinary leaf sink would add its own delay to the macro's
+# clock, so each macro's gates are hung on the register tree afterwards.
+set clock_nets {}
+foreach port {clk hclk} { lappend clock_nets [[$block findBTerm $port] getNet] }
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set macro ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro [$iterm getInst] }
+    }
+    if {$macro eq ""} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ni $clock_nets} { error "cts: [$inst getName] is clocked from [[$clock_pin getNet] getName]" }
+    dict lappend macro_gates [$macro getName] [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+}
+set gate_count [llength [concat {*}[dict values $macro_gates]]]
+puts "cts: $gate_count macro clock gates of [dict size $macro_gates] macros taken off the tree"
+
+# Give the register clock gates more drive
+# Each gate drives the root buffer of its own subtree, and the RTL's ICGx1 left
+# 72 ps of slew on that pin at the slow corner.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    if {[$inst swapMaster [[ord::get_db] findMaster $flow(clock_gate_cell)]]} { incr gates }
+}
+puts "cts: $gates register clock gates resized to $flow(clock_gate_cell)"
+
+# Build both trees
+clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
+    -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+    -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) -apply_ndr none \
+    -distance_between_buffers $flow(clock_buffer_distance)
+
+# Collect the leaf nets of a clock tree, with the centre of their register pins
+proc leaf_nets {root} {
+    set leaves {}
+    foreach net [fanout_nets $root {^(BUF|INV|CKINV)}] {
+        set flops 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] - x y
+            incr flops
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$flops} { lappend leaves [list $net [expr {$sum_x / $flops}] [expr {$sum_y / $flops}]] }
+    }
+    return $leaves
+}
+
+# Hang both gates of each macro, behind a buffer of their own, on the parent of its
+# nearest leaf, side by side at the macro's clock pins, so that the macro's read and
+# write clocks arrive together
+set leaves {}
+set macro_index 0
+set dbu [$block getDbUnitsPerMicron]
+set smallest [[ord::get_db] findMaster [lindex $flow(macro_gate_cells) 0]]
+dict for {name gates} $macro_gates {
+    set net [lindex $gates 0 1]
+    if {![dict exists $leaves [$net getName]]} { dict set leaves [$net getName] [leaf_nets $net] }
+    set pins {}
+    foreach gate $gates {
+        foreach iterm [[[[lindex $gate 0] findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+        }
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set best ""
+    set best_distance inf
+    foreach leaf [dict get $leaves [$net getName]] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "cts: no leaf of [$net getName] for $name" }
+    foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal]} { set parent_net [[[$driver getInst] findITerm A] getNet] }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_clock_buffer)] macro_clkbuf_[incr macro_index]]
+    set gate_net [odb::dbNet_create $block [$buffer getName]_net]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $gate_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set offset [[$buffer getMaster] getWidth]
+    foreach gate $gates {
+        set inst [lindex $gate 0]
+        $inst swapMaster $smallest
+        [$inst findITerm CLK] connect $gate_net
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus PLACED
+        incr offset [$smallest getWidth]
+    }
+
+    # Give the parent's driver one size more for the added gates
+    set sizes [concat $flow(clock_buffers) $flow(clock_root_buffer)]
+    foreach iterm [$parent_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set index [lsearch $sizes [[$driver getMaster] getName]]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        }
+    }
+    puts [format "cts: %s gates on %s, %.1f um from leaf %s" $name [$parent_net getName] \
+        [expr {$best_distance / double($dbu)}] [$best getName]]
+}
+detailed_placement
+
+# Read the constraints again against the built tree
+# The port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+
+# Size each macro's gates together, one step at a time, until every clock pin of
+# the macro meets the slew aim at SS; a buffer follows a gate that the largest
+# size leaves short
+estimate_parasitics -placement
+set buffered 0
+dict for {name gates} $macro_gates {
+    foreach size $flow(macro_gate_cells) {
+        foreach gate $gates { [lindex $gate 0] swapMaster [[ord::get_db] findMaster $size] }
+        estimate_parasitics -placement
+        set slew 0
+        foreach gate $gates {
+            set pins [get_pins -of_objects [get_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]]]
+            foreach pin $pins {
+                if {[get_property $pin direction] ne "input"} continue
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$slew <= $flow(macro_gate_slew)} break
+    }
+    if {$slew > $flow(macro_gate_slew)} {
+        foreach gate $gates {
+            set net [[[lindex $gate 0] findITerm GCLK] getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+            }
+            lassign [[lindex $gate 0] getLocation] gx gy
+            insert_buffer -buffer_cell $flow(macro_gate_buffer) -load_pins $loads \
+                -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] -buffer_name macro_gate_buf
+            incr buffered
+        }
+    }
+    puts [format "cts: %s gates sized %s, %.1f ps at its clock pins" $name $size $slew]
+}
+puts "cts: $buffered macro clock gates with a buffer behind them"
+
+# Repair setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+check_placement -verbose
+puts "cts: [llength [$block getInsts]] instances placed"
+
+# Save the stage
+save_stage
+
+# Time the stage
+estimate_parasitics -placement
+source flow/report.tcl
+report_clock_skew -setup -corner ss > [file dirname $::env(FLOW_OUTPUT)]/clock_skew.rpt
+report_clock_skew -hold -corner ff >> [file dirname $::env(FLOW_OUTPUT)]/clock_skew.rpt
