@@ -325,6 +325,23 @@ pictures: $(FINAL_DIR)/$(DESIGN).odb
 	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"
 
+# The late derate on one 64 x 64 half's clock-to-output arc at SS, as timing applies
+# it, and the same report without the level's constraints file, which must fail
+.PHONY: derate-report derate-report-fails
+DERATE_MACRO ?= u_meter.u_bucket_ram0.u_macro_upper
+derate-report: $(FINAL_DIR)/$(DESIGN).odb
+	@test "$(LEVEL)" = rf64 || { echo "derate-report: FAIL, only LEVEL=rf64 has 64 x 64 halves, not $(LEVEL)"; exit 1; }
+	@FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(FUNC_SDC)" CORNER_LIBS="$(SS_LIBS)" \
+	DERATE_MACRO=$(DERATE_MACRO) DERATE_LATE=1.10 $(PNR_RUN) -log $(FINAL_DIR)/derate.log flow/derate_report.tcl > /dev/null; \
+	status=$$?; grep -E '^(derate|DERATE)' $(FINAL_DIR)/derate.log; exit $$status
+
+derate-report-fails: $(FINAL_DIR)/$(DESIGN).odb
+	@if FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(firstword $(FUNC_SDC))" CORNER_LIBS="$(SS_LIBS)" \
+	    DERATE_MACRO=$(DERATE_MACRO) DERATE_LATE=1.10 $(PNR_RUN) -log $(FINAL_DIR)/derate_bad.log flow/derate_report.tcl > /dev/null; then \
+	    echo "derate-report-fails: FAIL, the halves passed without the level's constraints"; exit 1; fi
+	@grep -E '^(derate|DERATE)' $(FINAL_DIR)/derate_bad.log
+	@echo "derate-report-fails: pass, the halves failed without the level's constraints"
+
 # The congestion map of the first global route alone, to judge a floorplan before routing
 .PHONY: congestion
 congestion: $(ROUTE_DIR)/$(DESIGN).global.odb
