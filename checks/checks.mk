@@ -70,6 +70,7 @@ $(CHECKS_OUT)/cells.v: $(SS_LIBS)
 	    > /dev/null || { tail -5 $(CHECKS_OUT)/cells.log; exit 1; }
 
 # Drop the taps and fill, which have no ports and no model, then trace, build and shift
+SCAN_MACRO_MODELS ?= rtl/macros/*.v $(if $(filter rf64,$(LEVEL)),rtl_rf64/fakeregfile_64x64.v)
 check-scan: $(CHECK_NETLIST) $(CHECKS_OUT)/cells.v
 	@mkdir -p $(SCAN_OUT)
 	@echo "scan: netlist $(CHECK_NETLIST)"
@@ -82,7 +83,7 @@ check-scan: $(CHECK_NETLIST) $(CHECKS_OUT)/cells.v
 	@rm -rf $(SCAN_OUT)/obj
 	@$(SIM_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) \
 	    --top-module scan_shift_tb -o scan_shift -Mdir $(SCAN_OUT)/obj -I$(SCAN_OUT) \
-	    checks/scan_shift_tb.sv $(SCAN_OUT)/netlist.v $(CHECKS_OUT)/cells.v $(SCAN_OUT)/model_*.v rtl/macros/*.v \
+	    checks/scan_shift_tb.sv $(SCAN_OUT)/netlist.v $(CHECKS_OUT)/cells.v $(SCAN_OUT)/model_*.v $(SCAN_MACRO_MODELS) \
 	    > $(SCAN_OUT)/build.log 2>&1 || { grep -m 5 Error $(SCAN_OUT)/build.log; echo "scan shift: FAIL, the testbench did not build"; exit 1; }
 	@$(SCAN_OUT)/obj/scan_shift +verilator+rand+reset+2 > $(SCAN_OUT)/sim.log 2>&1; status=$$?; \
 	grep -E '^(scan|\[)' $(SCAN_OUT)/sim.log; \
