@@ -305,6 +305,43 @@ The plan's section on the metal-only change was read against the early-release R
      - No net compares ``limit_end_q[1]`` with the no-slot value 384, and the base's address decode of ``CTRL`` was merged away, so the terms that the plan meant to reuse do not exist.
      - minor
      - Both are new gates. Old nets are used only where they compute a term exactly: a changed register's old next state, a register's output or an inverter on it, and a net proved to compute the core reset.
-     - the equivalence tool and sign-off's equiv and rtl checks were not run to an end on the changed netlist in this release
+     - the equivalence tool on the changed netlist (``make eco-lp-equiv``, EQUIVALENT, run 41) and sign-off's equiv and rtl checks on it (runs 47 and 48)
 
 Lesser points. The frozen check does not compare supply shapes on M1 to M7 or clock wires, so the supply-shape comparison and the clock report are part of ``make own-checks-lp-eco``. The combinational spares and their tie nets carry a don't-touch flag, which the stage lifts for each edit and clears on each used spare. The due-slot search is not touched by the change and keeps 148.2 ps against its 60 ps reserve.
+
+Derivative with 64-word register files
+--------------------------------------
+
+The plan's section on the derivative ``twm_rf64`` was read against the low-power revision's RTL, flow and constraints, the kit's 64 x 64 and 128 x 64 LEF and Liberty views and the low-power revision's measured figures, by reading and small sums. The outline, the vertical fit of two 28 um macro rows with a 30 um channel, the drain loop, the wrapper's function, the power and the 41 gated clock pins were found sound. The rows give the failing case and the test or run that answers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The base's grid step builds the macro grid's M5 straps and M4 to M5 vias only for the 128 x 64 and 256 x 64 masters, and its macro placement and band steps look up each wrapper's single macro. With those steps the twenty halves' rails get no vias and the pairs cannot be placed.
+     - major
+     - The level has a floorplan step of its own, with the pairs' placement, the pin channel mouths and a grid that names the 64 x 64 master on the base's layers and pitches. The base's steps stay as they are.
+     - the floorplan's supply and macro checks in CI on the level's placed design (``make LEVEL=rf64 ci-flow``), and sign-off's grid, macros and ir checks (run 49)
+   * - R2
+     - The base's constraints derate only the 128 x 64 and 256 x 64 masters, so the halves fall back to the cells' 5% and every read path is about 10.9 ps optimistic. The check for queries that match nothing stays silent, because the list still matches the 256 x 64.
+     - major
+     - ``constraints/rf64.sdc``, read after the base's constraints, gives the 64 x 64 master the macros' 1.10 late and 0.90 early derate.
+     - ``make LEVEL=rf64 derate-report``: 218.00 ps in the view and 239.80 ps on the path at SS, and 228.90 ps (1.05) without the file (``derate-report-fails``); the timing report by group at every stage (run 49)
+   * - R3
+     - The wrapper has no reset port and the units connect none, so the select register cannot be reset with the core without changing three units that the released levels read.
+     - minor
+     - The select register has no reset. It is undefined until the first read, as the macro's output is in the low-power revision, and the first read sets both.
+     - the four-state check after reset on the level's RTL (``make LEVEL=rf64 xcheck``) and the wrapper's own test against one 128 x 64 model (``make LEVEL=rf64 rf64-wrapper``)
+   * - R4
+     - 375 rows hold 50% only up to 4,977 um2 of cells, and 376 rows would give a die of 21,499 um2, over the limit of 21,400 um2.
+     - minor
+     - The wrapper estimate is about 100 um2, and the outline is frozen at 375 rows (206.82 x 103.41 um) in the level's settings, with the outline check's one point as the tolerance.
+     - the outline check (4,971.5 um2 of cells, 50.0%) and sign-off's die-area goal, 21,387 um2 (run 49)
+
+Lesser points. The bucket read into the elapsed-time subtraction was expected at about +19 ps with the select gate before any wire change. The bucket pairs stand next to the meter, and the report by group gives +65.2 ps at placement and +61.0 ps on the final layout at SS, so none of the plan's further fixes was needed. The halves of a pair share their nearest clock leaf, which the plan did not foresee: with their gates straight on that leaf's parent, six gates on one parent left 80 ps of slew at the gates' clock pins, so the level's clock-tree step puts a clock buffer ahead of each macro's gates (run 49).

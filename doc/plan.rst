@@ -932,3 +932,80 @@ The held window end is a new one-cycle loop. ``window_end`` feeds its own compar
 Spares are given by kind, distance, load and slack. The change's logic is mapped onto the ten spare masters, timed from the measured arrival of each net that it reads to its registers' setup, less a wire margin of 150 ps, and of 300 ps for the window end's selects, since their wires cross several islands. Each mapped gate first takes the nearest free spare of its kind, and a kind that runs out nearby is written with other kinds (an AO22 as three NAND2, an XOR as NAND2 and OA21). The places are then annealed against a delay model of each spare (its own delay, its output net's length and loads, and its input's slew). Any x1 spare that drives more than 100 um of wire or more than four loads gets a spare buffer, and the places are annealed again. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the bound unit's change reaches islands up to 60 um away.
 
 An exchange of spares along the worst path after routing was tried and removed, because it never raised the worst slack (run 41). The loop has +74.9 ps and the whole change +25.1 ps at SS on the flow's extraction (run 41).
+
+Derivative with 64-word register files
+--------------------------------------
+
+The derivative ``twm_rf64`` is the low-power revision's function for a chip whose register-file set has no 128-word macro, so each 128 x 64 register file is built from two fakeregfile_64x64 halves. Its clocks, modes, port budgets, bench and power approach are the low-power revision's. Its memories, outline and floorplan are its own. It is built from the same checkout with ``LEVEL=rf64`` into ``build/rf64``, and ``power_mw`` must be at most 105.0 mW at TT: the low-power revision's 75.0 mW with the locked 3 mW of each of the ten added macros counted in.
+
+Memory wrapper
+~~~~~~~~~~~~~~
+
+The level's wrapper ``twm_sram_1r1w_128x64`` (``rtl_rf64/``) keeps the module name and ports. Words 0 to 63 are in the lower half and words 64 to 127 in the upper half, chosen by address bit 6. Each half's read clock is gated by ``ren`` and its half of ``raddr[6]``, and its write clock by ``wen`` and its half of ``waddr[6]``, and its read and write enables are qualified the same way. A register of ``raddr[6]``, loaded only on a read, selects the read data, so the output holds the last word read between reads, as one macro's output does. The register has no reset, because the wrapper has no reset port and the units connect none. It is undefined until the first read, exactly as the macro's output is in the low-power revision, and the first read sets both. Reads and writes to different halves in one cycle are independent, and a read and a write of one address in one cycle return the old word. The configuration memory's wrapper keeps its one gate, so the level has 41 gated macro clock pins. The ten select registers join the scan chains.
+
+Outline
+~~~~~~~
+
+The low-power revision synthesizes to 4,876 um2 of cells (run 38). The wrappers add about 100 um2: 640 select bits, which the kit builds as AO22x1 at 0.131 um2 because it has no 2:1 multiplexer, ten flops, twenty clock gates and their enables. With 5,384 um2 of macros (twenty halves of 234 um2 and the 256 x 64 memory) the core needs about 20,720 um2 at 50%. At twice as wide as tall with the base's 1.08 um core margin, that is 375 rows: a core of 204.66 x 101.25 um (20,722 um2) and a die of 206.82 x 103.41 um (21,387 um2), under the limit of 21,400 um2. 375 rows hold 50% only up to 4,977 um2 of cells, and 376 rows would give 21,499 um2, so the outline is frozen at 375 rows in the level's settings and is not sized from the netlist. The outline check's one point, about 207 um2 of cells, is the tolerance. The level synthesizes to 4,971.5 um2 of cells, 50.0% of the core with the macros.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the base's, so the floorplan keeps its regions. The configuration memory stands on the west core edge with the meter beside it, the park buffer's and the calendar's memories stand in two rows, and the release unit and the calendar's search and drain are in the east. Each 128 x 64 memory is a pair of halves whose pin edges face one shared pin channel: the lower half mirrored with its pins east, the upper half with its pins west. The north row holds the bucket, descriptor 0, 1, 2 and 3 pairs, and the south row the bucket, free-list, next-pointer, head and tail pairs, each row from west to east, so that both bucket pairs stand next to the meter's subtraction. The rows are 28 um tall: the south row stands at y = 8.64 um above the south band and the north row at y = 66.96 um below the north band, which leaves a channel of about 30 um between them for the calendar's insert path, the park control and the meter's later stages.
+
+The pairs start 36 um east of the core edge. Each half moves east on the site grid until its pin edge lies at least 1 um from the M5 strap pairs, as in the compact derivative, so the pin channels are 8.54 or 10.76 um wide and the rows end at x = 184.94 um, which leaves about 21 um for the east region. The channel width was set from the congestion map of the first global route (``runs/twm_rf64_congestion.png``, with the placed layout in ``runs/twm_rf64_placed.png``): the pin channels run at the usage of the regions around them, and the most congested region is the middle channel along the north row, with 37 overflowing tracks left after the router's extra iterations, so the channels were not widened. The mouth of each pin channel toward the middle channel is kept free of logic for 4.32 um, as the base keeps the mouths between its row macros. The wrappers' select gates and the units' drivers of each half sit in or beside its pin channel.
+
+The grid keeps the base's layers and pitches, with the macro grid's M5 straps over every half's M4 rails. The base's macro placement and grid name the 128 x 64 master and a wrapper's single macro, so the level has its own floorplan, macro, band and grid steps (``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl``, ``flow/pdn_rf64.tcl``), and the base's steps stay as they are.
+
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+The level's clock-tree step (``flow/cts_rf64.tcl``) is the low-power revision's with one change. Each macro's two gates hang behind a clock buffer of their own (BUFx12f) on the parent of the macro's nearest leaf, as the base hangs its macro buffers. The halves of a pair share their nearest leaf, and with their gates straight on the parent, as in the low-power revision, six gates on one parent left 80 ps of slew at the gates' clock pins. With a buffer a macro, every clock pin meets the 60 ps bar (53.3 ps at SS), and each half's read and write clocks arrive within 2.9 ps of each other at every corner.
+
+Each access clocks one half, so the macros' Liberty power stays near the low-power revision's 7.77 mW. The ten added halves add their leakage (about 1.3 mW) and their locked 30 mW, so about 87 mW is expected against the goal of 105.0 mW. The static drop carries 62 mW of locked macro power, twice the base's, on the base's grid.
+
+Timing
+~~~~~~
+
+The level reads the base's constraints and then ``constraints/rf64.sdc``, which gives the 64 x 64 master the macros' derate (1.10 late, 0.90 early). The base's derate names only the 128 x 64 and 256 x 64 masters, so without this file the halves would take the cells' 5% and every read path would be about 10.9 ps optimistic. ``make LEVEL=rf64 derate-report`` shows the derate on one half's clock-to-output arc at SS: 218.00 ps in the view, 239.80 ps on the path.
+
+The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-time subtraction, the descriptor read toward the release unit and the drain loop. The gate enables now carry the address bit, so the drain loop is measured to the next-pointer memory's gate enables as well as to its address pins. The timing report by group (``make LEVEL=rf64 timing-stages``) gives these groups, the token loop and the due-slot search against its 60 ps reserve at SS, and hold at the macro inputs at FF, at placement, after the tree, at global route and on the final layout. Had the bucket read fallen below about +10 ps at placement, the next steps would have been the places of the pairs, their select gates and the subtraction's first stages, then sizing, and a change to the meter's RTL, in the level's own files, only with the report that shows the need. No multicycle or false path is added, and no uncertainty, derate, port budget or reserve is widened.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold about as much as the early-release change there needed, so the spare check (``make LEVEL=rf64 check-spares``) counts the spares in the islands whose centres lie within 40 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``) against 100 gates and 8 flops.
+
+Files of the level
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level's file
+     - What differs from the low-power revision
+   * - Memory wrapper and macro model
+     - ``rtl_rf64/twm_sram_1r1w_128x64.v``, ``rtl_rf64/fakeregfile_64x64.v``
+     - two 64 x 64 halves, gated by half, and the read data select
+   * - File list and design file
+     - ``rtl_rf64/files.f``, ``design_rf64.json``
+     - the wrapper and model above
+   * - Constraints
+     - ``constraints/rf64.sdc``, read after the base's
+     - the macros' derate on the 64 x 64 master
+   * - Settings
+     - ``flow/settings_rf64.tcl``
+     - 375 rows, the pairs' rows and channel, the base's pin order scaled, the timing report's groups
+   * - Floorplan
+     - ``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl``, ``flow/pdn_rf64.tcl``
+     - the pairs' placement, the pin channel mouths and the grid with the 64 x 64 master
+   * - Clock tree
+     - ``flow/cts_rf64.tcl``
+     - a clock buffer ahead of each macro's gates
+   * - Pin order
+     - ``signoff/pins_rf64.csv``, written by ``make LEVEL=rf64 pin-order``
+     - the base's order along every edge, in this die
+   * - Sign-off
+     - ``signoff/twm_rf64.toml``, which includes the specification's limits for the level
+     - the level's design file, modes with ``constraints/rf64.sdc``, the 64 x 64 model
