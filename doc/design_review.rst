@@ -345,3 +345,5 @@ The plan's section on the derivative ``twm_rf64`` was read against the low-power
      - the outline check (4,971.5 um2 of cells, 50.0%) and sign-off's die-area goal, 21,387 um2 (run 49)
 
 Lesser points. The bucket read into the elapsed-time subtraction was expected at about +19 ps with the select gate before any wire change. The bucket pairs stand next to the meter, and the report by group gives +65.2 ps at placement and +61.0 ps on the final layout at SS, so none of the plan's further fixes was needed. The halves of a pair share their nearest clock leaf, which the plan did not foresee: with their gates straight on that leaf's parent, six gates on one parent left 80 ps of slew at the gates' clock pins, so the level's clock-tree step puts a clock buffer ahead of each macro's gates (run 49).
+
+R2 also expected the check for queries that match nothing to stay silent because the base's list still matches the 256 x 64 master. Sign-off's sdc check fails each name that matches nothing, so the base's derate line failed it on this level. The level reads copies of the base's constraints without the 128 x 64 master (``make rf64-constraints``, held to the base's files by ``make rf64-constraints-check``), since the base's files are inputs of the released layouts (run 49).

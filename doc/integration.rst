@@ -518,6 +518,51 @@ The change uses 146 combinational spares and 7 spare flops and leaves 495. ``mak
 
 .. include:: lp_eco_spares.rst
 
+Derivative with 64-word register files
+--------------------------------------
+
+The derivative ``twm_rf64`` is the low-power revision's function and ports for a chip whose register-file set has no 128-word macro: each 128 x 64 memory is built from two fakeregfile_64x64 macros. It does not take the base's place on the chip. Its die is 206.82 x 103.41 um (21,387 um2), against the base's 186.84 x 93.42 um, and its pins keep the base's order along every edge at positions scaled to this die, as ``signoff/pins_rf64.csv`` gives them. Plan the neighbours' pins from that file, not from ``signoff/pins.csv``. ``make handoff-rf64`` writes its views to ``build/rf64/handoff/twm``, with the same files as the base's hand-off, from the layout in ``build/rf64/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power revision
+     - Derivative
+   * - Die
+     - 186.84 x 93.42 um, 17,455 um2
+     - 206.82 x 103.41 um, 21,387 um2
+   * - Pins
+     - ``signoff/pins.csv``
+     - ``signoff/pins_rf64.csv``, the same order and layers along every edge
+   * - Macros
+     - ten fakeregfile_128x64 and one fakeram_256x64
+     - twenty fakeregfile_64x64 and one fakeram_256x64, 41 gated clock pins
+   * - Locked macro power for the static drop
+     - 32 mW
+     - 62 mW (3 mW each 64 x 64 half, 2 mW the 256 x 64 memory)
+   * - Power on the sustained workload at TT (sign-off)
+     - 55.72 mW
+     - 87.18 mW (run 49), goal 105.0 mW
+   * - Static drop at TT, hand-off
+     - 1.19% on ``VDD``, 1.17% on ``VSS``
+     - 1.80% on ``VDD``, 1.90% on ``VSS``, worst at the bucket memories
+   * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
+     - 221.3, 166.4 and 135.6 ps
+     - 218.2, 164.9 and 134.7 ps
+   * - Setup at SS and hold at FF in ``func`` (hand-off, flow's extraction)
+     - +47.3 ps, +10.6 ps
+     - +20.4 ps, +9.5 ps
+   * - Scan chains
+     - eight on ``clk`` and one on ``hclk``
+     - eight on ``clk`` (1,113 flops on chains 0 to 6, 1,114 on chain 7, the ten memory select registers and 104 spare flops among them) and 81 flops on ``hclk``
+
+Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
+
+Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands within 40 um of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, about what that change needed on the low-power revision. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+
+.. include:: rf64_spares.rst
+
 Not covered
 -----------
 

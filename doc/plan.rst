@@ -967,7 +967,7 @@ Each access clocks one half, so the macros' Liberty power stays near the low-pow
 Timing
 ~~~~~~
 
-The level reads the base's constraints and then ``constraints/rf64.sdc``, which gives the 64 x 64 master the macros' derate (1.10 late, 0.90 early). The base's derate names only the 128 x 64 and 256 x 64 masters, so without this file the halves would take the cells' 5% and every read path would be about 10.9 ps optimistic. ``make LEVEL=rf64 derate-report`` shows the derate on one half's clock-to-output arc at SS: 218.00 ps in the view, 239.80 ps on the path.
+The level reads the base's constraints and then ``constraints/rf64.sdc``, which gives the 64 x 64 master the macros' derate (1.10 late, 0.90 early). The base's derate names only the 128 x 64 and 256 x 64 masters, so without this file the halves would take the cells' 5% and every read path would be about 10.9 ps optimistic. Sign-off fails a constraint name that matches nothing, and the level has no 128 x 64 master, so it reads the base's constraints as copies in ``constraints/rf64/`` that ``make rf64-constraints`` writes from the base's files with that master taken out of the derate's list; ``make rf64-constraints-check`` holds the copies to the base's files. ``make LEVEL=rf64 derate-report`` shows the derate on one half's clock-to-output arc at SS: 218.00 ps in the view, 239.80 ps on the path.
 
 The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-time subtraction, the descriptor read toward the release unit and the drain loop. The gate enables now carry the address bit, so the drain loop is measured to the next-pointer memory's gate enables as well as to its address pins. The timing report by group (``make LEVEL=rf64 timing-stages``) gives these groups, the token loop and the due-slot search against its 60 ps reserve at SS, and hold at the macro inputs at FF, at placement, after the tree, at global route and on the final layout. Had the bucket read fallen below about +10 ps at placement, the next steps would have been the places of the pairs, their select gates and the subtraction's first stages, then sizing, and a change to the meter's RTL, in the level's own files, only with the report that shows the need. No multicycle or false path is added, and no uncertainty, derate, port budget or reserve is widened.
 
@@ -992,8 +992,8 @@ Files of the level
      - ``rtl_rf64/files.f``, ``design_rf64.json``
      - the wrapper and model above
    * - Constraints
-     - ``constraints/rf64.sdc``, read after the base's
-     - the macros' derate on the 64 x 64 master
+     - ``constraints/rf64/``, generated from the base's constraints, and ``constraints/rf64.sdc``, read after them
+     - the base's macro derate without the 128 x 64 master, and the macros' derate on the 64 x 64 master
    * - Settings
      - ``flow/settings_rf64.tcl``
      - 375 rows, the pairs' rows and channel, the base's pin order scaled, the timing report's groups
