@@ -1,7 +1,7 @@
 Gniezno-TWM levels
 ==================
 
-Gniezno-TWM is delivered at six sign-off levels, all built from one checkout: four revisions, one derivative and one speed grade. The base revision (``twm``) and the early-release revision (``twm_eco``) are described, with their results, in the README. Each of the four further levels differs from the base or the low-power revision in one respect, with a goal of its own.
+Gniezno-TWM is delivered at seven sign-off levels, all built from one checkout: four revisions, two derivatives and one speed grade. The base revision (``twm``) and the early-release revision (``twm_eco``) are described, with their results, in the README. Each of the five further levels differs from the base or the low-power revision in one respect, with goals of its own.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,11 @@ Gniezno-TWM is delivered at six sign-off levels, all built from one checkout: fo
    * - ``twm_lp_eco``, metal-only change
      - the early-release function added to the low-power revision in the metal and via masks alone, wired from the low-power layout's spare cells, for a chip whose base layers are already made
      - ``make eco-lp``
+   * - ``twm_rf64``, register-file derivative
+     - the low-power revision's function for a chip whose register-file set has no 128-word macro, with each 128 x 64 register file built from two fakeregfile_64x64 halves, in its own die of 206.82 x 103.41 um
+     - ``LEVEL=rf64``
 
-The compact derivative's specification differs from the base's only in its outline. The speed grade's differs only in its clock of 1.0 GHz, with the port registers' arrival bound at 5% of its period (50 ps). The low-power revision's differs only in its power goal of at most 75.0 mW. The metal-only change keeps that goal and adds the early-release function with no cell added, moved or resized.
+The compact derivative's specification differs from the base's only in its outline. The speed grade's differs only in its clock of 1.0 GHz, with the port registers' arrival bound at 5% of its period (50 ps). The low-power revision's differs only in its power goal of at most 75.0 mW. The metal-only change keeps that goal and adds the early-release function with no cell added, moved or resized. The register-file derivative's specification is the low-power revision's with its own memories and outline, and it has two goals of its own: a die of at most 21,400 um2, and ``power_mw`` of at most 105.0 mW, which is the low-power revision's 75.0 mW with the locked 3 mW of each of the ten added halves. Every other target is the base's.
 
 Sources
 -------
@@ -30,6 +33,8 @@ Sources
 The compact derivative and the speed grade take the base revision's RTL unchanged. The grade sets no define and adds no module. The low-power revision takes the same RTL but for its two memory wrappers in ``rtl_lp/``, which keep the module names and ports and add a clock gate on each macro clock pin. Only its file list ``rtl_lp/files.f`` names them.
 
 The compact derivative's outline of 172.26 x 86.13 um (311 rows) is set in ``flow/settings_compact.tcl`` and derived in the specification, section Compact derivative. The speed grade builds from its own constraints, synthesis options and ``flow/settings_1g.tcl``, and the low-power revision from ``rtl_lp/files.f`` and ``flow/settings_lp.tcl``. The low-power revision's clock-tree and placement steps (``flow/cts_lp.tcl``, ``flow/place_lp.tcl``) repeat most of the base's steps, because the base's files are inputs of the released layouts and cannot change to take a hook.
+
+The register-file derivative takes the low-power revision's RTL but for its 128 x 64 wrapper, which keeps the module name and ports and builds each memory from two fakeregfile_64x64 halves. The wrapper and the halves' model are in ``rtl_rf64/``, and the level's file list ``rtl_rf64/files.f`` and design file ``design_rf64.json`` name them. Its outline of 206.82 x 103.41 um is frozen at 375 rows in ``flow/settings_rf64.tcl`` rather than sized from the netlist, and it is derived in the specification, section Derivative with 64-word register files. The level has its own floorplan, macro, band, grid and clock-tree steps. It reads copies of the base's constraints in ``constraints/rf64/`` and then ``constraints/rf64.sdc``, which gives the halves the macros' derate. Its pins keep the base's order along every edge at places scaled to its die, as ``signoff/pins_rf64.csv`` gives them. `Gniezno-TWM open items <open_items.rst>`__ says why these files repeat the base's.
 
 Pictures
 --------
@@ -48,8 +53,12 @@ Pictures
      - .. image:: ../runs/twm_lp_eco_units.png
           :width: 400
           :alt: Cells of the metal-only change's final layout coloured by unit, with the used spare cells apart from the unused ones, 186.84 x 93.42 um
+   * - .. image:: ../runs/twm_rf64_units.png
+          :width: 443
+          :alt: Cells of the register-file derivative's final layout coloured by unit, with the spare cells, 206.82 x 103.41 um
+     -
 
-The pictures show the cells of each final layout coloured by unit, after the clock trees, port buffers and repair. ``make pictures`` draws the compact derivative's, which is shown at about the same scale as the others, and ``make pictures-lp-eco`` draws the metal-only change's with the used spares apart. The text file beside each picture gives its colours and counts.
+The pictures show the cells of each final layout coloured by unit, after the clock trees, port buffers and repair. ``make pictures`` draws the compact derivative's and, with ``LEVEL=rf64``, the register-file derivative's. Both are shown at about the same scale as the others. ``make pictures-lp-eco`` draws the metal-only change's with the used spares apart. The text file beside each picture gives its colours and counts.
 
 .. list-table::
    :header-rows: 1
@@ -74,13 +83,17 @@ The pictures show the cells of each final layout coloured by unit, after the clo
      - the 153 spares that it uses in dark teal, the 495 unused spares with the 45 tie cells in magenta
      - signed off by run 48
      - ``runs/twm_lp_eco_units.txt``
+   * - register-file derivative
+     - 43,636, with its 52 islands of spare cells in magenta
+     - run 49, the working layout
+     - ``runs/twm_rf64_units.txt``
 
-The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compact_routed_small.png``, ``runs/twm_1g_routed_small.png`` and ``runs/twm_lp_routed_small.png``. The congestion maps after global routing of the derivative, the grade and the low-power revision are ``runs/twm_compact_congestion.png``, ``runs/twm_1g_congestion.png`` and ``runs/twm_lp_congestion.png``.
+The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compact_routed_small.png``, ``runs/twm_1g_routed_small.png``, ``runs/twm_lp_routed_small.png`` and ``runs/twm_rf64_routed_small.png``. The congestion maps after global routing of the compact derivative, the grade, the low-power revision and the register-file derivative are ``runs/twm_compact_congestion.png``, ``runs/twm_1g_congestion.png``, ``runs/twm_lp_congestion.png`` and ``runs/twm_rf64_congestion.png``. The register-file derivative's placed layout is drawn in ``runs/twm_rf64_placed.png``.
 
 Results
 -------
 
-Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39 and 48 are release sign-offs. Release 1.5 repeated the first three at 6ba5423 with byte-identical layouts and the same figures (runs 42, 43 and 46). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
+Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39 and 48 are release sign-offs. Release 1.5 repeated the first three at 6ba5423 with byte-identical layouts and the same figures (runs 42, 43 and 46). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. Run 49 is not a release sign-off. It ran sign-off's checks in parts on the register-file derivative's working layout, and that level's release runs will replace its figures. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -90,19 +103,23 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - Speed grade 1.0 GHz (run 28, d7c5896)
      - Low-power revision (run 39, a930ac5)
      - Metal-only change on the low-power revision (run 48, 03938dc)
+     - Register-file derivative (run 49, 3406c83)
    * - Setup, ``clk`` at SS
      - +57.8 ps in ``func``, +787.8 ps in ``shift``, TNS 0
      - 1.0 GHz (specification of the grade): +31.2 ps in ``func``, +782.9 ps in ``shift``, TNS 0
      - +51.7 ps in ``func``, +784.6 ps in ``shift``, TNS 0
      - +51.6 ps in ``func``, +784.3 ps in ``shift``, TNS 0. The window-end loop has +74.9 ps on the flow's extraction.
+     - +55.5 ps in ``func`` on sign-off's extraction, ``shift`` met. The flow's extraction gives +20.4 ps (hand-off).
    * - Hold, every mode
      - +10.1 ps (FF)
      - +10.6 ps (FF)
      - +10.5 ps (FF)
      - +10.5 ps (FF)
+     - +10.8 ps (FF), +9.5 ps on the flow's extraction (hand-off)
    * - ``hclk``, scan shift, port budgets
      - met in both modes
      - met in both modes, the port budgets in the base's picoseconds
+     - met in both modes
      - met in both modes
      - met in both modes
    * - Due-slot search slack at SS, routed
@@ -110,69 +127,83 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - 104.5 ps at 1.0 ns (``make LEVEL=1g timing-groups``)
      - 150.1 ps (``make LEVEL=lp timing-groups``)
      - 148.3 ps (run 41, ``make LEVEL=lp timing-groups FLOW_LEVEL=lp_eco``, on the layout that run 48 signed off)
+     - 110.1 ps (``make LEVEL=rf64 timing-stages``)
    * - Clock-pin slew, every corner
      - 51.8 ps at SS
      - 54.5 ps at SS
      - 54.3 ps at SS, the gated macro clock pins included. Each macro's read and write clocks are within 1.8 ps of each other at every corner, against 10 ps (own checks).
      - 54.3 ps at SS. Each macro's read and write clocks are within 1.8 ps of each other, as in the low-power layout (own checks).
+     - 53.3 ps at SS, the 41 gated macro clock pins included. Each half's read and write clocks are within 2.9 ps of each other at every corner (own checks).
    * - Port registers' clock arrival at SS
      - within 18.8 ps
      - within 24.8 ps, against 50 ps (5% of 1.0 ns)
      - within 23.6 ps
      - within 23.7 ps (own checks)
+     - met (own checks)
    * - Slew, capacitance and fanout
      - met
      - met
      - met
      - met, with two spare buffers repeating nets longer than 100 um or with more than four loads behind an x1 spare
+     - met
    * - Static IR drop per rail
      - 1.18% ``VDD``, 1.33% ``VSS``
      - 1.04% ``VDD``, 1.26% ``VSS``
      - 0.90% ``VDD``, 0.91% ``VSS``
      - 0.90% ``VDD``, 0.91% ``VSS``
+     - sign-off's ir check passes. The hand-off's own drop is 1.80% ``VDD`` and 1.90% ``VSS``, with 62 mW of locked macro power.
    * - Outline
      - 172.26 x 86.13 um, 14,836.7 um2 against at most 14,837 um2, 2:1, 58.9% starting utilization as planned
      - the base's outline, 49.9% starting utilization as planned, 58.4% routed
      - the base's outline, 49.8% starting utilization as planned, 59.4% routed
      - the low-power revision's outline, frozen with its base layers (sign-off's frozen check)
+     - 206.82 x 103.41 um, 21,387 um2 against at most 21,400 um2 (the level's goal), 2:1, 375 rows frozen, 50.0% starting utilization
    * - Cells, with ``L0_SLOTS`` = 384
      - 31,318 synthesized, 40,300 placed after the tree and repair
      - 32,203 synthesized, 40,901 placed after the tree and repair
      - 30,983 synthesized, 41,471 placed after the tree and repair, of which 648 spares and 45 tie cells
      - 41,471 placed, none added, removed, moved or resized. 146 spare gates and 7 spare flops are wired.
+     - 32,791 synthesized, 43,636 placed after the tree and repair, of which 729 spares
    * - Change size
      - (not applicable)
      - (not applicable)
      - (not applicable)
      - at most 0 cells moved and 0 resized (the level's goals): 0 and 0. 153 of 648 spares are used, and 279 nets were routed again by sign-off's count.
+     - (not applicable)
    * - Signal layers
      - M2 to M7 used, M8 and M9 supply only
      - M2 to M7 used, M8 and M9 supply only
      - M2 to M7 used, M8 and M9 supply only
      - M1 to M7 and V1 to V6 change. V7, M8, V8, M9 and the 15 base masks are identical (``make masks-lp-eco``).
+     - the base's signal layers M2 to M7, with M8 and M9 for supply only
    * - SLVT share (own checks)
      - 5.4% of 40,300 cells
      - 5.3% of 40,901 cells
      - 6.5% of 41,471 cells
      - 6.5% of 41,471 cells, the low-power layout's
+     - 3.4% of 43,636 cells
    * - Pin edges and order
      - 1,474 pins on their edges, in the base's order along every edge (own checks)
      - 1,474 pins at the base's places and layers in ``signoff/pins.csv`` (own checks)
      - 1,474 pins at the base's places and layers in ``signoff/pins.csv`` (own checks)
      - 1,474 pins frozen at the low-power layout's places (sign-off's frozen check and own checks)
+     - 1,474 pins in the base's order along every edge, at places scaled to its die in ``signoff/pins_rf64.csv`` (own checks)
    * - Scan chains (own checks)
      - 8 chains of 1,098 or 1,099 on ``clk``, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
      - 8 chains of 1,098 or 1,099 on ``clk``, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
      - 8 chains of 1,110 or 1,111 on ``clk`` with the 90 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
      - the low-power layout's 9 chains with the 7 used spare flops in them, 0 wrong bits in a full flush
+     - 8 chains of 1,113 or 1,114 on ``clk`` with the ten select registers and 104 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
    * - Spare cells for a metal-only change (own checks), the low-power revision's goal: islands within about 20 um of every logic cell, for about 40 gates and 8 flops in any one unit
      - (not applicable)
      - (not applicable)
      - 648 in 45 islands, every logic cell within 16.84 um of one, and at least 108 gates and 18 flops within 20 um of each unit
      - 495 of 648 left in 45 islands, every unused one on its tie with an open output. The islands around the bound unit are used up (``check-spares-changed``).
+     - 729 in 52 islands, every logic cell within 16.74 um of one. The level's own rule asks for at least 100 gates and 8 flops in the islands within 40 um of the bound unit's changed registers, and they hold 108 and 18.
    * - Throughput, sustained workload
      - 0.980 and 0.990
      - 0.978 and 0.989 at 64 cycles a tick
+     - 0.980 and 0.990
      - 0.980 and 0.990
      - 0.980 and 0.990
    * - Conforming descriptor latency
@@ -180,26 +211,31 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - 9 cycles (the base's RTL, top smoke test, c1d5783)
      - within 10 cycles, checked on every descriptor by the bench. The RTL is the base's but for the memory wrappers.
      - within 10 cycles, checked on every descriptor by the early-release bench
+     - within 10 cycles, checked on every descriptor by the bench
    * - Power, sustained workload, TT
      - 98.61 mW, with 5% less wire and 36 um2 more cells than the base
      - 105.95 mW, +7.3 mW on the base. Of this, 7.29 mW comes from the clock rate (the macros' Liberty power 5.69 mW, the cells' 1.59 mW) and 0.04 mW from added cells and SLVT leakage. The macros' locked 32 mW do not scale.
      - at most 75.0 mW (the level's goal): 55.72 mW, 42.90 mW below the base, of which 43.05 mW comes from the macros' clock pins (`run 33 <../runs/33_low_power.rst>`__)
      - at most 75.0 mW (the level's goal): 55.73 mW
+     - at most 105.0 mW (the level's goal): 87.18 mW, of which 62 mW is the macros' locked power. The ten added halves add 30 mW of it and 1.29 mW of leakage (`run 49 <../runs/49_rf64.rst>`__).
    * - Function (bench, coverage, mutants)
      - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.08% of lines and 98.93% of branches, mutants 29 of 30 and 20 of 20 in control logic. It has the base's RTL and bench, so ``make starts`` holds for it.
      - 16 of 16 bench items at 1.0 ns, 99.08% of lines and 98.93% of branches, mutants 29 of 30 and 20 of 20 in control logic with the cascade hold steps in the bench, mutant 22 caught (run 42, 6ba5423, against 28 of 30 in run 28). Every bench run from 0 ns and from below the wrap passes at 1.0 ns (``make LEVEL=1g starts``, 24 of 24 at d14a05e).
      - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.08% of lines and 98.13% of branches, mutants 29 of 30 and 20 of 20 in control logic. Mutant 4, a macro clock gate's enable stuck at 1, which sign-off judges equivalent, is caught by ``make LEVEL=lp macro-clocks``.
      - 16 of 16 bench items with the early-release steps, 99.10% of lines and 98.19% of branches, mutants 29 of 30 and 20 of 20 in control logic
+     - sign-off's bench, coverage and mutant checks pass. Three mutants fall in the wrapper and the macro model and are caught, and the base's mutant 12 (``u_ahb.can_take``) is the only survivor. The wrapper test and the macro clock test on all 41 pins pass (own checks).
    * - Equivalence
      - sign-off's equiv and rtl checks pass
      - sign-off's equiv and rtl checks pass
      - sign-off's equiv and rtl checks pass
      - sign-off's equiv and rtl checks pass, and the equivalence tool proves the changed netlist from the reset (``make eco-lp-equiv``)
+     - sign-off's equiv and rtl checks pass
    * - Routing, DRC, LVS
      - 0 router violations, DRC on 36 drawn windows of 162 and LVS pass. The platform's deck read all 162 windows (run 19).
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 28, ``make drc-die-1g``).
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 39, ``make drc-die-lp``).
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows with 0 judged (``make drc-die-lp-eco``).
+     - sign-off's routing, DRC and LVS checks pass. The whole-die DRC (``make drc-die-rf64``) runs with the release.
 
 Low-power revision
 ------------------
@@ -214,6 +250,35 @@ Metal-only change
 The metal-only change (``twm_lp_eco``) closed on its fourth attempt (`run 41 <../runs/41_lp_eco.rst>`__). It wires the early-release function from 146 spare gates and 7 spare flops of the low-power layout, and it moves, resizes, adds or removes no cell. The 15 base masks and V7, M8, V8 and M9 are unchanged, so only masks M1 to M7 and V1 to V6 change. Setup at SS is +51.6 ps, the window-end loop has +74.9 ps on the flow's extraction, hold is +10.5 ps at FF, and power is 55.73 mW against at most 75.0 mW. The equivalence tool proves the changed netlist equal to the changed RTL.
 
 The release clone rebuilt the change byte for byte from an empty folder (DEF ``85da6312...``, runs 47 and 48), and the platform's deck read every window of it with no marker outside the stock rules.
+
+Register-file derivative
+------------------------
+
+The register-file derivative (``twm_rf64``) is the low-power revision for a chip whose register-file set has no 128-word macro. Each 128 x 64 register file is a pair of fakeregfile_64x64 halves behind the low-power revision's wrapper ports. Address bit 6 chooses the half, and each half's read and write clocks are gated by its own share of the enables, so the level's 21 macros have 41 gated clock pins. The pairs stand in two rows of five, with the pin edges of each pair facing one shared pin channel, in a die of 206.82 x 103.41 um (21,387 um2 against at most 21,400 um2). The level draws 87.18 mW against its goal of at most 105.0 mW. Each access clocks one half, so the macros' Liberty power stays at the low-power revision's, and the ten added halves bring 30 mW of locked power and 1.29 mW of leakage.
+
+The low-power revision's clock-tree step hung up to six gates on one parent net, because the halves of a pair share their nearest leaf, and the gates' clock pins reached 79.7 ps of slew. The level's step puts a clock buffer (BUFx12f) ahead of each macro's gates, which gives 53.3 ps at SS (`run 49 <../runs/49_rf64.rst>`__). The read data select adds one gate to the memory read paths. The bucket read into the elapsed-time subtraction kept +65.2 ps at placement, well above the plan's +10 ps, so none of the plan's further fixes was needed. No multicycle or false path was added and no bound was widened. The timing report by group gives, at SS on the final layout with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slack
+   * - Bucket read into the elapsed-time subtraction
+     - +61.0 ps
+   * - Descriptor read toward the release unit
+     - +485.1 ps
+   * - Drain loop, to the next-pointer memory's address and gate enables
+     - +367.9 ps
+   * - Token loop
+     - +71.7 ps
+   * - Due-slot search, against its 60 ps reserve
+     - 110.1 ps
+   * - Worst setup, all paths
+     - +20.4 ps
+   * - Hold at the macro inputs, at FF
+     - +15.2 ps
+
+The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The islands within 40 um of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, against the level's 100 and 8. Sign-off's checks ran in parts on the working layout, and the level's release sign-off is still to come. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
 
 Make targets
 ------------
@@ -306,3 +371,38 @@ With ``LEVEL=lp`` the flow targets build the low-power revision in ``build/lp``.
      - the masks that change, layer by layer, the equivalence of the changed netlist with the changed RTL, the hand-off views, the whole-die DRC, and the cell picture with the used spares apart
    * - ``make drc-die-lp``, ``handoff-lp``
      - the whole-die DRC and the hand-off views of the low-power revision
+
+Register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``LEVEL=rf64`` the flow targets build the register-file derivative in ``build/rf64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make signoff-rf64``
+     - the derivative to GDS, with ``signoff run signoff/twm_rf64.toml`` and its own checks (``LEVEL=rf64``, ``build/rf64``), which add the wrapper test and the derate report to the low-power revision's
+   * - ``make rf64-constraints``, ``rf64-constraints-check``
+     - the level's copies of the base's constraints, written to ``constraints/rf64/`` without the 128 x 64 master. The second fails where a copy differs from what the first writes from the base's files, or names that master. It runs in CI.
+   * - ``make LEVEL=rf64 timing-stages``
+     - the timing report by group on the placed, clock-tree, global-route and final layouts, as for the low-power revision, with the descriptor read toward the release unit as a group of its own
+   * - ``make LEVEL=rf64 derate-report``, ``derate-report-fails``
+     - the late derate on one half's clock-to-output arc at SS, which must be the macros' 1.10. The second runs it without ``constraints/rf64.sdc``, where the arc carries the cells' 1.05, and must fail.
+   * - ``make LEVEL=rf64 rf64-wrapper``, ``rf64-wrapper-fails``
+     - the memory wrapper against one 128 x 64 model, and the same test on two bad wrappers, which must fail (see `Register-file wrapper test <../tests/rf64_wrapper/README.rst>`__)
+   * - ``make LEVEL=rf64 macro-clocks``, ``macro-clocks-fails``
+     - every edge of the 41 macro clock pins against an access on the sustained workload. The second holds the upper halves' read clock gates open and must fail.
+   * - ``make LEVEL=rf64 check-spares``, ``check-spares-fails``
+     - the low-power revision's spare check, with at least 100 gates and 8 flops in the islands within 40 um of the bound unit's changed registers. The second adds a layout without those islands to the bad cases.
+   * - ``make LEVEL=rf64 power-groups``
+     - sign-off's power of the low-power revision and the derivative by group, each with its own locked macro power
+   * - ``make LEVEL=rf64 pictures``
+     - the routed picture, the picture of the units and the congestion map of the derivative
+   * - ``make congestion``
+     - the congestion map of the first global route alone, to judge a floorplan before routing. It works at any level.
+   * - ``make drc-die-rf64``, ``handoff-rf64``
+     - the whole-die DRC, and the 29 hand-off views in ``build/rf64/handoff/twm`` (see the `integration notes <integration.rst>`__)
+   * - ``make ci-rf64``
+     - the level's step in CI: sign-off's design and bench checks, the constraints check, the wrapper test and its bad cases, the flow through placement with its flow and floorplan checks, and the spare check and its bad cases

@@ -1,7 +1,7 @@
 Gniezno-TWM open items
 ======================
 
-Every level of Gniezno-TWM passes the sign-off command and the project's own checks at the release bars. This document lists what stays open, where the design departs from its plan, and what was not checked or rests on an estimate. The customer has not yet approved the early-release revision's conformance accuracy, so the base revision is the default.
+Every released level of Gniezno-TWM passes the sign-off command and the project's own checks at the release bars. The register-file derivative (``twm_rf64``) has run sign-off's checks in parts on its working layout (run 49), and its release sign-off is still to come. This document lists what stays open, where the design departs from its plan, and what was not checked or rests on an estimate. The customer has not yet approved the early-release revision's conformance accuracy, so the base revision is the default.
 
 Pending item
 ------------
@@ -14,9 +14,9 @@ One item stays listed in ``signoff/pending``, because the sign-off command canno
    * - Pending item
      - Reason
    * - DRC coverage in sign-off's own reports (``twm*:drc:coverage``)
-     - a fault of the tool. Sign-off's DRC reads 36 to 38 of a die's windows in a run, of 190 for the base, the early release, the speed grade, the low-power revision and its metal-only change, and of 162 for the derivative. Its reports do not name the windows, so they cannot show that every window was read. The row names the ``drc`` check, so every run prints it beside that check's result.
+     - a fault of the tool. Sign-off's DRC reads 36 to 38 of a die's windows in a run, of 190 for the base, the early release, the speed grade, the low-power revision and its metal-only change, and of 162 for the compact derivative. Its reports do not name the windows, so they cannot show that every window was read. The row names the ``drc`` check, so every run prints it beside that check's result.
 
-The project's whole-die DRC stands in. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp`` and ``drc-die-lp-eco`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
+The project's whole-die DRC stands in. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco`` and ``drc-die-rf64`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,11 @@ The project's whole-die DRC stands in. ``make drc-die``, ``drc-die-eco``, ``drc-
    * - metal-only change
      - 190 of 190, 0 judged
      - beside run 48
+   * - register-file derivative
+     - with the release
+     - (not yet run)
 
-It passed on all six layouts with no marker outside the rules that sign-off counts as stock (`run 19 <../runs/19_drc_die.rst>`__). No sign-off check fails.
+It passed on all six layouts with no marker outside the rules that sign-off counts as stock (`run 19 <../runs/19_drc_die.rst>`__). No sign-off check fails. It stands in for the register-file derivative's layout, the seventh, in the same way, and that layout's figures come with the release, once ``make drc-die-rf64`` has run.
 
 Estimates
 ---------
@@ -70,14 +73,14 @@ Deviations and known weaknesses
 Clock tree and supply
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The ``clk`` tree's skew is 41.8 ps at SS in the base, 31.5 ps in the derivative and 44.6 ps in the speed grade. The specification no longer bounds it, because the 60 ps reserve of the due-slot search is held by the layout constraints and measured directly.
-* The hand-off's own static drop (1.26% on ``VDD`` in the base, 1.38% on ``VSS`` in the derivative) is higher than sign-off's, because it propagates activity through the logic (see the `integration notes <integration.rst>`__).
-* The derivative's 1.0 um clearance between a macro's pin edge and the M5 straps is an empirical bound. The cause of the router violations at 0.47 um was narrowed down but not found (`run 20 <../runs/20_compact.rst>`__).
+* The ``clk`` tree's skew is 41.8 ps at SS in the base, 31.5 ps in the compact derivative and 44.6 ps in the speed grade. The specification no longer bounds it, because the 60 ps reserve of the due-slot search is held by the layout constraints and measured directly.
+* The hand-off's own static drop (1.26% on ``VDD`` in the base, 1.38% on ``VSS`` in the compact derivative) is higher than sign-off's, because it propagates activity through the logic (see the `integration notes <integration.rst>`__).
+* The compact derivative's 1.0 um clearance between a macro's pin edge and the M5 straps is an empirical bound. The cause of the router violations at 0.47 um was narrowed down but not found (`run 20 <../runs/20_compact.rst>`__).
 
 Testbench and mutants
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Mutant 12 survives in every revision, and a hand-written fault of the early step's page-end term survives in the early-release revision. The `testbench <../tb/README.rst>`__ description argues that no port or register can tell either from the design.
+* Mutant 12 survives in every revision and in the register-file derivative, whose sign-off run numbers it 11, and a hand-written fault of the early step's page-end term survives in the early-release revision. The `testbench <../tb/README.rst>`__ description argues that no port or register can tell either from the design.
 * Sign-off's mutant 22 in the speed grade (``u_calendar.cascade_busy`` ending ``STATUS.CASCADE`` and the ingress hold with the page stop) survived the bench until release 1.4 (runs 27, 28 and 34), because ``model_cases`` reads ``STATUS`` at a phase locked to the tick at 1.0 ns. The bench now runs the cascade hold steps at the end of ``page_change`` and alone as ``+test=cascade_hold``. Sign-off allows twelve runs, and every level's list already has twelve. Sign-off's mutant check on the grade now catches it, with 29 of 30 caught and mutant 12 the only survivor (run 42). ``make cascade-hold`` keeps the same test as a testbench of its own, with the mutant as its bad case.
 
 Speed grade
@@ -98,6 +101,18 @@ Metal-only change
 * The metal-only change (``twm_lp_eco``) uses up the spare islands around the calendar's bound unit (i34, i35, i39, i43), so a second change there would reach islands 40 um or more away.
 * Its spares are placed by a delay model fitted to one routed change and annealed against it. The model's estimate of the window-end loop is about 250 ps pessimistic, and the routed figures are what is signed off (`run 41 <../runs/41_lp_eco.rst>`__).
 * Its seven new registers take their spare flops' places but their registers' names, which the frozen check lists, because the equivalence tool pairs registers by name.
+
+Register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The level reads copies of the base's constraints in ``constraints/rf64/`` instead of the base's files. The base's derate names the 128 x 64 master, which this level lacks, and sign-off's sdc check fails a name that matches nothing. The base's files are inputs of released layouts and cannot change. ``make rf64-constraints`` writes the copies without that master, and ``make rf64-constraints-check`` holds them to the base's files in CI. The design review had expected the check to stay silent, because the derate's list still matches the 256 x 64 master (`run 49 <../runs/49_rf64.rst>`__).
+* The level's clock-tree step (``flow/cts_rf64.tcl``) repeats the low-power revision's (``flow/cts_lp.tcl``) with one change, a clock buffer ahead of each macro's gates. Its floorplan, macro, band and grid steps (``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl`` and ``flow/pdn_rf64.tcl``) repeat the base's steps, with the base's macro procedures and band fence. The base's and the low-power revision's files are inputs of released layouts and cannot change to take a hook.
+* The pin channels alternate between 8.54 and 10.76 um, because each half clears the M5 straps by 1 um, the compact derivative's empirical bound. The rows of pairs end at x = 184.94 um, which leaves about 21 um for the east region. The channel width was judged from the congestion map of the first global route and was not swept. The middle channel along the north row was the most congested region. The first build's global route left 37 overflowing tracks and the final layout's 23, against the low-power revision's 26.
+* The wrapper test and the macro clock test simulate with zero delay and two states. One four-state run was made by hand.
+* The second bucket memory (both halves) is never accessed on the sustained workload, so the macro clock test checks its clock pins only for having no edges.
+* The macros have only typical views, and the 64 x 64 master's Liberty carries the 128 x 64 macro's delay, clock energy and leakage. Every figure that touches the macros is an estimate.
+* The plan's regions put the release unit and the calendar's search and drain in the east. The placer put the release unit's logic in the east part of the middle channel and the calendar's in the east region, as the picture of the units shows (``runs/twm_rf64_units.png``).
+* Sign-off's DRC coverage stays pending for this level as for the others (``twm*:drc:coverage``), and the project's whole-die DRC stands in for it, as the pending item above describes.
 
 Limits of the design
 --------------------
