@@ -127,6 +127,9 @@ Release 1.6 was signing off the released levels in another clone, so this level'
    * - drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
      - 10 (rebuilt, levels and faults not applicable)
      - all but sdc pass; setup +55.5 ps and hold +10.8 ps on sign-off's extraction
+   * - design, sdc, constrained, exceptions, again with the constraints copies
+     - 4
+     - pass (sdc 23 of 23 items)
 
 The sdc check failed on the base's constraints: ``constraints/twm_io.sdc`` derates ``{*/fakeregfile_128x64 */fakeram_256x64}``, and the first name matches no cell of this level. The design review had expected the check to stay silent because the list still matches the 256 x 64 master, but sign-off fails each name that matches nothing. The base's file is read by the released levels' stages and may not change, so the level reads copies of the base's four constraints files in ``constraints/rf64/``, written by ``make rf64-constraints`` with the 128 x 64 master taken out of the derate's list and the copies sourcing each other. ``make rf64-constraints-check`` fails where a copy differs from what the generator writes from the base's files (seen failing on a copy with one added line), and it runs in CI. The level's derate for the halves stays in ``constraints/rf64.sdc``, read after them. The copies change no constraint that applies to this level, and the rebuilt layout gave the same figures at every group.
 
