@@ -48,3 +48,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 46,6ba5423,2026-12-25,signoff,0.0517,0.000,0.0105,0,0,6495.4,41471,"release 1.5 low-power revision in the same clone and build with --release: SIGNOFF PASS twm_lp (29 passed, record and power goal included, 55.72 mW); own checks pass; DEF identical to runs 33, 38 and 39"
 47,beecbe0,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --record in the clone and build of runs 42 to 46, build/lp_eco empty: SIGNOFF PASS twm_lp_eco (29 passed); 16 figures recorded (commit 03938dc); own checks pass but the mask comparison, mended in fb51c30; DEF 85da6312 as in the working checkout"
 48,03938dc,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --release in the same clone and build: SIGNOFF PASS twm_lp_eco (30 passed, record, frozen and goals included, 55.73 mW); own checks pass, masks M1 to M7 and V1 to V6; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 47"
+49,3406c83,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"twm_rf64 working layout, sign-off in four parts with --only: every check passes once the level reads copies of the base constraints (sdc failed on the base derate naming fakeregfile_128x64); power 87.18 mW, die 21387 um2; clock tree needed a buffer a macro (trials 1 to 5)"
