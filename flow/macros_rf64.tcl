@@ -32,9 +32,14 @@ proc native_pin_side {master} {
     expr {[tcl::mathfunc::max {*}$xs] <= [$master getWidth] / 2 ? "west" : "east"}
 }
 
-# Choose the orientation that turns a macro's pins to a side
-proc facing {inst side} {
-    expr {$side eq [native_pin_side [$inst getMaster]] ? "R0" : "MY"}
+# Choose the orientation that turns a macro's pins to the side that the settings ask for
+proc facing {inst} {
+    foreach {pattern side} $::flow(macro_pin_sides) {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            return [expr {$side eq [native_pin_side [$inst getMaster]] ? "R0" : "MY"}]
+        }
+    }
+    error "macros: no pin side for [$inst getName]"
 }
 
 # Place one macro near x y, on the site grid, and on the row whose offset puts its
@@ -92,11 +97,11 @@ set row_bottom [expr {$core_y0 + $flow(band_height) + $flow(macro_halo)}]
 # Place the configuration macro on the west core edge
 set config [macros_by_path *u_meter?u_cfg_ram?u_macro 1]
 lassign [macro_size $config] width height
-place_on_grid $config $core_x0 [expr {($core_y0 + $core_y1 - $height) / 2.0}] [facing $config $flow(config_pin_side)]
+place_on_grid $config $core_x0 [expr {($core_y0 + $core_y1 - $height) / 2.0}] [facing $config]
 
-# Place each pair with its lower half west and pins east, and its upper half east
-# and pins west, across a channel of the set width; the next pair stands back to
-# back with it, a halo from each
+# Place each pair with its lower half west and its upper half east, their pins
+# facing across a channel of the set width; the next pair stands back to back
+# with it, a halo from each
 set pairs {}
 foreach {side row} $flow(pair_rows) {
     set x [expr {$core_x0 + $flow(pair_row_start)}]
@@ -105,9 +110,9 @@ foreach {side row} $flow(pair_rows) {
         lassign [macro_size $lower] width height
         set y [expr {$side eq "north" ? $row_top - $height : $row_bottom}]
         set away [expr {$side eq "north" ? -1 : 1}]
-        set lower_x [place_on_grid $lower $x $y [facing $lower east] $away]
+        set lower_x [place_on_grid $lower $x $y [facing $lower] $away]
         set pin_edge [expr {$lower_x / double($dbu) + $width}]
-        set upper_x [place_on_grid $upper [expr {$pin_edge + $flow(pair_channel)}] $y [facing $upper west] $away]
+        set upper_x [place_on_grid $upper [expr {$pin_edge + $flow(pair_channel)}] $y [facing $upper] $away]
         set channel [expr {$upper_x / double($dbu) - $pin_edge}]
         puts [format "macros: pair %s, pin channel %.3f um" [string map {? .} $path] $channel]
         lappend pairs $side $path

@@ -18,7 +18,11 @@ set flow(pair_rows) {
     north {u_meter?u_bucket_ram0 u_park?u_desc_ram0 u_park?u_desc_ram1 u_park?u_desc_ram2 u_park?u_desc_ram3}
     south {u_meter?u_bucket_ram1 u_park?u_free_ram u_park?u_next_ram u_calendar?u_head_ram u_calendar?u_tail_ram}
 }
-set flow(config_pin_side) east
+set flow(macro_pin_sides) {
+    *u_cfg_ram.u_macro    east
+    *.u_macro_lower       east
+    *.u_macro_upper       west
+}
 
 # Pins
 # The base's order along every edge, scaled to this die
