@@ -101,6 +101,9 @@ Metal-only change
 * The metal-only change (``twm_lp_eco``) uses up the spare islands around the calendar's bound unit (i34, i35, i39, i43), so a second change there would reach islands 40 um or more away.
 * Its spares are placed by a delay model fitted to one routed change and annealed against it. The model's estimate of the window-end loop is about 250 ps pessimistic, and the routed figures are what is signed off (`run 41 <../runs/41_lp_eco.rst>`__).
 * Its seven new registers take their spare flops' places but their registers' names, which the frozen check lists, because the equivalence tool pairs registers by name.
+* The logic of the window-end loop is mapped with a wire margin of 300 ps, an empirical bound found by trial in the fourth attempt. The feasibility figures bound it, at 25 to 115 ps for each island that the loop crosses beyond a placed gate's delay, or 150 to 690 ps over the six islands that the first attempt's loop crossed, but do not fix it (run 41).
+* The step after routing that exchanged spares along the worst path is removed. It never raised the worst slack in its two trials and stopped at once on the released layout, and the changed layout rebuilds byte for byte without it.
+* The spare check pairs a renamed spare flop with its start place by master and place. Two committed bad cases show it failing on a logic register renamed and on a renamed spare flop moved one site (``make LEVEL=lp check-spares-changed-fails`` on the changed layout).
 
 Register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
