@@ -49,3 +49,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 47,beecbe0,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --record in the clone and build of runs 42 to 46, build/lp_eco empty: SIGNOFF PASS twm_lp_eco (29 passed); 16 figures recorded (commit 03938dc); own checks pass but the mask comparison, mended in fb51c30; DEF 85da6312 as in the working checkout"
 48,03938dc,2026-12-25,eco,0.0516,0.000,0.0105,0,0,6495.4,41471,"release 1.5 metal-only change with --release in the same clone and build: SIGNOFF PASS twm_lp_eco (30 passed, record, frozen and goals included, 55.73 mW); own checks pass, masks M1 to M7 and V1 to V6; whole-die DRC 190 of 190 windows, 0 judged; DEF identical to run 47"
 49,3406c83,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"twm_rf64 working layout, sign-off in four parts with --only: every check passes once the level reads copies of the base constraints (sdc failed on the base derate naming fakeregfile_128x64); power 87.18 mW, die 21387 um2; clock tree needed a buffer a macro (trials 1 to 5)"
+50,8868d0c,2026-12-25,signoff,0.0312,0.000,0.0106,0,0,6336.5,40901,"release 1.6 speed grade from a fresh clone with an empty build and --release: SIGNOFF PASS twm_1g (29 passed); own checks pass; DEF 4deb5097 identical to runs 28, 34 and 42"
+51,8868d0c,2026-12-25,signoff,0.0578,0.000,0.0101,0,0,6339.7,40300,"release 1.6 compact derivative in the same clone and build with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF 9b596102 identical to runs 22, 29, 35 and 43"
+52,8868d0c,2026-12-25,signoff,0.0523,0.000,0.0083,0,0,6303.7,39687,"release 1.6 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF 76b61edc identical to runs 30, 36 and 44"
+53,8868d0c,2026-12-25,eco,0.0523,0.000,0.0083,0,0,6320.6,39840,"release 1.6 early-release ECO on run 52's base with --release, shared route opening and Liberty reader: SIGNOFF PASS twm_eco (30 passed); own checks pass; both patches applied without offset; DEF 7586ca90 identical to runs 31, 37 and 45"
