@@ -559,7 +559,7 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
 
 Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
 
-Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands within 40 um of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, about what that change needed on the low-power revision. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands within 40 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, about what that change needed on the low-power revision. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 
 .. include:: rf64_spares.rst
 

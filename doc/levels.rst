@@ -278,7 +278,7 @@ The low-power revision's clock-tree step hung up to six gates on one parent net,
    * - Hold at the macro inputs, at FF
      - +15.2 ps
 
-The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The islands within 40 um of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, against the level's 100 and 8. Sign-off's checks ran in parts on the working layout, and the level's release sign-off is still to come. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
+The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The islands within 40 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, against the level's 100 and 8. Sign-off's checks ran in parts on the working layout, and the level's release sign-off is still to come. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
 
 Make targets
 ------------

@@ -180,4 +180,4 @@ The ten added halves add 1.29 mW of leakage and 30 mW of locked power, as the pl
 Spare cells and own checks
 --------------------------
 
-Placement seeded 52 islands with 729 spares, of which 104 flops, and every logic cell lies within 16.74 um of an island. The islands within 40 um of the registers that the early-release change rewrites in the bound unit hold 108 gates and 18 flops, against the level's 100 and 8. ``make LEVEL=rf64 own-checks`` passes: scan flush of 9 chains with 0 wrong bits, SLVT 3.4% of 43,636 cells, outline and pins in the base's order, spares, clock report, four-state check, timing by group, the macro clock test on all 41 pins, the wrapper test and the derate report. ``make LEVEL=rf64 check-cases`` passes: every check fails on its bad case.
+Placement seeded 52 islands with 729 spares, of which 104 flops, and every logic cell lies within 16.74 um of an island. The islands within 40 um of the centre of the registers that the early-release change rewrites in the bound unit hold 108 gates and 18 flops, against the level's 100 and 8. ``make LEVEL=rf64 own-checks`` passes: scan flush of 9 chains with 0 wrong bits, SLVT 3.4% of 43,636 cells, outline and pins in the base's order, spares, clock report, four-state check, timing by group, the macro clock test on all 41 pins, the wrapper test and the derate report. ``make LEVEL=rf64 check-cases`` passes: every check fails on its bad case.
