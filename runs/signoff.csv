@@ -95,3 +95,19 @@ twm_lp_eco,setup_slack_ns,0.051641
 twm_lp_eco,synth_cells,31361
 twm_lp_eco,timed_endpoints,39102
 twm_lp_eco,wire_length_um,327190
+twm_rf64,bench_admit_per_cycle,0.9801
+twm_rf64,bench_cycles,44120
+twm_rf64,bench_release_per_cycle,0.9904
+twm_rf64,cell_area_um2,6633.78
+twm_rf64,core_area_um2,20721.8
+twm_rf64,die_area_um2,21387.3
+twm_rf64,excepted_endpoints,320
+twm_rf64,exceptions,11
+twm_rf64,hold_slack_ns,0.010753
+twm_rf64,max_delays_ns,1
+twm_rf64,period_ns,1.111
+twm_rf64,power_mw,87.1799
+twm_rf64,setup_slack_ns,0.055529
+twm_rf64,synth_cells,32791
+twm_rf64,timed_endpoints,40988
+twm_rf64,wire_length_um,361744
