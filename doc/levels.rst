@@ -93,7 +93,7 @@ The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compa
 Results
 -------
 
-Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39 and 48 are release sign-offs. Release 1.5 repeated the first three at 6ba5423 with byte-identical layouts and the same figures (runs 42, 43 and 46). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. Run 49 is not a release sign-off. It ran sign-off's checks in parts on the register-file derivative's working layout, and that level's release runs will replace its figures. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
+Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs. Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - Speed grade 1.0 GHz (run 28, d7c5896)
      - Low-power revision (run 39, a930ac5)
      - Metal-only change on the low-power revision (run 48, 03938dc)
-     - Register-file derivative (run 49, 3406c83)
+     - Register-file derivative (run 57, aa8f5ca)
    * - Setup, ``clk`` at SS
      - +57.8 ps in ``func``, +787.8 ps in ``shift``, TNS 0
      - 1.0 GHz (specification of the grade): +31.2 ps in ``func``, +782.9 ps in ``shift``, TNS 0
@@ -235,7 +235,7 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 28, ``make drc-die-1g``).
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 39, ``make drc-die-lp``).
      - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows with 0 judged (``make drc-die-lp-eco``).
-     - sign-off's routing, DRC and LVS checks pass. The whole-die DRC (``make drc-die-rf64``) runs with the release.
+     - sign-off's routing, DRC and LVS checks pass. The whole-die DRC (``make drc-die-rf64``) read all 231 windows with no marker judged (beside runs 56 and 57).
 
 Low-power revision
 ------------------
@@ -278,7 +278,7 @@ The low-power revision's clock-tree step hung up to six gates on one parent net,
    * - Hold at the macro inputs, at FF
      - +15.2 ps
 
-The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The islands within 40 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, against the level's 100 and 8. Sign-off's checks ran in parts on the working layout, and the level's release sign-off is still to come. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
+The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The islands within 40 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, against the level's 100 and 8. Run 57 signed it off at the release bars (``SIGNOFF PASS twm_rf64: 29 passed``), against the figures that run 56 recorded from an empty build. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
 
 Make targets
 ------------

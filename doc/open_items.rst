@@ -1,7 +1,7 @@
 Gniezno-TWM open items
 ======================
 
-Every released level of Gniezno-TWM passes the sign-off command and the project's own checks at the release bars. The register-file derivative (``twm_rf64``) has run sign-off's checks in parts on its working layout (run 49), and its release sign-off is still to come. This document lists what stays open, where the design departs from its plan, and what was not checked or rests on an estimate. The customer has not yet approved the early-release revision's conformance accuracy, so the base revision is the default.
+Every released level of Gniezno-TWM passes the sign-off command and the project's own checks at the release bars. This document lists what stays open, where the design departs from its plan, and what was not checked or rests on an estimate. The customer has not yet approved the early-release revision's conformance accuracy, so the base revision is the default.
 
 Pending item
 ------------
@@ -43,10 +43,10 @@ The project's whole-die DRC stands in. ``make drc-die``, ``drc-die-eco``, ``drc-
      - 190 of 190, 0 judged
      - beside run 48
    * - register-file derivative
-     - with the release
-     - (not yet run)
+     - 231 of 231, 0 judged
+     - beside runs 56 and 57
 
-It passed on all six layouts with no marker outside the rules that sign-off counts as stock (`run 19 <../runs/19_drc_die.rst>`__). No sign-off check fails. It stands in for the register-file derivative's layout, the seventh, in the same way, and that layout's figures come with the release, once ``make drc-die-rf64`` has run.
+It passed on all seven layouts with no marker outside the rules that sign-off counts as stock (`run 19 <../runs/19_drc_die.rst>`__, and `runs 50 to 57 <../runs/50_release.rst>`__ for the register-file derivative). No sign-off check fails.
 
 Estimates
 ---------

@@ -89,6 +89,10 @@ Releases
      - 03938dc
      - metal-only change
      - runs 42 to 46 and 48
+   * - 1.6
+     - aa8f5ca
+     - register-file derivative
+     - runs 50 to 55 and 57
 
 Release 1.0
 ~~~~~~~~~~~
@@ -187,6 +191,33 @@ Release 1.5 at 03938dc adds the metal-only change ``twm_lp_eco``. It wires the e
      - ``SIGNOFF PASS twm_lp_eco: 30 passed``, against the figures that run 47 recorded
 
 The whole-die DRC read the change's layout in 190 windows (`runs 42 to 48 <../runs/42_release.rst>`__). The five released levels' final DEFs are byte-identical to release 1.4's. Continuous integration (``.ci/run``) passed all eleven steps, the metal-only change's design, bench and coverage among them, from a fresh clone of commit 03938dc with an empty environment and home in 826 s. The commits after 03938dc change records and documents, and one (3153fbb) tidies the change's patch script, whose patch stays byte-identical to run 48's.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 at aa8f5ca adds the 64-word register-file derivative ``twm_rf64``: the low-power revision's function with each 128 x 64 register file built from two 64 x 64 halves, in its own die of 206.82 x 103.41 um, with its own floorplan, grid, clock-tree step and generated copies of the base's constraints. The two change steps now share their incremental-route opening and their Liberty reader, the metal-only change's exchange step is removed, the spare check gains two bad cases for renamed spare flops, and the README is short, with the detail in `Gniezno-TWM levels <levels.rst>`__, this document and `Gniezno-TWM open items <open_items.rst>`__. The six released levels were signed off at 8868d0c, the commit of the shared files, in the same clone and build, and the commits from there to aa8f5ca change nothing that they build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - 50
+     - ``SIGNOFF PASS twm_1g: 29 passed``
+   * - 51
+     - ``SIGNOFF PASS twm_compact: 29 passed``
+   * - 52
+     - ``SIGNOFF PASS twm: 29 passed``
+   * - 53
+     - ``SIGNOFF PASS twm_eco: 30 passed``
+   * - 54
+     - ``SIGNOFF PASS twm_lp: 29 passed``
+   * - 55
+     - ``SIGNOFF PASS twm_lp_eco: 30 passed``
+   * - 57
+     - ``SIGNOFF PASS twm_rf64: 29 passed``, against the figures that run 56 recorded
+
+The six released levels' final DEFs are byte-identical to release 1.5's, the early-release and metal-only layouts among them with the shared files. The whole-die DRC read the derivative's layout in 231 windows (`runs 50 to 57 <../runs/50_release.rst>`__). CIRESULT
 
 Where the figures come from
 ---------------------------
