@@ -56,7 +56,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* I
 # The speed grade has its own functional and layout constraints, synthesis
 # options and design file; the other levels read the base's constraints and
 # options, the low-power revision its own design file, and the register-file
-# derivative its own design file and a constraints file read after the base's
+# derivative its own design file, copies of the base's constraints (below) and a
+# constraints file read after them
 GRADE        := $(if $(filter 1g,$(LEVEL)),_1g)
 OWN_DESIGN   := $(if $(filter 1g lp rf64,$(LEVEL)),_$(LEVEL))
 BASE_SDC     := constraints$(if $(filter rf64,$(LEVEL)),/rf64)
@@ -166,7 +167,7 @@ place: $(PLACE_DIR)/$(DESIGN).odb
 
 # ---- Clock trees, with repair after them ----
 # The low-power revision's own step also drives the gated macro clocks, and the
-# register-file derivative's spreads its halves' gates over the parent nets
+# register-file derivative's puts a clock buffer ahead of each macro's gates
 CTS_SCRIPT := flow/cts$(if $(filter rf64,$(LEVEL)),_rf64,$(LOW_POWER)).tcl
 CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(CTS_SCRIPT) flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
