@@ -1009,3 +1009,8 @@ Files of the level
    * - Sign-off
      - ``signoff/twm_rf64.toml``, which includes the specification's limits for the level
      - the level's design file, modes with ``constraints/rf64.sdc``, the 64 x 64 model
+
+Figures that move
+~~~~~~~~~~~~~~~~~
+
+Synthesis gives 32,791 cells against the low-power revision's 30,983, and the final layout 43,636 against 41,471, with 21 macros and 41 gated macro clock pins. The level met every target on its first floorplan, with the clock-tree step's one change (run 49), and was signed off at the release bars in run 57: setup +55.5 ps at SS, hold +10.8 ps at FF, 87.18 mW against at most 105.0 mW, and a die of 21,387 um2 against at most 21,400 um2. Had a target been missed after three attempts at different causes, each recorded, it would have stayed listed under ``twm_rf64`` with its best figure and what limits it.
