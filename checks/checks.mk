@@ -171,7 +171,8 @@ SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_remov
 # The register-file derivative also holds the islands around the registers that
 # the early-release change rewrites in the calendar's bound unit to that change's size
 BOUND_CHANGE := '^u_calendar\.u_bound\.(limit_end_q\[2\]|window_end)'
-SPARES_NEAR ?= $(if $(filter rf64,$(LEVEL)),--near $(BOUND_CHANGE) 40 100 8)
+BOUND_REACH  := 40
+SPARES_NEAR ?= $(if $(filter rf64,$(LEVEL)),--near $(BOUND_CHANGE) $(BOUND_REACH) 100 8)
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(dir $(SPARES_TABLE))
 	@python3 checks/spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --table $(SPARES_TABLE) $(SPARES_NEAR)
@@ -182,6 +183,7 @@ check-spares-fails: $(CHECK_DEF)
 	@for case in $(SPARES_CASES); do \
 	    copy=$(CHECKS_OUT)/cases/$$case; \
 	    echo "check-spares-fails: $$case"; \
+	    SPARES_NEAR_PATTERN=$(BOUND_CHANGE) SPARES_NEAR_UM=$(BOUND_REACH) \
 	    python3 tests/cases/$$case.py $(CHECK_DEF) $$copy.def --lef $(CHECK_LEFS) > $$copy.edit.log 2>&1 \
 	        || { cat $$copy.edit.log; echo "check-spares-fails: FAIL, $$case could not be made"; exit 1; }; \
 	    expect=$$(sed -n 's/^expect: //p' $$copy.edit.log); \

@@ -2,14 +2,18 @@
 # Spare islands around the bound unit's changed registers removed
 
 import math
+import os
 import re
 import sys
 
 import spares_edit
 from spares import islands_of, logic_cells
 
-BOUND_CHANGE = r"^u_calendar\.u_bound\.(limit_end_q\[2\]|window_end)"
-DISTANCE = 40.0
+# Take the rule's pattern and reach from the make target that runs the case, which holds them once
+if not os.environ.get("SPARES_NEAR_PATTERN") or not os.environ.get("SPARES_NEAR_UM"):
+    sys.exit("spares_bound_islands_removed: SPARES_NEAR_PATTERN and SPARES_NEAR_UM are not set")
+BOUND_CHANGE = os.environ["SPARES_NEAR_PATTERN"]
+DISTANCE = float(os.environ["SPARES_NEAR_UM"])
 
 args = spares_edit.arguments("spares_bound_islands_removed")
 macros, pins, layout = spares_edit.load(args)
