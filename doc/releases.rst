@@ -217,7 +217,7 @@ Release 1.6 at aa8f5ca adds the 64-word register-file derivative ``twm_rf64``: t
    * - 57
      - ``SIGNOFF PASS twm_rf64: 29 passed``, against the figures that run 56 recorded
 
-The six released levels' final DEFs are byte-identical to release 1.5's, the early-release and metal-only layouts among them with the shared files. The whole-die DRC read the derivative's layout in 231 windows (`runs 50 to 57 <../runs/50_release.rst>`__). Continuous integration (``.ci/run``) passed all twelve steps, the register-file derivative's ``ci-rf64`` among them, from a fresh clone of commit 2fa5622 with an empty environment and home in 885 s. The commits after 2fa5622 change only Makefile comments and documents.
+The six released levels' final DEFs are byte-identical to release 1.5's, the early-release and metal-only layouts among them with the shared files. The whole-die DRC read the derivative's layout in 231 windows (`runs 50 to 57 <../runs/50_release.rst>`__). Continuous integration (``.ci/run``) passed all twelve steps, the register-file derivative's ``ci-rf64`` among them, from a fresh clone of commit 2fa5622 with an empty environment and home in 885 s. The commits after 2fa5622 change Makefile comments and documents, and one (7ea1249) has the bound-unit spare case take its rule from the make target; CI passed all twelve steps again from a fresh clone of 7ea1249 in 856 s.
 
 Where the figures come from
 ---------------------------

@@ -78,7 +78,7 @@ The derivative's final DEF from the empty build (``9312d1ce...``) equals the one
      - 32,791 and 43,636
      - 30,983 and 41,471
 
-Continuous integration (``.ci/run``) passed all twelve steps, the register-file derivative's ``ci-rf64`` among them, from a fresh clone of commit 2fa5622 with an empty environment and home in 885 s. The commits after 2fa5622 change only Makefile comments and documents.
+Continuous integration (``.ci/run``) passed all twelve steps, the register-file derivative's ``ci-rf64`` among them, from a fresh clone of commit 2fa5622 with an empty environment and home in 885 s. The commits after 2fa5622 change Makefile comments and documents, and one (7ea1249) has the bound-unit spare case take its rule from the make target; CI passed all twelve steps again from a fresh clone of 7ea1249 in 856 s.
 
 Not checked
 -----------
