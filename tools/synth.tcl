@@ -20,6 +20,12 @@ set_keep_registers
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# Time the masters that the level names with the cells' derate alone, as its released netlist was
+foreach master [expr {[info exists ::env(SYNTH_CELL_DERATE)] ? $::env(SYNTH_CELL_DERATE) : ""}] {
+    set_timing_derate -early 0.95 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late 1.05 -cell_delay [get_lib_cells */$master]
+}
+
 synthesize -stages $out/stages
 
 write_netlist $out/$::env(DESIGN).v

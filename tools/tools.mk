@@ -26,6 +26,9 @@ IMAGE_GUI_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -gui -no_init -no_splash
 # Simulation: the team simulator takes Verilator's options for its two-state build
 SIM_VERILATE  = poppy verilate
 
+# Simulation in four states: the team simulator compiles and runs a testbench in one command
+SIM_FOUR_STATE = poppy sim
+
 # Simulation dump: the option that makes the simulator runner write a waveform file
 SIM_DUMP      = +vcd_arrays -vcd
 
