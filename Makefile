@@ -55,15 +55,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* I
 
 # The speed grade has its own functional and layout constraints, synthesis
 # options and design file; the other levels read the base's constraints and
-# options, the low-power revision its own design file, and the register-file
-# derivative its own design file, copies of the base's constraints (below) and a
-# constraints file read after them
+# options, and the low-power revision and the register-file derivative their
+# own design files
 GRADE        := $(if $(filter 1g,$(LEVEL)),_1g)
 OWN_DESIGN   := $(if $(filter 1g lp rf64,$(LEVEL)),_$(LEVEL))
-BASE_SDC     := constraints$(if $(filter rf64,$(LEVEL)),/rf64)
-LEVEL_SDC    := $(if $(filter rf64,$(LEVEL)),constraints/rf64.sdc)
-FUNC_SDC     := $(BASE_SDC)/func$(GRADE).sdc $(LEVEL_SDC)
-SHIFT_SDC    := $(BASE_SDC)/shift.sdc $(LEVEL_SDC)
+FUNC_SDC     := constraints/func$(GRADE).sdc
+SHIFT_SDC    := constraints/shift.sdc
 DESIGN_FILE  := design$(OWN_DESIGN).json
 SYNTH_SCRIPT := tools/synth$(GRADE).tcl
 SIGNOFF_CONFIG := signoff/twm$(OWN_DESIGN).toml
@@ -72,7 +69,7 @@ SIM_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.
 export SIM_PERIOD_NS
 # The constraints of the mode named by the shell variable mode, in a recipe's loop
 MODE_SDC      = $$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi)
-SDC_FILES    := $(FUNC_SDC) $(BASE_SDC)/shift.sdc $(BASE_SDC)/twm_io.sdc
+SDC_FILES    := $(FUNC_SDC) constraints/shift.sdc constraints/twm_io.sdc
 
 export THREADS TOP DESIGN PLATFORM_DIR SS_LIBS FF_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -104,6 +101,12 @@ define content_stamp
 endef
 
 # ---- Synthesis ----
+# The register-file derivative's synthesis times its 64 x 64 halves with the cells'
+# derate alone, as its released netlist was synthesized, so that the layout that
+# its metal-only change is made on rebuilds unchanged. Every later stage and sign-off
+# give the halves the macros' derate.
+SYNTH_CELL_DERATE := $(if $(filter rf64,$(LEVEL)),fakeregfile_64x64)
+export SYNTH_CELL_DERATE
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(if $(GRADE),$(SYNTH_SCRIPT)) $(SDC_FILES)
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
@@ -119,10 +122,9 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # ---- Floorplan, pins, grid, taps and scan swap ----
 # The speed grade and the low-power revision then put their pins at the base's recorded
-# places. The register-file derivative has its own floorplan step for its pairs of halves.
+# places. The level's settings name the macro placement step for its arrangement.
 FP_PINS   := $(if $(filter 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
-FP_STEPS  := $(if $(filter rf64,$(LEVEL)),flow/floorplan_rf64.tcl flow/macros_rf64.tcl flow/bands_rf64.tcl flow/pins.tcl flow/pdn_rf64.tcl,\
-	flow/floorplan.tcl flow/macros.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl)
+FP_STEPS  := flow/floorplan.tcl flow/macro_helpers.tcl flow/macros_rows.tcl flow/macros_pairs.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl
 FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) $(FP_STEPS) flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
 	$(call content_stamp,$(FP_INPUTS),$(SS_LIBS) $(FF_LIBS))
@@ -150,7 +152,7 @@ pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
 # ---- Placement, scan stitch and timing at SS ----
 # Placement, the clock trees and routing read the layout constraints, with the test inputs free.
 # The low-power revision places its spare cells between global placement and the stitch.
-PNR_SDC := $(BASE_SDC)/flow$(GRADE).sdc $(LEVEL_SDC)
+PNR_SDC := constraints/flow$(GRADE).sdc
 LOW_POWER    := $(if $(filter lp rf64,$(LEVEL)),_lp)
 PLACE_SCRIPT := flow/place$(LOW_POWER).tcl
 PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPT) $(if $(LOW_POWER),flow/spares.tcl) \
@@ -168,7 +170,7 @@ place: $(PLACE_DIR)/$(DESIGN).odb
 # ---- Clock trees, with repair after them ----
 # The low-power revision's own step also drives the gated macro clocks, and the
 # register-file derivative's puts a clock buffer ahead of each macro's gates
-CTS_SCRIPT := flow/cts$(if $(filter rf64,$(LEVEL)),_rf64,$(LOW_POWER)).tcl
+CTS_SCRIPT := flow/cts$(if $(LOW_POWER),_gated).tcl
 CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(CTS_SCRIPT) flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))
@@ -327,50 +329,29 @@ pictures: $(FINAL_DIR)/$(DESIGN).odb
 	@grep -E '^units: [0-9]+ logic' $(FINAL_DIR)/units.log
 	@echo "pictures: $(FINAL_DIR)/$(DESIGN)_routed.png $(FINAL_DIR)/$(DESIGN)_units.png $(ROUTE_DIR)/congestion.png"
 
-# The late derate on one 64 x 64 half's clock-to-output arc at SS, as timing applies
-# it, and the same report without the level's constraints file, which must fail
+# The late derate on one macro's clock-to-output arc at SS, as timing applies it,
+# and the same report with a copy of the constraints that lacks the macros'
+# derate, which must fail
 .PHONY: derate-report derate-report-fails
-DERATE_MACRO ?= u_meter.u_bucket_ram0.u_macro_upper
+DERATE_MACRO ?= u_meter.u_bucket_ram0.u_macro$(if $(filter rf64,$(LEVEL)),_upper)
+DERATE_RUN    = FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef CORNER_LIBS="$(SS_LIBS)" \
+	DERATE_MACRO=$(DERATE_MACRO) DERATE_LATE=1.10 $(PNR_RUN) -log $(FINAL_DIR)/$(1).log flow/derate_report.tcl > /dev/null
 derate-report: $(FINAL_DIR)/$(DESIGN).odb
-	@test "$(LEVEL)" = rf64 || { echo "derate-report: FAIL, only LEVEL=rf64 has 64 x 64 halves, not $(LEVEL)"; exit 1; }
-	@FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(FUNC_SDC)" CORNER_LIBS="$(SS_LIBS)" \
-	DERATE_MACRO=$(DERATE_MACRO) DERATE_LATE=1.10 $(PNR_RUN) -log $(FINAL_DIR)/derate.log flow/derate_report.tcl > /dev/null; \
+	@FLOW_SDC="$(FUNC_SDC)" $(call DERATE_RUN,derate); \
 	status=$$?; grep -E '^(derate|DERATE)' $(FINAL_DIR)/derate.log; exit $$status
 
+DERATE_BAD := $(FINAL_DIR)/derate_bad
 derate-report-fails: $(FINAL_DIR)/$(DESIGN).odb
-	@if FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).odb FLOW_SPEF=$(FINAL_DIR)/$(DESIGN).spef FLOW_SDC="$(firstword $(FUNC_SDC))" CORNER_LIBS="$(SS_LIBS)" \
-	    DERATE_MACRO=$(DERATE_MACRO) DERATE_LATE=1.10 $(PNR_RUN) -log $(FINAL_DIR)/derate_bad.log flow/derate_report.tcl > /dev/null; then \
-	    echo "derate-report-fails: FAIL, the halves passed without the level's constraints"; exit 1; fi
+	@rm -rf $(DERATE_BAD) && mkdir -p $(DERATE_BAD)
+	@sed 's|^source constraints/twm_io.sdc$$|source $(DERATE_BAD)/twm_io.sdc|' $(FUNC_SDC) > $(DERATE_BAD)/func.sdc
+	@sed '/-cell_delay $$macro_masters$$/d' constraints/twm_io.sdc > $(DERATE_BAD)/twm_io.sdc
+	@test $$(grep -c 'source $(DERATE_BAD)/twm_io.sdc' $(DERATE_BAD)/func.sdc) = 1 && \
+	    test $$(diff constraints/twm_io.sdc $(DERATE_BAD)/twm_io.sdc | grep -c '^<') = 2 || \
+	    { echo "derate-report-fails: FAIL, the copy of the constraints did not lose exactly the macros' two derates"; exit 1; }
+	@if FLOW_SDC="$(DERATE_BAD)/func.sdc" $(call DERATE_RUN,derate_bad); then \
+	    echo "derate-report-fails: FAIL, the macro passed without the macros' derate"; exit 1; fi
 	@grep -E '^(derate|DERATE)' $(FINAL_DIR)/derate_bad.log
-	@echo "derate-report-fails: pass, the halves failed without the level's constraints"
-
-# The register-file derivative's copies of the base's constraints. The base's macro
-# derate names the 128 x 64 master, which the level lacks, and sign-off fails a
-# name that matches nothing, so the copies name the 256 x 64 master alone and
-# source each other; constraints/rf64.sdc then derates the 64 x 64 halves.
-.PHONY: rf64-constraints rf64-constraints-check
-RF64_SDC_FROM := func shift flow twm_io
-define rf64_sdc
-	{ echo "# Generated by make rf64-constraints from constraints/$(1).sdc for the register-file derivative. Do not edit."; \
-	  sed -e 's,^source constraints/\(func\|twm_io\)\.sdc$$,source constraints/rf64/\1.sdc,' \
-	      -e 's|\[get_lib_cells {\*/fakeregfile_128x64 \*/fakeram_256x64}\]|[get_lib_cells */fakeram_256x64]|' constraints/$(1).sdc; }
-endef
-rf64-constraints:
-	@mkdir -p constraints/rf64
-	@$(foreach file,$(RF64_SDC_FROM),$(call rf64_sdc,$(file)) > constraints/rf64/$(file).sdc;)
-	@echo "rf64-constraints: $(words $(RF64_SDC_FROM)) files written to constraints/rf64"
-
-# The committed copies must be what the generator writes from the base's files now
-RF64_SDC_CHECK ?= constraints/rf64
-rf64-constraints-check:
-	@mkdir -p build/rf64/constraints
-	@$(foreach file,$(RF64_SDC_FROM),$(call rf64_sdc,$(file)) > build/rf64/constraints/$(file).sdc;)
-	@status=0; for file in $(RF64_SDC_FROM); do \
-	    if ! cmp -s build/rf64/constraints/$$file.sdc $(RF64_SDC_CHECK)/$$file.sdc; then \
-	        echo "rf64-constraints-check: FAIL, $(RF64_SDC_CHECK)/$$file.sdc differs from what make rf64-constraints writes"; status=1; fi; \
-	done; \
-	if grep -l fakeregfile_128x64 $(RF64_SDC_CHECK)/*.sdc; then echo "rf64-constraints-check: FAIL, a copy names the 128 x 64 master"; status=1; fi; \
-	[ $$status = 0 ] && echo "rf64-constraints-check: pass, $(words $(RF64_SDC_FROM)) copies up to date"; exit $$status
+	@echo "derate-report-fails: pass, the macro failed without the macros' derate"
 
 # The congestion map of the first global route alone, to judge a floorplan before routing
 .PHONY: congestion
@@ -416,7 +397,7 @@ handoff:
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(DESIGN).spef $(HANDOFF_VIEWS)/$(DESIGN)_$$corner.spef || exit 1; done
 	@echo "handoff: GDS, netlist and SPEF at $(HANDOFF_CORNERS) copied"
 	@for sdc in $(SDC_FILES); do \
-	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/\(rf64/\)\{0,1\}|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc | sed 's/$(GRADE)\.sdc$$/.sdc/'); done
+	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF_WORK)/model/|' $$sdc > $(HANDOFF_WORK)/model/$$(basename $$sdc | sed 's/$(GRADE)\.sdc$$/.sdc/'); done
 	@if grep -l set_driving_cell $(HANDOFF_WORK)/model/*.sdc; then echo "handoff: FAIL, a driving cell is left in the model's constraints"; exit 1; fi
 	@echo "handoff: simulating the sustained workload on the RTL"
 	@$(if $(filter eco,$(REVISION)),SIM_ROOT=$(ECO_SRC) SIM_OUT=$(HANDOFF_WORK)/sim) tools/sim_run.sh bench +test=workload $(SIM_DUMP) $(HANDOFF_WORK)/workload.vcd > $(HANDOFF_WORK)/workload.log 2>&1 \
@@ -438,7 +419,7 @@ handoff-eco:
 # Liberty, clock latency and timing reports of one corner, each mode in a session of its own
 $(HANDOFF_CORNERS:%=handoff-%): handoff-%:
 	@started=$$(date +%s); echo "handoff: $* corner started"; \
-	$(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SDC="$(HANDOFF_WORK)/model/func.sdc $(LEVEL_SDC:constraints/%=$(HANDOFF_WORK)/model/%)" \
+	$(HANDOFF_ENV) FLOW_CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" FLOW_SDC="$(HANDOFF_WORK)/model/func.sdc" \
 	FLOW_OUTPUT=$(HANDOFF_VIEWS)/$(DESIGN) $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/model_$*.log; echo "handoff: FAIL, timing model at $*"; exit 1; }; \
 	grep '^handoff:' $(HANDOFF_WORK)/model_$*.log; \
@@ -579,14 +560,14 @@ macro-clocks-fails:
 	@test -n "$(filter lp rf64,$(LEVEL))" || { echo "macro-clocks-fails: FAIL, only LEVEL=lp and rf64 gate their macro clocks, not $(LEVEL)"; exit 1; }
 	@$(MACRO_CLOCKS_ENV_$(LEVEL)) $(MACRO_CLOCKS_CASE_$(LEVEL)) MACRO_CLOCKS_OUT=$(MACRO_CLOCKS_OUT) tests/macro_clocks/run_fails.sh $(SIM_FILE_LIST)
 
-# The register-file derivative's wrapper against one 128 x 64 model, and its bad cases
+# The register-file derivative's wrapper against one 128 x 64 model in two and four states, and its bad cases
 .PHONY: rf64-wrapper rf64-wrapper-fails
 RF64_WRAPPER_OUT := $(BUILD)/tests/rf64_wrapper
 rf64-wrapper:
-	SIM_VERILATE="$(SIM_VERILATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run.sh
+	SIM_VERILATE="$(SIM_VERILATE)" SIM_FOUR_STATE="$(SIM_FOUR_STATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run.sh
 
 rf64-wrapper-fails:
-	SIM_VERILATE="$(SIM_VERILATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run_fails.sh
+	SIM_VERILATE="$(SIM_VERILATE)" SIM_FOUR_STATE="$(SIM_FOUR_STATE)" RF64_WRAPPER_OUT=$(RF64_WRAPPER_OUT) tests/rf64_wrapper/run_fails.sh
 
 # Ingress and STATUS.CASCADE through whole cascades, at the level's clock period
 .PHONY: cascade-hold cascade-hold-fails ci-cascade
@@ -691,7 +672,7 @@ ci-lp:
 # its flow through placement with the flow and floorplan checks and its spares
 ci-rf64:
 	signoff run signoff/twm_rf64.toml --only design,bench --out $(CI_DIR)/rf64
-	$(MAKE) --no-print-directory LEVEL=rf64 rf64-constraints-check rf64-wrapper rf64-wrapper-fails ci-flow check-spares check-spares-fails
+	$(MAKE) --no-print-directory LEVEL=rf64 rf64-wrapper rf64-wrapper-fails ci-flow check-spares check-spares-fails
 
 # Power by group of sign-off's runs, the base's and the low-power revision's by default, and
 # with LEVEL=rf64 the low-power revision's and the register-file derivative's, each with its

@@ -88,9 +88,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/twm_io.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -21,14 +21,14 @@ SIM_VERILATE  ?= verilator
 # Further checks of the Makefile, run by own-checks where they are defined.
 # They run on the layout as it stands, because their prerequisites would
 # otherwise rebuild any stale stage of the flow.
-MORE_CHECKS   ?= clock-report xcheck $(if $(filter 1g lp rf64,$(LEVEL)),timing-groups) $(if $(filter lp rf64,$(LEVEL)),macro-clocks) \
-	$(if $(filter rf64,$(LEVEL)),rf64-wrapper derate-report)
+MORE_CHECKS   ?= clock-report xcheck derate-report $(if $(filter 1g lp rf64,$(LEVEL)),timing-groups) $(if $(filter lp rf64,$(LEVEL)),macro-clocks) \
+	$(if $(filter rf64,$(LEVEL)),rf64-wrapper)
 KEEP_BUILT     = $(addprefix -o ,$(wildcard $(BUILD)/*/$(DESIGN).odb $(BUILD)/*/$(DESIGN).gds $(SYNTH_DIR)/$(DESIGN).v))
 
 OWN_CHECKS    := check-scan check-vt check-outline check-pins $(if $(filter lp rf64,$(LEVEL)),check-spares)
-CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails $(if $(filter base 1g lp,$(LEVEL)),,check-pins-order-fails) \
+CHECK_CASES   := $(addsuffix -fails,$(OWN_CHECKS)) clock-report-fails derate-report-fails $(if $(filter base 1g lp,$(LEVEL)),,check-pins-order-fails) \
 	$(if $(filter 1g lp,$(LEVEL)),pins-recorded-fails) $(if $(filter 1g lp rf64,$(LEVEL)),timing-groups-fails) \
-	$(if $(filter lp rf64,$(LEVEL)),macro-clocks-fails) $(if $(filter rf64,$(LEVEL)),rf64-wrapper-fails derate-report-fails)
+	$(if $(filter lp rf64,$(LEVEL)),macro-clocks-fails) $(if $(filter rf64,$(LEVEL)),rf64-wrapper-fails)
 RECURSE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks check-cases pin-order $(OWN_CHECKS) $(CHECK_CASES) check-supply check-supply-fails check-pins-order-fails \

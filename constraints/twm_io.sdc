@@ -9,9 +9,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The macros have only a typical view, so they get twice the cells' derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+# The macros have only a typical view, so they get twice the cells' derate. Their
+# masters are found by the Liberty memory group, since the levels use different ones.
+set macro_masters [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory==1" *]]
+set_timing_derate -early 0.90 -cell_delay $macro_masters
+set_timing_derate -late 1.10 -cell_delay $macro_masters
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

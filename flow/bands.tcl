@@ -37,25 +37,37 @@ foreach side {north south} prefix {ptn_ pts_} {
     puts "bands: [llength $members] pass-through flops in the $side band"
 }
 
-# Keep logic out of the mouths of the channels between the row macros
+# Keep logic out of each channel mouth in the macro rows
+# A mouth is kept wherever a macro's pin edge faces its neighbour in the row, on
+# the core side of the channel, which gives the mouths between the single macros
+# and at each pair's pin channel alike.
 set mouth [expr {round($flow(channel_mouth) * $dbu)}]
 set halo [expr {round($flow(macro_halo) * $dbu)}]
-foreach row [list $north_row $south_row] side {north south} {
-    set boxes [lsort -integer -index 0 [lmap path $row {
-        set box [[macro_by_path *${path}?u_macro] getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
-    for {set index 1} {$index < [llength $boxes]} {incr index} {
-        lassign [lindex $boxes [expr {$index - 1}]] - left_y0 left_x1 left_y1
-        lassign [lindex $boxes $index] right_x0
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set mouths 0
+foreach side {north south} {
+    set row {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$side eq "north" ? [$box yMin] > $middle : [$box yMax] < $middle} { lappend row [list [$box xMin] $inst] }
+    }
+    set row [lsort -integer -index 0 $row]
+    for {set index 1} {$index < [llength $row]} {incr index} {
+        set west [lindex $row [expr {$index - 1}] 1]
+        set east [lindex $row $index 1]
+        if {[pin_side $west] ne "east" && [pin_side $east] ne "west"} continue
+        set west_box [$west getBBox]
         if {$side eq "north"} {
-            set y0 $left_y0
-            set y1 [expr {$left_y0 + $mouth}]
+            set y0 [$west_box yMin]
+            set y1 [expr {[$west_box yMin] + $mouth}]
         } else {
-            set y0 [expr {$left_y1 - $mouth}]
-            set y1 $left_y1
+            set y0 [expr {[$west_box yMax] - $mouth}]
+            set y1 [$west_box yMax]
         }
-        set blockage [odb::dbBlockage_create $block [expr {$left_x1 + $halo}] $y0 [expr {$right_x0 - $halo}] $y1]
+        set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + $halo}] $y0 [expr {[[$east getBBox] xMin] - $halo}] $y1]
         $blockage setSoft
+        incr mouths
     }
 }
+puts "bands: $mouths channel mouths kept free"

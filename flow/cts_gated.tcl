@@ -86,7 +86,11 @@ proc leaf_nets {root} {
 # Hang both gates of each macro on the parent of its nearest leaf, side by side at
 # the macro's clock pins, so that the macro keeps about the leaf's latency and its
 # read and write clocks arrive together
+# Where the level names a feed buffer, the gates hang behind one of their own
+# instead, since two halves sharing one leaf left 73 to 80 ps of slew at their
+# clock pins with the gates straight on the parent.
 set leaves {}
+set feed_index 0
 set dbu [$block getDbUnitsPerMicron]
 set smallest [[ord::get_db] findMaster [lindex $flow(macro_gate_cells) 0]]
 dict for {name gates} $macro_gates {
@@ -121,11 +125,22 @@ dict for {name gates} $macro_gates {
     foreach driver [$best getITerms] {
         if {[$driver isOutputSignal]} { set parent_net [[[$driver getInst] findITerm A] getNet] }
     }
+    set gate_net $parent_net
     set offset 0
+    if {$flow(macro_gate_feed) ne ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_gate_feed)] macro_clkbuf_[incr feed_index]]
+        set gate_net [odb::dbNet_create $block [$buffer getName]_net]
+        $gate_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent_net
+        [$buffer findITerm Y] connect $gate_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set offset [[$buffer getMaster] getWidth]
+    }
     foreach gate $gates {
         set inst [lindex $gate 0]
         $inst swapMaster $smallest
-        [$inst findITerm CLK] connect $parent_net
+        [$inst findITerm CLK] connect $gate_net
         $inst setLocation [expr {$x + $offset}] $y
         $inst setPlacementStatus PLACED
         incr offset [$smallest getWidth]

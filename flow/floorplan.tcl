@@ -47,7 +47,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # Place macros, swap in scan flops, fence the bands and place pins
-source flow/macros.tcl
+source $flow(macro_placement)
 source flow/scan_swap.tcl
 source flow/bands.tcl
 source flow/pins.tcl

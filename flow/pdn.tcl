@@ -27,8 +27,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Cross each macro's M4 rails with M5 straps
+set macro_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeram_256x64} -orient {R0 MY MX R180} \
+    -cells [lsort -unique $macro_masters] -orient {R0 MY MX R180} \
     -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -17,6 +17,8 @@ set flow(core_margin) 1.08
 set flow(band_height) 5.13
 set flow(macro_halo) 1.08
 set flow(channel_mouth) 4.32
+# Macro placement step for the level's arrangement of macros
+set flow(macro_placement) flow/macros_rows.tcl
 # Least gap between a macro's pin edge and an M5 strap pair, or empty to place macros where the regions put them
 set flow(macro_strap_clearance) ""
 
@@ -92,6 +94,8 @@ set flow(clock_wire_layer) M5
 set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_L
+# Buffer between the parent of a macro's nearest leaf and the macro's clock gates, or empty to hang the gates on the parent
+set flow(macro_gate_feed) ""
 set flow(clock_gate_cell) ICGx3_ASAP7_75t_L
 set flow(clock_max_skew) 30
 set flow(clock_max_slew) 50

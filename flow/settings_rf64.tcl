@@ -10,6 +10,7 @@ set flow(core_width) 202.50
 set flow(macro_strap_clearance) 1.0
 
 # Macro pairs
+set flow(macro_placement) flow/macros_pairs.tcl
 # Each 128 x 64 memory is a pair of halves whose pin edges face one channel. The
 # rows start east of the configuration macro and the meter, bucket pair first.
 set flow(pair_channel) 8.5
@@ -27,6 +28,10 @@ set flow(macro_pin_sides) {
 # Pins
 # The base's order along every edge, scaled to this die
 set flow(pin_order_from) {signoff/pins.csv 93.42}
+
+# Clock tree
+# The halves of a pair share their nearest leaf, so each macro's gates get a feed buffer
+set flow(macro_gate_feed) BUFx12f_ASAP7_75t_L
 
 # Timing report by group of paths at every stage
 # The bucket read and the descriptor read now pass the halves' select gates, and

@@ -9,11 +9,11 @@ gds = "build/rf64/final/twm.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rf64/func.sdc", "constraints/rf64.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rf64/shift.sdc", "constraints/rf64.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # Macros with the project's own behavioural models; views are the kit's
 [[macro]]
