@@ -90,6 +90,7 @@ module tb_rf64_wrapper;
     int errors = 0;
     int reported = 0;
     int clocked = 0;
+    int unknown_errors = 0;
 
     // Gated clock edges of each half, counted between checks
     int rises_read_lower = 0;
@@ -102,6 +103,15 @@ module tb_rf64_wrapper;
     always @(posedge dut.u_macro_upper.rclk) rises_read_upper++;
     always @(posedge dut.u_macro_lower.wclk) rises_write_lower++;
     always @(posedge dut.u_macro_upper.wclk) rises_write_upper++;
+
+    // Count gated clock changes to X or Z, which a four-state run can show
+    int unknown_clock_edges = 0;
+
+    always @(dut.u_macro_lower.rclk, dut.u_macro_upper.rclk, dut.u_macro_lower.wclk, dut.u_macro_upper.wclk) begin
+        if ($isunknown({dut.u_macro_lower.rclk, dut.u_macro_upper.rclk, dut.u_macro_lower.wclk, dut.u_macro_upper.wclk})) begin
+            unknown_clock_edges++;
+        end
+    end
 
     // Draw stimulus from the seed
     function automatic int random_below(int limit);
@@ -180,6 +190,13 @@ module tb_rf64_wrapper;
                 report_error($sformatf("rdata %h, reference %h, ren %b raddr %0d wen %b waddr %0d",
                                        rdata, rdata_reference, ren, raddr, wen, waddr));
             end
+
+            // Every word was written in full before the first read, so nothing read may be unknown
+            if ($isunknown({rdata, rdata_reference, dut.read_upper_q})) begin
+                unknown_errors++;
+                report_error($sformatf("unknown after the first read: rdata %h, reference %h, select %b, ren %b raddr %0d wen %b waddr %0d",
+                                       rdata, rdata_reference, dut.read_upper_q, ren, raddr, wen, waddr));
+            end
         end
 
         // A read on the write's own address must return the word before the write
@@ -199,6 +216,14 @@ module tb_rf64_wrapper;
         rises_read_upper = 0;
         rises_write_lower = 0;
         rises_write_upper = 0;
+
+        // Gated clocks must stay known
+        if (unknown_clock_edges != 0) begin
+            unknown_errors++;
+            report_error($sformatf("%0d gated clock changes to X or Z, ren %b raddr %0d wen %b waddr %0d",
+                                   unknown_clock_edges, ren, raddr, wen, waddr));
+        end
+        unknown_clock_edges = 0;
 
         for (int i = 0; i < CASES; i++) begin
             case_count[i] += cycle_case[i];
@@ -273,7 +298,8 @@ module tb_rf64_wrapper;
             $display("rf64_wrapper: %6d %s", case_count[i], case_label[i]);
             missing += (case_count[i] == 0);
         end
-        $display("rf64_wrapper: %0d mismatches, %0d of them on the gated clocks", errors, clock_errors);
+        $display("rf64_wrapper: %0d mismatches, %0d of them on the gated clocks and %0d unknown values",
+                 errors, clock_errors, unknown_errors);
         if (errors != 0) begin
             $display("rf64_wrapper: FAIL, %0d mismatches", errors);
         end else if (missing != 0) begin
