@@ -109,7 +109,7 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - 1.0 GHz (specification of the grade): +31.2 ps in ``func``, +782.9 ps in ``shift``, TNS 0
      - +51.7 ps in ``func``, +784.6 ps in ``shift``, TNS 0
      - +51.6 ps in ``func``, +784.3 ps in ``shift``, TNS 0. The window-end loop has +74.9 ps on the flow's extraction.
-     - +55.5 ps in ``func`` on sign-off's extraction, ``shift`` met. The flow's extraction gives +20.4 ps (hand-off).
+     - +55.5 ps in ``func``, +782.7 ps in ``shift``, TNS 0, on sign-off's extraction. The flow's extraction gives +20.4 ps (hand-off).
    * - Hold, every mode
      - +10.1 ps (FF)
      - +10.6 ps (FF)
@@ -139,7 +139,7 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - within 24.8 ps, against 50 ps (5% of 1.0 ns)
      - within 23.6 ps
      - within 23.7 ps (own checks)
-     - met (own checks)
+     - within 16.0 ps, and 16.2 ps in the own checks' clock report
    * - Slew, capacitance and fanout
      - met
      - met
@@ -151,7 +151,7 @@ Each column names the run and commit of its figures, and a cell names its own wh
      - 1.04% ``VDD``, 1.26% ``VSS``
      - 0.90% ``VDD``, 0.91% ``VSS``
      - 0.90% ``VDD``, 0.91% ``VSS``
-     - sign-off's ir check passes. The hand-off's own drop is 1.80% ``VDD`` and 1.90% ``VSS``, with 62 mW of locked macro power.
+     - 1.38% ``VDD``, 1.36% ``VSS``, both worst at bucket memory 0's lower half. The hand-off's own drop is 1.80% ``VDD`` and 1.90% ``VSS``, with 62 mW of locked macro power (``make handoff-rf64`` on run 49's layout, whose netlist and parasitics are identical to run 57's).
    * - Outline
      - 172.26 x 86.13 um, 14,836.7 um2 against at most 14,837 um2, 2:1, 58.9% starting utilization as planned
      - the base's outline, 49.9% starting utilization as planned, 58.4% routed

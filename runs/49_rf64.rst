@@ -16,7 +16,7 @@ Synthesis gave 32,791 cells (4,971.5 um2 of cells with the macros' 5,383.8 um2, 
    macros: north row ends at 184.940 um
    bands: 10 pin channel mouths kept free
 
-The pin channels alternate between 8.54 and 10.76 um because each half moves east on the site grid until its pin edge lies 1 um from the M5 strap pairs. The congestion map of the first global route (``runs/twm_rf64_congestion.png``) shows the pin channels at the usage of the regions around them and the middle channel along the north row as the most congested region. The first route left 37 overflowing tracks after the router's extra iterations and the final layout's route 23, against the low-power revision's 26, so the channels were left as they are. The placed layout is in ``runs/twm_rf64_placed.png`` and the final one by unit in ``runs/twm_rf64_units.png``.
+The pin channels alternate between 8.54 and 10.76 um because each half moves east on the site grid until its pin edge lies 1 um from the M5 strap pairs. The congestion map of the first global route (``runs/twm_rf64_congestion.png``) shows the pin channels at the usage of the regions around them and the middle channel along the north row as the most congested region. The first build's route left 37 overflowing tracks after the router's extra iterations and the final layout's route 23 (section Routing), against the low-power revision's 26, so the channels were left as they are. The placed layout is in ``runs/twm_rf64_placed.png`` and the final one by unit in ``runs/twm_rf64_units.png``.
 
 Clock tree
 ----------
@@ -52,6 +52,63 @@ The low-power revision's clock-tree step hangs each macro's two gates on the par
      - 53.3 ps at a leaf buffer's input
 
 Trial 5 is the level's step (``flow/cts_rf64.tcl``), as the base hangs its macros on a clock buffer. Each half's read and write clocks arrive within 2.9 ps of each other at SS (2.5 ps at FF), and the macros' clock arrivals at SS span 263.0 to 272.1 ps. The gates are all ICGx6p67DC, with 38 to 40 ps at the macro pins on the placement's estimate. The clock report passes in both modes at SS, TT and FF.
+
+Routing
+-------
+
+The final layout's last global route (``build/rf64/route/global_route.log``, the same in run 56's build) left 23 tracks over the adjusted capacity, one on each of 23 gcell edges, and no edge short of real tracks. They are all on horizontal layers, 7 on M4 and 16 on M6:
+
+::
+
+   [INFO GRT-9038] Overflow: 23 tracks on 23 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9010] 23 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M4              371475        120421           32.42%             1 /  0 /  7
+   M6              326169        108072           33.13%             1 /  0 / 16
+   Total          2138144        629956           29.46%             2 /  0 / 23
+   [INFO GRT-9011] Tightest area (84.4, 75.2) (86.6, 77.5) um: 92% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The router's congestion report of the same route (``build/rf64/route/congestion.rpt``) lists the 23 edges as horizontal congestion, each one track over. It does not give the layer of each edge. Every edge lies along the north row of pairs, which holds the park buffer's four descriptor memories (``u_calendar.u_park.u_desc_ram0`` to ``u_desc_ram3``), or in the middle channel just south of it, between x = 83.8 and 164.7 um and y = 61.6 and 87.2 um of the 206.82 x 103.41 um die. The north row spans y = 66.96 to 94.96 um. The bucket memories, the south row, the configuration memory and the east region have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Edges
+   * - Descriptor memory 0, within 1.1 um of the upper half's pin edge at x = 84.1 um (y = 75.2 and 79.8 um)
+     - 6
+   * - Descriptor memory 1, on the upper half's pin edge at x = 116.1 um (y = 66.7 to 80.9 um)
+     - 6
+   * - Middle channel south of descriptor memory 1's upper half (x = 115.1 to 120.3 um, y = 61.6 to 65.0 um)
+     - 5
+   * - Descriptor memory 2, within 0.8 um of the pin edges of both halves (x = 135.0 and 143.5 um)
+     - 3
+   * - Descriptor memory 3's lower half, at its pin edge (x = 164.7 um, y = 66.7 um) and in the 4.5 um gap west of it (x = 155.9 um)
+     - 3
+
+The congestion map (``runs/twm_rf64_congestion.png``) shows the first of the build's two global routes, which left 24 tracks (1 on M2, 7 on M4, 16 on M6).
+
+Detailed routing on the final global route (``build/rf64/route/route.log``) ended with no violation. It reached 0 at iteration 5 and held it through iteration 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 to 8
+   * - Violations
+     - 3,550
+     - 674
+     - 180
+     - 34
+     - 26
+     - 0
+
+Of the 3,550 after iteration 0, 2,826 were M2 spacing, a layer with no overflow. The router's report of the last iteration (``route_drc.rpt``) is empty, and the antenna check found no violation. The repair on extracted wires then routed 1,562 nets again in ``func`` (29, 4, 0 and 0 violations) and 148 in ``shift`` (6, 0 and 0), and left none (``eco_func.log``, ``eco_shift.log``). Sign-off's routing check in run 57 found 0 violations, 0 shorts and 0 of 46,174 signal nets open. The log does not place the violations of the early iterations, so whether any of them lay at the 23 edges is not known.
 
 Timing by group
 ---------------
