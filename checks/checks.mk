@@ -166,13 +166,17 @@ pin-order: $(CHECK_DEF)
 # ---- Spare cells of the low-power revision ----
 
 SPARES_TABLE ?= $(CHECKS_OUT)/spares.rst
-SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_removed $(if $(filter rf64,$(LEVEL)),spares_bound_islands_removed)
+SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_removed $(if $(filter rf64,$(LEVEL)),spares_bound_islands_removed spares_bound_simple_removed)
 
 # The register-file derivative also holds the islands around the registers that
-# the early-release change rewrites in the calendar's bound unit to that change's size
+# the early-release change rewrites in the calendar's bound unit to what that
+# unit's change used on the low-power layout, by class of spare. Within 40 um the
+# simple gates fall short (63 of 74), so the reach is the feasibility table's next
+# step, which the change's assignment takes for the unit too.
 BOUND_CHANGE := '^u_calendar\.u_bound\.(limit_end_q\[2\]|window_end)'
-BOUND_REACH  := 40
-SPARES_NEAR ?= $(if $(filter rf64,$(LEVEL)),--near $(BOUND_CHANGE) $(BOUND_REACH) 100 8)
+BOUND_REACH  := 60
+BOUND_NEEDS  := and-or=24,simple=74,flop=1
+SPARES_NEAR ?= $(if $(filter rf64,$(LEVEL)),--near $(BOUND_CHANGE) $(BOUND_REACH) $(BOUND_NEEDS))
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(dir $(SPARES_TABLE))
 	@python3 checks/spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) --table $(SPARES_TABLE) $(SPARES_NEAR)

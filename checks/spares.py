@@ -13,6 +13,8 @@ SPARE = re.compile(r"spare_(i\d\d)_([a-z][a-z0-9]*)_(\d+)$")
 TIE = re.compile(r"spare_(i\d\d)_tielo$")
 TIE_NET = re.compile(r"spare_i\d\d_tie$")
 KINDS = ["inv", "buf", "nand2", "nor2", "and2", "or2", "xor2", "ao22", "ao21", "oa21", "flop"]
+KIND_CLASSES = [("xor", ["xor2"]), ("and-or", ["ao22", "ao21", "oa21"]), ("simple", ["inv", "nand2", "nor2", "and2", "or2"]),
+                ("buffer", ["buf"]), ("flop", ["flop"])]
 FLOP_PINS = {"D", "SI", "SE", "CLK", "QN"}
 PASS_THROUGH = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_")
 ROTATED = {"E", "W", "FE", "FW"}
@@ -450,9 +452,9 @@ def check_start(args, macros, pins):
             spares.fail("units", "unit %s has %d gates and %d flops within reach, fewer than %d and %d" % (
                 unit, gates, flops, args.gates, args.flops))
 
-    # Count the spares in the islands within a distance of the centre of the cells that a pattern names
-    for pattern, limit, gates_needed, flops_needed in args.near or []:
-        limit, gates_needed, flops_needed = float(limit), int(gates_needed), int(flops_needed)
+    # Count the spares by class in the islands within a distance of the centre of the cells that a pattern names
+    for pattern, limit, needs in args.near or []:
+        limit, needed = float(limit), parse_needs(needs)
         points = [point for name, point in cells if re.search(pattern, name.replace("\\", ""))]
         if not points:
             spares.fail("near", "no logic cell matches %s" % pattern)
@@ -460,14 +462,16 @@ def check_start(args, macros, pins):
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         near = sorted(island for island, (cx, cy) in found["centres"].items()
                       if math.hypot(middle[0] - cx, middle[1] - cy) <= limit)
-        kinds_near = [kind for island in near for _, kind in spares.islands[island]["spares"]]
-        gates = sum(1 for kind in kinds_near if kind != "flop")
-        flops = len(kinds_near) - gates
-        print("spares: %d cells match %s, about (%.2f, %.2f), islands within %.0f um %s: %d gates, %d flops" % (
-            len(points), pattern, middle[0], middle[1], limit, " ".join(near), gates, flops))
-        if gates < gates_needed or flops < flops_needed:
-            spares.fail("near", "the islands about the cells that match %s have %d gates and %d flops within %.0f um, fewer than %d and %d" % (
-                pattern, gates, flops, limit, gates_needed, flops_needed))
+        kinds_near = collections.Counter(kind for island in near for _, kind in spares.islands[island]["spares"])
+        have = {label: sum(kinds_near[kind] for kind in kinds) for label, kinds in KIND_CLASSES}
+        print("spares: %d cells match %s, about (%.2f, %.2f), islands within %.0f um %s: %s" % (
+            len(points), pattern, middle[0], middle[1], limit, " ".join(near),
+            ", ".join("%d %s" % (have[label], label) for label, _ in KIND_CLASSES)))
+        short = ["%d %s against %d" % (have[label], label, needed[label]) for label, _ in KIND_CLASSES
+                 if have[label] < needed.get(label, 0)]
+        if short:
+            spares.fail("near", "the islands about the cells that match %s within %.0f um are short of %s" % (
+                pattern, limit, ", ".join(short)))
 
     # Write the islands table
     kinds, islands, centres = spares.kinds, spares.islands, found["centres"]
@@ -662,6 +666,18 @@ def check_changed(args, macros, pins):
         len(used), len(spares.spares), len(unused), len(found["centres"])))
 
 
+def parse_needs(text):
+    """Read needs such as and-or=24,simple=74,flop=1 into counts by class."""
+    classes = [label for label, _ in KIND_CLASSES]
+    needed = {}
+    for item in text.split(","):
+        label, _, count = item.partition("=")
+        if label not in classes or not count.isdigit():
+            sys.exit("spares: need %s is not CLASS=COUNT with a class of %s" % (item, ", ".join(classes)))
+        needed[label] = int(count)
+    return needed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -671,8 +687,9 @@ def main():
     parser.add_argument("--distance", type=float, default=20.0, help="largest distance in um from a logic cell to an island")
     parser.add_argument("--gates", type=int, default=40, help="fewest combinational spares near each unit")
     parser.add_argument("--flops", type=int, default=8, help="fewest spare flops near each unit")
-    parser.add_argument("--near", nargs=4, action="append", metavar=("PATTERN", "UM", "GATES", "FLOPS"),
-                        help="fewest gates and flops in the islands within UM of the centre of the cells whose names match PATTERN")
+    parser.add_argument("--near", nargs=3, action="append", metavar=("PATTERN", "UM", "NEEDS"),
+                        help="fewest spares by class (such as and-or=24,simple=74,flop=1) in the islands within UM of "
+                             "the centre of the cells whose names match PATTERN")
     args = parser.parse_args()
 
     print("spares: reading %d LEF files" % len(args.lef))
