@@ -596,7 +596,7 @@ ci-cascade:
 # ---- Continuous integration ----
 # Each step logs to build/ci; the last line counts the steps that passed and failed.
 CI_DIR   := build/ci
-CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp ci-lp-eco ci-rf64
+CI_STEPS ?= ci-function ci-eco starts ci-flow equiv early ci-compact ci-1g ci-cascade ci-lp ci-lp-eco ci-rf64 ci-rf64-eco
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

@@ -1,4 +1,4 @@
-# Early-release change on the low-power layout, in the metal layers only
+# Early-release change on a routed layout, in the metal layers only
 source flow/setup.tcl
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] { dict set cells [string map {\\ {}} [$inst getNa
 proc cell {name} {
     global cells
     set plain [string map {\\ {}} $name]
-    if {![dict exists $cells $plain]} { error "lp-eco: no cell $plain in the low-power layout" }
+    if {![dict exists $cells $plain]} { error "metal-eco: no cell $plain in the starting layout" }
     dict get $cells $plain
 }
 
@@ -38,7 +38,7 @@ proc patch_net {name} {
 # A spare's tie net is kept from repair, so its flag is lifted for the edit alone.
 proc move_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "lp-eco: [$inst getName] has no pin $pin" }
+    if {$iterm eq "NULL"} { error "metal-eco: [$inst getName] has no pin $pin" }
     set old [$iterm getNet]
     if {$old eq $net} return
     if {$old ne "NULL"} {
@@ -66,7 +66,7 @@ foreach line $lines {
     if {[lindex $words 0] ne "use"} continue
     lassign $words - name master
     set inst [cell $name]
-    if {[[$inst getMaster] getName] ne $master} { error "lp-eco: $name is a [[$inst getMaster] getName], not $master" }
+    if {[[$inst getMaster] getName] ne $master} { error "metal-eco: $name is a [[$inst getMaster] getName], not $master" }
     $inst setDoNotTouch 0
     foreach connection [lrange $words 3 end] {
         lassign [split $connection =] pin net
@@ -84,7 +84,7 @@ foreach line $lines {
     move_pin [cell $name] $pin [patch_net $net]
     incr rewired
 }
-puts "lp-eco: $used spare cells wired, $rewired data inputs moved"
+puts "metal-eco: $used spare cells wired, $rewired data inputs moved"
 
 # Save the assignment, for timing on the placement's wire estimate
 write_db $::env(FLOW_OUTPUT).assigned.odb
@@ -101,7 +101,7 @@ if {[file exists $reports/lp_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
-puts "lp-eco: $rerouted nets routed again, $violations routing violations, $antennas antenna violations"
+puts "metal-eco: $rerouted nets routed again, $violations routing violations, $antennas antenna violations"
 
 # Give each used spare flop its register's name, as the changed RTL's netlist has it
 set renamed {}
@@ -113,7 +113,7 @@ foreach line $lines {
     $inst rename [string map {[ \\[ ] \\]} $register]
     dict set renamed [$inst getName] $spare
 }
-puts "lp-eco: [dict size $renamed] spare flops named after their registers"
+puts "metal-eco: [dict size $renamed] spare flops named after their registers"
 
 # Every cell keeps its master and place
 set places {}
@@ -125,8 +125,8 @@ dict for {name place} $start_places {
     if {![dict exists $places $name] || [dict get $places $name] ne $place} { incr changed }
 }
 incr changed [expr {[dict size $places] - [dict size $start_places]}]
-puts "lp-eco: [dict size $places] cells, $changed added, removed, moved or resized"
-if {$changed} { error "lp-eco: the change moved, resized, added or removed cells" }
+puts "metal-eco: [dict size $places] cells, $changed added, removed, moved or resized"
+if {$changed} { error "metal-eco: the change moved, resized, added or removed cells" }
 
 # Save the stage and time it on extracted wires
 extract_wires

@@ -24,15 +24,15 @@ foreach entry $bindings {
     lassign [split $entry "\t"] side port name
     if {$side ne "input"} continue
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "lp-eco: no net $name" }
+    if {$net eq "NULL"} { error "metal-eco: no net $name" }
     set arrival ""
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set arrival [latest [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     }
-    if {$arrival eq ""} { error "lp-eco: net $name has no driver" }
+    if {$arrival eq ""} { error "metal-eco: net $name has no driver" }
     puts $sdc [format "set_input_delay -clock clk %.1f \[get_ports %s\]" $arrival $port]
-    puts [format "lp-eco: %-22s arrives at %6.1f ps" $port $arrival]
+    puts [format "metal-eco: %-22s arrives at %6.1f ps" $port $arrival]
 }
 
 # Outputs must reach their register a setup time and the wire margin before its clock
@@ -45,6 +45,6 @@ foreach entry $bindings {
     set margin [expr {[string match window_next* $port] ? $::env(LP_ECO_LOOP_MARGIN) : $::env(LP_ECO_WIRE_MARGIN)}]
     set delay [expr {$::env(LP_ECO_SETUP) + $margin - $clock}]
     puts $sdc [format "set_output_delay -clock clk %.1f \[get_ports %s\]" $delay $port]
-    puts [format "lp-eco: %-22s needed by %6.1f ps" $port [expr {$period - $delay}]]
+    puts [format "metal-eco: %-22s needed by %6.1f ps" $port [expr {$period - $delay}]]
 }
 close $sdc
