@@ -252,7 +252,7 @@ The plan's section on the low-power revision was read against its budgets, limit
    * - L1
      - The base's clock-tree step takes a macro clock pin off the tree only where it sits on a clock port's net, so behind a new gate it finds none and adds no buffer. The tree builder skips a net with one sink, and the step resizes every ICGx1 to the base's single gate cell, which then drives the macro's 25 fF pin with about 110 ps of rise at SS and 70 ps at TT. Sign-off's clocks check and the project's clock report fail on all 21 macro pins.
      - major
-     - The level has a clock-tree step of its own (``flow/cts_lp.tcl``) that finds each macro's gates by the macro pins that they drive and sizes each macro's gates together until the pins meet 50 ps at SS on the placement's estimate, with a buffer behind a gate that the largest size leaves short. The RTL keeps ICGx1, whose model is the only one the locked bench carries. The base's step is unchanged.
+     - The level has a clock-tree step of its own (``flow/cts_lp.tcl``, now ``flow/cts_gated.tcl``) that finds each macro's gates by the macro pins that they drive and sizes each macro's gates together until the pins meet 50 ps at SS on the placement's estimate, with a buffer behind a gate that the largest size leaves short. The RTL keeps ICGx1, whose model is the only one the locked bench carries. The base's step is unchanged.
      - the clock report's slew at every clock pin at SS, TT and FF in both modes, and sign-off's ``clocks`` check on the level (runs 38 and 39)
    * - L2
      - The base hangs each macro on the parent of its nearest leaf through a buffer, so the macro gets about the leaf's latency. A gate taken as an ordinary leaf sink adds its own delay, about 65 ps at SS and 30 ps at FF. The bucket memories' read into the elapsed-time subtraction has about +73 ps at 1.111 ns in the base, so it falls to about zero, and about a thousand toggling macro inputs with a 50 ps Liberty hold each need about 30 ps more at FF, which means hold buffers in the macro channels.
@@ -326,13 +326,13 @@ The plan's section on the derivative ``twm_rf64`` was read against the low-power
    * - R1
      - The base's grid step builds the macro grid's M5 straps and M4 to M5 vias only for the 128 x 64 and 256 x 64 masters, and its macro placement and band steps look up each wrapper's single macro. With those steps the twenty halves' rails get no vias and the pairs cannot be placed.
      - major
-     - The level has a floorplan step of its own, with the pairs' placement, the pin channel mouths and a grid that names the 64 x 64 master on the base's layers and pitches. The base's steps stay as they are.
+     - The level has a floorplan step of its own, with the pairs' placement, the pin channel mouths and a grid that names the 64 x 64 master on the base's layers and pitches. The base's steps stay as they are. Since release 1.6 the level runs the shared floorplan, band and grid steps, which find the macros in the block, with its own pairs' placement step (row F1).
      - the floorplan's supply and macro checks in CI on the level's placed design (``make LEVEL=rf64 ci-flow``), and sign-off's grid, macros and ir checks (run 49)
    * - R2
      - The base's constraints derate only the 128 x 64 and 256 x 64 masters, so the halves fall back to the cells' 5% and every read path is about 10.9 ps optimistic. The check for queries that match nothing stays silent, because the list still matches the 256 x 64.
      - major
-     - ``constraints/rf64.sdc``, read after the base's constraints, gives the 64 x 64 master the macros' 1.10 late and 0.90 early derate.
-     - ``make LEVEL=rf64 derate-report``: 218.00 ps in the view and 239.80 ps on the path at SS, and 228.90 ps (1.05) without the file (``derate-report-fails``); the timing report by group at every stage (run 49)
+     - ``constraints/rf64.sdc``, read after the base's constraints, gives the 64 x 64 master the macros' 1.10 late and 0.90 early derate. Since release 1.6 the base's derate finds the macro masters by the Liberty memory group of the design's macro instances, so the halves take it from the base's constraints, and that file is gone.
+     - ``make LEVEL=rf64 derate-report``: 218.00 ps in the view and 239.80 ps on the path at SS, and 228.90 ps (1.05) without the macros' derate (``derate-report-fails``, now on a copy of the base's constraints that lacks it); the timing report by group at every stage (run 49)
    * - R3
      - The wrapper has no reset port and the units connect none, so the select register cannot be reset with the core without changing three units that the released levels read.
      - minor
@@ -346,4 +346,31 @@ The plan's section on the derivative ``twm_rf64`` was read against the low-power
 
 Lesser points. The bucket read into the elapsed-time subtraction was expected at about +19 ps with the select gate before any wire change. The bucket pairs stand next to the meter, and the report by group gives +65.2 ps at placement and +61.0 ps on the final layout at SS, so none of the plan's further fixes was needed. The halves of a pair share their nearest clock leaf, which the plan did not foresee: with their gates straight on that leaf's parent, six gates on one parent left 80 ps of slew at the gates' clock pins, so the level's clock-tree step puts a clock buffer ahead of each macro's gates (run 49).
 
-R2 also expected the check for queries that match nothing to stay silent because the base's list still matches the 256 x 64 master. Sign-off's sdc check fails each name that matches nothing, so the base's derate line failed it on this level. The level reads copies of the base's constraints without the 128 x 64 master (``make rf64-constraints``, held to the base's files by ``make rf64-constraints-check``), since the base's files are inputs of the released layouts (run 49).
+R2 also expected the check for queries that match nothing to stay silent because the base's list still matches the 256 x 64 master. Sign-off's sdc check fails each name that matches nothing, so the base's derate line failed it on this level. The level read copies of the base's constraints without the 128 x 64 master (``make rf64-constraints``, held to the base's files by ``make rf64-constraints-check``), since the base's files are inputs of the released layouts (run 49). The derate that finds the masters by query replaced the copies, their make targets and check after release 1.6.
+
+One flow for the levels
+-----------------------
+
+The plan's section on one flow for the levels was read against the flow's macro placement, band, grid and clock-tree steps, the constraints, the settings of every level and the records of the low-power revision and the derivative, by reading and small sums. The mouth rule (six mouths in the base, ten in the derivative) and a derate that finds the macro masters by the Liberty memory group of the macro views were found sound. The rows give the failing case and the test or run that answers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One macro placement step would move either family's macros. The single-macro rows round a macro's x to the nearest site and the pairs round it up. With rounding up, descriptor 0 and free at 61.9997 um go to 62.046 um instead of 61.992 um, and descriptor 2 and head to 108.216 um instead of 108.162 um, in five released layouts. With rounding to the nearest site, the derivative's descriptor 0 upper half goes to 84.078 um and its row ends at 179.92 um instead of 184.94 um. Signing off again does not cure this, since the low-power and derivative layouts are the starts of the metal-only changes.
+     - major
+     - Each arrangement keeps its own placement step and snapping rule (``flow/macros_rows.tcl`` to the nearest site, ``flow/macros_pairs.tcl`` to the next site east), and the level's settings name it in ``flow(macro_placement)``. Only the procedures that both need (size, pin side, facing, strap clearance, on-track placement) stand once, in ``flow/macro_helpers.tcl``. The low-power and derivative DEFs are a hard gate.
+     - the seven final DEF checksums, byte-identical to release 1.6's in the working checkout's rebuild at commit 171acb3 (listed in the specification's section One flow for the levels)
+   * - F2
+     - The derivative's own clock-tree step took its feed buffer from ``flow(macro_clock_buffer)``, which the base's settings set to BUFx12f for every level and the low-power settings never clear. One gated clock-tree step that adds the buffer where that setting is present puts eleven buffers into the low-power layout and changes its base layers.
+     - major
+     - A new setting, ``flow(macro_gate_feed)``, empty in ``flow/settings.tcl`` and set to BUFx12f in ``flow/settings_rf64.tcl`` alone. ``flow/cts_gated.tcl`` adds the feed buffer only where the setting names one.
+     - the low-power layout's DEF checksum (``76e7df9b...``), unchanged in the working checkout's rebuild at commit 171acb3, and the clock report on the low-power revision and the derivative (slew at every clock pin, each macro's read and write arrivals)
+
+Lesser point. The derate report's bad case timed the halves with the level's first constraints file alone and required the 1.10 derate to be missing. Once the base's file finds the macros by query, that file alone derates the halves and the bad case would pass. It now removes the macros' derate from a copy of the base's constraints, written under the final folder, and runs at every level (``make derate-report-fails``: 228.90 ps, 1.05).

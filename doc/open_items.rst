@@ -93,7 +93,6 @@ Low-power revision
 
 * The low-power layout carries 1,463 more hold buffers than the base (5,172 against 3,709). The spares add none. Most of the difference is the placement's draw (over three seeds, 3,709 to 4,159 in the base and 3,965 to 5,172 in the low-power revision), and within it scan hops between clock leaves and the pass-through's input registers, which arrive after the mean that the port budgets count from. A later full-mask revision would stitch the chains by clock leaf after the tree, which left 3,772 in a trial, about 0.06 mW less (`run 40 <../runs/40_lp_hold_buffers.rst>`__). The released layout does not change.
 * The spares are 1.6% of the placed cells, more than the plan's 1%, because covering every logic cell and pin within 20 um takes 45 islands in this floorplan. The spare check finds a cell's unit from the register names, since synthesis keeps the unit only there.
-* The low-power revision's clock-tree and placement steps repeat most of the base's steps, because the base's files are inputs of the released layouts and cannot change to take a hook.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -108,14 +107,55 @@ Metal-only change
 Register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The level reads copies of the base's constraints in ``constraints/rf64/`` instead of the base's files. The base's derate names the 128 x 64 master, which this level lacks, and sign-off's sdc check fails a name that matches nothing. The base's files are inputs of released layouts and cannot change. ``make rf64-constraints`` writes the copies without that master, and ``make rf64-constraints-check`` holds them to the base's files in CI. The design review had expected the check to stay silent, because the derate's list still matches the 256 x 64 master (`run 49 <../runs/49_rf64.rst>`__).
-* The level's clock-tree step (``flow/cts_rf64.tcl``) repeats the low-power revision's (``flow/cts_lp.tcl``) with one change, a clock buffer ahead of each macro's gates. Its floorplan, macro, band and grid steps (``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl`` and ``flow/pdn_rf64.tcl``) repeat the base's steps, with the base's macro procedures and band fence. The base's and the low-power revision's files are inputs of released layouts and cannot change to take a hook.
+* The level's synthesis times the 64 x 64 halves with the cells' derate (0.95 early, 1.05 late) instead of the macros' 0.90 and 1.10 (``SYNTH_CELL_DERATE`` in the Makefile). It is the one place where a level's synthesis sees other timing than its layout. Release 1.6's netlist was synthesized so, because synthesis read only the first of the level's constraints files and the file that derated the halves came second. The layout must rebuild byte for byte, because the metal-only change is made on it, so synthesis keeps that timing. Placement, the clock tree, repair, routing, sign-off and every report derate the halves by 10%, and the read paths from the halves met at the release bars with that derate (run 57).
+* The level used to read copies of the base's constraints, because the base's derate named the 128 x 64 master, which this level lacks, and sign-off's sdc check fails a name that matches nothing. This is closed. The base's derate now finds the macro masters through the Liberty memory group of the design's macro instances, so the level reads the base's files, and the copies, ``constraints/rf64.sdc`` and the make targets that wrote and checked the copies are gone. Each design file now lists only its main mode's constraints file, which also removes the sdc check's note that the design's constraints name files that the main mode does not list, seen at every level in runs 50 to 57. In the working checkout, sign-off's sdc check alone (``--only sdc``) passed 23 of 23 items with no note on the base and on the derivative. The other levels were not checked this way.
+* The level used to have floorplan, macro, band, grid and clock-tree steps of its own that repeated the base's and the low-power revision's. This is closed. The level runs the shared floorplan, band and grid steps with the pairs' placement step named in its settings, and the gated clock-tree step with a feed buffer set in its settings alone (specification, section One flow for the levels). The working checkout's rebuild at commit 171acb3 gave all seven final DEFs byte-identical to release 1.6's.
 * The pin channels alternate between 8.54 and 10.76 um, because each half clears the M5 straps by 1 um, the compact derivative's empirical bound. The rows of pairs end at x = 184.94 um, which leaves about 21 um for the east region. The channel width was judged from the congestion map of the first global route and was not swept. The middle channel along the north row was the most congested region. The first build's global route left 37 overflowing tracks and the final layout's 23, against the low-power revision's 26.
-* The wrapper test and the macro clock test simulate with zero delay and two states. One four-state run was made by hand.
+* The wrapper test and the macro clock test simulate with zero delay. The wrapper test runs in two and in four states, and its bad case ``rf64_gate_test_enable_open``, a clock gate with its test enable left open, fails only in four states. The macro clock test runs the sustained workload on the simulator that the bench uses, in four states, and fails on an unknown enable or macro clock during the workload.
 * The second bucket memory (both halves) is never accessed on the sustained workload, so the macro clock test checks its clock pins only for having no edges.
 * The macros have only typical views, and the 64 x 64 master's Liberty carries the 128 x 64 macro's delay, clock energy and leakage. Every figure that touches the macros is an estimate.
 * The plan's regions put the release unit and the calendar's search and drain in the east. The placer put the release unit's logic in the east part of the middle channel and the calendar's in the east region, as the picture of the units shows (``runs/twm_rf64_units.png``).
 * Sign-off's DRC coverage stays pending for this level as for the others (``twm*:drc:coverage``), and the project's whole-die DRC stands in for it, as the pending item above describes.
+
+Repeated code
+~~~~~~~~~~~~~
+
+A listing of the places where the checkout repeats six or more lines, or lines of the same shape (``duplicates --most 200``), was read for the memory models, file lists, memory wrappers and the flow's step pairs. Each row names the repeated lines, and where the listing names several runs, the longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Code
+     - Repeated lines
+     - Verdict
+   * - Memory models
+     - ``rtl/macros/fakeregfile_128x64.v:2-29`` and ``rtl_rf64/fakeregfile_64x64.v:2-29``, and the same shape in ``rtl/macros/fakeram_256x64.v``
+     - Kept. The specification keeps one model per macro size, as a memory compiler writes them, under the masters' names in the kit's views. The two differ in name, address width and depth.
+   * - File lists
+     - ``rtl_lp/files.f:2-19`` and ``rtl_rf64/files.f:3-20``
+     - Kept. The repeated lines are the names of the base's RTL files. Each level's list names every source of the level, because the Makefile, the simulation script and the change's copy of the sources read it line by line and follow no nested list.
+   * - Memory wrappers
+     - ``rtl/twm_sram_1r1w_128x64.v:2-10`` and ``rtl_rf64/twm_sram_1r1w_128x64.v:2-10``, ``rtl_lp/twm_sram_1r1w_128x64.v:2-14`` and ``rtl_rf64/twm_sram_1r1w_128x64.v:2-14``, ``rtl/twm_sram_1r1w_128x64.v:16-25`` and ``rtl_lp/twm_sram_1r1w_128x64.v:25-34``, ``rtl/twm_sram_1p_256x64.v:13-20`` and ``rtl_lp/twm_sram_1p_256x64.v:20-27``
+     - Kept. The repeated lines are the wrapper's port list and the macro's port connections. Every level's wrapper must keep the module name and ports, so that the level's file list alone chooses it (`design review <design_review.rst>`__, row L3).
+   * - Clock-tree steps
+     - ``flow/cts.tcl:49-83`` and ``flow/cts_gated.tcl:56-92``, with four more runs. 116 of the 149 lines of ``flow/cts.tcl`` stand again in ``flow/cts_gated.tcl``.
+     - Open, a real candidate for merging that is not done. The port buffers, the register gates' resizing, the tree, the leaf search, the parent's upsizing and the repair could stand once, with only the macro clock sinks and the way they are hung differing between gated and ungated levels. A merge must keep the four ungated levels' DEFs byte-identical, as the seven checksums in the specification's section One flow for the levels show.
+   * - Placement steps
+     - ``flow/place.tcl:8-24`` and ``flow/place_lp.tcl:9-25``
+     - Open, a real candidate for merging that is not done. The two steps differ in one command, which sources the spare islands' step, and in two comments. A setting that names that step, empty in ``flow/settings.tcl``, would serve as ``flow(macro_placement)`` does, under the same DEF checksums.
+   * - Macro placement steps
+     - ``flow/macros_pairs.tcl:2-9`` and ``flow/macros_rows.tcl:2-9``
+     - Kept. The lines are each step's site snapping, which differs only in its rounding, and each arrangement keeps its own rule (`design review <design_review.rst>`__, row F1). What both steps need stands once in ``flow/macro_helpers.tcl``.
+   * - Change steps on a routed database
+     - ``flow/eco.tcl:2-7``, ``flow/eco_hold.tcl:2-7`` and ``flow/lp_eco.tcl:2-7``, and ``flow/eco.tcl:435-441`` and ``flow/lp_eco.tcl:98-104``
+     - Kept. The first run is the opening that the three steps on a routed database share (constraints read against the built tree, propagated clocks, routing layers), six plain commands. The second counts the router's violations in its report. Beyond these and the incremental route step that both already use (``flow/incremental_route.tcl``), the two changes share no code, because their methods differ. The early-release revision adds and places new cells, while the metal-only change wires spare cells and changes no cell.
+   * - Change scripts
+     - ``flow/eco_patch.py`` and ``flow/lp_eco_patch.py``: no run of six lines
+     - Nothing to merge. The first copies the changed logic from the changed revision's synthesis, and the second maps it onto the spare masters and anneals their places. Both read Liberty pins through ``flow/liberty_pins.py``.
+   * - Make recipes of the changes
+     - ``Makefile:723-728`` and ``flow/lp_eco.mk:39-44``, of the same shape
+     - Open, minor, and not done. Both recipes apply the patches in ``eco/`` to a copy of the sources, one patch at a time with a log. The loop could be one make function beside ``content_stamp``. The metal-only change's recipe also fails on a patch that reaches outside ``rtl/`` and ``tb/``.
 
 Limits of the design
 --------------------

@@ -870,7 +870,7 @@ Gated macro clocks
 
 The level replaces the two memory wrappers with its own (``rtl_lp/``), with the same module names and ports. Each wrapper puts the RTL's clock gate (ICGx1 behind ``twm_clock_gate``) ahead of every macro clock pin, enabled by that port's enable, so the macro sees an edge only in a cycle that reads or writes it. A read's data holds between reads, because the macro's output changes only on a read edge. The gates' test enable is tied low: the macros are in no scan chain, so shift needs no macro clock, and the units keep their ports. Only the level's file list (``rtl_lp/files.f``), design file (``design_lp.json``), simulations and equivalence reference read ``rtl_lp/``, so every stage of the base, early-release, compact and speed-grade builds reads the same inputs as before.
 
-The level's clock-tree step (``flow/cts_lp.tcl``) takes each macro's gates off the clock net before the tree is built, and afterwards hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, as the base hangs the macro's clock buffer. The macro so keeps about a leaf's latency, and its read and write clocks arrive together. Each macro's gates are then sized together, from ICGx2 upwards, until its clock pins see at most 50 ps of slew at SS on the placement's estimate; a buffer would follow a gate that the largest size leaves short. The clock report bounds the slew at every clock pin at 60 ps and the arrival of one macro's read and write clocks within 10 ps at every corner, because a read returns the word from before a write on the same edge.
+The gated clock-tree step (``flow/cts_gated.tcl``), which the register-file derivative also uses, takes each macro's gates off the clock net before the tree is built, and afterwards hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, as the base hangs the macro's clock buffer. The macro so keeps about a leaf's latency, and its read and write clocks arrive together. Each macro's gates are then sized together, from ICGx2 upwards, until its clock pins see at most 50 ps of slew at SS on the placement's estimate; a buffer would follow a gate that the largest size leaves short. The clock report bounds the slew at every clock pin at 60 ps and the arrival of one macro's read and write clocks within 10 ps at every corner, because a read returns the word from before a write on the same edge.
 
 Timing
 ~~~~~~
@@ -909,7 +909,7 @@ Files of the level
      - ``flow/place_lp.tcl``, ``flow/spares.tcl``
      - the spare islands between global placement and the stitch
    * - Clock tree
-     - ``flow/cts_lp.tcl``
+     - ``flow/cts_gated.tcl``
      - the macro gates hung on the leaves' parents and sized for the macro pins' slew
    * - Sign-off
      - ``signoff/twm_lp.toml``, which includes the specification's limits for the level
@@ -955,26 +955,26 @@ The data flow is the base's, so the floorplan keeps its regions. The configurati
 
 The pairs start 36 um east of the core edge. Each half moves east on the site grid until its pin edge lies at least 1 um from the M5 strap pairs, as in the compact derivative, so the pin channels are 8.54 or 10.76 um wide and the rows end at x = 184.94 um, which leaves about 21 um for the east region. The channel width was set from the congestion map of the first global route (``runs/twm_rf64_congestion.png``, with the placed layout in ``runs/twm_rf64_placed.png``): the pin channels run at the usage of the regions around them, and the most congested region is the middle channel along the north row, with 37 overflowing tracks left after the router's extra iterations, so the channels were not widened. The mouth of each pin channel toward the middle channel is kept free of logic for 4.32 um, as the base keeps the mouths between its row macros. The wrappers' select gates and the units' drivers of each half sit in or beside its pin channel.
 
-The grid keeps the base's layers and pitches, with the macro grid's M5 straps over every half's M4 rails. The base's macro placement and grid name the 128 x 64 master and a wrapper's single macro, so the level has its own floorplan, macro, band and grid steps (``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl``, ``flow/pdn_rf64.tcl``), and the base's steps stay as they are.
+The grid keeps the base's layers and pitches, with the macro grid's M5 straps over every half's M4 rails. The level runs the base's floorplan, band and grid steps. Its settings name the pairs' placement step, ``flow/macros_pairs.tcl``, in ``flow(macro_placement)`` (see One flow for the levels below).
 
 Clock tree and power
 ~~~~~~~~~~~~~~~~~~~~
 
-The level's clock-tree step (``flow/cts_rf64.tcl``) is the low-power revision's with one change. Each macro's two gates hang behind a clock buffer of their own (BUFx12f) on the parent of the macro's nearest leaf, as the base hangs its macro buffers. The halves of a pair share their nearest leaf, and with their gates straight on the parent, as in the low-power revision, six gates on one parent left 80 ps of slew at the gates' clock pins. With a buffer a macro, every clock pin meets the 60 ps bar (53.3 ps at SS), and each half's read and write clocks arrive within 2.9 ps of each other at every corner.
+The level uses the low-power revision's gated clock-tree step (``flow/cts_gated.tcl``) with one setting of its own. ``flow(macro_gate_feed)`` names BUFx12f, so each macro's two gates hang behind a clock buffer of their own on the parent of the macro's nearest leaf, as the base hangs its macro buffers. The halves of a pair share their nearest leaf, and with their gates straight on the parent, as in the low-power revision, six gates on one parent left 80 ps of slew at the gates' clock pins. With a buffer a macro, every clock pin meets the 60 ps bar (53.3 ps at SS), and each half's read and write clocks arrive within 2.9 ps of each other at every corner.
 
 Each access clocks one half, so the macros' Liberty power stays near the low-power revision's 7.77 mW. The ten added halves add their leakage (about 1.3 mW) and their locked 30 mW, so about 87 mW is expected against the goal of 105.0 mW. The static drop carries 62 mW of locked macro power, twice the base's, on the base's grid.
 
 Timing
 ~~~~~~
 
-The level reads the base's constraints and then ``constraints/rf64.sdc``, which gives the 64 x 64 master the macros' derate (1.10 late, 0.90 early). The base's derate names only the 128 x 64 and 256 x 64 masters, so without this file the halves would take the cells' 5% and every read path would be about 10.9 ps optimistic. Sign-off fails a constraint name that matches nothing, and the level has no 128 x 64 master, so it reads the base's constraints as copies in ``constraints/rf64/`` that ``make rf64-constraints`` writes from the base's files with that master taken out of the derate's list; ``make rf64-constraints-check`` holds the copies to the base's files. ``make LEVEL=rf64 derate-report`` shows the derate on one half's clock-to-output arc at SS: 218.00 ps in the view, 239.80 ps on the path.
+The level reads the base's constraints. The macros' derate there (1.10 late, 0.90 early) finds the macro masters by query, so it covers the 64 x 64 master as it covers the 128 x 64 and 256 x 64 masters at the other levels. With the cells' 5% alone every read path from a half would be about 10.9 ps optimistic. Placement, the clock tree, repair, routing and sign-off all derate the halves. Synthesis alone times them with the cells' derate (``SYNTH_CELL_DERATE`` in the Makefile), because the released netlist was synthesized so, and the layout that the metal-only change is made on must rebuild byte for byte. `Gniezno-TWM open items <open_items.rst>`__ lists this as a deviation.
 
 The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-time subtraction, the descriptor read toward the release unit and the drain loop. The gate enables now carry the address bit, so the drain loop is measured to the next-pointer memory's gate enables as well as to its address pins. The timing report by group (``make LEVEL=rf64 timing-stages``) gives these groups, the token loop and the due-slot search against its 60 ps reserve at SS, and hold at the macro inputs at FF, at placement, after the tree, at global route and on the final layout. Had the bucket read fallen below about +10 ps at placement, the next steps would have been the places of the pairs, their select gates and the subtraction's first stages, then sizing, and a change to the meter's RTL, in the level's own files, only with the report that shows the need. No multicycle or false path is added, and no uncertainty, derate, port budget or reserve is widened.
 
 Spare cells
 ~~~~~~~~~~~
 
-The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold about as much as the early-release change there needed, so the spare check (``make LEVEL=rf64 check-spares``) counts the spares in the islands whose centres lie within 40 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``) against 100 gates and 8 flops.
+The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold what the early-release change there used on the low-power layout, class by class: 24 AND-OR gates, 74 simple gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``). Within 40 um the islands hold only 63 simple gates, so the reach is 60 um.
 
 Files of the level
 ~~~~~~~~~~~~~~~~~~
@@ -991,26 +991,77 @@ Files of the level
    * - File list and design file
      - ``rtl_rf64/files.f``, ``design_rf64.json``
      - the wrapper and model above
-   * - Constraints
-     - ``constraints/rf64/``, generated from the base's constraints, and ``constraints/rf64.sdc``, read after them
-     - the base's macro derate without the 128 x 64 master, and the macros' derate on the 64 x 64 master
+   * - Synthesis
+     - ``SYNTH_CELL_DERATE`` in the Makefile
+     - the halves timed with the cells' derate alone
    * - Settings
      - ``flow/settings_rf64.tcl``
      - 375 rows, the pairs' rows and channel, the base's pin order scaled, the timing report's groups
-   * - Floorplan
-     - ``flow/floorplan_rf64.tcl``, ``flow/macros_rf64.tcl``, ``flow/bands_rf64.tcl``, ``flow/pdn_rf64.tcl``
-     - the pairs' placement, the pin channel mouths and the grid with the 64 x 64 master
+   * - Macro placement
+     - ``flow/macros_pairs.tcl``, named by ``flow(macro_placement)``
+     - the pairs' placement, rounded up to the next site east
    * - Clock tree
-     - ``flow/cts_rf64.tcl``
+     - ``flow(macro_gate_feed)`` in ``flow/settings_rf64.tcl``
      - a clock buffer ahead of each macro's gates
    * - Pin order
      - ``signoff/pins_rf64.csv``, written by ``make LEVEL=rf64 pin-order``
      - the base's order along every edge, in this die
    * - Sign-off
      - ``signoff/twm_rf64.toml``, which includes the specification's limits for the level
-     - the level's design file, modes with ``constraints/rf64.sdc``, the 64 x 64 model
+     - the level's design file, the 64 x 64 model
 
 Figures that move
 ~~~~~~~~~~~~~~~~~
 
 Synthesis gives 32,791 cells against the low-power revision's 30,983, and the final layout 43,636 against 41,471, with 21 macros and 41 gated macro clock pins. The level met every target on its first floorplan, with the clock-tree step's one change (run 49), and was signed off at the release bars in run 57: setup +55.5 ps at SS, hold +10.8 ps at FF, 87.18 mW against at most 105.0 mW, and a die of 21,387 um2 against at most 21,400 um2. Had a target been missed after three attempts at different causes, each recorded, it would have stayed listed under ``twm_rf64`` with its best figure and what limits it.
+
+One flow for the levels
+-----------------------
+
+Every level runs the same flow steps. A step takes what differs between levels from the level's settings or finds it in the design by query. The arrangement of the macros is the one part that a level chooses by name, because the arrangement is the level's design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - How the step finds what differs
+   * - Macro derate
+     - ``constraints/twm_io.sdc``, which every level's constraints read, derates the masters of the design's macro instances, found by the Liberty memory group that the 128 x 64, 64 x 64 and 256 x 64 views all carry. Each design file lists only its main mode's constraints file.
+   * - Macro placement
+     - ``flow/floorplan.tcl`` sources the step that ``flow(macro_placement)`` names: ``flow/macros_rows.tcl`` for single macros in two rows (the default) or ``flow/macros_pairs.tcl`` for facing pairs of halves (the register-file derivative). Both take the macro size, pin side, facing, strap clearance and on-track placement from ``flow/macro_helpers.tcl``.
+   * - Channel mouths
+     - ``flow/bands.tcl`` keeps a mouth free of logic wherever a macro's pin edge faces its neighbour in the row, which gives six mouths in the base and ten in the register-file derivative.
+   * - Power grid
+     - ``flow/pdn.tcl`` builds the macro grid for the macro masters that it finds in the block.
+   * - Clock tree
+     - ``flow/cts.tcl`` serves the levels whose macro clocks are not gated, and ``flow/cts_gated.tcl`` the low-power revision and the register-file derivative. ``flow(macro_gate_feed)`` names a buffer ahead of each macro's gates. It is empty in ``flow/settings.tcl`` and BUFx12f in ``flow/settings_rf64.tcl``, because the existing ``flow(macro_clock_buffer)`` is set for every level and would add eleven buffers to the low-power layout.
+   * - Derate report
+     - ``make derate-report`` runs in every level's own checks, and its bad case in every level's ``check-cases``.
+
+Each arrangement keeps its own snapping rule. The rows round a macro's x to the nearest site and the pairs round it up to the next site east, before the strap clearance moves it further. Either rule applied to the other arrangement moves released macros by a site (`design review <design_review.rst>`__, row F1).
+
+The memory models stay one file per macro size, as a memory compiler writes them.
+
+Every released level's final DEF must stay byte-identical to release 1.6's. For the low-power revision and the register-file derivative this is a hard gate, because the metal-only changes are made on their base layers. For the other levels, a shared step that changed the DEF would mean signing the level off again at the release bars, with a run record of the difference and its cause. The working checkout's rebuild at commit 171acb3, at 8 threads, gave all seven DEFs byte-identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF, SHA-256
+   * - base
+     - ``76b61edc...``
+   * - early release
+     - ``7586ca90...``
+   * - compact derivative
+     - ``9b596102...``
+   * - speed grade
+     - ``4deb5097...``
+   * - low-power revision
+     - ``76e7df9b...``
+   * - metal-only change
+     - ``85da6312...``
+   * - register-file derivative
+     - ``9312d1ce...``
+
+To keep the derivative's netlist, its synthesis times the 64 x 64 halves with the cells' derate alone, while every later stage derates them as macros (see Timing under Derivative with 64-word register files).
