@@ -17,7 +17,7 @@ LP_ECO_OWN      := $(SIM_FILE_LIST) $(filter-out rtl/%,$(shell grep -v '^\#' $(S
 LP_ECO_WIRE_MARGIN ?= 150
 LP_ECO_ROUNDS      ?= 20000
 # Time kept for the wires between islands on the window-end loop, in ps. Both
-# figures were set by trial on the routed loop (runs 41 and 58); the island
+# figures were set by trial on the routed loop (runs 41 and 59); the island
 # distances bound them but do not fix them.
 LP_ECO_LOOP_MARGIN_lp   := 300
 LP_ECO_LOOP_MARGIN_rf64 := 600
