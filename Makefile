@@ -154,8 +154,8 @@ pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
 # The low-power revision places its spare cells between global placement and the stitch.
 PNR_SDC := constraints/flow$(GRADE).sdc
 LOW_POWER    := $(if $(filter lp rf64,$(LEVEL)),_lp)
-PLACE_SCRIPT := flow/place$(LOW_POWER).tcl
-PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPT) $(if $(LOW_POWER),flow/spares.tcl) \
+PLACE_SCRIPT := flow/place.tcl
+PLACE_INPUTS := $(FP_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(PLACE_SCRIPT) flow/spares.tcl \
 	flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(SS_LIBS) $(FF_LIBS))
@@ -170,7 +170,7 @@ place: $(PLACE_DIR)/$(DESIGN).odb
 # ---- Clock trees, with repair after them ----
 # The low-power revision's own step also drives the gated macro clocks, and the
 # register-file derivative's puts a clock buffer ahead of each macro's gates
-CTS_SCRIPT := flow/cts$(if $(LOW_POWER),_gated).tcl
+CTS_SCRIPT := flow/cts.tcl
 CTS_INPUTS := $(PLACE_DIR)/$(DESIGN).odb $(FLOW_COMMON) $(CTS_SCRIPT) flow/report.tcl $(SDC_FILES) $(PNR_SDC)
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(SS_LIBS) $(FF_LIBS))

@@ -252,7 +252,7 @@ The plan's section on the low-power revision was read against its budgets, limit
    * - L1
      - The base's clock-tree step takes a macro clock pin off the tree only where it sits on a clock port's net, so behind a new gate it finds none and adds no buffer. The tree builder skips a net with one sink, and the step resizes every ICGx1 to the base's single gate cell, which then drives the macro's 25 fF pin with about 110 ps of rise at SS and 70 ps at TT. Sign-off's clocks check and the project's clock report fail on all 21 macro pins.
      - major
-     - The level has a clock-tree step of its own (``flow/cts_lp.tcl``, now ``flow/cts_gated.tcl``) that finds each macro's gates by the macro pins that they drive and sizes each macro's gates together until the pins meet 50 ps at SS on the placement's estimate, with a buffer behind a gate that the largest size leaves short. The RTL keeps ICGx1, whose model is the only one the locked bench carries. The base's step is unchanged.
+     - The level has a clock-tree step of its own (``flow/cts_lp.tcl``, since merged into ``flow/cts.tcl``) that finds each macro's gates by the macro pins that they drive and sizes each macro's gates together until the pins meet 50 ps at SS on the placement's estimate, with a buffer behind a gate that the largest size leaves short. The RTL keeps ICGx1, whose model is the only one the locked bench carries. The base's step is unchanged.
      - the clock report's slew at every clock pin at SS, TT and FF in both modes, and sign-off's ``clocks`` check on the level (runs 38 and 39)
    * - L2
      - The base hangs each macro on the parent of its nearest leaf through a buffer, so the macro gets about the leaf's latency. A gate taken as an ordinary leaf sink adds its own delay, about 65 ps at SS and 30 ps at FF. The bucket memories' read into the elapsed-time subtraction has about +73 ps at 1.111 ns in the base, so it falls to about zero, and about a thousand toggling macro inputs with a 50 ps Liberty hold each need about 30 ps more at FF, which means hold buffers in the macro channels.
@@ -351,7 +351,7 @@ R2 also expected the check for queries that match nothing to stay silent because
 One flow for the levels
 -----------------------
 
-The plan's section on one flow for the levels was read against the flow's macro placement, band, grid and clock-tree steps, the constraints, the settings of every level and the records of the low-power revision and the derivative, by reading and small sums. The mouth rule (six mouths in the base, ten in the derivative) and a derate that finds the macro masters by the Liberty memory group of the macro views were found sound. The rows give the failing case and the test or run that answers each fix.
+The plan's sections on one flow for the levels and on the metal-only change on the register-file derivative were read against the flow's macro placement, band, grid and clock-tree steps, the constraints, the settings of every level, the low-power change's stage, make fragments and mapping script, the spare check, and the records of the low-power revision, its metal-only change and the derivative, by reading and small sums. The mouth rule (six mouths in the base, ten in the derivative), a derate that finds the macro masters by the Liberty memory group of the macro views, the change's power room (17.8 mW) and its cell count were found sound. The rows give the failing case and the test or run that answers each fix.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,22 @@ The plan's section on one flow for the levels was read against the flow's macro 
    * - F2
      - The derivative's own clock-tree step took its feed buffer from ``flow(macro_clock_buffer)``, which the base's settings set to BUFx12f for every level and the low-power settings never clear. One gated clock-tree step that adds the buffer where that setting is present puts eleven buffers into the low-power layout and changes its base layers.
      - major
-     - A new setting, ``flow(macro_gate_feed)``, empty in ``flow/settings.tcl`` and set to BUFx12f in ``flow/settings_rf64.tcl`` alone. ``flow/cts_gated.tcl`` adds the feed buffer only where the setting names one.
+     - A new setting, ``flow(macro_gate_feed)``, empty in ``flow/settings.tcl`` and set to BUFx12f in ``flow/settings_rf64.tcl`` alone. The clock-tree step (``flow/cts.tcl``) adds the feed buffer only where the setting names one.
      - the low-power layout's DEF checksum (``76e7df9b...``), unchanged in the working checkout's rebuild at commit 171acb3, and the clock report on the low-power revision and the derivative (slew at every clock pin, each macro's read and write arrivals)
+   * - F3
+     - The low-power change's stage took its wrappers from ``rtl_lp/``, copied only the base, low-power and bench folders, read the low-power design file, and ran the macro clock test with the low-power bind and 21 pins. Run at the derivative, it would synthesize the 64 x 64 model as logic, keep two modules named for the 256 x 64 wrapper, miss the derivative's file list, read the 128 x 64 Liberty view and bind on a clock pin that the derivative's wrapper lacks.
+     - major
+     - One stage (``flow/lp_eco.mk``) serves both changes, driven by ``LEVEL``. The level's design file and file list give its wrappers and folders, the early-release patches may touch only ``rtl/`` and ``tb/``, the macro views follow the level, and the macro clock test takes the level's bind and its 41 pins. The change builds in ``build/rf64_eco`` from ``build/rf64/final``.
+     - the low-power change rebuilt byte for byte through the shared stage (DEF ``85da6312...``); on the derivative's change the equivalence tool (``make eco-rf64-equiv``, EQUIVALENT from the reset) and the macro clock test on the changed function (``make macro-clocks-rf64-eco``, 41 pins), all in run 59; sign-off's equiv and rtl checks on ``twm_rf64_eco`` in the change's sign-off run, which is still to come
+   * - F4
+     - Within 40 um of the bound unit's changed registers the derivative has nine islands with about 9 XOR, 9 buffers, 27 AND-OR and 63 simple gates. The low-power change's bound unit used 24 AND-OR and 74 simple gates, so about 11 simple gates must come from beyond 40 um, while the assignment reached only 30 um for that unit, and the spare check's rule counted all kinds together and passed this layout.
+     - major
+     - The assignment writes the feasibility table by unit and class within 20, 40 and 60 um before any spare is assigned, and each unit's reach is set from it. On the derivative the bound unit's AND-OR cells run short within 40 um (21 of 34), so its reach is 60 um. The spare check's bound-unit rule counts by class within 60 um, at the larger of both changes' needs (34 AND-OR, 74 simple, one flop).
+     - the feasibility table in run 59's record; the spare check's bad case ``spares_bound_simple_removed``, which must fail on the simple class alone (``make LEVEL=rf64 check-spares-fails``)
+   * - F5
+     - At 25 to 115 ps for each island crossed, six islands give 150 to 690 ps, so the island distances cannot set the window-end loop's wire margin. On the low-power layout 150 ps failed (-145.4 ps) and 300 ps, found by trial, passed at +74.9 ps. At the top of the range synthesis would keep about 240 ps for the comparison and ten selects, and the extra reach of F4 adds crossings.
+     - major
+     - The mapping starts from 300 ps, the loop's islands are counted after assignment, and the margin is set from the routed loop's slack and kept as an empirical bound with its trials. The derivative's change keeps 600 ps and splits a repeater's loads at six (the loop's 40 cells in 16 islands).
+     - the window-end loop at the assignment, after global route and on the final layout (``make timing-stages-rf64-eco``, +157.2 ps final); the trials in run 59's record
 
 Lesser point. The derate report's bad case timed the halves with the level's first constraints file alone and required the 1.10 derate to be missing. Once the base's file finds the macros by query, that file alone derates the halves and the bad case would pass. It now removes the macros' derate from a copy of the base's constraints, written under the final folder, and runs at every level (``make derate-report-fails``: 228.90 ps, 1.05).

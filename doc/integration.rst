@@ -559,9 +559,50 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
 
 Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
 
-Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands within 40 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit hold 108 gates and 18 flops, about what that change needed on the low-power revision. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands whose centres lie within 60 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit must hold, class by class, the larger of what that change needs on the low-power layout and on this one: 34 AND-OR gates, 74 simple gates and one flop. They hold 69 AND-OR gates, 157 simple gates and 46 flops (``make LEVEL=rf64 check-spares`` on the layout of run 57). Within 40 um they would hold too few, 27 AND-OR and 63 simple gates. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 
 .. include:: rf64_spares.rst
+
+Metal-only change on the register-file derivative
+-------------------------------------------------
+
+Order the register-file derivative (``twm_rf64``) where a chip with that register-file set may take the early-release feature later. The early-release function can then be added by a change of the metal and via masks alone (``twm_rf64_eco``), made on the derivative's spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-rf64-eco``, run 59). Its die and pins are the derivative's (``signoff/pins_rf64.csv``), and its ports, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The supply wiring is identical to the derivative's (run 59), and the clock tree does not change, so the 41 gated macro clock pins keep their slew and each macro's read and write clocks keep their match (clock report at SS, TT and FF in both modes, run 59). ``make handoff-rf64-eco`` writes its views to ``build/rf64_eco/handoff/twm`` from the layout in ``build/rf64_eco/final``.
+
+The change uses 129 combinational spares, ten of them buffers that repeat long nets, and 7 spare flops, 136 of 729 in all, and leaves 593 in 52 islands (run 59). The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
+
+The nine islands within 40 um of the centre of the registers that the change rewrites in the calendar's bound unit (i33, i34, i35, i36, i38, i39, i41, i43 and i45) keep 67 of their 126 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands around the bound unit
+     - XOR
+     - AND-OR
+     - Simple
+     - Buffer
+     - Flop
+   * - Within 40 um, before the change
+     - 9
+     - 27
+     - 63
+     - 9
+     - 18
+   * - Within 40 um, left after the change (run 59)
+     - 9
+     - 4
+     - 36
+     - 6
+     - 12
+   * - Within 60 um, left after the change (run 59)
+     - 22
+     - 32
+     - 101
+     - 20
+     - 40
+
+Only four AND-OR gates are left within 40 um (three in i36, one in i39), and 32 within 60 um against the 34 that this change needed, so a later change of this size in the calendar's bound unit would have to write its AND-OR terms with simple gates or reach islands beyond 60 um. The release and register units' islands keep most of their spares (116 gates and 24 flops within 20 um of the release unit, 81 gates and 17 flops of the register unit).
+
+.. include:: rf64_eco_spares.rst
 
 Not covered
 -----------

@@ -32,7 +32,7 @@ Sources
 
 The compact derivative and the speed grade take the base revision's RTL unchanged. The grade sets no define and adds no module. The low-power revision takes the same RTL but for its two memory wrappers in ``rtl_lp/``, which keep the module names and ports and add a clock gate on each macro clock pin. Only its file list ``rtl_lp/files.f`` names them.
 
-The compact derivative's outline of 172.26 x 86.13 um (311 rows) is set in ``flow/settings_compact.tcl`` and derived in the specification, section Compact derivative. The speed grade builds from its own constraints, synthesis options and ``flow/settings_1g.tcl``, and the low-power revision from ``rtl_lp/files.f`` and ``flow/settings_lp.tcl``. The low-power revision and the register-file derivative build their clock trees with the gated clock-tree step (``flow/cts_gated.tcl``), and the low-power revision places its spare cells with its own placement step (``flow/place_lp.tcl``). Every other step is shared by all levels, as the specification describes in its section One flow for the levels.
+The compact derivative's outline of 172.26 x 86.13 um (311 rows) is set in ``flow/settings_compact.tcl`` and derived in the specification, section Compact derivative. The speed grade builds from its own constraints, synthesis options and ``flow/settings_1g.tcl``, and the low-power revision from ``rtl_lp/files.f`` and ``flow/settings_lp.tcl``. Every step is shared by all levels: the low-power revision and the register-file derivative turn on the gated macro clocks (``flow(macro_clock_gates)``) and the spare islands (``flow(spare_radius)``) in their settings, as the specification describes in its section One flow for the levels.
 
 The register-file derivative takes the low-power revision's RTL but for its 128 x 64 wrapper, which keeps the module name and ports and builds each memory from two fakeregfile_64x64 halves. The wrapper and the halves' model are in ``rtl_rf64/``, and the level's file list ``rtl_rf64/files.f`` and design file ``design_rf64.json`` name them. Its outline of 206.82 x 103.41 um is frozen at 375 rows in ``flow/settings_rf64.tcl`` rather than sized from the netlist, and it is derived in the specification, section Derivative with 64-word register files. Its settings name the pairs' macro placement step (``flow/macros_pairs.tcl``) and a clock buffer ahead of each macro's gates (``flow(macro_gate_feed)``), and it reads the base's constraints, whose macro derate covers the halves. Its synthesis times the halves with the cells' derate alone, so that its netlist stays as released (see `Gniezno-TWM open items <open_items.rst>`__). Its pins keep the base's order along every edge at places scaled to its die, as ``signoff/pins_rf64.csv`` gives them.
 

@@ -117,6 +117,15 @@ Register-file derivative
 * The plan's regions put the release unit and the calendar's search and drain in the east. The placer put the release unit's logic in the east part of the middle channel and the calendar's in the east region, as the picture of the units shows (``runs/twm_rf64_units.png``).
 * Sign-off's DRC coverage stays pending for this level as for the others (``twm*:drc:coverage``), and the project's whole-die DRC stands in for it, as the pending item above describes.
 
+Metal-only change on the register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The change (``twm_rf64_eco``) is not yet signed off. Its figures come from the working checkout's build (`run 59 <../runs/59_rf64_eco.rst>`__), which ran neither sign-off nor the whole-die DRC on the changed layout. Both belong to the change's release sign-off.
+* The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on the routed loop in run 59. The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps). Another layout or another change would need its own trials.
+* The annealing's delay model is pessimistic on this layout, by about 60 to 180 ps. It estimated -41.6 ps for the final build's worst path, which routed at +19.2 ps, and -301.7 ps for the first trial's, which routed at -119.7 ps (run 59). The routed figures are what is signed off.
+* The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8, so those two are not strictly comparable with the rest. The final build ran at 8 threads.
+* The change leaves few spares around the calendar's bound unit. The nine islands within 40 um of its changed registers keep 4 AND-OR and 36 simple gates, and the islands within 60 um keep 32 AND-OR and 101 simple gates, fewer AND-OR gates than this change needed (see the `integration notes <integration.rst>`__). A later change there would write its AND-OR terms with simple gates or reach further.
+
 Repeated code
 ~~~~~~~~~~~~~
 
@@ -139,11 +148,11 @@ A listing of the places where the checkout repeats six or more lines, or lines o
      - ``rtl/twm_sram_1r1w_128x64.v:2-10`` and ``rtl_rf64/twm_sram_1r1w_128x64.v:2-10``, ``rtl_lp/twm_sram_1r1w_128x64.v:2-14`` and ``rtl_rf64/twm_sram_1r1w_128x64.v:2-14``, ``rtl/twm_sram_1r1w_128x64.v:16-25`` and ``rtl_lp/twm_sram_1r1w_128x64.v:25-34``, ``rtl/twm_sram_1p_256x64.v:13-20`` and ``rtl_lp/twm_sram_1p_256x64.v:20-27``
      - Kept. The repeated lines are the wrapper's port list and the macro's port connections. Every level's wrapper must keep the module name and ports, so that the level's file list alone chooses it (`design review <design_review.rst>`__, row L3).
    * - Clock-tree steps
-     - ``flow/cts.tcl:49-83`` and ``flow/cts_gated.tcl:56-92``, with four more runs. 116 of the 149 lines of ``flow/cts.tcl`` stand again in ``flow/cts_gated.tcl``.
-     - Open, a real candidate for merging that is not done. The port buffers, the register gates' resizing, the tree, the leaf search, the parent's upsizing and the repair could stand once, with only the macro clock sinks and the way they are hung differing between gated and ungated levels. A merge must keep the four ungated levels' DEFs byte-identical, as the seven checksums in the specification's section One flow for the levels show.
+     - ``flow/cts.tcl:49-83`` and ``flow/cts_gated.tcl:56-92``, with four more runs, before the merge
+     - Closed. ``flow/cts.tcl`` serves every level, and ``flow(macro_clock_gates)`` in the low-power settings chooses the gated macro clocks. The seven final DEFs rebuilt byte-identical after the merge.
    * - Placement steps
-     - ``flow/place.tcl:8-24`` and ``flow/place_lp.tcl:9-25``
-     - Open, a real candidate for merging that is not done. The two steps differ in one command, which sources the spare islands' step, and in two comments. A setting that names that step, empty in ``flow/settings.tcl``, would serve as ``flow(macro_placement)`` does, under the same DEF checksums.
+     - ``flow/place.tcl:8-24`` and ``flow/place_lp.tcl:9-25``, before the merge
+     - Closed. ``flow/place.tcl`` serves every level and adds the spare islands where ``flow(spare_radius)`` is set. The seven final DEFs rebuilt byte-identical after the merge.
    * - Macro placement steps
      - ``flow/macros_pairs.tcl:2-9`` and ``flow/macros_rows.tcl:2-9``
      - Kept. The lines are each step's site snapping, which differs only in its rounding, and each arrangement keeps its own rule (`design review <design_review.rst>`__, row F1). What both steps need stands once in ``flow/macro_helpers.tcl``.

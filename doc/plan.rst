@@ -870,7 +870,7 @@ Gated macro clocks
 
 The level replaces the two memory wrappers with its own (``rtl_lp/``), with the same module names and ports. Each wrapper puts the RTL's clock gate (ICGx1 behind ``twm_clock_gate``) ahead of every macro clock pin, enabled by that port's enable, so the macro sees an edge only in a cycle that reads or writes it. A read's data holds between reads, because the macro's output changes only on a read edge. The gates' test enable is tied low: the macros are in no scan chain, so shift needs no macro clock, and the units keep their ports. Only the level's file list (``rtl_lp/files.f``), design file (``design_lp.json``), simulations and equivalence reference read ``rtl_lp/``, so every stage of the base, early-release, compact and speed-grade builds reads the same inputs as before.
 
-The gated clock-tree step (``flow/cts_gated.tcl``), which the register-file derivative also uses, takes each macro's gates off the clock net before the tree is built, and afterwards hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, as the base hangs the macro's clock buffer. The macro so keeps about a leaf's latency, and its read and write clocks arrive together. Each macro's gates are then sized together, from ICGx2 upwards, until its clock pins see at most 50 ps of slew at SS on the placement's estimate; a buffer would follow a gate that the largest size leaves short. The clock report bounds the slew at every clock pin at 60 ps and the arrival of one macro's read and write clocks within 10 ps at every corner, because a read returns the word from before a write on the same edge.
+The clock-tree step (``flow/cts.tcl``), with the gated macro clocks that this level and the register-file derivative turn on, takes each macro's gates off the clock net before the tree is built, and afterwards hangs both gates of a macro on the parent of its nearest leaf, side by side at the macro's clock pins, as the base hangs the macro's clock buffer. The macro so keeps about a leaf's latency, and its read and write clocks arrive together. Each macro's gates are then sized together, from ICGx2 upwards, until its clock pins see at most 50 ps of slew at SS on the placement's estimate; a buffer would follow a gate that the largest size leaves short. The clock report bounds the slew at every clock pin at 60 ps and the arrival of one macro's read and write clocks within 10 ps at every corner, because a read returns the word from before a write on the same edge.
 
 Timing
 ~~~~~~
@@ -906,10 +906,10 @@ Files of the level
      - ``flow/settings_lp.tcl``
      - the pins' recorded places, the spare islands, the macro gates' sizes, the timing report's groups and reserve
    * - Placement
-     - ``flow/place_lp.tcl``, ``flow/spares.tcl``
+     - ``flow/place.tcl`` with ``flow(spare_radius)`` set, ``flow/spares.tcl``
      - the spare islands between global placement and the stitch
    * - Clock tree
-     - ``flow/cts_gated.tcl``
+     - ``flow/cts.tcl`` with ``flow(macro_clock_gates)`` set
      - the macro gates hung on the leaves' parents and sized for the macro pins' slew
    * - Sign-off
      - ``signoff/twm_lp.toml``, which includes the specification's limits for the level
@@ -960,7 +960,7 @@ The grid keeps the base's layers and pitches, with the macro grid's M5 straps ov
 Clock tree and power
 ~~~~~~~~~~~~~~~~~~~~
 
-The level uses the low-power revision's gated clock-tree step (``flow/cts_gated.tcl``) with one setting of its own. ``flow(macro_gate_feed)`` names BUFx12f, so each macro's two gates hang behind a clock buffer of their own on the parent of the macro's nearest leaf, as the base hangs its macro buffers. The halves of a pair share their nearest leaf, and with their gates straight on the parent, as in the low-power revision, six gates on one parent left 80 ps of slew at the gates' clock pins. With a buffer a macro, every clock pin meets the 60 ps bar (53.3 ps at SS), and each half's read and write clocks arrive within 2.9 ps of each other at every corner.
+The level uses the clock-tree step with the low-power revision's gated macro clocks and one setting of its own. ``flow(macro_gate_feed)`` names BUFx12f, so each macro's two gates hang behind a clock buffer of their own on the parent of the macro's nearest leaf, as the base hangs its macro buffers. The halves of a pair share their nearest leaf, and with their gates straight on the parent, as in the low-power revision, six gates on one parent left 80 ps of slew at the gates' clock pins. With a buffer a macro, every clock pin meets the 60 ps bar (53.3 ps at SS), and each half's read and write clocks arrive within 2.9 ps of each other at every corner.
 
 Each access clocks one half, so the macros' Liberty power stays near the low-power revision's 7.77 mW. The ten added halves add their leakage (about 1.3 mW) and their locked 30 mW, so about 87 mW is expected against the goal of 105.0 mW. The static drop carries 62 mW of locked macro power, twice the base's, on the base's grid.
 
@@ -974,7 +974,7 @@ The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-ti
 Spare cells
 ~~~~~~~~~~~
 
-The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold what the early-release change there used on the low-power layout, class by class: 24 AND-OR gates, 74 simple gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``). Within 40 um the islands hold only 63 simple gates, so the reach is 60 um.
+The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold, class by class, the larger of what the early-release change there needs on the low-power layout and on this one: 34 AND-OR gates, 74 simple gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``), which hold 69 AND-OR gates, 157 simple gates and 46 flops. Within 40 um the islands hold only 27 AND-OR and 63 simple gates, so the reach is 60 um.
 
 Files of the level
 ~~~~~~~~~~~~~~~~~~
@@ -1015,6 +1015,183 @@ Figures that move
 
 Synthesis gives 32,791 cells against the low-power revision's 30,983, and the final layout 43,636 against 41,471, with 21 macros and 41 gated macro clock pins. The level met every target on its first floorplan, with the clock-tree step's one change (run 49), and was signed off at the release bars in run 57: setup +55.5 ps at SS, hold +10.8 ps at FF, 87.18 mW against at most 105.0 mW, and a die of 21,387 um2 against at most 21,400 um2. Had a target been missed after three attempts at different causes, each recorded, it would have stayed listed under ``twm_rf64`` with its best figure and what limits it.
 
+Metal-only change on the register-file derivative
+-------------------------------------------------
+
+A chip whose base layers are made with the register-file derivative takes the early-release function by a change in the metal and via layers alone, as the level ``twm_rf64_eco``, on the spare islands that the derivative carries for it. The change starts from the derivative's final routed database, rebuilt from the committed files (DEF ``9312d1ce...``, as in run 57). Its function is the early-release revision's on the derivative's sources, and its die, pins, clocks, modes, budgets and limits are the derivative's (``signoff/twm_rf64_eco.toml`` includes the specification's limits for the derivative). As on the low-power revision, only signal wires and vias on M1 to M7 may change, every cell keeps its master and place, and the clock tree, the supply grid, V7, M8, V8 and M9 stay as they are. The registers that change, the way the new logic is written on the layout's nets and its mapping onto the ten spare masters are the low-power change's. The seven new registers take these spare flops, which the sign-off configuration's frozen table lists by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+   * - ``u_calendar.early``
+     - ``spare_i35_flop_1``
+   * - ``u_regs.early_en_q``
+     - ``spare_i00_flop_1``
+   * - ``u_release.idle_count_q[0]``
+     - ``spare_i43_flop_1``
+   * - ``u_release.idle_count_q[1]``
+     - ``spare_i43_flop_0``
+   * - ``u_release.idle_count_q[2]``
+     - ``spare_i39_flop_1``
+   * - ``u_release.idle_count_q[3]``
+     - ``spare_i38_flop_1``
+   * - ``u_release.idle_count_q[4]``
+     - ``spare_i39_flop_0``
+
+One stage for both changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-rf64`` runs the low-power change's stage (``flow/lp_eco.mk``) with ``LEVEL=rf64``, from ``build/rf64/final`` into ``build/rf64_eco``. The stage takes what differs from the level. The level's design file and file list give the patched copy its folders (``rtl_lp/`` and ``rtl_rf64/``) and keep the 64 x 64 model out of synthesis, the early-release patches may touch only ``rtl/`` and ``tb/``, and the macro views and the macro clock test (its bind and 41 pins) follow the level. The few figures that differ between the two changes (the loop margin, each unit's reach and the repeaters' loads) stand once in ``flow/lp_eco.mk``, and the window-end group of the timing report in ``flow/settings_rf64_eco.tcl``. Every target of the low-power change has a counterpart for this one (``eco-rf64-equiv``, ``timing-stages-rf64-eco``, ``own-checks-rf64-eco``, ``signoff-rf64-eco`` and the rest). The stage used to be bound to the low-power folders (`design review <design_review.rst>`__, row F3). The low-power change rebuilds byte for byte through the shared stage (DEF ``85da6312...``, run 59), so its signed-off layout stands.
+
+Feasibility and reach
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 59 maps the change onto 117 cells (22 AND2, 11 AO21, 15 AO22, 23 INV, 7 NAND2, 13 NOR2, 15 OA21, 10 OR2 and one XOR2). Before it assigns any spare, the assignment writes the feasibility table (``build/rf64_eco/map/feasibility.rst``), which counts each unit's cells by class against the free spares within 20, 40 and 60 um of the unit's registers. A unit's reach is the first of these distances at which every class suffices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and class (run 59)
+     - Needed
+     - Free within 20 um
+     - 40 um
+     - 60 um
+   * - bound, AND-OR
+     - 34
+     - 6
+     - 21
+     - 49
+   * - bound, simple
+     - 44
+     - 10
+     - 50
+     - 119
+   * - bound, XOR and buffers
+     - 0 and 0
+     - 2 and 2
+     - 7 and 7
+     - 17 and 17
+   * - bound, flops
+     - 1
+     - 4
+     - 14
+     - 33
+   * - registers, AND-OR, simple and flops
+     - 3, 16 and 1
+     - 6, 11 and 4
+     - 24, 49 and 16
+     - 33, 72 and 21
+   * - release, XOR, AND-OR, simple and flops
+     - 1, 4, 13 and 5
+     - 2, 4, 6 and 3
+     - 8, 24, 46 and 16
+     - 15, 45, 99 and 30
+
+The bound unit's AND-OR cells fall short within 40 um (21 of 34), so its reach is 60 um. The registers and release units reach 40 um, and cells shared between units or repeating long nets 60 um. The architecture expected the simple gates to run short, from the 74 that the low-power change's bound unit used. On this layout the mapping keeps more AND-OR cells as such and needs only 44 simple gates, so AND-OR is the short class instead. The spare check's bound-unit rule therefore holds the larger of both changes' needs by class, 34 AND-OR gates, 74 simple gates and one flop, in the islands within 60 um of the changed registers (`design review <design_review.rst>`__, row F4). The derivative holds 69 AND-OR and 157 simple gates there. Two AND2 cells found no free AND2 within reach and were written as NAND2 and INV, and ten spare buffers repeat long nets, so the change wires 129 combinational spares and 7 spare flops.
+
+Window-end loop
+~~~~~~~~~~~~~~~
+
+The held window end is again the change's one-cycle loop, and it is reported at the assignment on the placement's estimate, after the incremental global route and on the final extraction (``make timing-stages-rf64-eco``). The mapping keeps a margin for the wires between islands on the loop's selects. The island distances bound that margin only loosely, at 25 to 115 ps for each island crossed, so it is an empirical bound set on the routed loop (`design review <design_review.rst>`__, row F5). The trials started from the low-power change's 300 ps. Run 59 records all eleven builds. The ones that set the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop margin
+     - Assignment
+     - Worst setup at SS
+     - Window-end loop
+   * - 300 ps
+     - bound reach 60 um
+     - -119.7 ps
+     - -119.7 ps
+   * - 450 ps
+     - as above
+     - -20.2 ps
+     - -20.2 ps
+   * - 480 ps
+     - as above
+     - -9.9 ps (``limit_end_q[2]`` to ``window_end``)
+     - +6.8 ps
+   * - 520 ps
+     - as above
+     - -71.4 ps
+     - -9.9 ps
+   * - 600 ps
+     - as above
+     - -18.2 ps (the early enable through nine repeaters)
+     - +132.7 ps
+   * - 300, 450 and 600 ps
+     - the loop's cells within 30 um, as on the low-power layout
+     - -32.8, -35.9 and -35.4 ps
+     - 0.0, -35.9 and -31.2 ps
+   * - 600 ps
+     - a repeater takes at most six loads, split by position
+     - +19.2 ps
+     - +157.2 ps
+
+A margin does not act alone. Each margin gives another mapping, and the annealing settles each mapping in other places, so 520 ps did worse than 480 ps. At 600 ps the loop closed, but a select of ten loads stayed on one buffer and the early enable was left at -18.2 ps through a chain of nine repeaters. With each repeater limited to six loads, split by position, the layout met setup. The change therefore keeps 600 ps and six loads (``LP_ECO_LOOP_MARGIN_rf64`` and ``LP_ECO_REPEATER_LOADS_rf64``), and the low-power change keeps 300 ps and no split. The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8.
+
+After assignment the loop's 40 cells lie in 16 islands (i32 to i35, i38 to i46 and i48 to i50), against the low-power change's 52 cells in 9 islands, because the calendar lies partly in the middle channel and partly in the east region.
+
+Run 59's layout gives, at SS on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Derivative (run 57's layout)
+     - Change (run 59)
+   * - Window-end loop
+     - (no loop)
+     - +157.2 ps
+   * - Token loop
+     - +71.7 ps
+     - +71.2 ps
+   * - Due-slot search, against its 60 ps reserve
+     - +110.1 ps
+     - +109.9 ps
+   * - Drain loop to the gate enables
+     - +367.9 ps
+     - +368.0 ps
+   * - Bucket read into the elapsed-time subtraction
+     - +61.0 ps
+     - +61.0 ps
+   * - Descriptor read toward the release unit
+     - +485.1 ps
+     - +485.8 ps
+   * - Hold at the macro inputs, at FF
+     - +15.2 ps
+     - +15.2 ps
+
+The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +19.2 ps, the total negative slack is 0, and hold at FF is +9.5 ps. These are the change's development figures, and its sign-off run will give the figures that count.
+
+Figures that move
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Change (run 59)
+   * - Placed cells
+     - 43,636
+     - 43,636, none added, moved or resized
+   * - Unused spare cells
+     - 729 in 52 islands
+     - 593 in 52 islands, 136 used
+   * - Masks
+     - (base)
+     - M1 to M7 and V1 to V6 change
+   * - Power on the sustained workload at TT
+     - 87.18 mW (run 57), goal 105.0 mW
+     - expected to rise by well under 1 mW
+
+The rise is small against the goal's 17.8 mW of room. The sign-off figure will be recorded in the record of the change's sign-off run. The integration notes list the spares that are left in each island.
+
 One flow for the levels
 -----------------------
 
@@ -1034,7 +1211,7 @@ Every level runs the same flow steps. A step takes what differs between levels f
    * - Power grid
      - ``flow/pdn.tcl`` builds the macro grid for the macro masters that it finds in the block.
    * - Clock tree
-     - ``flow/cts.tcl`` serves the levels whose macro clocks are not gated, and ``flow/cts_gated.tcl`` the low-power revision and the register-file derivative. ``flow(macro_gate_feed)`` names a buffer ahead of each macro's gates. It is empty in ``flow/settings.tcl`` and BUFx12f in ``flow/settings_rf64.tcl``, because the existing ``flow(macro_clock_buffer)`` is set for every level and would add eleven buffers to the low-power layout.
+     - ``flow/cts.tcl`` serves every level. It hangs each macro on the register tree through a buffer, or where ``flow(macro_clock_gates)`` is set (the low-power revision and the register-file derivative) through the macro's own clock gates, sized for the macro pins' slew. ``flow(macro_gate_feed)`` names a buffer ahead of each macro's gates. It is empty in ``flow/settings.tcl`` and BUFx12f in ``flow/settings_rf64.tcl``, because the existing ``flow(macro_clock_buffer)`` is set for every level and would add eleven buffers to the low-power layout.
    * - Derate report
      - ``make derate-report`` runs in every level's own checks, and its bad case in every level's ``check-cases``.
 

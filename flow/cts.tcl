@@ -23,32 +23,51 @@ foreach side {north south} prefix {ptn_ pts_} {
 }
 puts "ports: $banded port buffers kept in the pass-through bands"
 
-# Take the macros' clock pins off the clock nets
+# Take the macros' clock sinks off the clock nets
 # The tree builder would give the macros a tree of their own, clocked well ahead
-# of the registers, so they are hung on the register tree afterwards.
+# of the registers, and a gate taken as an ordinary leaf sink would add its own
+# delay to the macro's clock, so the macro clock pins, or on gated levels each
+# macro's clock gates, are hung on the register tree afterwards.
 set clock_nets {}
 foreach port {clk hclk} { lappend clock_nets [[$block findBTerm $port] getNet] }
-set macro_pins {}
+set macro_sinks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] in $clock_nets} {
-            lappend macro_pins [list $iterm [$iterm getNet]]
-            $iterm disconnect
+    if {!$flow(macro_clock_gates)} {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] in $clock_nets} {
+                dict lappend macro_sinks [$inst getName] [list $iterm [$iterm getNet]]
+                $iterm disconnect
+            }
         }
+        continue
     }
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set macro ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro [$iterm getInst] }
+    }
+    if {$macro eq ""} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ni $clock_nets} { error "cts: [$inst getName] is clocked from [[$clock_pin getNet] getName]" }
+    dict lappend macro_sinks [$macro getName] [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+set sink_count [llength [concat {*}[dict values $macro_sinks]]]
+puts "cts: $sink_count macro clock [expr {$flow(macro_clock_gates) ? "gates" : "pins"}] of [dict size $macro_sinks] macros taken off the tree"
 
-# Give the clock gates more drive
+# Give the register clock gates more drive
 # Each gate drives the root buffer of its own subtree, and the RTL's ICGx1 left
 # 72 ps of slew on that pin at the slow corner.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
     if {[$inst swapMaster [[ord::get_db] findMaster $flow(clock_gate_cell)]]} { incr gates }
 }
-puts "cts: $gates clock gates resized to $flow(clock_gate_cell)"
+puts "cts: $gates register clock gates resized to $flow(clock_gate_cell)"
 
 # Build both trees
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root_buffer) \
@@ -76,18 +95,39 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Hang each macro on the parent of its nearest leaf, through a buffer of its own
+# Hang each macro on the parent of its nearest leaf, through a buffer of its own,
+# or on gated levels its gates side by side at its clock pins
 # A macro clock pin loads 25 fF, as much as forty register clock pins, so a leaf
 # that took the pins directly went to 150 ps of slew. The parent and the buffer
-# give the macro about the latency of the leaf.
+# give the macro about the latency of the leaf, and the gates of a macro keep its
+# read and write clocks together. Where the level names a feed buffer, the gates
+# hang behind one of their own, since two halves sharing one leaf left 73 to 80 ps
+# of slew at their clock pins with the gates straight on the parent.
 set leaves {}
-set macros {}
-foreach {iterm net} [concat {*}$macro_pins] { dict lappend macros [[$iterm getInst] getName] [list $iterm $net] }
+set feed_index 0
 set dbu [$block getDbUnitsPerMicron]
-dict for {name pins} $macros {
-    lassign [lindex $pins 0] iterm net
+dict for {name sinks} $macro_sinks {
+    set net [lindex $sinks 0 1]
     if {![dict exists $leaves [$net getName]]} { dict set leaves [$net getName] [leaf_nets $net] }
-    lassign [$iterm getAvgXY] - x y
+    if {$flow(macro_clock_gates)} {
+        set pins {}
+        foreach gate $sinks {
+            foreach iterm [[[[lindex $gate 0] findITerm GCLK] getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+            }
+        }
+        set x 0
+        set y 0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+    } else {
+        lassign [[lindex $sinks 0 0] getAvgXY] - x y
+    }
     set best ""
     set best_distance inf
     foreach leaf [dict get $leaves [$net getName]] {
@@ -102,16 +142,40 @@ dict for {name pins} $macros {
     foreach driver [$best getITerms] {
         if {[$driver isOutputSignal]} { set parent_net [[[$driver getInst] findITerm A] getNet] }
     }
-    set loads {}
-    foreach pin $pins {
-        lassign $pin iterm -
-        $iterm connect $parent_net
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$flow(macro_clock_gates)} {
+        set smallest [[ord::get_db] findMaster [lindex $flow(macro_gate_cells) 0]]
+        set gate_net $parent_net
+        set offset 0
+        if {$flow(macro_gate_feed) ne ""} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_gate_feed)] macro_clkbuf_[incr feed_index]]
+            set gate_net [odb::dbNet_create $block [$buffer getName]_net]
+            $gate_net setSigType CLOCK
+            [$buffer findITerm A] connect $parent_net
+            [$buffer findITerm Y] connect $gate_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set offset [[$buffer getMaster] getWidth]
+        }
+        foreach gate $sinks {
+            set inst [lindex $gate 0]
+            $inst swapMaster $smallest
+            [$inst findITerm CLK] connect $gate_net
+            $inst setLocation [expr {$x + $offset}] $y
+            $inst setPlacementStatus PLACED
+            incr offset [$smallest getWidth]
+        }
+    } else {
+        set loads {}
+        foreach pin $sinks {
+            lassign $pin iterm -
+            $iterm connect $parent_net
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins $loads -location $location -buffer_name macro_clkbuf
     }
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins $loads -location $location -buffer_name macro_clkbuf
 
-    # Give the parent's driver one size more for the added buffer
+    # Give the parent's driver one size more for the added buffer or gates
     set sizes [concat $flow(clock_buffers) $flow(clock_root_buffer)]
     foreach iterm [$parent_net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -121,15 +185,54 @@ dict for {name pins} $macros {
             $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
         }
     }
-    puts [format "cts: %s on %s through its own buffer, %.1f um from leaf %s" $name [$parent_net getName] \
+    puts [format "cts: %s on %s, %.1f um from leaf %s" $name [$parent_net getName] \
         [expr {$best_distance / double($dbu)}] [$best getName]]
 }
+if {$flow(macro_clock_gates)} { detailed_placement }
 
 # Read the constraints again against the built tree
 # The port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+
+# Size each macro's gates together, one step at a time, until every clock pin of
+# the macro meets the slew aim at SS; a buffer follows a gate that the largest
+# size leaves short
+if {$flow(macro_clock_gates)} {
+    estimate_parasitics -placement
+    set buffered 0
+    dict for {name gates} $macro_sinks {
+        foreach size $flow(macro_gate_cells) {
+            foreach gate $gates { [lindex $gate 0] swapMaster [[ord::get_db] findMaster $size] }
+            estimate_parasitics -placement
+            set slew 0
+            foreach gate $gates {
+                set pins [get_pins -of_objects [get_nets [[[[lindex $gate 0] findITerm GCLK] getNet] getName]]]
+                foreach pin $pins {
+                    if {[get_property $pin direction] ne "input"} continue
+                    set slew [expr {max($slew, [get_property $pin slew_max])}]
+                }
+            }
+            if {$slew <= $flow(macro_gate_slew)} break
+        }
+        if {$slew > $flow(macro_gate_slew)} {
+            foreach gate $gates {
+                set net [[[lindex $gate 0] findITerm GCLK] getNet]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+                }
+                lassign [[lindex $gate 0] getLocation] gx gy
+                insert_buffer -buffer_cell $flow(macro_gate_buffer) -load_pins $loads \
+                    -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] -buffer_name macro_gate_buf
+                incr buffered
+            }
+        }
+        puts [format "cts: %s gates sized %s, %.1f ps at its clock pins" $name $size $slew]
+    }
+    puts "cts: $buffered macro clock gates with a buffer behind them"
+}
 
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement

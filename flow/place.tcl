@@ -3,8 +3,10 @@ source flow/setup.tcl
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
-# Place globally and stitch the chains
+# Place globally, add the spare islands where the level has them, and stitch the
+# chains with the spare flops on them
 global_placement -timing_driven -density $flow(place_density)
+if {$flow(spare_radius) ne ""} { source flow/spares.tcl }
 source flow/scan_stitch.tcl
 write_db $::env(FLOW_OUTPUT).global.odb
 write_def $::env(FLOW_OUTPUT).global.def

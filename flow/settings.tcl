@@ -85,6 +85,10 @@ set flow(loops) {
     token_loop {u_meter.m5_*tokens*}
 }
 
+# Spare cells
+# Radius of a spare island around the logic it serves in um, or empty for no spares
+set flow(spare_radius) ""
+
 # Clock tree
 set flow(port_buffer) BUFx4_ASAP7_75t_R
 
@@ -93,6 +97,8 @@ set flow(port_buffer) BUFx4_ASAP7_75t_R
 set flow(clock_wire_layer) M5
 set flow(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
+# Macros hang on the register tree through a buffer, or through their own clock gates where set
+set flow(macro_clock_gates) 0
 set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_L
 # Buffer between the parent of a macro's nearest leaf and the macro's clock gates, or empty to hang the gates on the parent
 set flow(macro_gate_feed) ""

@@ -41,6 +41,7 @@ set flow(spare_island_extra) {
 # Each macro clock gate is sized, or given a buffer, for the kit's 60 ps bar at
 # the macro's clock pin at SS; both gates of a macro hang on the parent of its
 # nearest leaf, as the base's macro buffer does
+set flow(macro_clock_gates) 1
 set flow(macro_gate_cells) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set flow(macro_gate_slew) 50
 set flow(macro_gate_buffer) BUFx12f_ASAP7_75t_L
