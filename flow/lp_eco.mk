@@ -31,6 +31,10 @@ LP_ECO_REACH       ?= $(LP_ECO_REACH_$(LEVEL))
 # each reach ten bits; empty for no split
 LP_ECO_REPEATER_LOADS_rf64 := 6
 LP_ECO_REPEATER_LOADS ?= $(LP_ECO_REPEATER_LOADS_$(LEVEL))
+# Repeat again after the last refinement, since on the derivative it moved a load
+# of a spare flop's output 50 um away, past the flop's drive (376 ps of slew)
+LP_ECO_REPEAT_AFTER_rf64 := yes
+LP_ECO_REPEAT_AFTER ?= $(LP_ECO_REPEAT_AFTER_$(LEVEL))
 SPARE_MASTERS   := INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
 	OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R
 CHANGE_ONLY      = @test -n "$(filter $(CHANGE_LEVELS),$(LEVEL))" || { echo "$@: FAIL, LEVEL is one of $(CHANGE_LEVELS), not $(LEVEL)"; exit 1; }
@@ -76,7 +80,7 @@ change-synth: $(LP_ECO_SYNTH)/$(DESIGN).v
 LP_ECO_MAP_INPUTS := $(LP_START)/$(DESIGN).def $(LP_START)/$(DESIGN).odb $(LP_START)/$(DESIGN).spef $(LP_ECO_SYNTH)/$(DESIGN).v flow/lp_eco_patch.py flow/liberty_pins.py \
 	flow/lp_eco_arrivals.tcl flow/corner.tcl checks/spares.py tools/lp_eco_map.tcl constraints/func.sdc
 $(LP_ECO_MAP)/inputs.sha256: $(LP_ECO_MAP_INPUTS) FORCE
-	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_LOOP_MARGIN) $(LP_ECO_ROUNDS) $(LP_ECO_REACH) $(LP_ECO_REPEATER_LOADS))
+	$(call content_stamp,$(LP_ECO_MAP_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SPARE_MASTERS) $(LP_ECO_WIRE_MARGIN) $(LP_ECO_LOOP_MARGIN) $(LP_ECO_ROUNDS) $(LP_ECO_REACH) $(LP_ECO_REPEATER_LOADS) $(LP_ECO_REPEAT_AFTER))
 
 $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@rm -f $@
@@ -94,7 +98,7 @@ $(LP_ECO_MAP)/patch.txt: $(LP_ECO_MAP)/inputs.sha256
 	@grep -E 'ASAP7|cells' $(LP_ECO_MAP)/cells.rpt | sed 's/^/change-map: /'
 	@python3 flow/lp_eco_patch.py assign --def $(LP_START)/$(DESIGN).def --liberty $(SS_LIBS) $(MACRO_LIBS) \
 	    --out $(LP_ECO_MAP) --mapped $(LP_ECO_MAP)/mapped.v --arrivals $(LP_ECO_MAP)/arrivals.log --margin $(LP_ECO_WIRE_MARGIN) --loop-margin $(LP_ECO_LOOP_MARGIN) \
-	    --rounds $(LP_ECO_ROUNDS) --reach $(LP_ECO_REACH) --net-prefix $(LEVEL)_eco $(if $(LP_ECO_REPEATER_LOADS),--repeater-loads $(LP_ECO_REPEATER_LOADS)) > $(LP_ECO_MAP)/assign.log || { cat $(LP_ECO_MAP)/assign.log; exit 1; }
+	    --rounds $(LP_ECO_ROUNDS) --reach $(LP_ECO_REACH) --net-prefix $(LEVEL)_eco $(if $(LP_ECO_REPEATER_LOADS),--repeater-loads $(LP_ECO_REPEATER_LOADS)) $(if $(LP_ECO_REPEAT_AFTER),--repeat-after-refine) > $(LP_ECO_MAP)/assign.log || { cat $(LP_ECO_MAP)/assign.log; exit 1; }
 	@grep -v -E 'written as|estimated slack at' $(LP_ECO_MAP)/assign.log
 
 change-map: $(LP_ECO_MAP)/patch.txt

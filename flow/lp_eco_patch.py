@@ -514,6 +514,7 @@ class Patch:
         self.layout = layout
         self.loop = set()
         self.repeater_loads = None
+        self.repeaters = 0
         self.cells = cells
         self.fixed = {}
         self.driver = {}
@@ -705,7 +706,8 @@ class Patch:
                     spare = self.nearest("buf", ((origin[0] + ends[0]) / 2, (origin[1] + ends[1]) / 2))
                     if spare is None:
                         fail("no free spare buffer to repeat %s" % net)
-                    name = "_b%02d_" % inserted
+                    name = "_b%02d_" % self.repeaters
+                    self.repeaters += 1
                     out = self.new_net()
                     self.cells[name] = {"kind": "buf", "pins": {"A": net, OUTPUT_PIN: out}}
                     for end in group:
@@ -968,6 +970,10 @@ def assign(args, liberty):
     if args.arrivals and repeated:
         refine(patch, Timing(patch, arrivals, required), args.rounds // 4, seed=2, temperature=5.0)
 
+    # Repeat the nets that the second refinement left too long, where the level asks for it
+    if args.repeat_after_refine:
+        repeated += patch.repeat()
+
     # Name the new nets, and write the edits
     names = dict(patch.net_name)
     for port, net in patch.target_net.items():
@@ -1022,6 +1028,8 @@ def main():
                         help="largest distance in um from each unit to its spares, such as bound=30, and from the "
                              "window-end loop's cells where loop= is given")
     parser.add_argument("--net-prefix", default="lp_eco", help="name prefix of the change's nets")
+    parser.add_argument("--repeat-after-refine", action="store_true",
+                        help="repeat again the nets that the last refinement left too long for their drivers")
     parser.add_argument("--repeater-loads", type=int, help="most loads that one repeater takes; a larger share is split "
                         "between two repeaters by position")
     args = parser.parse_args()
