@@ -568,9 +568,9 @@ Metal-only change on the register-file derivative
 
 Order the register-file derivative (``twm_rf64``) where a chip with that register-file set may take the early-release feature later. The early-release function can then be added by a change of the metal and via masks alone (``twm_rf64_eco``), made on the derivative's spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-rf64-eco``, run 59). Its die and pins are the derivative's (``signoff/pins_rf64.csv``), and its ports, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The supply wiring is identical to the derivative's (run 59), and the clock tree does not change, so the 41 gated macro clock pins keep their slew and each macro's read and write clocks keep their match (clock report at SS, TT and FF in both modes, run 59). ``make handoff-rf64-eco`` writes its views to ``build/rf64_eco/handoff/twm`` from the layout in ``build/rf64_eco/final``.
 
-The change uses 129 combinational spares, ten of them buffers that repeat long nets, and 7 spare flops, 136 of 729 in all, and leaves 593 in 52 islands (run 59). The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
+The change uses 131 combinational spares, twelve of them buffers that repeat long nets, and 7 spare flops, 138 of 729 in all, and leaves 591 in 52 islands (run 59). The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
 
-The nine islands within 40 um of the centre of the registers that the change rewrites in the calendar's bound unit (i33, i34, i35, i36, i38, i39, i41, i43 and i45) keep 67 of their 126 spares:
+The nine islands within 40 um of the centre of the registers that the change rewrites in the calendar's bound unit (i33, i34, i35, i36, i38, i39, i41, i43 and i45) keep 65 of their 126 spares:
 
 .. list-table::
    :header-rows: 1
@@ -591,16 +591,16 @@ The nine islands within 40 um of the centre of the registers that the change rew
      - 9
      - 4
      - 36
-     - 6
+     - 4
      - 12
    * - Within 60 um, left after the change (run 59)
      - 22
      - 32
      - 101
-     - 20
+     - 18
      - 40
 
-Only four AND-OR gates are left within 40 um (three in i36, one in i39), and 32 within 60 um against the 34 that this change needed, so a later change of this size in the calendar's bound unit would have to write its AND-OR terms with simple gates or reach islands beyond 60 um. The release and register units' islands keep most of their spares (116 gates and 24 flops within 20 um of the release unit, 81 gates and 17 flops of the register unit).
+Only four AND-OR gates are left within 40 um (three in i36, one in i39), and 32 within 60 um against the 34 that this change needed, so a later change of this size in the calendar's bound unit would have to write its AND-OR terms with simple gates or reach islands beyond 60 um. The islands around the release and register units keep most of their spares, as the table shows.
 
 .. include:: rf64_eco_spares.rst
 

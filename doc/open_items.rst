@@ -122,7 +122,7 @@ Metal-only change on the register-file derivative
 
 * The change (``twm_rf64_eco``) is not yet signed off. Its figures come from the working checkout's build (`run 59 <../runs/59_rf64_eco.rst>`__), which ran neither sign-off nor the whole-die DRC on the changed layout. Both belong to the change's release sign-off.
 * The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on the routed loop in run 59. The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps). Another layout or another change would need its own trials.
-* The annealing's delay model is pessimistic on this layout, by about 60 to 180 ps. It estimated -41.6 ps for the final build's worst path, which routed at +19.2 ps, and -301.7 ps for the first trial's, which routed at -119.7 ps (run 59). The routed figures are what is signed off.
+* The annealing's delay model is pessimistic on this layout, by about 60 to 180 ps. It estimated -41.6 ps for build 10's worst path, which routed at +19.2 ps, and -301.7 ps for the first trial's, which routed at -119.7 ps (run 59). The routed figures are what is signed off.
 * The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8, so those two are not strictly comparable with the rest. The final build ran at 8 threads.
 * The change leaves few spares around the calendar's bound unit. The nine islands within 40 um of its changed registers keep 4 AND-OR and 36 simple gates, and the islands within 60 um keep 32 AND-OR and 101 simple gates, fewer AND-OR gates than this change needed (see the `integration notes <integration.rst>`__). A later change there would write its AND-OR terms with simple gates or reach further.
 

@@ -1089,7 +1089,7 @@ Run 59 maps the change onto 117 cells (22 AND2, 11 AO21, 15 AO22, 23 INV, 7 NAND
      - 8, 24, 46 and 16
      - 15, 45, 99 and 30
 
-The bound unit's AND-OR cells fall short within 40 um (21 of 34), so its reach is 60 um. The registers and release units reach 40 um, and cells shared between units or repeating long nets 60 um. The architecture expected the simple gates to run short, from the 74 that the low-power change's bound unit used. On this layout the mapping keeps more AND-OR cells as such and needs only 44 simple gates, so AND-OR is the short class instead. The spare check's bound-unit rule therefore holds the larger of both changes' needs by class, 34 AND-OR gates, 74 simple gates and one flop, in the islands within 60 um of the changed registers (`design review <design_review.rst>`__, row F4). The derivative holds 69 AND-OR and 157 simple gates there. Two AND2 cells found no free AND2 within reach and were written as NAND2 and INV, and ten spare buffers repeat long nets, so the change wires 129 combinational spares and 7 spare flops.
+The bound unit's AND-OR cells fall short within 40 um (21 of 34), so its reach is 60 um. The registers and release units reach 40 um, and cells shared between units or repeating long nets 60 um. The architecture expected the simple gates to run short, from the 74 that the low-power change's bound unit used. On this layout the mapping keeps more AND-OR cells as such and needs only 44 simple gates, so AND-OR is the short class instead. The spare check's bound-unit rule therefore holds the larger of both changes' needs by class, 34 AND-OR gates, 74 simple gates and one flop, in the islands within 60 um of the changed registers (`design review <design_review.rst>`__, row F4). The derivative holds 69 AND-OR and 157 simple gates there. Two AND2 cells found no free AND2 within reach and were written as NAND2 and INV, and twelve spare buffers repeat long nets, so the change wires 131 combinational spares and 7 spare flops.
 
 Window-end loop
 ~~~~~~~~~~~~~~~
@@ -1131,8 +1131,12 @@ The held window end is again the change's one-cycle loop, and it is reported at 
      - a repeater takes at most six loads, split by position
      - +19.2 ps
      - +157.2 ps
+   * - 600 ps
+     - as above, and the nets that the last refinement left too long repeated once more
+     - +18.7 ps
+     - +161.4 ps
 
-A margin does not act alone. Each margin gives another mapping, and the annealing settles each mapping in other places, so 520 ps did worse than 480 ps. At 600 ps the loop closed, but a select of ten loads stayed on one buffer and the early enable was left at -18.2 ps through a chain of nine repeaters. With each repeater limited to six loads, split by position, the layout met setup. The change therefore keeps 600 ps and six loads (``LP_ECO_LOOP_MARGIN_rf64`` and ``LP_ECO_REPEATER_LOADS_rf64``), and the low-power change keeps 300 ps and no split. The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8.
+A margin does not act alone. Each margin gives another mapping, and the annealing settles each mapping in other places, so 520 ps did worse than 480 ps. At 600 ps the loop closed, but a select of ten loads stayed on one buffer and the early enable was left at -18.2 ps through a chain of nine repeaters. With each repeater limited to six loads, split by position, the layout met setup. Its first sign-off then failed on slew (376 ps, at most 320) at the loads of a spare flop's output that the last refinement had moved after the repeat pass, so the change repeats once more after that refinement (``LP_ECO_REPEAT_AFTER_rf64``). The change therefore keeps 600 ps and six loads (``LP_ECO_LOOP_MARGIN_rf64`` and ``LP_ECO_REPEATER_LOADS_rf64``), and the low-power change keeps 300 ps and no split. The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8.
 
 After assignment the loop's 40 cells lie in 16 islands (i32 to i35, i38 to i46 and i48 to i50), against the low-power change's 52 cells in 9 islands, because the calendar lies partly in the middle channel and partly in the east region.
 
@@ -1146,13 +1150,13 @@ Run 59's layout gives, at SS on the flow's extraction:
      - Change (run 59)
    * - Window-end loop
      - (no loop)
-     - +157.2 ps
+     - +161.4 ps
    * - Token loop
      - +71.7 ps
      - +71.2 ps
    * - Due-slot search, against its 60 ps reserve
      - +110.1 ps
-     - +109.9 ps
+     - +110.0 ps
    * - Drain loop to the gate enables
      - +367.9 ps
      - +368.0 ps
@@ -1161,12 +1165,12 @@ Run 59's layout gives, at SS on the flow's extraction:
      - +61.0 ps
    * - Descriptor read toward the release unit
      - +485.1 ps
-     - +485.8 ps
+     - +484.2 ps
    * - Hold at the macro inputs, at FF
      - +15.2 ps
      - +15.2 ps
 
-The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +19.2 ps, the total negative slack is 0, and hold at FF is +9.5 ps. These are the change's development figures, and its sign-off run will give the figures that count.
+The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +18.7 ps, the total negative slack is 0, and hold at FF is +9.5 ps. These are the change's development figures, and its sign-off run will give the figures that count.
 
 Figures that move
 ~~~~~~~~~~~~~~~~~
@@ -1182,7 +1186,7 @@ Figures that move
      - 43,636, none added, moved or resized
    * - Unused spare cells
      - 729 in 52 islands
-     - 593 in 52 islands, 136 used
+     - 591 in 52 islands, 138 used
    * - Masks
      - (base)
      - M1 to M7 and V1 to V6 change

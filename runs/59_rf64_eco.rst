@@ -3,7 +3,7 @@ Run 59: the early-release change on the register-file derivative, in metal only
 
 The early-release function was added to the register-file derivative's routed layout (run 57, DEF 9312d1ce...) with its spare cells alone, by ``make eco-rf64``, in the working checkout at 8 threads. The stage is the low-power change's (run 41), now driven by the level: the derivative's design file and file list give the copy its folders (``rtl_lp`` and ``rtl_rf64``) and keep the 64 x 64 model out of synthesis, the macro views and the macro clock test follow the level, and the build goes to ``build/rf64_eco``. The low-power change rebuilt byte for byte through the shared stage (DEF 85da6312...) before and after the options below were added.
 
-Eleven builds were recorded, at three causes besides the loop margin. The layout of the last one (commit 585ef30, DEF f3d305e9...) meets setup at SS with +19.2 ps and hold at FF with +9.5 ps on the flow's extraction, moves no cell, and changes only M1 to M7 and V1 to V6.
+Twelve builds were recorded, at four causes besides the loop margin. Build 10 (commit 585ef30, DEF f3d305e9...) met setup at SS with +19.2 ps, but its sign-off (run 66, below) failed on slew. Build 12 (commit 63b4b7a, DEF d675c9cb...) mends that, meets setup at SS with +18.7 ps and hold at FF with +9.5 ps on the flow's extraction, moves no cell, and changes only M1 to M7 and V1 to V6.
 
 Feasibility
 -----------
@@ -126,6 +126,14 @@ Each build maps the logic, assigns and anneals the spares, and routes the change
      - -22.4 ps
      - 0.0
      - ``limit_end_q[2]`` to ``window_end``
+   * - 12
+     - 600 ps
+     - as 10, and the nets that the last refinement left too long repeated once more
+     - **+18.7 ps, TNS 0**
+     - **+161.4**
+     - the early enable to ``idle_count_q[1]``
+
+Run 66, the first ``--record`` sign-off of build 10, failed the electrical check: five pins at up to 376 ps of slew at SS, against at most 320 ps, all on the output of the spare flop that takes ``u_release.idle_count_q[4]``. The repeat pass had left that net alone at about 100 um, and the second refinement then moved one of its loads, an OR2 in island i28, about 50 um further west. Build 12 repeats once more after the last refinement, which puts a spare buffer on that net and on one other, and names the repeaters by a count kept across passes, so that the second pass adds cells instead of replacing the first pass's. The flow's extraction then shows no slew or capacitance violator. The low-power change keeps its single pass.
 
 The loop margin does not act alone. Each margin gives another mapping, and the annealing settles each one in another place, so 520 ps did worse than 480 ps. Giving the annealing four times the moves (80,000) left its first pass at the same estimate and its second pass worse, so the move count stays 20,000. The margin of 600 ps and the repeaters' six loads are therefore empirical bounds, set by build 10, and are held once in ``flow/lp_eco.mk`` (``LP_ECO_LOOP_MARGIN_rf64``, ``LP_ECO_REPEATER_LOADS_rf64``). The low-power change keeps 300 ps and no split. Builds 2 and 5 ran at 4 threads, the rest at 8.
 
