@@ -119,11 +119,11 @@ twm_rf64_eco,core_area_um2,20721.8
 twm_rf64_eco,die_area_um2,21387.3
 twm_rf64_eco,excepted_endpoints,320
 twm_rf64_eco,exceptions,11
-twm_rf64_eco,hold_slack_ns,0.01073
+twm_rf64_eco,hold_slack_ns,0.010751
 twm_rf64_eco,max_delays_ns,1
 twm_rf64_eco,period_ns,1.111
-twm_rf64_eco,power_mw,87.1861
-twm_rf64_eco,setup_slack_ns,0.042367
+twm_rf64_eco,power_mw,87.1865
+twm_rf64_eco,setup_slack_ns,0.041628
 twm_rf64_eco,synth_cells,31666
 twm_rf64_eco,timed_endpoints,41002
-twm_rf64_eco,wire_length_um,368319
+twm_rf64_eco,wire_length_um,368338
