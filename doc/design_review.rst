@@ -376,7 +376,7 @@ The plan's sections on one flow for the levels and on the metal-only change on t
      - The low-power change's stage took its wrappers from ``rtl_lp/``, copied only the base, low-power and bench folders, read the low-power design file, and ran the macro clock test with the low-power bind and 21 pins. Run at the derivative, it would synthesize the 64 x 64 model as logic, keep two modules named for the 256 x 64 wrapper, miss the derivative's file list, read the 128 x 64 Liberty view and bind on a clock pin that the derivative's wrapper lacks.
      - major
      - One stage (``flow/lp_eco.mk``) serves both changes, driven by ``LEVEL``. The level's design file and file list give its wrappers and folders, the early-release patches may touch only ``rtl/`` and ``tb/``, the macro views follow the level, and the macro clock test takes the level's bind and its 41 pins. The change builds in ``build/rf64_eco`` from ``build/rf64/final``.
-     - the low-power change rebuilt byte for byte through the shared stage (DEF ``85da6312...``); on the derivative's change the equivalence tool (``make eco-rf64-equiv``, EQUIVALENT from the reset) and the macro clock test on the changed function (``make macro-clocks-rf64-eco``, 41 pins), all in run 59; sign-off's equiv and rtl checks on ``twm_rf64_eco`` in the change's sign-off run, which is still to come
+     - the low-power change rebuilt byte for byte through the shared stage (DEF ``85da6312...``); on the derivative's change the equivalence tool (``make eco-rf64-equiv``, EQUIVALENT from the reset) and the macro clock test on the changed function (``make macro-clocks-rf64-eco``, 41 pins), all in run 59 and again on the final build; sign-off's equiv and rtl checks on ``twm_rf64_eco`` in runs 66b and 67
    * - F4
      - Within 40 um of the bound unit's changed registers the derivative has nine islands with about 9 XOR, 9 buffers, 27 AND-OR and 63 simple gates. The low-power change's bound unit used 24 AND-OR and 74 simple gates, so about 11 simple gates must come from beyond 40 um, while the assignment reached only 30 um for that unit, and the spare check's rule counted all kinds together and passed this layout.
      - major

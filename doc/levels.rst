@@ -1,7 +1,7 @@
 Gniezno-TWM levels
 ==================
 
-Gniezno-TWM is delivered at seven sign-off levels, all built from one checkout: four revisions, two derivatives and one speed grade. The base revision (``twm``) and the early-release revision (``twm_eco``) are described, with their results, in the README. Each of the five further levels differs from the base or the low-power revision in one respect, with goals of its own.
+Gniezno-TWM is delivered at eight sign-off levels, all built from one checkout: four revisions, two derivatives, one metal-only change on a derivative and one speed grade. The base revision (``twm``) and the early-release revision (``twm_eco``) are described, with their results, in the README. Each of the six further levels differs from the base, the low-power revision or the register-file derivative in one respect, with goals of its own.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,9 @@ Gniezno-TWM is delivered at seven sign-off levels, all built from one checkout: 
    * - ``twm_rf64``, register-file derivative
      - the low-power revision's function for a chip whose register-file set has no 128-word macro, with each 128 x 64 register file built from two fakeregfile_64x64 halves, in its own die of 206.82 x 103.41 um
      - ``LEVEL=rf64``
+   * - ``twm_rf64_eco``, metal-only change on the derivative
+     - the early-release function added to the register-file derivative in the metal and via masks alone, wired from the derivative's spare cells
+     - ``make eco-rf64``
 
 The compact derivative's specification differs from the base's only in its outline. The speed grade's differs only in its clock of 1.0 GHz, with the port registers' arrival bound at 5% of its period (50 ps). The low-power revision's differs only in its power goal of at most 75.0 mW. The metal-only change keeps that goal and adds the early-release function with no cell added, moved or resized. The register-file derivative's specification is the low-power revision's with its own memories and outline, and it has two goals of its own: a die of at most 21,400 um2, and ``power_mw`` of at most 105.0 mW, which is the low-power revision's 75.0 mW with the locked 3 mW of each of the ten added halves. Every other target is the base's.
 
@@ -93,7 +96,7 @@ The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compa
 Results
 -------
 
-Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs. Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
+Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs, and release 1.7 repeated all of them with byte-identical layouts and the same figures (runs 61, 62, 60, 65 and 58). Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +306,41 @@ The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The s
      - 46
    * - Needed, as the bound unit's change used on the low-power layout
      - (none)
-     - 24
+     - 34
      - 74
      - (none)
      - 1
 
-The simple gates within 40 um fall short, so the rule reaches 60 um. Run 57 signed it off at the release bars (``SIGNOFF PASS twm_rf64: 29 passed``), against the figures that run 56 recorded from an empty build. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
+The AND-OR and simple gates within 40 um fall short, so the rule reaches 60 um. Run 57 signed it off at the release bars (``SIGNOFF PASS twm_rf64: 29 passed``), against the figures that run 56 recorded from an empty build, and run 58 again in release 1.7 with one set of constraints and the shared steps, on the same layout. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
+
+Metal-only change on the register-file derivative
+-------------------------------------------------
+
+The metal-only change on the derivative (``twm_rf64_eco``) wires the early-release function from 131 spare gates and 7 spare flops of the derivative's layout, and it moves, resizes, adds or removes no cell (`run 59 <../runs/59_rf64_eco.rst>`__). Only masks M1 to M7 and V1 to V6 change. It is built by the low-power change's stage with the derivative's design file, file list and macro views. The bound unit reaches spares up to 60 um away, because its AND-OR cells fall short within 40 um (21 of 34). The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six were set by trial, and a last repeat pass mends the slew that the first record run failed on (run 66).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result (run 66b, 63b4b7a, and release run 67)
+   * - Setup at SS, 33 ps uncertainty, 5% OCV
+     - +41.6 ps on sign-off's extraction, TNS 0; +18.7 ps on the flow's. Window-end loop +161.4 ps, due-slot search +110.0 ps against its 60 ps reserve, token loop +71.2 ps, drain loop +368.0 ps, bucket read +61.0 ps (flow's extraction)
+   * - Hold at every corner, 8 ps uncertainty
+     - +10.8 ps (FF); +15.2 ps at the macro inputs
+   * - Cells added, moved or resized
+     - 0, 0 and 0 (goals ``cells_moved`` and ``cells_resized``)
+   * - Masks
+     - M1 to M7 and V1 to V6 change, the base masks and V7 to M9 identical to the derivative's; the base layout fails the comparison
+   * - Equivalence
+     - the equivalence tool gives EQUIVALENT from the reset, and sign-off's equiv and rtl checks pass
+   * - Die, power
+     - 206.82 x 103.41 um (21,387 um2, at most 21,400); 87.19 mW against at most 105.0 mW
+   * - Spares
+     - 138 of 729 used, 591 left in 52 islands; the islands around the bound unit keep 4 AND-OR gates within 40 um and 32 within 60 um
+   * - Own checks
+     - scan flush with the used spare flops, SLVT 3.4%, outline, pins and order, supply wiring identical to the derivative's, clock report, four-state check, macro clock test on 41 pins, spare check on the changed layout and its five bad cases
+   * - Whole-die DRC
+     - 231 of 231 windows, 0 markers judged (beside run 66b)
 
 Make targets
 ------------
@@ -423,7 +455,7 @@ With ``LEVEL=rf64`` the flow targets build the register-file derivative in ``bui
    * - ``make LEVEL=rf64 macro-clocks``, ``macro-clocks-fails``
      - every edge of the 41 macro clock pins against an access on the sustained workload. The second holds the upper halves' read clock gates open and must fail.
    * - ``make LEVEL=rf64 check-spares``, ``check-spares-fails``
-     - the low-power revision's spare check, with at least 24 AND-OR gates, 74 simple gates and 1 flop in the islands within 60 um of the bound unit's changed registers. The second adds two layouts to the bad cases, one without those islands and one without their simple gates.
+     - the low-power revision's spare check, with at least 34 AND-OR gates, 74 simple gates and 1 flop in the islands within 60 um of the bound unit's changed registers. The second adds two layouts to the bad cases, one without those islands and one without their simple gates.
    * - ``make LEVEL=rf64 power-groups``
      - sign-off's power of the low-power revision and the derivative by group, each with its own locked macro power
    * - ``make LEVEL=rf64 pictures``
@@ -434,3 +466,11 @@ With ``LEVEL=rf64`` the flow targets build the register-file derivative in ``bui
      - the whole-die DRC, and the 29 hand-off views in ``build/rf64/handoff/twm`` (see the `integration notes <integration.rst>`__)
    * - ``make ci-rf64``
      - the level's step in CI: sign-off's design and bench checks, the wrapper test and its bad cases, the flow through placement with its flow and floorplan checks, and the spare check and its bad cases
+   * - ``make eco-rf64``
+     - the metal-only change on the derivative's layout, rebuilt first, in ``build/rf64_eco``, by the low-power change's stage with the derivative's design file, file list, macro views and reach (see `run 59 <../runs/59_rf64_eco.rst>`__)
+   * - ``make signoff-rf64-eco``
+     - ``make eco-rf64``, ``signoff run signoff/twm_rf64_eco.toml`` and ``make own-checks-rf64-eco``, the own checks as for the low-power change with the derivative's macro clock test (41 pins)
+   * - ``make timing-stages-rf64-eco``
+     - the timing report by group with the window-end loop on the assignment's placement estimate, after the incremental global route and on the final extraction, at SS and FF (``timing-stages-lp-eco`` for the low-power change)
+   * - ``make masks-rf64-eco``, ``eco-rf64-equiv``, ``handoff-rf64-eco``, ``drc-die-rf64-eco``, ``pictures-rf64-eco``, ``ci-rf64-eco``
+     - as the same targets for the low-power change; ``ci-rf64-eco`` runs sign-off's design, bench and coverage checks on the patched copy in CI

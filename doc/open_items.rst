@@ -6,17 +6,9 @@ Every released level of Gniezno-TWM passes the sign-off command and the project'
 Pending item
 ------------
 
-One item stays listed in ``signoff/pending``, because the sign-off command cannot close it.
+Nothing is open in ``signoff/pending``. Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in every run of release 1.7 that nothing fails under that row, so it was removed at 5a18114.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pending item
-     - Reason
-   * - DRC coverage in sign-off's own reports (``twm*:drc:coverage``)
-     - a fault of the tool. Sign-off's DRC reads 36 to 38 of a die's windows in a run, of 190 for the base, the early release, the speed grade, the low-power revision and its metal-only change, and of 162 for the compact derivative. Its reports do not name the windows, so they cannot show that every window was read. The row names the ``drc`` check, so every run prints it beside that check's result.
-
-The project's whole-die DRC stands in. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco`` and ``drc-die-rf64`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
+The project's whole-die DRC still runs beside the release runs. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco``, ``drc-die-rf64`` and ``drc-die-rf64-eco`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -115,12 +107,11 @@ Register-file derivative
 * The second bucket memory (both halves) is never accessed on the sustained workload, so the macro clock test checks its clock pins only for having no edges.
 * The macros have only typical views, and the 64 x 64 master's Liberty carries the 128 x 64 macro's delay, clock energy and leakage. Every figure that touches the macros is an estimate.
 * The plan's regions put the release unit and the calendar's search and drain in the east. The placer put the release unit's logic in the east part of the middle channel and the calendar's in the east region, as the picture of the units shows (``runs/twm_rf64_units.png``).
-* Sign-off's DRC coverage stays pending for this level as for the others (``twm*:drc:coverage``), and the project's whole-die DRC stands in for it, as the pending item above describes.
 
 Metal-only change on the register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The change (``twm_rf64_eco``) is not yet signed off. Its figures come from the working checkout's build (`run 59 <../runs/59_rf64_eco.rst>`__), which ran neither sign-off nor the whole-die DRC on the changed layout. Both belong to the change's release sign-off.
+* The change was signed off in run 67 against the figures that run 66b recorded. Run 66, on build 10, failed sign-off's electrical check on slew (376 ps at one spare flop's output, at most 320). The flow's own reports did not catch it, because the stage checks timing but not slew on its extraction; build 12 adds a last repeat pass, and the open point is that the stage still has no slew check of its own.
 * The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on the routed loop in run 59. The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps). Another layout or another change would need its own trials.
 * The annealing's delay model is pessimistic on this layout, by about 60 to 180 ps. It estimated -41.6 ps for build 10's worst path, which routed at +19.2 ps, and -301.7 ps for the first trial's, which routed at -119.7 ps (run 59). The routed figures are what is signed off.
 * The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8, so those two are not strictly comparable with the rest. The final build ran at 8 threads.

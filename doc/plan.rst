@@ -1170,7 +1170,7 @@ Run 59's layout gives, at SS on the flow's extraction:
      - +15.2 ps
      - +15.2 ps
 
-The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +18.7 ps, the total negative slack is 0, and hold at FF is +9.5 ps. These are the change's development figures, and its sign-off run will give the figures that count.
+The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +18.7 ps, the total negative slack is 0, and hold at FF is +9.5 ps. On sign-off's own extraction, run 66b gives +41.6 ps at SS and +10.8 ps at FF.
 
 Figures that move
 ~~~~~~~~~~~~~~~~~
@@ -1192,9 +1192,9 @@ Figures that move
      - M1 to M7 and V1 to V6 change
    * - Power on the sustained workload at TT
      - 87.18 mW (run 57), goal 105.0 mW
-     - expected to rise by well under 1 mW
+     - 87.19 mW (run 66b)
 
-The rise is small against the goal's 17.8 mW of room. The sign-off figure will be recorded in the record of the change's sign-off run. The integration notes list the spares that are left in each island.
+The rise is 0.01 mW, small against the goal's 17.8 mW of room. The integration notes list the spares that are left in each island.
 
 One flow for the levels
 -----------------------

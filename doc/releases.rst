@@ -219,6 +219,39 @@ Release 1.6 at aa8f5ca adds the 64-word register-file derivative ``twm_rf64``: t
 
 The six released levels' final DEFs are byte-identical to release 1.5's, the early-release and metal-only layouts among them with the shared files. The whole-die DRC read the derivative's layout in 231 windows (`runs 50 to 57 <../runs/50_release.rst>`__). Continuous integration (``.ci/run``) passed all twelve steps, the register-file derivative's ``ci-rf64`` among them, from a fresh clone of commit 2fa5622 with an empty environment and home in 885 s. The commits after 2fa5622 change Makefile comments and documents, and one (7ea1249) has the bound-unit spare case take its rule from the make target; CI passed all twelve steps again from a fresh clone of 7ea1249 in 856 s.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 at 56fc275 gives every level one set of constraints and one flow, and adds the metal-only change on the register-file derivative ``twm_rf64_eco``. The macros' derate finds the macro masters by query, so the derivative reads the base's constraints and its generated copies are gone. Every level runs one floorplan, band, grid, placement and clock-tree step, which read what differs from the level's settings (the macro arrangement's placement step, the gated macro clocks, the feed buffer ahead of a macro's gates, the spare islands). The low-power change's stage serves both metal-only changes, driven by the level. The change on the derivative wires the early-release function from 138 of its 729 spare cells, in masks M1 to M7 and V1 to V6 only. The release also defines the run table's overflow column, gives the derivative's missing figures, runs the wrapper test in four states, counts the spare rule by class, and removes the pending DRC coverage row, under which sign-off 1.6d no longer fails anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - 58
+     - ``SIGNOFF PASS twm_rf64: 29 passed``
+   * - 60
+     - ``SIGNOFF PASS twm_lp: 29 passed``
+   * - 61
+     - ``SIGNOFF PASS twm_1g: 29 passed``
+   * - 62
+     - ``SIGNOFF PASS twm_compact: 29 passed``
+   * - 63
+     - ``SIGNOFF PASS twm: 29 passed``
+   * - 64
+     - ``SIGNOFF PASS twm_eco: 30 passed``
+   * - 65
+     - ``SIGNOFF PASS twm_lp_eco: 30 passed``, through the shared stage
+   * - 66
+     - ``SIGNOFF FAIL twm_rf64_eco``, slew at one spare flop's output (build 10)
+   * - 66b
+     - ``SIGNOFF PASS twm_rf64_eco: 29 passed``, with ``--record`` (build 12)
+   * - 67
+     - see `runs 58 to 67 <../runs/58_release.rst>`__
+
+Every released level's final DEF is byte-identical to release 1.6's, and the six levels signed off at 5f37470 rebuilt the same again at the final flow (`runs 58 to 67 <../runs/58_release.rst>`__). The whole-die DRC read the derivative's change in 231 windows with no marker judged.
+
 Where the figures come from
 ---------------------------
 
@@ -245,6 +278,18 @@ Each figure in the README and in `Gniezno-TWM levels <levels.rst>`__ names the r
    * - 48
      - 1.5, 03938dc
      - the metal-only change's release sign-off
+   * - 50 to 55
+     - 1.6, 8868d0c
+     - the six levels repeated with byte-identical layouts and the same figures
+   * - 57
+     - 1.6, aa8f5ca
+     - the register-file derivative's release sign-off
+   * - 58, 60 to 65
+     - 1.7, 5f37470 and 47f06c9
+     - the seven levels repeated with byte-identical layouts and the same figures, with one set of constraints and one flow
+   * - 66b and 67
+     - 1.7, 63b4b7a and 56fc275
+     - the register-file derivative's metal-only change, recorded and signed off
 
 Runs 29 to 31 rebuilt the compact, base and early-release layouts byte for byte as in runs 22 to 24 (release 1.2, aa4cef9), and the base and early release as in runs 17 and 18 (release 1.1) and 14 and 15 (release 1.0), and repeat their figures.
 

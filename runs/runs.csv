@@ -58,3 +58,12 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 56,8766490,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.6 register-file derivative with --record in the clone and build of runs 50 to 55, build/rf64 empty: SIGNOFF PASS twm_rf64 (28 passed); 16 figures recorded; own checks pass; power 87.18 mW, die 21387 um2; DEF 9312d1ce as in the working checkout"
 57,aa8f5ca,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.6 register-file derivative with --release in the same clone and build: SIGNOFF PASS twm_rf64 (29 passed, record within bands, goals: die 21387 of 21400 um2, power 87.18 of 105.0 mW); own checks pass; whole-die DRC 231 of 231 windows, 0 judged; DEF 9312d1ce identical to run 56 and the working checkout"
 59,585ef30,2026-12-25,eco,0.0192,0.000,0.0095,unknown,0,6633.8,43636,"early-release change on the register-file derivative in metal only, working checkout at 8 threads, eleven builds: loop margin 300 ps -119.7 ps, 450 -20.2, 480 -9.9, 520 -71.4, 600 loop closed but early enable -18.2, loop reach 30 um -32.8 to -35.9; repeaters split at six loads with 600 ps: +19.2 ps, loop +157.2; 136 of 729 spares; masks M1 to M7 and V1 to V6; EQUIVALENT; own checks pass; DEF f3d305e9"
+58,5f37470,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.7 register-file derivative from a fresh clone with an empty build and --release, one set of constraints (derate by query) and the shared floorplan, band and grid steps: SIGNOFF PASS twm_rf64 (29 passed, 87.18 mW, 21387 um2); own checks pass; no sdc note; DEF 9312d1ce identical to release 1.6"
+60,5f37470,2026-12-25,signoff,0.0517,0.000,0.0105,26,0,6495.4,41471,"release 1.7 low-power revision in the same clone and build with --release: SIGNOFF PASS twm_lp (29 passed, 55.72 mW); own checks pass; DEF 76e7df9b identical to release 1.6"
+61,5f37470,2026-12-25,signoff,0.0312,0.000,0.0106,4,0,6336.5,40901,"release 1.7 speed grade in the same clone and build with --release: SIGNOFF PASS twm_1g (29 passed); own checks pass; DEF 4deb5097 identical to release 1.6"
+62,5f37470,2026-12-25,signoff,0.0578,0.000,0.0101,21,0,6339.7,40300,"release 1.7 compact derivative in the same clone and build with --release: SIGNOFF PASS twm_compact (29 passed); own checks pass; DEF 9b596102 identical to release 1.6"
+63,5f37470,2026-12-25,signoff,0.0523,0.000,0.0083,33,0,6303.7,39687,"release 1.7 base in the same clone and build with --release: SIGNOFF PASS twm (29 passed); own checks pass; DEF 76b61edc identical to release 1.6"
+64,5f37470,2026-12-25,eco,0.0523,0.000,0.0083,unknown,0,6320.6,39840,"release 1.7 early-release ECO in the same clone and build with --release: SIGNOFF PASS twm_eco (30 passed); own checks pass; both patches without offset or fuzz; DEF 7586ca90 identical to release 1.6"
+65,47f06c9,2026-12-26,eco,0.0516,0.000,0.0105,unknown,0,6495.4,41471,"release 1.7 metal-only change on the low-power revision through the shared stage, clone moved to the final flow (low-power layout rebuilt, 76e7df9b), --release: SIGNOFF PASS twm_lp_eco (30 passed, 55.73 mW); own checks pass; masks M1 to M7 and V1 to V6; DEF 85da6312 identical to release 1.6"
+66,47f06c9,2026-12-26,eco,0.0424,0.000,0.0107,unknown,0,6633.8,43636,"release 1.7 metal-only change on the register-file derivative (build 10 of run 59, DEF f3d305e9) with --record: SIGNOFF FAIL twm_rf64_eco, electrical: 5 pins at 376 ps of slew at SS (at most 320) on the output of the spare flop of u_release.idle_count_q[4]; 28 passed; own checks pass; whole-die DRC 231 of 231 windows, 0 judged"
+66b,63b4b7a,2026-12-26,eco,0.0416,0.000,0.0108,unknown,0,6633.8,43636,"second record run on build 12 (last repeat pass, DEF d675c9cb) in the same clone and build: SIGNOFF PASS twm_rf64_eco (29 passed, goals: 0 cells moved, 0 resized, die 21387 um2, 87.19 mW); figures recorded (56fc275); own checks pass, masks M1 to M7 and V1 to V6, 138 of 729 spares; whole-die DRC 231 of 231 windows, 0 judged"
