@@ -124,7 +124,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # The speed grade and the low-power revision then put their pins at the base's recorded
 # places. The level's settings name the macro placement step for its arrangement.
 FP_PINS   := $(if $(filter 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
-FP_STEPS  := flow/floorplan.tcl flow/macro_helpers.tcl flow/macros_rows.tcl flow/macros_pairs.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl
+FP_STEPS  := flow/floorplan.tcl flow/macro_procs.tcl flow/macros_rows.tcl flow/macros_pairs.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl
 FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) $(FP_STEPS) flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
 	$(call content_stamp,$(FP_INPUTS),$(SS_LIBS) $(FF_LIBS))

@@ -365,7 +365,7 @@ The plan's sections on one flow for the levels and on the metal-only change on t
    * - F1
      - One macro placement step would move either family's macros. The single-macro rows round a macro's x to the nearest site and the pairs round it up. With rounding up, descriptor 0 and free at 61.9997 um go to 62.046 um instead of 61.992 um, and descriptor 2 and head to 108.216 um instead of 108.162 um, in five released layouts. With rounding to the nearest site, the derivative's descriptor 0 upper half goes to 84.078 um and its row ends at 179.92 um instead of 184.94 um. Signing off again does not cure this, since the low-power and derivative layouts are the starts of the metal-only changes.
      - major
-     - Each arrangement keeps its own placement step and snapping rule (``flow/macros_rows.tcl`` to the nearest site, ``flow/macros_pairs.tcl`` to the next site east), and the level's settings name it in ``flow(macro_placement)``. Only the procedures that both need (size, pin side, facing, strap clearance, on-track placement) stand once, in ``flow/macro_helpers.tcl``. The low-power and derivative DEFs are a hard gate.
+     - Each arrangement keeps its own placement step and snapping rule (``flow/macros_rows.tcl`` to the nearest site, ``flow/macros_pairs.tcl`` to the next site east), and the level's settings name it in ``flow(macro_placement)``. Only the procedures that both need (size, pin side, facing, strap clearance, on-track placement) stand once, in ``flow/macro_procs.tcl``. The low-power and derivative DEFs are a hard gate.
      - the seven final DEF checksums, byte-identical to release 1.6's in the working checkout's rebuild at commit 171acb3 (listed in the specification's section One flow for the levels)
    * - F2
      - The derivative's own clock-tree step took its feed buffer from ``flow(macro_clock_buffer)``, which the base's settings set to BUFx12f for every level and the low-power settings never clear. One gated clock-tree step that adds the buffer where that setting is present puts eleven buffers into the low-power layout and changes its base layers.

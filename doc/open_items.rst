@@ -146,7 +146,7 @@ A listing of the places where the checkout repeats six or more lines, or lines o
      - Closed. ``flow/place.tcl`` serves every level and adds the spare islands where ``flow(spare_radius)`` is set. The seven final DEFs rebuilt byte-identical after the merge.
    * - Macro placement steps
      - ``flow/macros_pairs.tcl:2-9`` and ``flow/macros_rows.tcl:2-9``
-     - Kept. The lines are each step's site snapping, which differs only in its rounding, and each arrangement keeps its own rule (`design review <design_review.rst>`__, row F1). What both steps need stands once in ``flow/macro_helpers.tcl``.
+     - Kept. The lines are each step's site snapping, which differs only in its rounding, and each arrangement keeps its own rule (`design review <design_review.rst>`__, row F1). What both steps need stands once in ``flow/macro_procs.tcl``.
    * - Change steps on a routed database
      - ``flow/eco.tcl:2-7``, ``flow/eco_hold.tcl:2-7`` and ``flow/lp_eco.tcl:2-7``, and ``flow/eco.tcl:435-441`` and ``flow/lp_eco.tcl:98-104``
      - Kept. The first run is the opening that the three steps on a routed database share (constraints read against the built tree, propagated clocks, routing layers), six plain commands. The second counts the router's violations in its report. Beyond these and the incremental route step that both already use (``flow/incremental_route.tcl``), the two changes share no code, because their methods differ. The early-release revision adds and places new cells, while the metal-only change wires spare cells and changes no cell.

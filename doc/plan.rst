@@ -1209,7 +1209,7 @@ Every level runs the same flow steps. A step takes what differs between levels f
    * - Macro derate
      - ``constraints/twm_io.sdc``, which every level's constraints read, derates the masters of the design's macro instances, found by the Liberty memory group that the 128 x 64, 64 x 64 and 256 x 64 views all carry. Each design file lists only its main mode's constraints file.
    * - Macro placement
-     - ``flow/floorplan.tcl`` sources the step that ``flow(macro_placement)`` names: ``flow/macros_rows.tcl`` for single macros in two rows (the default) or ``flow/macros_pairs.tcl`` for facing pairs of halves (the register-file derivative). Both take the macro size, pin side, facing, strap clearance and on-track placement from ``flow/macro_helpers.tcl``.
+     - ``flow/floorplan.tcl`` sources the step that ``flow(macro_placement)`` names: ``flow/macros_rows.tcl`` for single macros in two rows (the default) or ``flow/macros_pairs.tcl`` for facing pairs of halves (the register-file derivative). Both take the macro size, pin side, facing, strap clearance and on-track placement from ``flow/macro_procs.tcl``.
    * - Channel mouths
      - ``flow/bands.tcl`` keeps a mouth free of logic wherever a macro's pin edge faces its neighbour in the row, which gives six mouths in the base and ten in the register-file derivative.
    * - Power grid

@@ -1,5 +1,5 @@
 # Macro placement in facing pairs of halves
-source flow/macro_helpers.tcl
+source flow/macro_procs.tcl
 
 # Place one macro near x y, on the next site east, and give its x in database units
 proc place_on_grid {inst x y orientation {away 1}} {

@@ -1,5 +1,5 @@
 # Macro placement in rows of single macros
-source flow/macro_helpers.tcl
+source flow/macro_procs.tcl
 
 # Place one macro near x y, on the nearest site
 proc place_on_grid {inst x y orientation {away 1}} {

@@ -1,4 +1,4 @@
-# Macro placement helpers
+# Macro placement procedures
 
 # Find the macros of one wrapper by its hierarchy pattern, in name order
 proc macros_by_path {pattern count} {
