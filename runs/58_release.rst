@@ -62,7 +62,7 @@ The six released levels were signed off first, at 5f37470, the commit that broug
      - 56fc275, the same clone and build
      - the same change
      - ``make signoff-rf64-eco SIGNOFF_FLAGS=--release``
-     - see below
+     - ``SIGNOFF PASS twm_rf64_eco: 30 passed``, release bars with the record check (18 items within their bands) and the goals (0 cells moved, 0 resized, die 21,387 um2, power 87.19 mW); own checks pass; 31 minutes
 
 Every final DEF of the released levels equals release 1.6's: the derivative's ``9312d1ce...``, the low-power revision's ``76e7df9b...``, the grade's ``4deb5097...``, the compact derivative's ``9b596102...``, the base's ``76b61edc...``, the early release's ``7586ca90...`` and the metal-only change's ``85da6312...``. After the clone moved to the final flow, the low-power revision, the derivative, the compact derivative, the grade, the base and the early release were rebuilt there with the merged placement and clock-tree steps, and every DEF was again the same. The early-release patches applied with no offset, fuzz or rejected hunk, to the base's sources and through the shared stage to the low-power and the derivative's sources. The derivative's change rebuilt from the empty ``build/rf64_eco`` to the working checkout's DEF (``d675c9cb...``).
 

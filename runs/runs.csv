@@ -67,3 +67,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 65,47f06c9,2026-12-26,eco,0.0516,0.000,0.0105,unknown,0,6495.4,41471,"release 1.7 metal-only change on the low-power revision through the shared stage, clone moved to the final flow (low-power layout rebuilt, 76e7df9b), --release: SIGNOFF PASS twm_lp_eco (30 passed, 55.73 mW); own checks pass; masks M1 to M7 and V1 to V6; DEF 85da6312 identical to release 1.6"
 66,47f06c9,2026-12-26,eco,0.0424,0.000,0.0107,unknown,0,6633.8,43636,"release 1.7 metal-only change on the register-file derivative (build 10 of run 59, DEF f3d305e9) with --record: SIGNOFF FAIL twm_rf64_eco, electrical: 5 pins at 376 ps of slew at SS (at most 320) on the output of the spare flop of u_release.idle_count_q[4]; 28 passed; own checks pass; whole-die DRC 231 of 231 windows, 0 judged"
 66b,63b4b7a,2026-12-26,eco,0.0416,0.000,0.0108,unknown,0,6633.8,43636,"second record run on build 12 (last repeat pass, DEF d675c9cb) in the same clone and build: SIGNOFF PASS twm_rf64_eco (29 passed, goals: 0 cells moved, 0 resized, die 21387 um2, 87.19 mW); figures recorded (56fc275); own checks pass, masks M1 to M7 and V1 to V6, 138 of 729 spares; whole-die DRC 231 of 231 windows, 0 judged"
+67,56fc275,2026-12-26,eco,0.0416,0.000,0.0108,unknown,0,6633.8,43636,"release 1.7 metal-only change on the register-file derivative with --release in the same clone and build: SIGNOFF PASS twm_rf64_eco (30 passed, record within bands, goals: 0 cells moved, 0 resized, die 21387 of 21400 um2, 87.19 of 105.0 mW); own checks pass, masks M1 to M7 and V1 to V6, 138 of 729 spares; DEF d675c9cb identical to run 66b and the working checkout"
