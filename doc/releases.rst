@@ -250,7 +250,7 @@ Release 1.7 at 56fc275 gives every level one set of constraints and one flow, an
    * - 67
      - ``SIGNOFF PASS twm_rf64_eco: 30 passed``, against the figures that run 66b recorded
 
-Every released level's final DEF is byte-identical to release 1.6's, and the six levels signed off at 5f37470 rebuilt the same again at the final flow (`runs 58 to 67 <../runs/58_release.rst>`__). The whole-die DRC read the derivative's change in 231 windows with no marker judged. Continuous integration (``.ci/run``) passed all thirteen steps, ``ci-rf64-eco`` among them, from a fresh clone of commit 1b95b55 with an empty environment and home in 977 s. The commits after it rename one flow file (layouts unchanged) and add run 67's records.
+Every released level's final DEF is byte-identical to release 1.6's, and the six levels signed off at 5f37470 rebuilt the same again at the final flow (`runs 58 to 67 <../runs/58_release.rst>`__). The whole-die DRC read the derivative's change in 231 windows with no marker judged. Continuous integration (``.ci/run``) passed all thirteen steps, ``ci-rf64-eco`` among them, from a fresh clone of commit 1b95b55 with an empty environment and home in 977 s. The commits after it rename one flow file (layouts unchanged) and add run 67's records, and CI passed all thirteen steps again from a fresh clone of 1d0df03 in 951 s. Only documents changed after that.
 
 Where the figures come from
 ---------------------------
