@@ -142,7 +142,7 @@ The window-end loop's 40 cells lie in 16 islands (i32 to i35, i38 to i46 and i48
 Timing by group
 ---------------
 
-``make timing-stages-rf64-eco`` reports each group on the assignment's placement estimate, after the incremental global route and on the final extraction. Build 1 is shown for the first two, build 10 on the final extraction.
+``make timing-stages-rf64-eco`` reports each group on the assignment's placement estimate, after the incremental global route and on the final extraction. Build 1 is shown for the first two, builds 10 and 12 on the final extraction.
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,17 @@ Timing by group
      - Build 1, assigned
      - Build 1, final
      - Build 10, final
+     - Build 12, final
    * - Window-end loop
      - (no loop)
      - -227.9
      - -119.7
      - +157.2
+     - +161.4
    * - Bucket read
      - +61.0
      - +53.9
+     - +61.0
      - +61.0
      - +61.0
    * - Token loop
@@ -167,31 +170,38 @@ Timing by group
      - +61.9
      - +71.7
      - +71.2
+     - +71.2
    * - Due-slot search (reserve 60)
      - +110.1
      - +114.6
      - +110.5
      - +109.9
+     - +110.0
    * - Drain loop to the gate enables
      - +367.9
      - +366.5
      - +367.4
+     - +368.0
      - +368.0
    * - Descriptor read
      - +485.1
      - +544.9
      - +484.4
      - +485.8
+     - +484.2
    * - Hold at the macro inputs, FF
      - +15.2
      - +12.7
      - +15.2
      - +15.2
+     - +15.2
 
 The assignment's placement estimate and the global route's give the same figures, because the incremental route's guides carry no parasitics. The annealing's own delay model estimated -41.6 ps for build 10 and -301.7 ps for build 1, about 60 to 180 ps worse than the router's extraction.
 
-Checks on build 10
+Checks on build 12
 ------------------
+
+The sign-off runs 66b and 67 ran the project's own checks on build 12 in the release clone, and the equivalence tool ran on it in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -199,17 +209,17 @@ Checks on build 10
    * - Check
      - Result
    * - Cells
-     - 286,156 cells with fill, 0 added, removed, moved or resized; 123 combinational spares wired and 27 data inputs moved by the patch, 7 spare flops renamed
+     - 286,156 cells with fill, 0 added, removed, moved or resized; 131 combinational spares wired and 27 data inputs moved by the patch, 7 spare flops renamed
    * - Routing
-     - 231 nets routed again, 0 violations, 0 antenna violations
+     - 243 nets routed again, 0 violations, 0 antenna violations
    * - Masks (``make masks-rf64-eco``)
      - M1 to M7 and V1 to V6 change, every base mask and V7 to M9 unchanged; the base layout fails the comparison
    * - Equivalence (``make eco-rf64-equiv``)
      - EQUIVALENT from the reset, 21 macros compared at their pins
    * - Spares on the changed layout
-     - 136 of 729 used (129 gates with 10 repeaters, 7 flops), 593 left in 52 islands; five bad cases fail
+     - 138 of 729 used (131 gates with 12 repeaters, 7 flops), 591 left in 52 islands; five bad cases fail
    * - Supply wiring
-     - identical to the derivative's (VDD 27,692 shapes, VSS 27,897)
+     - identical to the derivative's
    * - Scan flush
      - 9 chains, 8,986 flops, the used spare flops included
    * - Macro clock test on the changed function

@@ -57,7 +57,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 55,8868d0c,2026-12-25,eco,0.0516,0.000,0.0105,unknown,0,6495.4,41471,"release 1.6 metal-only change in the same clone and build with --release, shared route opening and Liberty reader, no exchange step: SIGNOFF PASS twm_lp_eco (30 passed, 55.73 mW); own checks pass with the two renamed-flop bad cases; masks M1 to M7 and V1 to V6; patch applied without offset; DEF 85da6312 identical to runs 47 and 48"
 56,8766490,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.6 register-file derivative with --record in the clone and build of runs 50 to 55, build/rf64 empty: SIGNOFF PASS twm_rf64 (28 passed); 16 figures recorded; own checks pass; power 87.18 mW, die 21387 um2; DEF 9312d1ce as in the working checkout"
 57,aa8f5ca,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.6 register-file derivative with --release in the same clone and build: SIGNOFF PASS twm_rf64 (29 passed, record within bands, goals: die 21387 of 21400 um2, power 87.18 of 105.0 mW); own checks pass; whole-die DRC 231 of 231 windows, 0 judged; DEF 9312d1ce identical to run 56 and the working checkout"
-59,585ef30,2026-12-25,eco,0.0192,0.000,0.0095,unknown,0,6633.8,43636,"early-release change on the register-file derivative in metal only, working checkout at 8 threads, eleven builds: loop margin 300 ps -119.7 ps, 450 -20.2, 480 -9.9, 520 -71.4, 600 loop closed but early enable -18.2, loop reach 30 um -32.8 to -35.9; repeaters split at six loads with 600 ps: +19.2 ps, loop +157.2; 136 of 729 spares; masks M1 to M7 and V1 to V6; EQUIVALENT; own checks pass; DEF f3d305e9"
+59,585ef30,2026-12-25,eco,0.0192,0.000,0.0095,unknown,0,6633.8,43636,"early-release change on the register-file derivative in metal only, working checkout at 8 threads, eleven builds: loop margin 300 ps -119.7 ps, 450 -20.2, 480 -9.9, 520 -71.4, 600 loop closed but early enable -18.2, loop reach 30 um -32.8 to -35.9; repeaters split at six loads with 600 ps: +19.2 ps, loop +157.2; 136 of 729 spares; masks M1 to M7 and V1 to V6; EQUIVALENT; own checks pass (build 10, DEF f3d305e9); build 12 at 63b4b7a adds a last repeat pass after run 66's slew failure: +18.7 ps, 138 of 729 spares, DEF d675c9cb"
 58,5f37470,2026-12-25,signoff,0.0555,0.000,0.0108,23,0,6633.8,43636,"release 1.7 register-file derivative from a fresh clone with an empty build and --release, one set of constraints (derate by query) and the shared floorplan, band and grid steps: SIGNOFF PASS twm_rf64 (29 passed, 87.18 mW, 21387 um2); own checks pass; no sdc note; DEF 9312d1ce identical to release 1.6"
 60,5f37470,2026-12-25,signoff,0.0517,0.000,0.0105,26,0,6495.4,41471,"release 1.7 low-power revision in the same clone and build with --release: SIGNOFF PASS twm_lp (29 passed, 55.72 mW); own checks pass; DEF 76e7df9b identical to release 1.6"
 61,5f37470,2026-12-25,signoff,0.0312,0.000,0.0106,4,0,6336.5,40901,"release 1.7 speed grade in the same clone and build with --release: SIGNOFF PASS twm_1g (29 passed); own checks pass; DEF 4deb5097 identical to release 1.6"
