@@ -95,7 +95,7 @@ The plan was reviewed twice, by reading it against the requirements alone, for f
    * - M3
      - The drain starts in the cycle after the last cascade step, before the registered bound includes that entry, and can pass its slot.
      - major
-     - After the last cascade step the drain waits until the insert steps have been empty for six cycles, which covers the bound's four-cycle lag.
+     - After the last cascade step the drain waits until the insert steps have been empty for seven cycles, which covers the bound's four-cycle lag.
      - calendar model; bench run ``test=model_cases``
    * - E1
      - The early step compared the limit with ``NONE`` without defining it. Read as the last slot of the page, a window that ends on the last slot takes the extra slot to page base + ``L0_SLOTS``, the drain position passes the page end in the last tick of a page, and the first slot of the next page, still a level-1 list, counts as drained.

@@ -85,7 +85,7 @@ Clocks and port budgets
      - 10 ns
      - 33 ps and 8 ps
 
-The two clocks are asynchronous. Every path between them passes a two-flop synchronizer inside the block, so you need no timing relation between them.
+The two clocks are asynchronous. Every path between them passes a two-flop synchronizer inside the block, so you need no timing relation between them. Either clock may run below its rating, in any ratio. With a nanosecond counter on ``ts_now``, ``clk`` must stay above 500 MHz to meet the timestamp's bound (Gniezno-TWM interface description, section Timestamp).
 
 The block signs off each port against a budget, which is the part of the cycle that the outside may take. A budget is counted from the mean clock arrival at the block's own registers, not from the clock port. The earliest arrival that the block accepts is 0 ps after that edge.
 
@@ -175,9 +175,9 @@ Resets
      - the AHB-Lite slave and the core side of the crossing
      - 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles)
 
-The minimum follows from the synchronizers. A reset must be seen low on two rising edges to pass a synchronizer and on one more edge to clear the logic behind it, in each of the two domains. Three ``hclk`` edges take at most 6 ns after the reset falls, and three ``clk`` edges at most 3.3 ns. The specification's 10 ns (Gniezno-TWM specification, section Resets) covers both with margin.
+The minimum follows from the synchronizers. A reset must be seen low on two rising edges to pass a synchronizer and on one more edge to clear the logic behind it, in each of the two domains. Three ``hclk`` edges take at most 6 ns after the reset falls, and three ``clk`` edges at most 3.3 ns. The specification's 10 ns (Gniezno-TWM specification, section Resets) covers both with margin. Where a clock runs below its rating, each reset must be held low for at least three periods of the slower clock, and never for less than 10 ns.
 
-While a reset is in effect the handshake outputs of its domain are low (``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``), so no port accepts a transfer. After ``rst_n`` rises, ``desc_ready`` stays low for about 260 cycles while the block clears its tables. The AHB-Lite slave answers accesses that start on the first and second ``hclk`` edges after ``rst_n`` rises with ERROR, and with OKAY from the third edge on. The pass-through stages have no reset and keep running through a core reset.
+While a reset is in effect the handshake outputs of its domain are low (``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``), so the descriptor and release links take no transfer. Your AHB-Lite master must wait after ``hresetn`` as the Gniezno-TWM interface description gives (section AHB-Lite slave), because your interconnect may drive ``ahb_hready`` from another slave. After ``rst_n`` rises, ``desc_ready`` stays low while the block clears its tables. The AHB-Lite slave answers accesses that start on the first and second ``hclk`` edges after ``rst_n`` rises with ERROR, and with OKAY from the third edge on. The pass-through stages have no reset and keep running through a core reset.
 
 Test mode and scan chains
 -------------------------

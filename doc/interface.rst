@@ -112,9 +112,9 @@ Descriptor ingress and release
 
 Both links transfer on a rising edge of ``clk`` at which valid and ready are both high. ``desc_ready`` and ``rel_valid`` come from registers. ``rel_valid`` never falls, and ``rel_data`` never changes, until the transfer is taken. ``desc_valid`` may fall without a transfer. ``rel_ready`` may change in any cycle.
 
-``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue or the insert queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
+``desc_ready`` is low while any of the following holds: the core is in reset or the initialization sweep runs; no park-buffer reservation is left (512 descriptors accepted and neither passed nor freed); the passed queue or the insert queue could not take every descriptor in the block ahead of it; a page change or cascade is pending; the horizon hold is full; a configuration access or refresh takes the meter's cycle. A passed-queue credit returns when its descriptor moves into the two-entry output buffer, so with ``rel_ready`` low at most 18 conforming descriptors are accepted. A descriptor of a flow whose bucket holds enough tokens, with no entry of that flow in the calendar, appears on ``rel_data`` unchanged within 10 cycles of its transfer when the release link is free. Every accepted descriptor leaves exactly once, unchanged, unless a core reset intervenes. Within one flow, descriptors leave in the order they arrived. Across flows the order is free.
 
-In the base revision, and in the early-release revision while ``EARLY_EN`` is clear, a parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. It leaves within a few cycles of that tick when nothing else is due and ``rel_ready`` is high, except during a cascade, which can delay it by up to 512 cycles.
+In the base revision, and in the early-release revision while ``EARLY_EN`` is clear, a parked descriptor never leaves before its final tick (see the specification, section Metering) has been reached by ``ts_now[47:6]``. When ``rel_ready`` is high it is offered on ``rel_valid`` on the 10th ``clk`` edge after the first edge that samples its final tick on ``ts_now[47:6]``, but not before the 24th edge after its transfer. Each other slot that the drain opens first delays it by up to two cycles, and each descriptor offered ahead of it by one cycle. While eight or more parked descriptors wait in the insert queue, each insert that takes the calendar's tail port first delays it by one cycle. A page change delays it by the page stop, the cascade (up to 512 cycles), the settle cycles, which end when the insert steps have been empty for seven cycles, and the inserts queued meanwhile for slots up to its own.
 
 Early release
 ~~~~~~~~~~~~~
@@ -126,7 +126,7 @@ An early step starts the calendar slot of the next tick, and every descriptor in
 Timestamp
 ---------
 
-``ts_now`` must not decrease, and must advance by at most 64 ns (one tick) per ``clk`` cycle while ``rst_n`` is high. A real nanosecond counter advances by about 1.1 ns per cycle. A larger step can make a parked descriptor's slot due before the search bound covers it, so the order within its flow could be lost. While ``rst_n`` is low, ``ts_now`` may change freely. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
+``ts_now`` must not decrease, and must advance by at most 64 ns (one tick) per ``clk`` cycle while ``rst_n`` is high. A real nanosecond counter advances by about 1.1 ns per cycle. A larger step can make a parked descriptor's slot due before the search bound covers it, so the order within its flow could be lost. Over any 2^24 cycles in which the meter advances (every cycle outside a reset, the initialization sweep and a horizon hold), ``ts_now`` must also advance by less than 2^19 ticks (33.5 ms), as a nanosecond counter does with ``clk`` above 500 MHz. The refresh sweep visits each flow once in that time, and ticks are compared modulo 2^20. With a faster timestamp, the next descriptor of an idle flow can see a stale calendar entry as far ahead, which holds the whole port, or a full bucket as almost empty. While ``rst_n`` is low, ``ts_now`` may change freely. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
 
 Pass-through
 ------------
@@ -138,7 +138,7 @@ AHB-Lite slave
 
 The slave takes word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) with ``htrans`` NONSEQ or SEQ while ``hsel`` and ``hready`` are high. Every access has at least one wait state, because it crosses to the core and back. Other sizes or misaligned addresses get an ERROR response (two cycles, ``hresp`` high, ``hreadyout`` low then high) and change nothing. IDLE and BUSY transfers get a zero-wait OKAY. An address that is not in the table below reads 0 and ignores writes, with OKAY.
 
-The slave sees the core reset through a two-flop synchronizer on ``hclk``, so it sees ``rst_n`` fall and rise two ``hclk`` edges late. An access whose address phase is taken while the slave sees the core in reset ends with ERROR. That covers every access during a core reset and those on the first and second ``hclk`` edges after ``rst_n`` rises, so an access in the first cycle after the core reset ends gets ERROR and one from the third edge on gets OKAY. An access in progress when the slave sees the core reset begin ends with ERROR, unless the core's response has already reached the slave, in which case it ends OKAY with that response. A write cut by the core reset may or may not have taken effect. ``hresetn`` drops an access in progress without a response, since the master is in reset too. After ``hresetn`` ends, the first access can start on the third ``hclk`` edge. After the core reset ends, configuration accesses wait (with ``hreadyout`` low) until the initialization sweep is done.
+The slave sees the core reset through a two-flop synchronizer on ``hclk``, so it sees ``rst_n`` fall and rise two ``hclk`` edges late. An access whose address phase is taken while the slave sees the core in reset ends with ERROR. That covers every access during a core reset and those on the first and second ``hclk`` edges after ``rst_n`` rises, so an access in the first cycle after the core reset ends gets ERROR and one from the third edge on gets OKAY. An access in progress when the slave sees the core reset begin ends with ERROR, unless the core's response has already reached the slave, in which case it ends OKAY with that response. A write cut by the core reset may or may not have taken effect. ``hresetn`` drops an access in progress without a response, since the master is in reset too. The master must not start an access before the third ``hclk`` edge after ``hresetn`` rises, since the interconnect may drive ``ahb_hready`` high from another slave. ``ahb_hreadyout`` is low until then, and an access started earlier ends OKAY and has no effect (a read returns 0). After the core reset ends, configuration accesses wait (with ``hreadyout`` low) until the initialization sweep is done.
 
 Registers
 ---------
@@ -167,7 +167,7 @@ All registers are 32 bits, in the core domain. Unused bits read 0.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``INIT_DONE``; bit 1 ``HOLD_SEEN`` (sticky, write 1 to clear); bit 2 ``CASCADE`` (page change or cascade in progress); bit 3 ``PARK_FULL`` (no reservation left); bits 25:16 entries in use (0 to 512)
+     - bit 0 ``INIT_DONE``; bit 1 ``HOLD_SEEN`` (sticky, write 1 to clear); bit 2 ``CASCADE`` (page change or cascade in progress); bit 3 ``PARK_FULL`` (no reservation left); bits 25:16 reservations in use (descriptors accepted and neither passed nor freed, 0 to 512)
    * - 0x00C
      - ``HOLD_COUNT``
      - RO
@@ -217,7 +217,7 @@ All registers are 32 bits, in the core domain. Unused bits read 0.
      - ``PAGE_BASE``
      - RO
      -
-     - bits 19:0 the calendar's page base
+     - bits 19:0 the calendar's page base. After a core reset it holds ``ts_now[25:6]`` as sampled on the last ``clk`` edge at which ``rst_n`` was low, which need not be a multiple of ``L0_SLOTS``. It moves on by ``L0_SLOTS`` at each page change.
 
 Counters count modulo 2^32 and clear only with the core reset.
 
@@ -259,14 +259,16 @@ Where requests meet
      - ``desc_ready`` is low from the edge after the 512th reservation, so the descriptor is not accepted. The same holds for the 16 passed-queue and 16 insert-queue credits.
    * - A wait beyond the horizon
      - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it.
+   * - A configuration access during a horizon hold
+     - It waits, with ``ahb_hreadyout`` low, until the hold ends.
    * - An AHB-Lite access during or cut by a core reset
      - ERROR response, unless the core's response reached the slave before the slave saw the reset (then OKAY with that response); a cut write may or may not have taken effect.
    * - An AHB-Lite access in the first cycle after ``rst_n`` ends
      - ERROR on the first and second ``hclk`` edges after ``rst_n`` rises, OKAY from the third.
    * - An AHB-Lite access in the first cycle after ``hresetn`` ends
-     - Not accepted before the third ``hclk`` edge; ``ahb_hreadyout`` is low until then.
+     - The master must not start an access before the third ``hclk`` edge after ``hresetn`` rises. ``ahb_hreadyout`` is low until then, and an access started earlier ends OKAY and has no effect.
    * - A descriptor in the first cycle after ``rst_n`` ends
-     - Not accepted: ``desc_ready`` stays low until the initialization sweep is done.
+     - Not accepted. ``desc_ready`` rises 259 ``clk`` edges after the first edge that samples ``rst_n`` high, when the initialization sweep is done.
    * - A release transfer on the edge at which the core reset takes effect
      - Completed: ``rel_valid`` was high before that edge.
    * - A descriptor transfer on the edge at which the core reset takes effect

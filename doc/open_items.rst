@@ -163,5 +163,5 @@ Limits of the design
 The specification states these limits:
 
 * A wait beyond the calendar's horizon stalls admission for every flow until the horizon reaches it.
-* The timestamp must advance by at most one tick per cycle.
+* The timestamp must advance by at most one tick per cycle, and by less than 2^19 ticks (33.5 ms) over any 2^24 cycles in which the meter advances.
 * ``rel_ready`` held low for more than 33.5 ms with entries parked breaks the modular tick arithmetic.

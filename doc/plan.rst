@@ -11,7 +11,7 @@ Units and formats
 Time
 ~~~~
 
-``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. The timestamp may advance by at most one tick per cycle (see the interface description), which the floor of ``tick_now + 2`` relies on. ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
+``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. The timestamp may advance by at most one tick per cycle, which the floor of ``tick_now + 2`` relies on, and by less than 2^19 ticks over any 2^24 cycles in which the meter advances, which the refresh sweep relies on (see the interface description, section Timestamp). ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
 
 The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. It is loaded from the tick register every cycle during reset and the initialization sweep, so normally the two are equal. A descriptor is metered at the meter tick of its M2 cycle. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
 
@@ -178,7 +178,7 @@ Sweeps
 
 After the core reset ends, the initialization sweep writes every configuration word to zero and every bucket word to tokens 0, ``t_last`` from the tick register, valid 0. It takes 256 cycles, during which ``desc_ready`` stays low.
 
-The refresh sweep sends one flow, in turn from flow 0, through the pipeline with length 0 every 2^16 advancing cycles after the initialization sweep. It takes a cycle in which no descriptor enters M0, or after 1,024 cycles without one, stalls ingress for one cycle. A refresh never parks and never leaves the block. It updates ``T``, ``t_last`` and the park fields like any descriptor, clearing the valid bit once the drain has passed the last parked tick. Every flow is refreshed within 2^24 cycles (18.6 ms, 291,000 ticks), so ``t_last`` never ages past half its range.
+The refresh sweep sends one flow, in turn from flow 0, through the pipeline with length 0 every 2^16 advancing cycles after the initialization sweep. It takes a cycle in which no descriptor enters M0, or after 1,024 cycles without one, stalls ingress for one cycle. A refresh never parks and never leaves the block. It updates ``T``, ``t_last`` and the park fields like any descriptor, clearing the valid bit once the drain has passed the last parked tick. Every flow is refreshed within 2^24 cycles in which the meter advances (18.6 ms at 900 MHz). Because the timestamp must advance by less than 2^19 ticks in that time, ``t_last`` and the last parked tick never age past half their range.
 
 Configuration access
 ~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ Drain
 
 The drain position is the tick of the slot that the drain works on, or, while it is idle, the first slot that it has not searched. A flow has an entry in the calendar while its last parked tick is valid and at or after the drain position.
 
-1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick (one slot further with the early step of the early-release revision), and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. It is a pipelined minimum over the queue, the hold, arrivals and the insert steps, four cycles behind its sources, and the search's upper end uses a tick lagged to match, so an insert that has just arrived is never inside the window. After the base moves, the drain waits six cycles with the insert steps empty before it searches. The search takes the bitmap's updates of the same cycle (the clear of a finished slot) and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched. The drain position given to the meter is one cycle late, which errs toward parking.
+1. The due-slot search finds the first occupied level-0 slot from the drain position up to the current tick (one slot further with the early step of the early-release revision), and only below the lowest slot that a pending insert targets. Pending inserts are those in the insert queue, the horizon hold and insert steps 1 to 3. That bound comes from registers as a mask. It is a pipelined minimum over the queue, the hold, arrivals and the insert steps, four cycles behind its sources, and the search's upper end uses a tick lagged to match, so an insert that has just arrived is never inside the window. After the cascade, the drain waits until the insert steps have been empty for seven cycles before it searches. The search takes the bitmap's updates of the same cycle (the clear of a finished slot) and is one cycle. When it finds nothing, the drain position moves to one past the last slot searched. The drain position given to the meter is one cycle late, which errs toward parking.
 2. Read the slot's head and tail. The tail read takes the cycle from insert step 2, which waits, unless the insert queue holds eight entries or more, in which case the insert goes first.
 3. Read the next field and the descriptor of the current entry. The next pointer and its word select form the next read address in the following cycle, so the drain moves one entry per cycle. It moves only with a free place reserved in the 4-entry expired queue. Each drained entry's pointer is pushed to the free FIFO.
 4. When the current entry is the slot's tail, clear the slot's bit and search again.
@@ -299,7 +299,7 @@ The release unit keeps a 16-entry passed queue and a 4-entry expired queue. It m
 
 Ingress holds ``desc_ready`` low while the passed queue could not take every descriptor in the skid buffer and M0 to M6.
 
-A conforming descriptor accepted on edge ``k`` with nothing ahead of it is offered on ``rel_valid`` by edge ``k + 9``.
+A conforming descriptor accepted on edge ``k`` with nothing ahead of it is offered on ``rel_valid`` by edge ``k + 9``. With descriptors ahead of it on the link, it is offered on the edge at which the last of them is taken, when that is later.
 
 Early-release revision
 ----------------------
@@ -477,7 +477,7 @@ Each reset passes through a two-flop synchronizer in its own domain, which asser
      - the AHB-Lite slave and, through the core's copy of the reset, the core side of the crossing
      - the core and all its descriptors
 
-From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access that the slave takes while it sees the core in reset ends with an ERROR response, and so does one in progress when it sees the core reset begin, unless the core has already answered it. The slave sees ``rst_n`` through its own two-flop synchronizer, two ``hclk`` edges late. An access in progress when ``hresetn`` takes effect is dropped with the slave's reset. Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done, about 260 cycles later, and the AHB-Lite slave answers OKAY from the third ``hclk`` edge.
+From the edge at which a reset takes effect until it ends, the handshake outputs of its domain are low: ``desc_ready`` and ``rel_valid`` for ``rst_n``, ``ahb_hreadyout`` for ``hresetn``. A descriptor transferred on that edge is lost with the others. An AHB-Lite access that the slave takes while it sees the core in reset ends with an ERROR response, and so does one in progress when it sees the core reset begin, unless the core has already answered it. The slave sees ``rst_n`` through its own two-flop synchronizer, two ``hclk`` edges late. An access in progress when ``hresetn`` takes effect is dropped with the slave's reset. Each reset must be held low for at least 10 ns (9 ``clk`` cycles, 5 ``hclk`` cycles), which covers both synchronizers and one clearing edge in each domain. After ``rst_n`` ends, ``desc_ready`` rises once the initialization sweep is done (see the interface description), and the AHB-Lite slave answers OKAY from the third ``hclk`` edge.
 
 In test mode (``test_mode`` high) each reset bypasses its synchronizers and reaches the registers' synchronous resets and the handshake outputs of both domains directly. The tester must hold ``rst_n`` and ``hresetn`` high for the whole of every scan shift, so the ``shift`` mode treats them as constants, like ``scan_en`` and ``test_mode``. In capture cycles the tester may drive either reset low to test the reset logic. It must then change the reset at least one clock period (10 ns at the 100 MHz test clock) before the capture edge and hold it until after that edge. Capture is not one of the block's sign-off modes, so that timing is not checked here and is left to the test program.
 
