@@ -1,16 +1,15 @@
 diff -ru a/rtl/twm_cal_bound.v b/rtl/twm_cal_bound.v
 --- a/rtl/twm_cal_bound.v
 +++ b/rtl/twm_cal_bound.v
-@@ -11,6 +11,8 @@
+@@ -11,6 +11,7 @@
      input  wire [35:0]         slots,
      input  wire [19:0]         base,
      input  wire [19:0]         limit,
 +    input  wire                early,
-+    input  wire                page_run,
  
      output reg  [L0_SLOTS-1:0] mask,
      output reg  [9:0]          window_end,
-@@ -123,13 +125,25 @@
+@@ -123,7 +124,7 @@
                  limit_end_q[0] <= NONE;
              end
              limit_end_q[1] <= limit_end_q[0];
@@ -19,25 +18,6 @@ diff -ru a/rtl/twm_cal_bound.v b/rtl/twm_cal_bound.v
              passed_q <= {passed_q[1:0], limit_offset >= SLOTS_TICKS};
  
              for (i = 0; i < L0_SLOTS; i = i + 1) begin
-                 mask[i] <= end_slot > i[9:0];
-             end
--            window_end <= end_slot;
-+
-+            // Hold the highest window end while the page runs
-+            // The drain position takes window_end after a search that finds
-+            // nothing. When early falls the limit ends one slot lower again,
-+            // and the position must not move back to a slot already drained.
-+            // Only the limit can fall below the held end, since the bound
-+            // never does.
-+            if (page_run && limit_end_q[2] < window_end) begin
-+                window_end <= window_end;
-+            end else begin
-+                window_end <= end_slot;
-+            end
-+
-             none_pending <= bound == NONE;
-             page_passed <= passed_q[2];
-         end
 diff -ru a/rtl/twm_calendar.v b/rtl/twm_calendar.v
 --- a/rtl/twm_calendar.v
 +++ b/rtl/twm_calendar.v
@@ -54,7 +34,7 @@ diff -ru a/rtl/twm_calendar.v b/rtl/twm_calendar.v
  );
  
      // Wheel sizes
-@@ -400,6 +404,17 @@
+@@ -408,6 +412,17 @@
          end
      end
  
@@ -72,15 +52,36 @@ diff -ru a/rtl/twm_calendar.v b/rtl/twm_calendar.v
      // Pending-insert bound, four cycles behind its sources
      twm_cal_bound #(
          .L0_SLOTS (L0_SLOTS)
-@@ -413,6 +428,8 @@
+@@ -421,6 +436,7 @@
          .slots        ({s3_list, sb_list, sa_slot, s1_offset[8:0]}),
          .base         (base_q),
          .limit        (limit_q),
 +        .early        (early),
-+        .page_run     (page_state == P_RUN),
          .mask         (window_mask),
          .window_end   (window_end),
          .none_pending (none_pending),
+@@ -444,6 +460,12 @@
+     // Drain control
+     wire drain_run = page_state == P_RUN;
+ 
++    // Drain position after a search that finds nothing
++    // The window ends a slot lower again when early falls, so the position takes one past the slot
++    // just finished, or stays, where that is above the window's end. The ECO reads the kept net.
++    wire [9:0] drain_step = drain_slot + {9'd0, clear_current};
++    (* keep *) wire [9:0] drain_window = (window_end < drain_step) ? drain_step : window_end;
++
+     always @(posedge clk) begin
+         if (rst) begin
+             drain_state <= D_SEARCH;
+@@ -461,7 +483,7 @@
+                         current_slot <= search_index;
+                         drain_state <= D_HEAD;
+                     end else if (drain_run) begin
+-                        drain_slot <= window_end;
++                        drain_slot <= drain_window;
+                     end
+                 end
+                 D_HEAD: begin
 diff -ru a/rtl/twm_regs.v b/rtl/twm_regs.v
 --- a/rtl/twm_regs.v
 +++ b/rtl/twm_regs.v

@@ -167,13 +167,19 @@ module twm_calendar #(
     // Arrivals and the horizon hold
     wire [19:0] arrival_offset = park_tick - base_q;
     wire        arrival_fits = arrival_offset < HORIZON_TICKS;
-    wire [19:0] hold_offset = hold0_tick - base_q;
-    wire        hold_fits = hold_offset < HORIZON_TICKS;
+    wire [19:0] hold0_offset = hold0_tick - base_q;
+    wire        hold0_fits = hold0_offset < HORIZON_TICKS;
+    wire [19:0] hold1_offset = hold1_tick - base_q;
+    wire        hold1_fits = hold1_offset < HORIZON_TICKS;
     // A fitting arrival may pass a held entry only while that one does not fit, so it is of another flow
-    wire        arrival_to_queue = park_valid && arrival_fits && !(hold0_valid && hold_fits);
+    wire        arrival_to_queue = park_valid && arrival_fits && !(hold0_valid && hold0_fits)
+                                   && !(hold1_valid && hold1_fits);
     wire        arrival_to_hold = park_valid && !arrival_to_queue;
-    wire        hold_to_queue = hold0_valid && hold_fits && !park_valid && queue_count != 5'd16;
-    wire        queue_push = arrival_to_queue || hold_to_queue;
+    wire        hold_room = !park_valid && queue_count != 5'd16;
+    // The second entry may pass the first on the same terms
+    wire        hold0_to_queue = hold0_valid && hold0_fits && hold_room;
+    wire        hold1_to_queue = hold1_valid && hold1_fits && !(hold0_valid && hold0_fits) && hold_room;
+    wire        queue_push = arrival_to_queue || hold0_to_queue || hold1_to_queue;
 
     assign freeze = hold0_valid;
 
@@ -184,8 +190,10 @@ module twm_calendar #(
             hold_pulse <= 1'b0;
         end else begin
             hold_pulse <= arrival_to_hold;
-            if (hold_to_queue) begin
+            if (hold0_to_queue) begin
                 hold0_valid <= hold1_valid;
+                hold1_valid <= 1'b0;
+            end else if (hold1_to_queue) begin
                 hold1_valid <= 1'b0;
             end else if (arrival_to_hold && !hold0_valid) begin
                 hold0_valid <= 1'b1;
@@ -196,7 +204,7 @@ module twm_calendar #(
     end
 
     always @(posedge clk) begin
-        if (hold_to_queue) begin
+        if (hold0_to_queue) begin
             hold0_data <= hold1_data;
             hold0_tick <= hold1_tick;
         end else if (arrival_to_hold && !hold0_valid) begin
@@ -229,8 +237,8 @@ module twm_calendar #(
         .clk         (clk),
         .rst         (rst),
         .push        (queue_push),
-        .push_data   (hold_to_queue ? hold0_data : park_data),
-        .push_tick   (hold_to_queue ? hold0_tick : park_tick),
+        .push_data   (hold0_to_queue ? hold0_data : hold1_to_queue ? hold1_data : park_data),
+        .push_tick   (hold0_to_queue ? hold0_tick : hold1_to_queue ? hold1_tick : park_tick),
         .pop         (queue_pop),
         .head_data   (queue_data),
         .head_tick   (queue_tick),

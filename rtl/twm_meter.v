@@ -61,8 +61,6 @@ module twm_meter #(
 
     // Control state
     reg  [7:0]  init_count;
-    reg  [19:0] last_meter_tick;
-    reg         meter_behind;
     reg  [REFRESH_PERIOD_BITS-1:0] refresh_timer;
     reg  [REFRESH_WAIT_BITS-1:0]   refresh_wait;
     reg         refresh_pending;
@@ -110,10 +108,8 @@ module twm_meter #(
     reg  [6:1]  m4_source;
     reg  [27:0] m4_tokens;
     reg  [27:0] m4_tokens_saturated;
-    reg  [1:0]  m4_near_delta;
-    reg  [21:0] m4_rate_step1;
-    reg  [21:0] m4_rate_step2;
-    reg  [21:0] m4_rate_step3;
+    reg  [27:0] m4_floor_length;
+    reg  [27:0] m4_length_one;
     reg  [27:0] m4_burst_scaled;
     reg  [27:0] m4_length_scaled;
     reg  [27:0] m4_floor;
@@ -235,7 +231,7 @@ module twm_meter #(
     wire [63:0] bucket_wdata;
     wire [6:0]  bucket_waddr = init_write ? init_count[6:0] : m8_data[6:0];
     wire        bucket_wbank = init_write ? init_count[7] : m8_data[7];
-    wire [63:0] bucket_init_word = {18'd0, last_meter_tick, 26'd0};
+    wire [63:0] bucket_init_word = {18'd0, tick_now, 26'd0};
     wire [63:0] bucket_wword = init_write ? bucket_init_word : bucket_wdata;
 
     twm_sram_1p_256x64 u_cfg_ram (
@@ -285,25 +281,9 @@ module twm_meter #(
     end
 
     // Meter tick
-    // Follow the tick register within the same cycle, at most one tick per advancing cycle. A registered copy would
-    // meter one cycle behind every tick edge. The tick register moves at most one tick per cycle, so after a level
-    // cycle bit 0 alone shows the step, which keeps a 20-bit compare off the bucket read path.
-    wire        meter_step = meter_behind | (tick_now[0] ^ last_meter_tick[0]);
-    wire [19:0] next_meter_tick = last_meter_tick + 20'd1;
-    wire [19:0] meter_tick = meter_step ? next_meter_tick : last_meter_tick;
-
-    // Load the tick register directly until the sweep ends, so that every t_last written by the sweep is at or before the meter tick.
-    always @(posedge clk) begin
-        if (rst | ~init_done) begin
-            last_meter_tick <= tick_now;
-            meter_behind <= 1'b0;
-        end else if (advance) begin
-            last_meter_tick <= meter_tick;
-            meter_behind <= meter_tick != tick_now;
-        end else begin
-            meter_behind <= last_meter_tick != tick_now;
-        end
-    end
+    // Every slot takes the tick register as it enters M3, after a hold too. A near source can then be any number
+    // of ticks behind, so its refill goes through the multiplier like that of a far source.
+    wire [19:0] meter_tick = tick_now;
 
     // Refresh sweep
     always @(posedge clk) begin
@@ -413,7 +393,7 @@ module twm_meter #(
 
     // M2: forward state written back four to seven stages ahead
     wire [63:0] bucket_word = m2_data[7] ? bucket_rdata1 : bucket_rdata0;
-    wire        from_memory = ~(|m2_source[7:4]);
+    wire        from_memory = ~(|m2_source);
 
     wire [25:0] forward_tokens = ({26{m2_source[4]}} & m6_tokens)
                                | ({26{m2_source[5]}} & m7_tokens)
@@ -421,7 +401,10 @@ module twm_meter #(
                                | ({26{m2_source[7]}} & m9_tokens)
                                | ({26{from_memory}} & bucket_word[25:0]);
 
-    wire [19:0] forward_tick = ({20{m2_source[4]}} & m6_tick)
+    wire [19:0] forward_tick = ({20{m2_source[1]}} & m3_tick)
+                             | ({20{m2_source[2]}} & m4_tick)
+                             | ({20{m2_source[3]}} & m5_tick)
+                             | ({20{m2_source[4]}} & m6_tick)
                              | ({20{m2_source[5]}} & m7_tick)
                              | ({20{m2_source[6]}} & m8_tick)
                              | ({20{m2_source[7]}} & m9_tick)
@@ -442,11 +425,7 @@ module twm_meter #(
         m3_burst <= config_rdata[63:48];
     end
 
-    // M3: prepare refill steps, limits and the floor
-    wire [1:0]  near_delta = ({2{m3_source[1]}} & (m3_tick[1:0] - m4_tick[1:0]))
-                           | ({2{m3_source[2]}} & (m3_tick[1:0] - m5_tick[1:0]))
-                           | ({2{m3_source[3]}} & (m3_tick[1:0] - m6_tick[1:0]));
-    wire [25:0] rate_triple = {2'd0, m3_rate} + {1'b0, m3_rate, 1'b0};
+    // M3: prepare limits and the floor
     wire [25:0] floor_magnitude = (|m3_rate[23:13]) ? 26'h200_0000 : {1'b0, m3_rate[12:0], 12'd0};
     wire [27:0] tokens_extended = {{2{m3_tokens[25]}}, m3_tokens};
 
@@ -456,13 +435,11 @@ module twm_meter #(
         m4_source <= m3_source;
         m4_tokens <= tokens_extended;
         m4_tokens_saturated <= tokens_extended + 28'h1ff_ffff;
-        m4_near_delta <= near_delta;
-        m4_rate_step1 <= {2'd0, m3_rate[23:4]};
-        m4_rate_step2 <= {1'b0, m3_rate[23:3]};
-        m4_rate_step3 <= rate_triple[25:4];
         m4_burst_scaled <= {4'd0, m3_burst, 8'd0};
         m4_length_scaled <= {4'd0, m3_data[23:8], 8'd0};
         m4_floor <= 28'd0 - {2'd0, floor_magnitude};
+        m4_floor_length <= {4'd0, m3_data[23:8], 8'd0} - {2'd0, floor_magnitude};
+        m4_length_one <= {4'd0, m3_data[23:8], 8'd1};
         m4_park_valid <= m3_park_valid;
         m4_park_tick <= m3_park_base + {3'd0, m3_park_offset};
         m4_tick <= m3_tick;
@@ -471,6 +448,7 @@ module twm_meter #(
 
     // M3, M4: refill from the forwarded or stored state
     wire [27:0] own_tokens;
+    wire [24:0] refill;
 
     twm_meter_refill u_refill (
         .clock_m4         (clock_m4),
@@ -478,16 +456,13 @@ module twm_meter #(
         .rate             (m3_rate),
         .tokens           (m4_tokens),
         .tokens_saturated (m4_tokens_saturated),
+        .refill           (refill),
         .refilled_tokens  (own_tokens)
     );
 
     // M4: fold the refill of a near source into the token loop limits
     wire        near_source = |m4_source[3:1];
-    wire [21:0] near_refill = (m4_near_delta == 2'd1) ? m4_rate_step1
-                            : (m4_near_delta == 2'd2) ? m4_rate_step2
-                            : (m4_near_delta == 2'd3) ? m4_rate_step3
-                            : 22'd0;
-    wire [27:0] refill_term = near_source ? {6'd0, near_refill} : 28'd0;
+    wire [27:0] refill_term = near_source ? {3'd0, refill} : 28'd0;
     wire [27:0] add_term = refill_term - m4_length_scaled;
     wire [27:0] clamp_base = m4_burst_scaled - m4_length_scaled;
     wire [27:0] clamp_tokens = less_than(clamp_base, m4_floor) ? m4_floor : clamp_base;
@@ -498,9 +473,9 @@ module twm_meter #(
         m5_source <= m4_source;
         m5_own_tokens <= own_tokens;
         m5_add_term <= add_term;
-        m5_negated_add_term <= 28'd1 - add_term;
+        m5_negated_add_term <= m4_length_one - refill_term;
         m5_burst_limit <= m4_burst_scaled - refill_term;
-        m5_floor_limit <= m4_floor - add_term;
+        m5_floor_limit <= m4_floor_length - refill_term;
         m5_length_limit <= m4_length_scaled - refill_term;
         m5_floor <= m4_floor;
         m5_floor_negated <= 28'd0 - m4_floor;

@@ -5,6 +5,7 @@ module twm_meter_refill (
     input  wire [23:0] rate,
     input  wire [27:0] tokens,
     input  wire [27:0] tokens_saturated,
+    output wire [24:0] refill,
     output wire [27:0] refilled_tokens
 );
 
@@ -13,7 +14,7 @@ module twm_meter_refill (
 
     wire [31:0] product_low_next;
     wire [31:0] product_high_next;
-    wire [39:0] refill;
+    wire [39:0] refill_sum;
     wire        refill_saturated;
 
     // Form partial products in M3
@@ -26,11 +27,12 @@ module twm_meter_refill (
     end
 
     // Sum in 1/256 byte and saturate at 2^25 - 1
-    assign refill = {12'd0, product_low[31:4]} + {product_high, 8'd0};
-    assign refill_saturated = |refill[39:25];
+    assign refill_sum = {12'd0, product_low[31:4]} + {product_high, 8'd0};
+    assign refill_saturated = |refill_sum[39:25];
+    assign refill = refill_saturated ? 25'h1ff_ffff : refill_sum[24:0];
 
     // Add the refill to the forwarded tokens
     assign refilled_tokens = refill_saturated ? tokens_saturated
-                                              : tokens + {3'd0, refill[24:0]};
+                                              : tokens + {3'd0, refill_sum[24:0]};
 
 endmodule
