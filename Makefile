@@ -703,6 +703,9 @@ FORCE:
 # as they are and the stages above still rebuild the base database.
 ECO_DIR        ?= build/eco
 ECO_PATCHES    ?= $(sort $(wildcard eco/*.patch))
+# The changed drain position takes the window's end through a kept net of its own. The patch feeds
+# the window end's loads from that net, rather than copying the drain position's cone with the search.
+ECO_SUBSTITUTE ?= u_calendar.u_bound.window_end=u_calendar.drain_window:u_calendar.drain_slot
 ECO_SRC        := $(ECO_DIR)/src
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_DIFF_DIR   := $(ECO_DIR)/diff
@@ -750,7 +753,7 @@ eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 # the reachable states of each revision.
 ECO_DIFF_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v flow/eco_patch.py flow/liberty_pins.py
 $(ECO_DIFF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(BASE_FINAL) flow/eco_patch.py flow/liberty_pins.py FORCE
-	$(call content_stamp,$(ECO_DIFF_INPUTS) $(RTL_FILES) $(ECO_SRC)/rtl/*.v,$(SS_LIBS) $(MACRO_LIBS))
+	$(call content_stamp,$(ECO_DIFF_INPUTS) $(RTL_FILES) $(ECO_SRC)/rtl/*.v,$(SS_LIBS) $(MACRO_LIBS) $(ECO_SUBSTITUTE))
 
 $(ECO_DIFF_DIR)/patch.txt: $(ECO_DIFF_DIR)/inputs.sha256
 	@rm -f $@ $(ECO_DIFF_DIR)/*.json
@@ -767,7 +770,8 @@ $(ECO_DIFF_DIR)/patch.txt: $(ECO_DIFF_DIR)/inputs.sha256
 	done
 	@python3 flow/eco_patch.py --base-rtl $(ECO_DIFF_DIR)/base_rtl.json --eco-rtl $(ECO_DIFF_DIR)/eco_rtl.json \
 	    --base-synth $(SYNTH_DIR)/$(DESIGN).v --eco-synth $(ECO_SYNTH_DIR)/$(DESIGN).v --base-final $(FINAL_DIR)/$(DESIGN).v \
-	    --liberty $(SS_LIBS) $(MACRO_LIBS) --top $(TOP) --points $(ECO_DIFF_DIR)/points.tsv --patch $@.new
+	    --liberty $(SS_LIBS) $(MACRO_LIBS) --top $(TOP) --points $(ECO_DIFF_DIR)/points.tsv --patch $@.new \
+	    --substitute $(ECO_SUBSTITUTE)
 	@mv $@.new $@
 	@rm -f $(ECO_DIFF_DIR)/*.json
 

@@ -20,6 +20,9 @@ parser.add_argument("--top", default="twm_top")
 parser.add_argument("--prefix", default="eco_")
 parser.add_argument("--points", required=True, help="table of the compare points that differ")
 parser.add_argument("--patch", required=True, help="edits for the layout script")
+parser.add_argument("--substitute", nargs="*", default=[], metavar="REGISTER=NET:CHANGED",
+                    help="feed every logic load of a base register bus from a net bus of the changed netlist "
+                         "instead, which gives the changed register bus its new next state")
 args = parser.parse_args()
 
 register_suffix = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -557,9 +560,26 @@ def copy_cone(net):
                 pending.append(nets[0])
 
 
+# Substitutions: the changed registers that they explain keep their data inputs
+substitutions = []
+for item in args.substitute:
+    match = re.match(r"([\w.]+)=([\w.]+):([\w.]+)$", item)
+    if not match:
+        fail("--substitute %s is not REGISTER=NET:CHANGED" % item)
+    substitutions.append(match.groups())
+explained = set()
+for _register, _net, changed_bus in substitutions:
+    bits = [name for kind, name, state in changed if kind == "register" and state == "changed"
+            and re.match(re.escape(changed_bus) + r"\[\d+\]$", name)]
+    if not bits:
+        fail("no changed register of %s for a substitution" % changed_bus)
+    explained.update(bits)
+
 lines = []
 new_registers = []
 for kind, name, state in changed:
+    if name in explained:
+        continue
     if kind == "register":
         if state == "removed":
             lines.append("remove reg:%s" % name)
@@ -585,6 +605,55 @@ for kind, name, state in changed:
         driver = eco_synth.resolve(name)
         copy_cone(driver)
         lines.append("connect output:%s %s" % (name, reference(driver)))
+
+
+
+def logic_loads(net):
+    # The loads of a base net that compute with it, past repair's buffers, without scan inputs
+    found = []
+    for instance, pin in base_final.loads.get(net, []):
+        master = base_final.cells[instance][0]
+        if pin == "SI":
+            continue
+        if function(master).startswith("BUF"):
+            output = [nets[0] for out, nets in base_final.cells[instance][1].items()
+                      if directions[master].get(out) == "output"][0]
+            found.extend(logic_loads(output))
+            continue
+        found.append((instance, pin))
+    return found
+
+
+for register_bus, net_bus, _changed_bus in substitutions:
+    substituted = 0
+    bits = sorted(register for register in set(final_names.values())
+                  if re.match(re.escape(register_bus) + r"\[\d+\]$", register))
+    if not bits:
+        fail("no register of %s in the base layout" % register_bus)
+    for register in bits:
+        bit = register[len(register_bus):]
+        net = eco_synth.resolve(net_bus + bit)
+        if net not in eco_synth.driver:
+            fail("the changed netlist has no net %s%s" % (net_bus, bit))
+        copy_cone(net)
+        source = reference(net)
+        instance = [name for name, plain in final_names.items() if plain == register][0]
+        master, pins = base_final.cells[instance]
+        for pin, nets in pins.items():
+            if directions[master].get(pin) != "output" or nets[0] is None:
+                continue
+            target = source
+            if pin == "QN":
+                inverter = "%ssubstitute_%s" % (prefix, re.sub(r"\W+", "_", register + "_n").strip("_"))
+                target = "net:%s" % inverter
+                lines.append("gate %s INVx1_ASAP7_75t_R A=%s Y=%s" % (inverter, source, target))
+            loads = logic_loads(nets[0])
+            if not loads:
+                fail("register %s drives no logic from %s" % (register, pin))
+            for load, load_pin in loads:
+                lines.append("connect pin:%s/%s %s" % (load, load_pin, target))
+                substituted += 1
+    print("eco-patch: the logic loads of %s read %s, %d pins" % (register_bus, net_bus, substituted))
 
 patch = []
 for name, instance, master, pins in new_registers:
