@@ -14,8 +14,18 @@ foreach layer {M5 M6 M7} {
     lassign [dict get $flow(pdn_straps) $layer] width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# Place the M8 straps around the die's mid-height, where the chip's bumps feed the M9 straps
+set dbu [$block getDbUnitsPerMicron]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set mid_height [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
+
 foreach layer {M8 M9} {
     lassign [dict get $flow(pdn_straps) $layer] width spacing pitch offset
+    if {$offset eq "feed"} {
+        set vss_centre [expr {$mid_height - $flow(feed_vdd_below) - $width - $spacing}]
+        set offset [format %.3f [expr {fmod($vss_centre - $core_y0 + 10.0 * $pitch, $pitch)}]]
+    }
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}

@@ -55,14 +55,20 @@ set flow(tap_master) TAPCELL_ASAP7_75t_R
 set flow(tap_distance) 25
 set flow(supply_pin_layers) {M8 M9}
 # Supply straps by layer: width, spacing of the VDD and VSS pair, pitch and offset from the core edge.
-# M8 and M9 are kept for supply alone, at twice the M7 strap density, since no signal uses them.
+# M8 and M9 carry no signals. The chip feeds the M9 straps at points on the die's mid-height, so both
+# layers' straps are as wide and as dense as the kit's 1.0 um spacing of wide metal allows at a pitch
+# that divides the feed's 21.6 um. An M8 offset of feed places the straps by flow(feed_vdd_below).
 set flow(pdn_straps) {
     M5 {0.12 0.072 5.4 0.3}
     M6 {0.288 0.096 5.4 0.513}
     M7 {0.544 0.128 10.8 2.0}
-    M8 {1.6 1.0 10.8 4.0}
-    M9 {1.6 1.0 10.8 4.0}
+    M8 {1.7 1.0 5.4 feed}
+    M9 {1.7 1.0 5.4 4.0}
 }
+# Centre of a VDD M8 strap below the feed row, in um, with a VSS strap 1.5 um above the row. Each rail's
+# feed point then lies over its own M8 strap and its vias, VDD's further, since VDD drops more. A feed
+# point that misses its M8 strap adds about 0.5% of drop (specification, section IR-drop budget).
+set flow(feed_vdd_below) 1.2
 
 # Scan
 set flow(scan_master) SDFHx1_ASAP7_75t_R

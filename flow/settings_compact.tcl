@@ -19,17 +19,6 @@ set flow(east_start) 0.79
 # Pins
 set flow(pin_order_from) {signoff/pins.csv 93.42}
 
-# Power grid
-# The base's straps, which take 6% of M5 and 11 to 12% of M6 and M7, hold the
-# static drop under 1.4% in this die as well
-set flow(pdn_straps) {
-    M5 {0.12 0.072 5.4 0.3}
-    M6 {0.288 0.096 5.4 0.513}
-    M7 {0.544 0.128 10.8 2.0}
-    M8 {1.6 1.0 10.8 4.0}
-    M9 {1.6 1.0 10.8 4.0}
-}
-
 # Placement
 # About eight points over the densest region's share of its free rows at placement (63%)
 set flow(place_density) 0.70

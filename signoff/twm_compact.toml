@@ -85,7 +85,9 @@ output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Static drop: the sustained workload, with the chip's grid feeding the block over its
-# supply pins, the M9 straps
+# Static drop: the sustained workload, with the chip's bumps feeding each rail at one point
+# every 21.6 um across the block at mid-height, on the rail's M9 straps
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 7.68, 43.06], ["M9", 29.28, 43.06], ["M9", 50.88, 43.06], ["M9", 72.48, 43.06], ["M9", 94.08, 43.06], ["M9", 115.68, 43.06], ["M9", 137.28, 43.06], ["M9", 158.88, 43.06]]
+sources.VSS = [["M9", 5.08, 43.06], ["M9", 26.68, 43.06], ["M9", 48.28, 43.06], ["M9", 69.88, 43.06], ["M9", 91.48, 43.06], ["M9", 113.08, 43.06], ["M9", 134.68, 43.06], ["M9", 156.28, 43.06]]
