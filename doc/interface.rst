@@ -126,7 +126,7 @@ An early step starts the calendar slot of the next tick, and every descriptor in
 Timestamp
 ---------
 
-``ts_now`` must not decrease, and must advance by at most 64 ns (one tick) per ``clk`` cycle while ``rst_n`` is high. A real nanosecond counter advances by about 1.1 ns per cycle. A larger step can make a parked descriptor's slot due before the search bound covers it, so the order within its flow could be lost. Over any 2^24 cycles in which the meter advances (every cycle outside a reset, the initialization sweep and a horizon hold), ``ts_now`` must also advance by less than 2^19 ticks (33.5 ms), as a nanosecond counter does with ``clk`` above 500 MHz. The refresh sweep visits each flow once in that time, and ticks are compared modulo 2^20. With a faster timestamp, the next descriptor of an idle flow can see a stale calendar entry as far ahead, which holds the whole port, or a full bucket as almost empty. While ``rst_n`` is low, ``ts_now`` may change freely. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer (the meter tick, specification section Units and formats).
+``ts_now`` must not decrease, and must advance by at most 64 ns (one tick) per ``clk`` cycle while ``rst_n`` is high. A real nanosecond counter advances by about 1.1 ns per cycle. A larger step can make a parked descriptor's slot due before the search bound covers it, so the order within its flow could be lost. Over any 2^24 cycles in which the meter advances (every cycle outside a reset, the initialization sweep and a horizon hold), ``ts_now`` must also advance by less than 2^19 ticks (33.5 ms), as a nanosecond counter does with ``clk`` above 500 MHz. The refresh sweep visits each flow once in that time, and ticks are compared modulo 2^20. With a faster timestamp, the next descriptor of an idle flow can see a stale calendar entry as far ahead, which holds the whole port, or a full bucket as almost empty. While ``rst_n`` is low, ``ts_now`` may change freely. It is sampled on every rising edge of ``clk``. A descriptor is metered with the tick that ``ts_now`` showed two or three edges after its transfer, or, when a horizon hold stalls the block in between, on the edge at which it moves on (the meter tick, specification section Units and formats).
 
 Pass-through
 ------------
@@ -258,7 +258,7 @@ Where requests meet
    * - A descriptor when the park buffer is full
      - ``desc_ready`` is low from the edge after the 512th reservation, so the descriptor is not accepted. The same holds for the 16 passed-queue and 16 insert-queue credits.
    * - A wait beyond the horizon
-     - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it.
+     - Horizon hold: admission stalls until the page base has moved far enough; ``HOLD_COUNT`` and ``HOLD_SEEN`` record it. With two held descriptors, each enters the calendar once its own tick fits, and admission resumes when both have.
    * - A configuration access during a horizon hold
      - It waits, with ``ahb_hreadyout`` low, until the hold ends.
    * - An AHB-Lite access during or cut by a core reset

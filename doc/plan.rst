@@ -13,7 +13,7 @@ Time
 
 ``ts_now`` counts nanoseconds. A wheel tick is 64 ns, so the tick number is ``ts_now[47:6]``. Inside the block every tick is held modulo 2^20 (``ts_now[25:6]``), and two ticks are compared through their 20-bit difference read as a signed number. That is sound because every pair of ticks that the block compares lies less than 2^19 ticks (33.5 ms) apart, which the refresh sweep and the limits below guarantee. The timestamp may advance by at most one tick per cycle, which the floor of ``tick_now + 2`` relies on, and by less than 2^19 ticks over any 2^24 cycles in which the meter advances, which the refresh sweep relies on (see the interface description, section Timestamp). ``ts_now[5:0]`` and ``ts_now[47:26]`` are not used.
 
-The timestamp is registered once at the east edge (the tick register). The meter keeps its own copy, the meter tick, which follows the tick register by at most one tick per cycle in which the meter pipeline advances. It is loaded from the tick register every cycle during reset and the initialization sweep, so normally the two are equal. A descriptor is metered at the meter tick of its M2 cycle. After a horizon hold (see `Horizon hold`_) the meter tick catches up at one tick per cycle, so that two descriptors that are ``n`` stages apart in the pipeline are never more than ``n`` ticks apart.
+The timestamp is registered once at the east edge (the tick register). A descriptor is metered at the tick register's value in its M2 cycle (the meter tick), after a horizon hold too (see `Horizon hold`_). A descriptor that waits in M0 to M2 while a hold stalls the pipeline is metered at the tick of the cycle in which it leaves M2. Two descriptors that are ``n`` stages apart in the pipeline are therefore ``n`` ticks apart at most, except across a hold, where they can be any number of ticks apart.
 
 Descriptor
 ~~~~~~~~~~
@@ -153,11 +153,11 @@ Pipeline
    * - M1
      - read the configuration word and the bucket word at the flow (read edge at the end of M1)
    * - M2
-     - take the read data; forward newer state of the same flow from M6 to M9; latch the meter tick; elapsed ticks
+     - take the read data; forward newer state of the same flow from M6 to M9; latch the meter tick; elapsed ticks since the stored or forwarded ``t_last``, or since the meter tick of a same-flow descriptor one to three stages ahead
    * - M3, M4
-     - refill product, elapsed ticks times rate; find same-flow descriptors one to three stages ahead
+     - refill product, elapsed ticks times rate
    * - M5
-     - token loop: tokens from the newest same-flow descriptor in M6 to M8 (refilled by its 0 to 3 tick difference) or from M2's forwarded state; avail, ``T'``, park decision
+     - token loop: tokens from the newest same-flow descriptor in M6 to M8, with the refill of M4 folded into the loop's limits, or from M2's forwarded state; avail, ``T'``, park decision
    * - M6
      - a passed descriptor goes to the release unit; deficit for a parked one
    * - M6, M7
@@ -167,7 +167,7 @@ Pipeline
    * - M9 to M11
      - hold the write-back and the final tick for forwarding
 
-The bucket memory returns the old word when a read and a write of one address meet on one edge. A descriptor read at the end of M1 therefore misses the write-back of the descriptor seven stages ahead, which is in M9 when the reader is in M2, so M2 forwards from M6 to M9. Descriptors one to three stages ahead have not computed their tokens when the reader is in M2, so M5 takes their result directly from M6, M7 or M8. The same holds for the last parked tick, which M8 takes from M9 to M11 when a same-flow descriptor one to three stages ahead parked. The token loop at M5 and the maximum at M8 are one cycle each, so back-to-back descriptors of one flow are accepted every cycle and metered exactly as the rule says.
+The bucket memory returns the old word when a read and a write of one address meet on one edge. A descriptor read at the end of M1 therefore misses the write-back of the descriptor seven stages ahead, which is in M9 when the reader is in M2, so M2 forwards from M6 to M9. Descriptors one to three stages ahead have not computed their tokens when the reader is in M2, so M5 takes their result directly from M6, M7 or M8, and adds the refill that M3 and M4 computed from the difference of the two meter ticks. That difference is at most three ticks in steady traffic and any number after a hold, and the refill is exact for every difference. The same holds for the last parked tick, which M8 takes from M9 to M11 when a same-flow descriptor one to three stages ahead parked. The token loop at M5 and the maximum at M8 are one cycle each, so back-to-back descriptors of one flow are accepted every cycle and metered exactly as the rule says.
 
 The drain position that M5 compares against is the calendar's register in the cycle in which the descriptor leaves M5 (see `Drain`_), and ``tick_now`` is taken in the cycle in which it leaves M8. A same-flow descriptor that parked and is still in M6 to M8 counts as an entry without a compare, since its final tick is at least ``tick_now + 2``, and the drain position never passes ``tick_now + 1`` in the base revision or ``tick_now + 2`` in the early-release revision.
 
@@ -188,7 +188,7 @@ The configuration memory is single-ported. A register access to it takes one cyc
 Horizon hold
 ~~~~~~~~~~~~
 
-The calendar can represent ticks up to ``page base + horizon - 1`` (see `Calendar`_). A parked descriptor whose final tick lies beyond that goes from M8 into the horizon hold instead of the insert queue, and the whole meter pipeline stalls while the hold is occupied. The hold has two entries, because the meter can deliver one more parked descriptor in the cycle after the stall is raised. A later arrival that fits may pass the held entry into the insert queue only while the held entry does not fit, which shows that it belongs to another flow. Its bucket has been written back with the true tick. The drain, the cascades and the insert queue keep running. Each time the page base moves, the held descriptor is tested again, and it enters the insert queue, as the youngest entry, once its tick fits. The hold is counted in ``HOLD_COUNT`` and sets the sticky status bit ``HOLD_SEEN``.
+The calendar can represent ticks up to ``page base + horizon - 1`` (see `Calendar`_). A parked descriptor whose final tick lies beyond that goes from M8 into the horizon hold instead of the insert queue, and the whole meter pipeline stalls while the hold is occupied. The hold has two entries, because the meter can deliver one more parked descriptor in the cycle after the stall is raised. A later arrival that fits may pass a held entry into the insert queue only while that entry does not fit, which shows that it belongs to another flow. Its bucket has been written back with the true tick. The drain, the cascades and the insert queue keep running. Each time the page base moves, the held entries are tested again. The first one enters the insert queue, as the youngest entry, once its tick fits. The second one enters on the same terms while the first one does not fit, since two held entries of one flow are never due out of order. A held entry is a pending insert for the search bound, so it must not wait behind the first one once its tick lies in the current page, or the page would never end. The pipeline runs again once both entries have left. The hold is counted in ``HOLD_COUNT`` and sets the sticky status bit ``HOLD_SEEN``.
 
 Park buffer
 -----------
@@ -344,7 +344,7 @@ The end of the search window comes from the tick register through five registers
 * A slot that the drain has started is drained to its tail, even when ``early`` falls on the way.
 * The floor at M8 stays at ``tick_now + 2``.
 
-In the cycles after ``early`` falls, the window can end below the drain position. In this revision the drain position must keep its definition, so it moves to one past a slot when the drain finishes that slot, and it never moves back within a page. In the base revision the window never ends below the drain position, and the position can follow the window's end. Without the rule the position would fall back to the early slot, and a flow whose entry has already left would count as parked until the tick reaches that slot.
+In the cycles after ``early`` falls, the window can end below the drain position. In this revision the drain position must keep its definition, so it moves to one past a slot when the drain finishes that slot, and it never moves back within a page. After a search that finds nothing, the drain therefore takes the highest of the window's end, one past the slot that it has just finished, and its own position. The search never covers a slot above the window's end, so the position never passes a slot that the search has not covered. In the base revision the window never ends below the drain position, and the position can follow the window's end. Without the rule the position would fall back to the early slot, and a flow whose entry has already left would count as parked until the tick reaches that slot.
 
 Search window and tick guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
