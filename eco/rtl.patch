@@ -60,20 +60,22 @@ diff -ru a/rtl/twm_calendar.v b/rtl/twm_calendar.v
          .mask         (window_mask),
          .window_end   (window_end),
          .none_pending (none_pending),
-@@ -444,6 +460,12 @@
+@@ -444,6 +460,14 @@
      // Drain control
      wire drain_run = page_state == P_RUN;
  
 +    // Drain position after a search that finds nothing
 +    // The window ends a slot lower again when early falls, so the position takes one past the slot
-+    // just finished, or stays, where that is above the window's end. The ECO reads the kept net.
-+    wire [9:0] drain_step = drain_slot + {9'd0, clear_current};
-+    (* keep *) wire [9:0] drain_window = (window_end < drain_step) ? drain_step : window_end;
++    // just finished, or stays, where that is above the window's end. The window's end is at least
++    // the slot just finished, so two compares of the registers decide. The ECO reads the kept net.
++    wire [9:0] drain_step = clear_current ? drain_slot + 10'd1 : drain_slot;
++    wire       take_step = window_end < drain_slot || (clear_current && window_end == drain_slot);
++    (* keep *) wire [9:0] drain_window = take_step ? drain_step : window_end;
 +
      always @(posedge clk) begin
          if (rst) begin
              drain_state <= D_SEARCH;
-@@ -461,7 +483,7 @@
+@@ -461,7 +485,7 @@
                          current_slot <= search_index;
                          drain_state <= D_HEAD;
                      end else if (drain_run) begin

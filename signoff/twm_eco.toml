@@ -38,9 +38,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 # The base revision's routed layout, fill included, with what the ECO may not touch
 # New flops join existing clock leaves, so the tree gains sinks but no cells.
-# The gates that fed the old next state of limit_end_q[2], window_end and
-# rdata_q[0] drive nothing after the patch and are removed. make eco prints
-# the removed cells ("eco: removed") and fails when they differ from the
+# The gates that fed the old next state of limit_end_q[2] and rdata_q[0], and one
+# repair inverter among them, drive nothing after the patch and are removed. make
+# eco prints the removed cells ("eco: removed") and fails when they differ from the
 # generated names listed here. M8 and M9 carry only the supply grid, so they
 # and their vias are frozen whole. Supply straps and rails on M1 to M7 share
 # their layers with signal wires and are compared by make own-checks-eco.
@@ -52,9 +52,9 @@ except = [
     "u_calendar.early*",
     "u_regs.early_en_q*",
     "u_release.idle_count_q*",
-    "_34632_", "_34635_", "_34641_", "_34642_", "_34647_", "_34649_", "_34650_", "_34651_",
-    "_50243_", "_50244_", "_50245_",
-    "_50394_", "_50395_", "_50396_", "_50397_", "_50398_", "_50399_", "_50400_", "_50401_", "_50402_",
+    "_35144_", "_35148_", "_35152_", "_35153_", "_35154_", "_35155_", "_35156_",
+    "_51888_", "_51889_", "_51890_", "_51891_", "_51892_", "_51893_", "_51894_", "_51895_", "_51896_",
+    "rebuffer117",
 ]
 reason = "the early-release flops are new sinks on existing clock leaves, and the listed gates of the old next-state logic were left without a load by the patch and removed"
 
