@@ -575,6 +575,58 @@ for _register, _net, changed_bus in substitutions:
         fail("no changed register of %s for a substitution" % changed_bus)
     explained.update(bits)
 
+def logic_loads(net):
+    # The loads of a base net that compute with it, past repair's buffers, without scan inputs
+    found = []
+    for instance, pin in base_final.loads.get(net, []):
+        master = base_final.cells[instance][0]
+        if pin == "SI":
+            continue
+        if function(master).startswith("BUF"):
+            output = [nets[0] for out, nets in base_final.cells[instance][1].items()
+                      if directions[master].get(out) == "output"][0]
+            found.extend(logic_loads(output))
+            continue
+        found.append((instance, pin))
+    return found
+
+
+# The loads that a substitution moves. Neither they nor the logic after them may serve
+# the copied cones, since their inputs change: a reused inverter on the old register
+# would close a loop.
+moved_loads = {}
+for register_bus, net_bus, _changed_bus in substitutions:
+    bits = sorted(register for register in set(final_names.values())
+                  if re.match(re.escape(register_bus) + r"\[\d+\]$", register))
+    if not bits:
+        fail("no register of %s in the base layout" % register_bus)
+    for register in bits:
+        instance = [name for name, plain in final_names.items() if plain == register][0]
+        master, pins = base_final.cells[instance]
+        for pin, nets in pins.items():
+            if directions[master].get(pin) != "output" or nets[0] is None:
+                continue
+            loads = logic_loads(nets[0])
+            if not loads:
+                fail("register %s drives no logic from %s" % (register, pin))
+            moved_loads[(register_bus, net_bus, register, pin)] = loads
+moved_cells = set(load for loads in moved_loads.values() for load, _pin in loads)
+pending = list(moved_cells)
+while pending:
+    cell = pending.pop()
+    master, pins = base_final.cells[cell]
+    if sequential_cell.match(master):
+        continue
+    for pin, nets in pins.items():
+        if directions[master].get(pin) != "output" or nets[0] is None:
+            continue
+        for load, _pin in base_final.loads.get(nets[0], []):
+            if load not in moved_cells:
+                moved_cells.add(load)
+                pending.append(load)
+for key in [key for key, (name, _pin) in reusable.items() if name in moved_cells]:
+    del reusable[key]
+
 lines = []
 new_registers = []
 for kind, name, state in changed:
@@ -608,51 +660,24 @@ for kind, name, state in changed:
 
 
 
-def logic_loads(net):
-    # The loads of a base net that compute with it, past repair's buffers, without scan inputs
-    found = []
-    for instance, pin in base_final.loads.get(net, []):
-        master = base_final.cells[instance][0]
-        if pin == "SI":
-            continue
-        if function(master).startswith("BUF"):
-            output = [nets[0] for out, nets in base_final.cells[instance][1].items()
-                      if directions[master].get(out) == "output"][0]
-            found.extend(logic_loads(output))
-            continue
-        found.append((instance, pin))
-    return found
-
-
 for register_bus, net_bus, _changed_bus in substitutions:
     substituted = 0
-    bits = sorted(register for register in set(final_names.values())
-                  if re.match(re.escape(register_bus) + r"\[\d+\]$", register))
-    if not bits:
-        fail("no register of %s in the base layout" % register_bus)
-    for register in bits:
+    for (bus, _net_bus, register, pin), loads in sorted(moved_loads.items()):
+        if bus != register_bus:
+            continue
         bit = register[len(register_bus):]
         net = eco_synth.resolve(net_bus + bit)
         if net not in eco_synth.driver:
             fail("the changed netlist has no net %s%s" % (net_bus, bit))
         copy_cone(net)
-        source = reference(net)
-        instance = [name for name, plain in final_names.items() if plain == register][0]
-        master, pins = base_final.cells[instance]
-        for pin, nets in pins.items():
-            if directions[master].get(pin) != "output" or nets[0] is None:
-                continue
-            target = source
-            if pin == "QN":
-                inverter = "%ssubstitute_%s" % (prefix, re.sub(r"\W+", "_", register + "_n").strip("_"))
-                target = "net:%s" % inverter
-                lines.append("gate %s INVx1_ASAP7_75t_R A=%s Y=%s" % (inverter, source, target))
-            loads = logic_loads(nets[0])
-            if not loads:
-                fail("register %s drives no logic from %s" % (register, pin))
-            for load, load_pin in loads:
-                lines.append("connect pin:%s/%s %s" % (load, load_pin, target))
-                substituted += 1
+        target = reference(net)
+        if pin == "QN":
+            inverter = "%ssubstitute_%s" % (prefix, re.sub(r"\W+", "_", register + "_n").strip("_"))
+            lines.append("gate %s INVx1_ASAP7_75t_R A=%s Y=net:%s" % (inverter, target, inverter))
+            target = "net:%s" % inverter
+        for load, load_pin in loads:
+            lines.append("connect pin:%s/%s %s" % (load, load_pin, target))
+            substituted += 1
     print("eco-patch: the logic loads of %s read %s, %d pins" % (register_bus, net_bus, substituted))
 
 patch = []
