@@ -16,10 +16,10 @@ LP_ECO_FOLDERS  := $(sort $(patsubst %/,%,$(dir $(filter-out rtl/% tb/%,$(shell 
 LP_ECO_OWN      := $(SIM_FILE_LIST) $(filter-out rtl/%,$(shell grep -v '^\#' $(SIM_FILE_LIST) 2>/dev/null))
 LP_ECO_WIRE_MARGIN ?= 150
 LP_ECO_ROUNDS      ?= 20000
-# Time kept for the wires between islands on the window-end loop, in ps. Both
+# Time kept for the wires between islands on the drain-position loop, in ps. Both
 # figures were set by trial on the routed loop (runs 41 and 59); the island
 # distances bound them but do not fix them.
-LP_ECO_LOOP_MARGIN_lp   := 300
+LP_ECO_LOOP_MARGIN_lp   := 600
 LP_ECO_LOOP_MARGIN_rf64 := 600
 LP_ECO_LOOP_MARGIN      ?= $(LP_ECO_LOOP_MARGIN_$(LEVEL))
 # Reach of each unit's spares in um; the derivative's bound unit takes the spare
@@ -123,7 +123,7 @@ change:
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) final
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(LP_ECO_SRC)/design.json $(LP_ECO_SYNTH)/$(DESIGN).v $(LP_ECO_FINAL)/$(DESIGN).gds
 
-# The window-end loop and the other groups on the assignment's placement estimate,
+# The drain-position loop and the other groups on the assignment's placement estimate,
 # after the incremental global route and on the final extraction
 CHANGE_STAGES = assigned:$(LP_ECO_FINAL)/$(DESIGN).assigned.odb:placement global_route:$(LP_ECO_FINAL)/$(DESIGN).global.odb:placement \
 	final:$(LP_ECO_FINAL)/$(DESIGN).odb:$(LP_ECO_FINAL)/$(DESIGN).spef

@@ -35,15 +35,22 @@ foreach entry $bindings {
     puts [format "metal-eco: %-22s arrives at %6.1f ps" $port $arrival]
 }
 
-# Outputs must reach their register a setup time and the wire margin before its clock
-# The window end's selects close a loop over several islands, so they get a margin of their own.
+# Outputs must reach their register a setup time and the wire margin before its clock, or reach a
+# logic pin by the time that its worst path leaves there
+# The drain's loop through the window end's loads spans several islands, so it gets a margin of its own.
 foreach entry $bindings {
     lassign [split $entry "\t"] side port target
     if {$side ne "output"} continue
     set instance [file dirname $target]
-    set clock [get_property [get_pins "$instance/CLK"] arrival_max_rise]
-    set margin [expr {[string match window_next* $port] ? $::env(LP_ECO_LOOP_MARGIN) : $::env(LP_ECO_WIRE_MARGIN)}]
-    set delay [expr {$::env(LP_ECO_SETUP) + $margin - $clock}]
+    set margin [expr {[string match window_load* $port] ? $::env(LP_ECO_LOOP_MARGIN) : $::env(LP_ECO_WIRE_MARGIN)}]
+    if {[llength [get_pins -quiet "$instance/CLK"]]} {
+        set clock [get_property [get_pins "$instance/CLK"] arrival_max_rise]
+        set delay [expr {$::env(LP_ECO_SETUP) + $margin - $clock}]
+    } else {
+        set pin [get_pins $target]
+        set slack [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+        set delay [expr {$period - ([latest $pin] + $slack - $margin)}]
+    }
     puts $sdc [format "set_output_delay -clock clk %.1f \[get_ports %s\]" $delay $port]
     puts [format "metal-eco: %-22s needed by %6.1f ps" $port [expr {$period - $delay}]]
 }

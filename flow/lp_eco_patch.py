@@ -27,6 +27,7 @@ KIND_OF = {master: kind for kind, master in SPARE_MASTERS.items()}
 CHANGED = {
     "limit": ["u_calendar.u_bound.limit_end_q[2][%d]" % bit for bit in range(9)],
     "window": ["u_calendar.u_bound.window_end[%d]" % bit for bit in range(10)],
+    "drain": ["u_calendar.drain_slot[%d]" % bit for bit in range(10)],
     "rdata": ["u_regs.rdata_q[0]"],
 }
 NEW = {
@@ -273,6 +274,20 @@ class Ports:
         return port
 
 
+def logic_loads(layout, net):
+    """Give the loads of a net that compute with it, past repair's buffers, without scan inputs."""
+    found = []
+    for instance, pin in layout.loads[net]:
+        master = layout.components[instance][0]
+        if pin == "SI":
+            continue
+        if master.startswith("BUF") and not SPARE.match(instance):
+            found.extend(logic_loads(layout, layout.pin_net(instance, "Y")))
+            continue
+        found.append((instance, pin))
+    return found
+
+
 def register_names(path, flops):
     """Give each spare flop that a new register takes the register's instance name in the changed RTL's netlist."""
     with open(path) as netlist:
@@ -346,15 +361,13 @@ def prepare(args, liberty):
         ports.inputs.append((port, net, register))
         ports.lines.append("    wire %s = ~%s;" % (signal, port))
 
-    # Bound unit: the limit's step and the held window end
+    # Bound unit: the limit's step, and the window's end as the drain takes it
+    # The window end's inverters are among the loads that the change moves, so its value comes from QN.
     for bit in range(10):
         ports.register_input(layout, "limit_d[%d]" % bit, "u_calendar.u_bound.limit_end_q[1][%d]" % bit)
-        ports.register_input(layout, "limit_q[%d]" % bit, "u_calendar.u_bound.limit_end_q[2][%d]" % bit)
-        ports.register_input(layout, "window_q[%d]" % bit, "u_calendar.u_bound.window_end[%d]" % bit)
-        ports.net_input("window_d[%d]" % bit, layout.pin_net(layout.register(CHANGED["window"][bit]), "D"),
-                        "next state of window_end[%d]" % bit)
-    for bit in range(2):
-        ports.register_input(layout, "page_state[%d]" % bit, "u_calendar.page_state[%d]" % bit, want_true=False)
+        ports.register_input(layout, "window_q[%d]" % bit, CHANGED["window"][bit], want_true=False)
+        ports.register_input(layout, "drain_q[%d]" % bit, CHANGED["drain"][bit])
+    ports.register_input(layout, "clear_q", "u_calendar.clear_current", want_true=False)
     new_register("early", "u_calendar.early")
 
     # Register unit: EARLY_EN and its read-back
@@ -378,7 +391,11 @@ def prepare(args, liberty):
     for bit in range(9):
         targets.append(("limit_next[%d]" % bit, "D", layout.register(CHANGED["limit"][bit])))
     for bit in range(10):
-        targets.append(("window_next[%d]" % bit, "D", layout.register(CHANGED["window"][bit])))
+        loads = logic_loads(layout, layout.pin_net(layout.register(CHANGED["window"][bit]), "QN"))
+        if not loads:
+            fail("window_end[%d] drives no logic" % bit)
+        for index, (instance, pin) in enumerate(loads):
+            targets.append(("window_load_%d_%d" % (bit, index), pin, instance))
     targets.append(("rdata_next", "D", layout.register("u_regs.rdata_q[0]")))
     targets.append(("early_next", "D", flops["u_calendar.early"]))
     targets.append(("early_en_next", "D", flops["u_regs.early_en_q"]))
@@ -386,6 +403,8 @@ def prepare(args, liberty):
         targets.append(("idle_next[%d]" % bit, "D", flops["u_release.idle_count_q[%d]" % bit]))
     for signal, pin, instance in targets:
         ports.output(signal, "%s/%s" % (instance, pin))
+    print("metal-eco: the drain reads the window's end at %d pins" % sum(
+        1 for signal, _pin, _instance in targets if signal.startswith("window_load_")))
 
     write_logic(args.out, ports)
     bindings = {
@@ -407,7 +426,7 @@ def prepare(args, liberty):
 
 
 # The change's next-state functions, as the changed RTL gives them, on the
-# nets that the layout already has: the window end's and the read data's old
+# nets that the layout already has: the read data's old
 # next state (_d), the registers' values and the core reset near each unit.
 # limit_d is limit_end_q[1], the limit's old next state out of reset.
 LOGIC = """
@@ -420,10 +439,12 @@ LOGIC = """
     wire [9:0] limit_step = limit_d + 10'd1;
     assign limit_next = {9{~bound_rst}} & (step ? limit_step[8:0] : limit_d[8:0]);
 
-    // Hold the window end while the page runs and the limit lies below it
-    // The old next state is already zero in reset, so only the held value needs the reset.
-    wire hold = (page_state == 2'd0) & (limit_q < window_q);
-    assign window_next = hold ? (window_q & {10{~bound_rst}}) : window_d;
+    // Give the drain one past the slot just finished, or its own position, where that is above the window's end
+    // The drain reads the window's end only while it searches, so no state needs to qualify the choice.
+    // The window's end is at least the slot just finished, so two compares of the registers decide.
+    wire [9:0] drain_step = clear_q ? drain_q + 10'd1 : drain_q;
+    wire       take_step = (window_q < drain_q) | (clear_q & (window_q == drain_q));
+    assign window_n = ~(take_step ? drain_step : window_q);
 
     // Write and read back EARLY_EN
     wire ctrl = addr == 10'h001;
@@ -437,8 +458,8 @@ LOGIC = """
     assign idle_next = clear ? 5'd0 : (idle[4] ? idle : idle + 5'd1);
 """
 
-WIDTHS = {"limit_d": 10, "limit_q": 10, "window_q": 10, "window_d": 10, "page_state": 2, "addr": 10,
-          "state": 2, "idle": 5, "limit_next": 9, "window_next": 10, "idle_next": 5}
+WIDTHS = {"limit_d": 10, "window_q": 10, "drain_q": 10, "window_n": 10, "addr": 10,
+          "state": 2, "idle": 5, "limit_next": 9, "idle_next": 5}
 
 
 def write_logic(folder, ports):
@@ -460,7 +481,11 @@ def write_logic(folder, ports):
             lines.append("    wire %s = %s;" % (name, value))
     lines.append(LOGIC)
     for port, target in ports.outputs:
-        signal = re.sub(r"_(\d+)$", r"[\1]", port) if re.search(r"_\d+$", port) else port
+        load = re.match(r"window_load_(\d+)_\d+$", port)
+        if load:
+            signal = "window_n[%s]" % load.group(1)
+        else:
+            signal = re.sub(r"_(\d+)$", r"[\1]", port) if re.search(r"_\d+$", port) else port
         lines.append("    assign %s = %s;" % (port, signal))
     lines.append("")
     lines.append("endmodule")
@@ -820,7 +845,7 @@ def read_times(path, margin, loop_margin):
             match = re.match(r"metal-eco: (\S+)\s+needed by\s+(-?[\d.]+) ps", line)
             if match:
                 port = match.group(1)
-                required[port] = float(match.group(2)) + (loop_margin if port.startswith("window_next") else margin)
+                required[port] = float(match.group(2)) + (loop_margin if port.startswith("window_load") else margin)
     if not arrivals or not required:
         fail("no arrivals or required times in %s" % path)
     return arrivals, required
@@ -904,7 +929,7 @@ def refine(patch, timing, rounds, seed=1, temperature=50.0):
 
 KIND_CLASSES = [("XOR", ["xor2"]), ("AND-OR", ["ao22", "ao21", "oa21"]),
                 ("simple", ["inv", "nand2", "nor2", "and2", "or2"]), ("buffers", ["buf"]), ("flops", ["flop"])]
-UNIT_OUTPUTS = {"bound": ("limit_next", "window_next", "early_next"), "regs": ("early_en_next", "rdata_next"),
+UNIT_OUTPUTS = {"bound": ("limit_next", "window_load", "early_next"), "regs": ("early_en_next", "rdata_next"),
                 "release": ("idle_next",)}
 
 
@@ -946,9 +971,9 @@ def assign(args, liberty):
         ports = [port for port in patch.targets if port.startswith(prefixes)]
         for name in patch.cone(ports, forward=False):
             patch.unit[name] = unit if name not in patch.unit else "shared"
-    loop = patch.cone([port for port in patch.net_name if port.startswith(("p_window_q", "p_limit_q"))], forward=True) & \
-        patch.cone([port for port in patch.targets if port.startswith("window_next")], forward=False)
-    print("metal-eco: %d cells on the window-end loop" % len(loop))
+    loop = patch.cone([port for port in patch.net_name if port.startswith("p_drain_q")], forward=True) & \
+        patch.cone([port for port in patch.targets if port.startswith("window_load")], forward=False)
+    print("metal-eco: %d cells on the drain-position loop" % len(loop))
     patch.loop = loop
     patch.repeater_loads = args.repeater_loads
 
@@ -1003,7 +1028,7 @@ def assign(args, liberty):
         "%d %s" % (count, kind) for kind, count in sorted(kinds.items()))))
     print("metal-eco: islands used: %s" % ", ".join("%s %d" % item for item in sorted(islands.items())))
     loop_islands = sorted(set(SPARE.match(patch.used[name][0]).group(1) for name in patch.loop if name in patch.used))
-    print("metal-eco: the window-end loop's %d cells lie in %d islands: %s" % (
+    print("metal-eco: the drain-position loop's %d cells lie in %d islands: %s" % (
         sum(1 for name in patch.loop if name in patch.used), len(loop_islands), " ".join(loop_islands)))
     places = patch.estimate()
     longest = sorted(((patch.net_length(net, places), names[net], patch.drive(net)) for net in patch.driver
@@ -1022,11 +1047,11 @@ def main():
     parser.add_argument("--synth", help="the changed RTL's synthesized netlist, for the new registers' names")
     parser.add_argument("--arrivals", help="the arrival step's log, to refine the assignment by estimated slack")
     parser.add_argument("--margin", type=float, default=0.0, help="wire margin that the arrival step took off")
-    parser.add_argument("--loop-margin", type=float, default=0.0, help="wire margin taken off the window end's selects")
+    parser.add_argument("--loop-margin", type=float, default=0.0, help="wire margin taken off the window end's loads")
     parser.add_argument("--rounds", type=int, default=20000, help="moves tried in the refinement")
     parser.add_argument("--reach", nargs="+", default=["bound=30", "regs=40", "release=40", "shared=60"],
                         help="largest distance in um from each unit to its spares, such as bound=30, and from the "
-                             "window-end loop's cells where loop= is given")
+                             "drain-position loop's cells where loop= is given")
     parser.add_argument("--net-prefix", default="lp_eco", help="name prefix of the change's nets")
     parser.add_argument("--repeat-after-refine", action="store_true",
                         help="repeat again the nets that the last refinement left too long for their drivers")

@@ -20,7 +20,8 @@ set flow(timing_groups) {
     token_clamp        {}                           {u_meter.m5_clamp_* u_meter.m5_floor*}
     token_loop         {}                           {u_meter.m5_*tokens*}
     bucket_elapsed     {*u_bucket_ram*.u_macro}     {u_meter.m3_elapsed*}
-    due_slot_search    {}                           {u_calendar.drain_slot* u_calendar.current_slot*}
+    due_slot_search    {u_calendar.l0_bits* u_calendar.u_bound.mask* u_calendar.above_current*
+                        u_calendar.clear_current*} {u_calendar.drain_slot* u_calendar.current_slot*}
     drain_loop         {}                           {*u_next_ram.u_macro/raddr_in*}
     input_ports        inputs                       {}
     output_ports       {}                           outputs

@@ -53,7 +53,8 @@ lappend flow(clock_growth) ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx6p67DC_A
 # ports, empty for any)
 set flow(timing_groups) {
     token_loop         {}                           {u_meter.m5_*tokens*}
-    due_slot_search    {}                           {u_calendar.drain_slot* u_calendar.current_slot*}
+    due_slot_search    {u_calendar.l0_bits* u_calendar.u_bound.mask* u_calendar.above_current*
+                        u_calendar.clear_current*} {u_calendar.drain_slot* u_calendar.current_slot*}
     drain_loop         {}                           {*u_next_ram.u_macro/raddr_in*}
     bucket_elapsed     {*u_bucket_ram*.u_macro}     {u_meter.m3_elapsed*}
     all                {}                           {}

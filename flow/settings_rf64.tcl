@@ -39,7 +39,8 @@ set flow(macro_gate_feed) BUFx12f_ASAP7_75t_L
 # address pins
 set flow(timing_groups) {
     token_loop         {}                             {u_meter.m5_*tokens*}
-    due_slot_search    {}                             {u_calendar.drain_slot* u_calendar.current_slot*}
+    due_slot_search    {u_calendar.l0_bits* u_calendar.u_bound.mask* u_calendar.above_current*
+                        u_calendar.clear_current*} {u_calendar.drain_slot* u_calendar.current_slot*}
     drain_loop         {}                             {*u_next_ram.u_macro_*/raddr_in* *u_next_ram.u_rclk_gate_*.u_icg/ENA}
     bucket_elapsed     {*u_bucket_ram*.u_macro_*}     {u_meter.m3_elapsed*}
     descriptor_read    {*u_desc_ram*.u_macro_*}       {}
