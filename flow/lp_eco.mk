@@ -16,19 +16,16 @@ LP_ECO_FOLDERS  := $(sort $(patsubst %/,%,$(dir $(filter-out rtl/% tb/%,$(shell 
 LP_ECO_OWN      := $(SIM_FILE_LIST) $(filter-out rtl/%,$(shell grep -v '^\#' $(SIM_FILE_LIST) 2>/dev/null))
 LP_ECO_WIRE_MARGIN ?= 150
 LP_ECO_ROUNDS      ?= 20000
-# Time kept for the wires between islands on the drain-position loop, in ps. Both
-# figures were set by trial on the routed loop (runs 41 and 59); the island
-# distances bound them but do not fix them.
-LP_ECO_LOOP_MARGIN_lp   := 600
-LP_ECO_LOOP_MARGIN_rf64 := 600
-LP_ECO_LOOP_MARGIN      ?= $(LP_ECO_LOOP_MARGIN_$(LEVEL))
+# Time kept for the wires between islands on the drain-position loop, in ps, set
+# by trial on the routed loop (run 70); the island distances bound it but do not
+# fix it.
+LP_ECO_LOOP_MARGIN      ?= 600
 # Reach of each unit's spares in um; the derivative's bound unit takes the spare
 # check's reach, the feasibility table's first step at which each class suffices
 LP_ECO_REACH_lp    := bound=30 regs=40 release=40 shared=60
 LP_ECO_REACH_rf64  := bound=$(BOUND_REACH) regs=40 release=40 shared=60
 LP_ECO_REACH       ?= $(LP_ECO_REACH_$(LEVEL))
-# Most loads that one spare buffer repeats on the derivative, whose loop selects
-# each reach ten bits; empty for no split
+# Most loads that one spare buffer repeats on the derivative; empty for no split
 LP_ECO_REPEATER_LOADS_rf64 := 6
 LP_ECO_REPEATER_LOADS ?= $(LP_ECO_REPEATER_LOADS_$(LEVEL))
 # Repeat again after the last refinement, since on the derivative it moved a load
