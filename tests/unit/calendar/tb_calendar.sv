@@ -80,6 +80,13 @@ module tb_calendar;
     longint      last_release = 0;
     logic [19:0] last_base;
 
+    // Directed parks, sent ahead of random ones, and what became of them
+    int          directed_flow [$];
+    int          directed_wait [$];
+    int          directed_id [$];
+    logic [19:0] left_tick [int];
+    longint      left_cycle [int];
+
     function automatic int sdiff(logic [19:0] a, logic [19:0] b);
         logic [19:0] d;
         d = a - b;
@@ -118,6 +125,8 @@ module tb_calendar;
                 in_use[dut.u_park.exp_ptr_q] = 1'b0;
                 id = exp_data[63:32];
                 flow = exp_data[7:0];
+                left_tick[id] = tick_now;
+                left_cycle[id] = cycle;
                 if (!id_tick.exists(id)) begin
                     fail($sformatf("unknown or repeated id %0d", id));
                 end else begin
@@ -176,7 +185,20 @@ module tb_calendar;
             if (!cascade_busy) busy_parks = 0;
 
             park_valid <= 1'b0;
-            if (parking && !freeze && reservations > 0 && busy_parks < 12 && $urandom_range(0, 99) < ((park_percent == 100 && cycle % 240 >= 24) ? 0 : park_percent)) begin
+            if (directed_wait.size() > 0 && !freeze) begin
+                flow = directed_flow.pop_front();
+                tick = tick_now + 20'd2 + 20'(directed_wait.pop_front());
+                park_valid <= 1'b1;
+                park_tick <= tick;
+                park_data <= {next_id[31:0], 24'd0, flow[7:0]};
+                id_tick[next_id] = tick;
+                flow_fifo[flow].push_back(next_id);
+                directed_id.push_back(next_id);
+                next_id++;
+                outstanding++;
+                parked++;
+                reservations--;
+            end else if (parking && !freeze && reservations > 0 && busy_parks < 12 && $urandom_range(0, 99) < ((park_percent == 100 && cycle % 240 >= 24) ? 0 : park_percent)) begin
                 flow = $urandom_range(0, FLOWS - 1);
                 if (short_waits) wait_ticks = $urandom_range(0, 3);
                 else case ($urandom_range(0, 199))
@@ -236,6 +258,70 @@ module tb_calendar;
         tick_period = 1;
         $display("  cycle %0d: parking stopped, %0d entries left", cycle, outstanding);
         while (outstanding > 0 && cycle - last_release < 200000) @(posedge clk);
+        repeat (200) @(posedge clk);
+
+        // Two held entries on consecutive cycles, the second due so much earlier that its tick reaches the
+        // current page before the first fits. The second must go in once it fits and leave at its tick, while
+        // the freeze lasts until the first fits too.
+        for (int pair = 0; pair < 3; pair++) begin
+            int          first_wait;
+            int          second_wait;
+            int          first_id;
+            int          second_id;
+            logic [19:0] first_tick;
+            logic [19:0] second_tick;
+            longint      start;
+            longint      freeze_end;
+            logic [19:0] freeze_end_tick;
+            case (pair)
+                0: begin first_wait = 65535; second_wait = 27392; end
+                1: begin first_wait = 2 * HORIZON + 2 * L0_SLOTS; second_wait = HORIZON + L0_SLOTS / 2; end
+                default: begin first_wait = 2 * HORIZON; second_wait = HORIZON + 1; end
+            endcase
+            directed_flow.push_back(14);
+            directed_wait.push_back(first_wait);
+            directed_flow.push_back(15);
+            directed_wait.push_back(second_wait);
+            start = cycle;
+            while (directed_id.size() < 2 && cycle - start < 4000) @(posedge clk);
+            if (directed_id.size() < 2) begin
+                fail("the held pair was never sent, the freeze did not end");
+                break;
+            end
+            first_id = directed_id.pop_front();
+            second_id = directed_id.pop_front();
+            first_tick = id_tick[first_id];
+            second_tick = id_tick[second_id];
+            $display("  cycle %0d: held pair due in %0d and %0d ticks", cycle, first_wait, second_wait);
+            start = cycle;
+            freeze_end = -1;
+            while ((!left_tick.exists(first_id) || !left_tick.exists(second_id)) && cycle - start < first_wait + 8 * L0_SLOTS + 2000) begin
+                @(posedge clk);
+                if (freeze_end < 0 && !freeze) begin
+                    freeze_end = cycle;
+                    freeze_end_tick = tick_now;
+                end
+            end
+            if (!left_tick.exists(first_id) || !left_tick.exists(second_id)) begin
+                fail($sformatf("held pair due at ticks %0d and %0d: first left %0d, second left %0d, tick %0d, page base %0d, hold %0d %0d",
+                               first_tick, second_tick, left_tick.exists(first_id), left_tick.exists(second_id), tick_now,
+                               page_base, dut.hold0_valid, dut.hold1_valid));
+                break;
+            end else begin
+                if (sdiff(left_tick[second_id], second_tick) > 2 * L0_SLOTS + 64) begin
+                    fail($sformatf("second held entry due at tick %0d left at tick %0d", second_tick, left_tick[second_id]));
+                end
+                if (left_cycle[second_id] >= left_cycle[first_id]) fail("second held entry left after the first");
+                if (freeze_end < 0 || freeze_end <= left_cycle[second_id]) begin
+                    fail($sformatf("freeze ended on cycle %0d, before the second held entry left on cycle %0d", freeze_end,
+                                   left_cycle[second_id]));
+                end
+                if (sdiff(freeze_end_tick, first_tick - HORIZON[19:0]) <= 0) begin
+                    fail($sformatf("freeze ended at tick %0d, where the first held tick %0d is beyond the horizon",
+                                   freeze_end_tick, first_tick));
+                end
+            end
+        end
         repeat (200) @(posedge clk);
 
         $display("  parked %0d, released %0d, pages %0d, holds %0d (%0d second entries), cascaded entries %0d, largest queue %0d",

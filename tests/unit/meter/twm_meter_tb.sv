@@ -96,9 +96,6 @@ module twm_meter_tb;
     int          stage [1:11];
     bit          stage6_new = 0;
     bit          stage9_new = 0;
-    logic [19:0] model_last_tick;
-    bit          model_behind = 0;
-    logic [19:0] model_meter_tick;
     longint      cycle = 0;
     int          errors = 0;
 
@@ -114,8 +111,12 @@ module twm_meter_tb;
     int          config_writes = 0;
     int          config_reads = 0;
     int          frozen_cycles = 0;
-    int          step_meters = 0;
-    int          step_same_flow = 0;
+    int          near_level = 0;
+    int          near_steps = 0;
+    int          near_far = 0;
+    int          near_far_max = 0;
+    int          near_saturated = 0;
+    int          writes_checked = 0;
     int          same_flow_distance [1:11];
 
     // Stimulus queues
@@ -130,6 +131,7 @@ module twm_meter_tb;
     int          idle_cycles = 0;
     int          freeze_left = 0;
     int          freeze_rate = 0;
+    int          freeze_request = 0;
     int          tick_period = 4;
     int          drain_slowness = 2;
     int          jump_rate = 500;
@@ -252,6 +254,38 @@ module twm_meter_tb;
         end
     endfunction
 
+    // Count a slot whose tokens come from a same-flow descriptor one to three stages ahead, by tick difference
+    function automatic void count_near_source(int id);
+        logic [19:0] difference;
+        for (int k = 3; k <= 5; k++) begin
+            if (stage[k] >= 0 && event_data[stage[k]][7:0] == event_data[id][7:0]) begin
+                difference = event_tick[id] - event_tick[stage[k]];
+                if ((longint'(difference) * longint'(event_config[id][23:0])) >>> 4 > REFILL_LIMIT) near_saturated++;
+                if (difference == 0) begin
+                    near_level++;
+                end else if (difference <= 3) begin
+                    near_steps++;
+                end else begin
+                    near_far++;
+                    if (int'(difference) > near_far_max) near_far_max = int'(difference);
+                end
+                return;
+            end
+        end
+    endfunction
+
+    // Compare the bucket word written back at M8 with the reference state
+    function automatic void check_write_back(int id);
+        int          flow;
+        logic [63:0] expected;
+        flow = int'(event_data[id][7:0]);
+        expected = {model_valid[flow], model_offset[flow], model_last[flow], 26'(model_tokens[flow])};
+        if (dut.bucket_wword !== expected) begin
+            fail($sformatf("event %0d of flow %0d wrote bucket %016h, expected %016h", id, flow, dut.bucket_wword, expected));
+        end
+        writes_checked++;
+    endfunction
+
     // Monitor and reference model
     always @(posedge clk) begin
         int entering;
@@ -261,17 +295,7 @@ module twm_meter_tb;
             for (int k = 1; k <= 11; k++) stage[k] = -1;
             stage6_new = 0;
             stage9_new = 0;
-            model_last_tick = tick_now;
-            model_behind = 0;
         end else begin
-
-            // Take the meter tick of this cycle
-            // The tick register here can jump by several ticks, where the block may hold one cycle before it steps.
-            if (model_behind || tick_now[0] != model_last_tick[0]) begin
-                model_meter_tick = model_last_tick + 20'd1;
-            end else begin
-                model_meter_tick = model_last_tick;
-            end
 
             // Sample outputs against the shadow pipeline
             if (stage6_new && stage[6] >= 0) begin
@@ -310,23 +334,17 @@ module twm_meter_tb;
             if (!freeze) begin
 
                 // Record the ticks each stage uses
+                // A slot takes the tick register as it leaves M2, however long it waited there.
                 if (stage[2] >= 0) begin
-                    event_tick[stage[2]] = model_meter_tick;
-                    if (model_meter_tick != model_last_tick) begin
-                        step_meters++;
-                        for (int k = 3; k <= 9; k++) begin
-                            if (stage[k] >= 0 && event_data[stage[k]][7:0] == event_data[stage[2]][7:0]) begin
-                                step_same_flow++;
-                                break;
-                            end
-                        end
-                    end
+                    event_tick[stage[2]] = tick_now;
+                    count_near_source(stage[2]);
                 end
                 if (stage[5] >= 0) event_drain[stage[5]] = drain_pos;
                 if (stage[8] >= 0) begin
                     event_tick_now[stage[8]] = tick_now;
                     meter(stage[8]);
                     check_decision(stage[8]);
+                    check_write_back(stage[8]);
                 end
 
                 // Advance the shadow pipeline
@@ -364,14 +382,6 @@ module twm_meter_tb;
                 stage6_new = 0;
                 stage9_new = 0;
             end
-
-            // Keep the meter tick of advancing cycles
-            if (!init_done) begin
-                model_last_tick = tick_now;
-            end else if (!freeze) begin
-                model_last_tick = model_meter_tick;
-            end
-            model_behind = init_done && (model_last_tick != tick_now);
         end
     end
 
@@ -438,6 +448,10 @@ module twm_meter_tb;
         if (freeze_left > 0) begin
             freeze_left--;
             freeze <= (freeze_left > 0);
+        end else if (freeze_request > 0) begin
+            freeze_left = freeze_request;
+            freeze_request = 0;
+            freeze <= 1'b1;
         end else if (freeze_rate > 0 && init_done && $urandom_range(freeze_rate - 1, 0) == 0) begin
             freeze_left = $urandom_range(24, 1);
             freeze <= 1'b1;
@@ -542,6 +556,7 @@ module twm_meter_tb;
     initial begin
         logic [63:0] word;
         int flow_count;
+        int freeze_spans[12] = '{4, 5, 9, 17, 40, 130, 700, 3000, 8300, 9000, 8400, 9000};
 
         if ($value$plusargs("seed=%d", seed)) begin
             $display("seed %0d", seed);
@@ -619,6 +634,39 @@ module twm_meter_tb;
         freeze_rate = 0;
         report("random traffic, freezes, configuration writes");
 
+        // Same-flow descriptors one to three stages apart across freezes of up to 9,000 cycles, with the tick
+        // moving every cycle. Flow 62 runs at its debt floor, where the refill of a near source saturates after
+        // 8,192 ticks.
+        configure(8'd60, make_config(100, 65535, 0));
+        configure(8'd61, make_config(4096, 3000, 0));
+        configure(8'd62, make_config(16 * 4096, 20000, 0));
+        configure(8'd63, make_config(24'hffffff, 65535, 0));
+        wait_idle(4);
+        tick_period = 1;
+        jump_rate = 1 << 30;
+        foreach (freeze_spans[i]) begin
+            int flows;
+            int flow;
+            flows = i % 3 + 1;
+            for (int n = 0; n < 12; n++) begin
+                flow = 60 + (i + n % flows) % 4;
+                case (flow)
+                    60: send(8'd60, 16'($urandom_range(300, 40)), 0);
+                    61: send(8'd61, 16'($urandom_range(1500, 200)), 0);
+                    62: send(8'd62, 16'd9000, 0);
+                    default: send(8'd63, 16'($urandom_range(65535, 0)), 0);
+                endcase
+            end
+            wait (send_data.size() <= 12 - $urandom_range(7, 3));
+            @(posedge clk);
+            freeze_request = freeze_spans[i];
+            wait_idle(20);
+            wait (!freeze);
+        end
+        tick_period = 4;
+        jump_rate = 500;
+        report("same flow across long freezes");
+
         // Traffic on the flow that the refresh sweep visits next, with tick jumps and then a lagging drain
         for (int flow = 0; flow < 256; flow++) begin
             configure(8'(flow), make_config(longint'($urandom_range(24'hffffff, 1 << 21)), longint'($urandom_range(20000, 1500)), 0));
@@ -655,9 +703,12 @@ module twm_meter_tb;
                  entries, refresh_near, refresh_kept);
         $display("coverage: debt floor %0d, wait cap %0d, configuration writes %0d, reads %0d, frozen cycles %0d",
                  floor_hits, wait_caps, config_writes, config_reads, frozen_cycles);
-        $display("coverage: metered on a tick step %0d, with the same flow in flight %0d", step_meters, step_same_flow);
+        $display("coverage: near sources at the same tick %0d, 1 to 3 ticks back %0d, further back %0d (up to %0d ticks), with the refill saturated %0d",
+                 near_level, near_steps, near_far, near_far_max, near_saturated);
+        $display("coverage: bucket write-backs checked %0d", writes_checked);
         for (int k = 1; k <= 10; k++) $display("coverage: same flow at distance %0d: %0d", k, same_flow_distance[k]);
-        if (passes == 0 || parks == 0 || refreshes == 0 || entries == 0 || refresh_near == 0 || step_same_flow == 0) begin
+        if (passes == 0 || parks == 0 || refreshes == 0 || entries == 0 || refresh_near == 0 || near_steps == 0 ||
+            near_far == 0 || near_far_max < 8192 || near_saturated == 0) begin
             fail("a required case was not reached");
         end
         if (errors == 0) begin
