@@ -259,7 +259,7 @@ A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``sh
 Supply pins and static drop
 ---------------------------
 
-``VDD`` and ``VSS`` each have 17 vertical straps on M9, 1.6 um wide, over the full height of the block. The ``VDD`` straps are centred at x = 7.68 um + n * 10.8 um and the ``VSS`` straps at x = 5.08 um + n * 10.8 um, for n from 0 to 16. The horizontal M8 straps are pins too, but the chip feeds the block on the M9 straps, and the drop below is measured from them.
+``VDD`` and ``VSS`` have vertical straps on M9, 1.7 um wide, over the full height of the block: ``VDD`` centred at x = 7.78 um + n * 5.4 um for n from 0 to 32, and ``VSS`` at x = 5.08 um + n * 5.4 um for n from 0 to 33. The horizontal M8 straps are pins too, but the chip feeds the block on the M9 straps. Your bumps or pads must feed each rail at least at one point every 21.6 um along the block's mid-height (y = 46.71 um): ``VDD`` at x = 7.68 um + n * 21.6 um and ``VSS`` at x = 5.08 um + n * 21.6 um, for n from 0 to 8. The block's drop is signed off from exactly those points, and a coarser feed drops more.
 
 The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64. Measured from the block's M9 pins, the block takes 1.02% (7.1 mV) on its worst rail, ``VSS``, and 0.99% (6.9 mV) on ``VDD``. The drop of your grid down to the straps adds to that, so your grid must keep its own drop within the rest of the chip's budget. The block draws 98.6 mW on the sustained workload at TT, of which 84.2 mW is in the macros. These figures are equal in runs 14 and 15. They rest on the macros' typical-only views and are estimates.
 

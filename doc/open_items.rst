@@ -89,17 +89,17 @@ Low-power revision
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-* The metal-only change (``twm_lp_eco``) uses up the spare islands around the calendar's bound unit (i34, i35, i39, i43), so a second change there would reach islands 40 um or more away.
-* Its spares are placed by a delay model fitted to one routed change and annealed against it. The model's estimate of the window-end loop is about 250 ps pessimistic, and the routed figures are what is signed off (`run 41 <../runs/41_lp_eco.rst>`__).
+* The metal-only change (``twm_lp_eco``) uses most of the spares around the calendar's bound unit (183 spare gates in all), so a second change there would reach islands 40 um or more away.
+* Its spares are placed by a delay model fitted to one routed change and annealed against it. The routed figures are what is signed off.
 * Its seven new registers take their spare flops' places but their registers' names, which the frozen check lists, because the equivalence tool pairs registers by name.
-* The logic of the window-end loop is mapped with a wire margin of 300 ps, an empirical bound found by trial in the fourth attempt. The feasibility figures bound it, at 25 to 115 ps for each island that the loop crosses beyond a placed gate's delay, or 150 to 690 ps over the six islands that the first attempt's loop crossed, but do not fix it (run 41).
+* The logic of the drain-position loop is mapped with a wire margin of 600 ps, an empirical bound found by trial (run 70): with 300 ps the mapping chose a ripple of AO21 gates that missed by 424 ps on the routed spares. The feasibility figures bound the margin, at 25 to 115 ps for each island that the loop crosses beyond a placed gate's delay, but do not fix it. The loop meets setup by +2.8 ps on the flow's extraction.
 * The step after routing that exchanged spares along the worst path is removed. It never raised the worst slack in its two trials and stopped at once on the released layout, and the changed layout rebuilds byte for byte without it.
 * The spare check pairs a renamed spare flop with its start place by master and place. Two committed bad cases show it failing on a logic register renamed and on a renamed spare flop moved one site (``make LEVEL=lp check-spares-changed-fails`` on the changed layout).
 
 Register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The level's synthesis times the 64 x 64 halves with the cells' derate (0.95 early, 1.05 late) instead of the macros' 0.90 and 1.10 (``SYNTH_CELL_DERATE`` in the Makefile). It is the one place where a level's synthesis sees other timing than its layout. Release 1.6's netlist was synthesized so, because synthesis read only the first of the level's constraints files and the file that derated the halves came second. The layout must rebuild byte for byte, because the metal-only change is made on it, so synthesis keeps that timing. Placement, the clock tree, repair, routing, sign-off and every report derate the halves by 10%, and the read paths from the halves met at the release bars with that derate (run 57).
+* The level's synthesis times the 64 x 64 halves with the cells' derate (0.95 early, 1.05 late) instead of the macros' 0.90 and 1.10 (``SYNTH_CELL_DERATE`` in the Makefile). It is the one place where a level's synthesis sees other timing than its layout. Release 1.6's netlist was synthesized so, because synthesis read only the first of the level's constraints files and the file that derated the halves came second, and the level keeps that timing now that it is laid out again, since the repairs did not need it changed. Placement, the clock tree, repair, routing, sign-off and every report derate the halves by 10%, and the read paths from the halves met at the release bars with that derate (run 57).
 * The level used to read copies of the base's constraints, because the base's derate named the 128 x 64 master, which this level lacks, and sign-off's sdc check fails a name that matches nothing. This is closed. The base's derate now finds the macro masters through the Liberty memory group of the design's macro instances, so the level reads the base's files, and the copies, ``constraints/rf64.sdc`` and the make targets that wrote and checked the copies are gone. Each design file now lists only its main mode's constraints file, which also removes the sdc check's note that the design's constraints name files that the main mode does not list, seen at every level in runs 50 to 57. In the working checkout, sign-off's sdc check alone (``--only sdc``) passed 23 of 23 items with no note on the base and on the derivative. The other levels were not checked this way.
 * The level used to have floorplan, macro, band, grid and clock-tree steps of its own that repeated the base's and the low-power revision's. This is closed. The level runs the shared floorplan, band and grid steps with the pairs' placement step named in its settings, and the gated clock-tree step with a feed buffer set in its settings alone (specification, section One flow for the levels). The working checkout's rebuild at commit 171acb3 gave all seven final DEFs byte-identical to release 1.6's.
 * The pin channels alternate between 8.54 and 10.76 um, because each half clears the M5 straps by 1 um, the compact derivative's empirical bound. The rows of pairs end at x = 184.94 um, which leaves about 21 um for the east region. The channel width was judged from the congestion map of the first global route and was not swept. The middle channel along the north row was the most congested region. The first build's global route left 37 overflowing tracks and the final layout's 23, against the low-power revision's 26.
@@ -112,10 +112,9 @@ Metal-only change on the register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The change was signed off in run 67 against the figures that run 66b recorded. Run 66, on build 10, failed sign-off's electrical check on slew (376 ps at one spare flop's output, at most 320). The flow's own reports did not catch it, because the stage checks timing but not slew on its extraction; build 12 adds a last repeat pass, and the open point is that the stage still has no slew check of its own.
-* The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on the routed loop in run 59. The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps). Another layout or another change would need its own trials.
-* The annealing's delay model is pessimistic on this layout, by about 60 to 180 ps. It estimated -41.6 ps for build 10's worst path, which routed at +19.2 ps, and -301.7 ps for the first trial's, which routed at -119.7 ps (run 59). The routed figures are what is signed off.
-* The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8, so those two are not strictly comparable with the rest. The final build ran at 8 threads.
-* The change leaves few spares around the calendar's bound unit. The nine islands within 40 um of its changed registers keep 4 AND-OR and 36 simple gates, and the islands within 60 um keep 32 AND-OR and 101 simple gates, fewer AND-OR gates than this change needed (see the `integration notes <integration.rst>`__). A later change there would write its AND-OR terms with simple gates or reach further.
+* The drain-position loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on routed loops (runs 59 and 70). The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps in run 59). Another layout or another change would need its own trials.
+* The annealing's delay model was pessimistic on this derivative's earlier layout, by about 60 to 180 ps (run 59). The routed figures are what is signed off.
+* The change leaves few spares around the calendar's bound unit. A later change there would write its AND-OR terms with simple gates or reach further.
 
 Repeated code
 ~~~~~~~~~~~~~

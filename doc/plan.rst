@@ -655,9 +655,9 @@ The due-slot search keeps at least 60 ps of slack at the chosen ``L0_SLOTS``, fo
 IR-drop budget
 --------------
 
-The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's, and it is measured from the block's supply pins, its M9 straps, where the chip's grid feeds it. The chip's own drop down to those straps is the chip's budget.
+The static drop limit is 3% of the supply at the typical corner (21 mV at 0.7 V), with 3 mW for each fakeregfile_128x64 and 2 mW for the fakeram_256x64 on top of the cells' power from the sustained workload. The block is flat, so the whole budget is the block's. It is measured from the points where the chip's bumps feed the block's M9 straps: one point on each rail every 21.6 um across the block at mid-height, at x = 7.68 um + n * 21.6 um for VDD and x = 5.08 um + n * 21.6 um for VSS. That is nine points a rail in the base's die, eight in the compact die and ten in the derivative's. The chip's own drop down to those points is the chip's budget.
 
-The grid carries the current down through every layer from M9 to the M1 and M2 rails, so the via stacks matter as much as the straps. M8 and M9 carry no signals, so their straps are twice as dense as those on M7 (10.8 um pitch, 1.6 um wide), which doubles the cuts between the top layers. A first grid at 21.6 um, fed at only the middle of each M9 strap, dropped 7.1% on VDD.
+From a row of points the current spreads along M9 and M8 before it goes down through every layer to the M1 and M2 rails. Sign-off gives M8 and M9 0.4 ohm a square, so the top straps set most of the drop. M8 and M9 carry no signals, so their straps are 1.7 um wide at a 5.4 um pitch per rail, the densest pitch that divides 21.6 um at the kit's 1.0 um spacing of wide metal. Each feed point should also lie over an M8 strap of its own rail, where the vias between the two straps take its current, so a VDD M8 strap is centred 1.2 um below the feed row and a VSS strap 1.5 um above it. VDD gets the larger overlap, because its grid drops more. The trials behind these choices are in runs 68 to 70.
 
 Compact derivative
 ------------------
@@ -925,13 +925,13 @@ Metal-only change on the low-power revision
 
 A chip whose base layers are made with the low-power revision takes the early-release function by a change in the metal and via layers alone, as the level ``twm_lp_eco``. The change starts from the low-power revision's final routed database, rebuilt from the committed files. Its function is the early-release revision's (``eco/rtl.patch`` on the low-power sources), and its clocks, modes, budgets, outline and pins are the base's. Only signal wires and vias on M1 to M7 may change. Every cell keeps its master and place, and the clock tree, the supply grid, M8, M9 and their vias stay as they are. Timing, slew and hold are met by the choice of spares and by routing, since no cell can be sized, added or moved.
 
-The change's registers are the early-release revision's. Seven are new (``u_calendar.early``, ``u_regs.early_en_q``, ``u_release.idle_count_q[4:0]``) and take spare scan flops, which already sit on ``clk`` leaves and in the chains. Twenty change their next state: ``limit_end_q[2][8:0]`` and ``window_end`` of the calendar's bound unit, and ``rdata_q[0]``. Bit 9 of the limit never changes, because a limit below the no-slot value 384 steps at most to 384. The new logic is written on the nets that the layout has: each changed register's old next state, the registers' outputs, and a net that computes the core reset, proved by simulation over the reset synchronizer's inputs. Neither the decode of ``CTRL`` (the base reads it as zero) nor a comparison of the limit with the no-slot value exists in the netlist, so both are new gates.
+The change's registers are the early-release revision's. Seven are new (``u_calendar.early``, ``u_regs.early_en_q``, ``u_release.idle_count_q[4:0]``) and take spare scan flops, which already sit on ``clk`` leaves and in the chains. Twenty change their next state: ``limit_end_q[2][8:0]`` of the calendar's bound unit, ``rdata_q[0]``, and the drain position ``drain_slot``. Bit 9 of the limit never changes, because a limit below the no-slot value 384 steps at most to 384. The drain position takes the window's end through the gates that read ``window_end``, so the change leaves ``drain_slot``'s gates and the search as they are and moves the ten logic inputs that read ``window_end`` onto a new net that gives the highest of the window's end, one past the slot just finished and the drain position. The new logic is written on the nets that the layout has: each changed register's old next state, the registers' outputs, and a net that computes the core reset, proved by simulation over the reset synchronizer's inputs. Neither the decode of ``CTRL`` (the base reads it as zero) nor a comparison of the limit with the no-slot value exists in the netlist, so both are new gates.
 
-The held window end is a new one-cycle loop. ``window_end`` feeds its own comparison with ``limit_end_q[2]`` and its own select, so skew cannot help it, and it is a group of its own in the timing report, reported at the spares' assignment, at global route and on the final layout, beside the token loop, the due-slot search with its 60 ps reserve, the drain loop and hold at the macro inputs at FF.
+The drain position is a new one-cycle loop. ``drain_slot`` feeds its own comparison with ``window_end`` and its own select, so skew cannot help it, and it is a group of its own in the timing report, reported at the spares' assignment, at global route and on the final layout, beside the token loop, the due-slot search with its 60 ps reserve (from the bitmap, the mask and the current slot's flags), the drain loop and hold at the macro inputs at FF.
 
-Spares are given by kind, distance, load and slack. The change's logic is mapped onto the ten spare masters, timed from the measured arrival of each net that it reads to its registers' setup, less a wire margin of 150 ps, and of 300 ps for the window end's selects, since their wires cross several islands. Each mapped gate first takes the nearest free spare of its kind, and a kind that runs out nearby is written with other kinds (an AO22 as three NAND2, an XOR as NAND2 and OA21). The places are then annealed against a delay model of each spare (its own delay, its output net's length and loads, and its input's slew). Any x1 spare that drives more than 100 um of wire or more than four loads gets a spare buffer, and the places are annealed again. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the bound unit's change reaches islands up to 60 um away.
+Spares are given by kind, distance, load and slack. The change's logic is mapped onto the ten spare masters, timed from the measured arrival of each net that it reads to its registers' setup, less a wire margin of 150 ps, and of 600 ps for the drain position's loop, since its wires cross several islands. Each mapped gate first takes the nearest free spare of its kind, and a kind that runs out nearby is written with other kinds (an AO22 as three NAND2, an XOR as NAND2 and OA21). The places are then annealed against a delay model of each spare (its own delay, its output net's length and loads, and its input's slew). Any x1 spare that drives more than 100 um of wire or more than four loads gets a spare buffer, and the places are annealed again. The low-power layout has 22 spares within 20 um of the bound unit's registers, against the about 100 gates that its change needs (run 41), so the bound unit's change reaches islands up to 60 um away.
 
-An exchange of spares along the worst path after routing was tried and removed, because it never raised the worst slack (run 41). The loop has +74.9 ps and the whole change +25.1 ps at SS on the flow's extraction (run 41).
+An exchange of spares along the worst path after routing was tried and removed, because it never raised the worst slack (run 41). With a margin of 300 ps the loop was mapped as a ripple of AO21 gates and missed by 424 ps on the routed spares, and with 600 ps it met (run 70).
 
 Derivative with 64-word register files
 --------------------------------------
@@ -974,7 +974,7 @@ The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-ti
 Spare cells
 ~~~~~~~~~~~
 
-The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold, class by class, the larger of what the early-release change there needs on the low-power layout and on this one: 34 AND-OR gates, 74 simple gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``), which hold 69 AND-OR gates, 157 simple gates and 46 flops. Within 40 um the islands hold only 27 AND-OR and 63 simple gates, so the reach is 60 um.
+The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold, class by class, the larger of what the early-release change there needs on the low-power layout and on this one: 44 AND-OR gates, 65 simple gates, 2 XOR gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``), which hold 69 AND-OR gates, 157 simple gates and 46 flops. Within 40 um the islands hold only 27 AND-OR and 63 simple gates, so the reach is 60 um.
 
 Files of the level
 ~~~~~~~~~~~~~~~~~~
@@ -1043,134 +1043,53 @@ A chip whose base layers are made with the register-file derivative takes the ea
 One stage for both changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-rf64`` runs the low-power change's stage (``flow/lp_eco.mk``) with ``LEVEL=rf64``, from ``build/rf64/final`` into ``build/rf64_eco``. The stage takes what differs from the level. The level's design file and file list give the patched copy its folders (``rtl_lp/`` and ``rtl_rf64/``) and keep the 64 x 64 model out of synthesis, the early-release patches may touch only ``rtl/`` and ``tb/``, and the macro views and the macro clock test (its bind and 41 pins) follow the level. The few figures that differ between the two changes (the loop margin, each unit's reach and the repeaters' loads) stand once in ``flow/lp_eco.mk``, and the window-end group of the timing report in ``flow/settings_rf64_eco.tcl``. Every target of the low-power change has a counterpart for this one (``eco-rf64-equiv``, ``timing-stages-rf64-eco``, ``own-checks-rf64-eco``, ``signoff-rf64-eco`` and the rest). The stage used to be bound to the low-power folders (`design review <design_review.rst>`__, row F3). The low-power change rebuilds byte for byte through the shared stage (DEF ``85da6312...``, run 59), so its signed-off layout stands.
+``make eco-rf64`` runs the low-power change's stage (``flow/lp_eco.mk``) with ``LEVEL=rf64``, from ``build/rf64/final`` into ``build/rf64_eco``. The stage takes what differs from the level. The level's design file and file list give the patched copy its folders (``rtl_lp/`` and ``rtl_rf64/``) and keep the 64 x 64 model out of synthesis, the early-release patches may touch only ``rtl/`` and ``tb/``, and the macro views and the macro clock test (its bind and 41 pins) follow the level. The few figures that differ between the two changes (the loop margin, each unit's reach and the repeaters' loads) stand once in ``flow/lp_eco.mk``, and the drain-position group of the timing report in ``flow/settings_rf64_eco.tcl``. Every target of the low-power change has a counterpart for this one (``eco-rf64-equiv``, ``timing-stages-rf64-eco``, ``own-checks-rf64-eco``, ``signoff-rf64-eco`` and the rest). The stage used to be bound to the low-power folders (`design review <design_review.rst>`__, row F3). The low-power change rebuilds byte for byte through the shared stage (DEF ``85da6312...``, run 59), so its signed-off layout stands.
 
 Feasibility and reach
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 59 maps the change onto 117 cells (22 AND2, 11 AO21, 15 AO22, 23 INV, 7 NAND2, 13 NOR2, 15 OA21, 10 OR2 and one XOR2). Before it assigns any spare, the assignment writes the feasibility table (``build/rf64_eco/map/feasibility.rst``), which counts each unit's cells by class against the free spares within 20, 40 and 60 um of the unit's registers. A unit's reach is the first of these distances at which every class suffices.
+The change maps onto 149 cells (32 AND2, 21 AO21, 13 AO22, 31 INV, 11 NAND2, 9 NOR2, 19 OA21, 11 OR2 and two XOR2). Before it assigns any spare, the assignment writes the feasibility table (``build/rf64_eco/map/feasibility.rst``), which counts each unit's cells by class against the free spares within 20, 40 and 60 um of the unit's registers (run 70):
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit and class (run 59)
+   * - Unit and class
      - Needed
      - Free within 20 um
      - 40 um
      - 60 um
    * - bound, AND-OR
-     - 34
+     - 44
      - 6
      - 21
-     - 49
+     - 51
    * - bound, simple
-     - 44
+     - 62
      - 10
      - 50
-     - 119
-   * - bound, XOR and buffers
-     - 0 and 0
-     - 2 and 2
-     - 7 and 7
-     - 17 and 17
-   * - bound, flops
-     - 1
-     - 4
-     - 14
-     - 33
+     - 118
+   * - bound, XOR and flops
+     - 2 and 1
+     - 2 and 4
+     - 7 and 14
+     - 17 and 34
    * - registers, AND-OR, simple and flops
-     - 3, 16 and 1
-     - 6, 11 and 4
+     - 4, 16 and 1
+     - 6, 10 and 4
+     - 21, 44 and 14
+     - 29, 64 and 19
+   * - release, AND-OR, simple and flops
+     - 5, 14 and 5
+     - 3, 5 and 2
      - 24, 49 and 16
-     - 33, 72 and 21
-   * - release, XOR, AND-OR, simple and flops
-     - 1, 4, 13 and 5
-     - 2, 4, 6 and 3
-     - 8, 24, 46 and 16
-     - 15, 45, 99 and 30
+     - 52, 119 and 35
 
-The bound unit's AND-OR cells fall short within 40 um (21 of 34), so its reach is 60 um. The registers and release units reach 40 um, and cells shared between units or repeating long nets 60 um. The architecture expected the simple gates to run short, from the 74 that the low-power change's bound unit used. On this layout the mapping keeps more AND-OR cells as such and needs only 44 simple gates, so AND-OR is the short class instead. The spare check's bound-unit rule therefore holds the larger of both changes' needs by class, 34 AND-OR gates, 74 simple gates and one flop, in the islands within 60 um of the changed registers (`design review <design_review.rst>`__, row F4). The derivative holds 69 AND-OR and 157 simple gates there. Two AND2 cells found no free AND2 within reach and were written as NAND2 and INV, and twelve spare buffers repeat long nets, so the change wires 131 combinational spares and 7 spare flops.
+The bound unit's AND-OR and simple cells fall short within 40 um, so its reach is 60 um. The registers and release units reach 40 um, and cells shared between units or repeating long nets 60 um.
 
-Window-end loop
-~~~~~~~~~~~~~~~
+Drain-position loop
+~~~~~~~~~~~~~~~~~~~
 
-The held window end is again the change's one-cycle loop, and it is reported at the assignment on the placement's estimate, after the incremental global route and on the final extraction (``make timing-stages-rf64-eco``). The mapping keeps a margin for the wires between islands on the loop's selects. The island distances bound that margin only loosely, at 25 to 115 ps for each island crossed, so it is an empirical bound set on the routed loop (`design review <design_review.rst>`__, row F5). The trials started from the low-power change's 300 ps. Run 59 records all eleven builds. The ones that set the figures are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Loop margin
-     - Assignment
-     - Worst setup at SS
-     - Window-end loop
-   * - 300 ps
-     - bound reach 60 um
-     - -119.7 ps
-     - -119.7 ps
-   * - 450 ps
-     - as above
-     - -20.2 ps
-     - -20.2 ps
-   * - 480 ps
-     - as above
-     - -9.9 ps (``limit_end_q[2]`` to ``window_end``)
-     - +6.8 ps
-   * - 520 ps
-     - as above
-     - -71.4 ps
-     - -9.9 ps
-   * - 600 ps
-     - as above
-     - -18.2 ps (the early enable through nine repeaters)
-     - +132.7 ps
-   * - 300, 450 and 600 ps
-     - the loop's cells within 30 um, as on the low-power layout
-     - -32.8, -35.9 and -35.4 ps
-     - 0.0, -35.9 and -31.2 ps
-   * - 600 ps
-     - a repeater takes at most six loads, split by position
-     - +19.2 ps
-     - +157.2 ps
-   * - 600 ps
-     - as above, and the nets that the last refinement left too long repeated once more
-     - +18.7 ps
-     - +161.4 ps
-
-A margin does not act alone. Each margin gives another mapping, and the annealing settles each mapping in other places, so 520 ps did worse than 480 ps. At 600 ps the loop closed, but a select of ten loads stayed on one buffer and the early enable was left at -18.2 ps through a chain of nine repeaters. With each repeater limited to six loads, split by position, the layout met setup. Its first sign-off then failed on slew (376 ps, at most 320) at the loads of a spare flop's output that the last refinement had moved after the repeat pass, so the change repeats once more after that refinement (``LP_ECO_REPEAT_AFTER_rf64``). The change therefore keeps 600 ps and six loads (``LP_ECO_LOOP_MARGIN_rf64`` and ``LP_ECO_REPEATER_LOADS_rf64``), and the low-power change keeps 300 ps and no split. The trials at 450 and 600 ps without the split ran at 4 threads and the others at 8.
-
-After assignment the loop's 40 cells lie in 16 islands (i32 to i35, i38 to i46 and i48 to i50), against the low-power change's 52 cells in 9 islands, because the calendar lies partly in the middle channel and partly in the east region.
-
-Run 59's layout gives, at SS on the flow's extraction:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Derivative (run 57's layout)
-     - Change (run 59)
-   * - Window-end loop
-     - (no loop)
-     - +161.4 ps
-   * - Token loop
-     - +71.7 ps
-     - +71.2 ps
-   * - Due-slot search, against its 60 ps reserve
-     - +110.1 ps
-     - +110.0 ps
-   * - Drain loop to the gate enables
-     - +367.9 ps
-     - +368.0 ps
-   * - Bucket read into the elapsed-time subtraction
-     - +61.0 ps
-     - +61.0 ps
-   * - Descriptor read toward the release unit
-     - +485.1 ps
-     - +484.2 ps
-   * - Hold at the macro inputs, at FF
-     - +15.2 ps
-     - +15.2 ps
-
-The worst setup path runs from ``u_regs.early_en_q`` to ``u_release.idle_count_q[1]`` at +18.7 ps, the total negative slack is 0, and hold at FF is +9.5 ps. On sign-off's own extraction, run 66b gives +41.6 ps at SS and +10.8 ps at FF.
+The drain position is the change's one-cycle loop, as on the low-power layout, and it is reported at the assignment on the placement's estimate, after the incremental global route and on the final extraction (``make timing-stages-rf64-eco``). The mapping keeps a margin of 600 ps for the wires between islands on the loop. The island distances bound that margin only loosely, at 25 to 115 ps for each island crossed, so it is an empirical bound, set on the routed loop of the low-power change (run 70). A repeater takes at most six loads, split by position, and the change repeats once more after the last refinement, as run 59 found for the change that this one replaces. After assignment the loop's 69 cells lie in 18 islands, because the calendar lies partly in the middle channel and partly in the east region. On the flow's extraction at SS the loop has +13.6 ps, which is the change's worst setup path, and hold at FF has +11.4 ps.
 
 Figures that move
 ~~~~~~~~~~~~~~~~~
