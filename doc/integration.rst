@@ -261,27 +261,9 @@ Supply pins and static drop
 
 ``VDD`` and ``VSS`` have vertical straps on M9, 1.7 um wide, over the full height of the block: ``VDD`` centred at x = 7.78 um + n * 5.4 um for n from 0 to 32, and ``VSS`` at x = 5.08 um + n * 5.4 um for n from 0 to 33. The horizontal M8 straps are pins too, but the chip feeds the block on the M9 straps. Your bumps or pads must feed each rail at least at one point every 21.6 um along the block's mid-height (y = 46.71 um): ``VDD`` at x = 7.68 um + n * 21.6 um and ``VSS`` at x = 5.08 um + n * 21.6 um, for n from 0 to 8. The block's drop is signed off from exactly those points, and a coarser feed drops more.
 
-The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64. Measured from the block's M9 pins, the block takes 1.02% (7.1 mV) on its worst rail, ``VSS``, and 0.99% (6.9 mV) on ``VDD``. The drop of your grid down to the straps adds to that, so your grid must keep its own drop within the rest of the chip's budget. The block draws 98.6 mW on the sustained workload at TT, of which 84.2 mW is in the macros. These figures are equal in runs 14 and 15. They rest on the macros' typical-only views and are estimates.
+The specification's limit is 3% of the supply at the typical corner (21 mV at 0.7 V), for the sustained workload with 3 mW added for each fakeregfile_128x64 and 2 mW for the fakeram_256x64, measured from the feed points above. Each level's figure is in the project README, with the run that made it. The drop of your grid down to the feed points adds to that, so your grid must keep its own drop within the rest of the chip's budget. The figures rest on the macros' typical-only views and are estimates.
 
-Each hand-off also writes a static drop report of its own for both rails, fed at the M9 pins. Its activity comes from the same sustained workload, simulated on the RTL and annotated at every register, clock gate, macro output and input port of the netlist, with the rest propagated through the logic. It uses the flow's layer resistances, which differ from those of the sign-off command. The hand-offs of the run 14 and run 15 layouts gave equal figures, as did the two sign-off runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Hand-off
-     - Sign-off, runs 14 and 15
-   * - Power at TT, macro allowance included
-     - 103.0 mW
-     - 98.6 mW
-   * - Static drop, ``VDD``
-     - 1.26% (8.85 mV)
-     - 0.99% (6.9 mV)
-   * - Static drop, ``VSS``
-     - 1.24% (8.66 mV)
-     - 1.02% (7.1 mV)
-
-Propagating activity through the logic overestimates the combinational power, which accounts for most of the 4.4 mW difference. Use the sign-off figure for the chip's budget, and the hand-off reports to see where the drop is largest. The hand-off and sign-off find it at the same two macros in both revisions, the park buffer's first descriptor macro (``u_calendar.u_park.u_desc_ram0``) at x = 66.2 um, y = 68.8 um on ``VDD`` and the first bucket macro (``u_meter.u_bucket_ram0``) at x = 49.4 um, y = 68.4 um on ``VSS``.
+Each hand-off also writes a static drop report of its own for both rails. It feeds the rails along the whole of every M9 strap, so it shows where the drop lies below the top straps, not the budget figure. Its activity comes from the same sustained workload, simulated on the RTL and annotated at every register, clock gate, macro output and input port of the netlist, with the rest propagated through the logic, which overestimates the combinational power. It uses the flow's layer resistances, which differ from those of the sign-off command. Use the sign-off figure for the chip's budget.
 
 Views
 -----
