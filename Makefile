@@ -123,7 +123,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # ---- Floorplan, pins, grid, taps and scan swap ----
 # The speed grade and the low-power revision then put their pins at the base's recorded
 # places. The level's settings name the macro placement step for its arrangement.
-FP_PINS   := $(if $(filter 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
+FP_PINS   := $(if $(filter base 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
 FP_STEPS  := flow/floorplan.tcl flow/macro_procs.tcl flow/macros_rows.tcl flow/macros_pairs.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl
 FP_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) $(FP_STEPS) flow/scan_swap.tcl $(SDC_FILES) $(FP_PINS)
 $(FP_DIR)/inputs.sha256: $(FP_INPUTS) FORCE
@@ -140,7 +140,7 @@ floorplan: $(FP_DIR)/$(DESIGN).odb
 
 # The pin step must fail where a port has no recorded place: desc_valid is left out
 pins-recorded-fails: $(FP_DIR)/$(DESIGN).odb
-	@test -n "$(FP_PINS)" || { echo "pins-recorded-fails: FAIL, only the speed grade and the low-power revision place their pins from the record"; exit 1; }
+	@test -n "$(FP_PINS)" || { echo "pins-recorded-fails: FAIL, only the base, the speed grade and the low-power revision place their pins from the record"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)/cases
 	@grep -v '^desc_valid,' $(PIN_ORDER) > $(CHECKS_OUT)/cases/pins_short.csv
 	@if FLOW_INPUT=$(FP_DIR)/$(DESIGN).odb FLOW_OUTPUT=$(CHECKS_OUT)/cases/pins_short FLOW_PINS=$(CHECKS_OUT)/cases/pins_short.csv \

@@ -49,6 +49,9 @@ set flow(pin_layer_horizontal) M4
 set flow(pin_layer_passthru) M5
 # Pin order to keep, with the die height that it was recorded at; empty lets the placer choose
 set flow(pin_order_from) ""
+# Pins at their recorded places in the base's die, after the floorplan, for the base, the speed
+# grade and the low-power revision, so that each takes the same place on the chip
+set flow(pins_recorded) signoff/pins.csv
 
 # Taps and power grid
 set flow(tap_master) TAPCELL_ASAP7_75t_R

@@ -6,11 +6,6 @@
 # to 49.9% at the start, so the planned figure stays the base's.
 set flow(utilization) 0.50
 
-# Pins
-# The base's pins at their recorded places in the same die: after the floorplan,
-# each pin is moved to its place in the recorded pin order
-set flow(pins_recorded) signoff/pins.csv
-
 # Timing report by group of paths, each with the cells that its paths start
 # from and end at, as instance or pin patterns ("inputs" and "outputs" for ports
 # with a budget, empty for any)

@@ -4,10 +4,6 @@
 # The base's die, rows, macros, bands and grid
 set flow(utilization) 0.50
 
-# Pins
-# The base's pins at their recorded places in the same die
-set flow(pins_recorded) signoff/pins.csv
-
 # Spare cells
 # Islands are seeded until every logic cell and pin is within the radius of a centre. Each
 # holds the set below, and the calendar and meter islands the extra set too. The

@@ -54,7 +54,7 @@ except = [
     "u_release.idle_count_q*",
     "_35144_", "_35148_", "_35152_", "_35153_", "_35154_", "_35155_", "_35156_",
     "_51888_", "_51889_", "_51890_", "_51891_", "_51892_", "_51893_", "_51894_", "_51895_", "_51896_",
-    "rebuffer117",
+    "rebuffer123",
 ]
 reason = "the early-release flops are new sinks on existing clock leaves, and the listed gates of the old next-state logic were left without a load by the patch and removed"
 
