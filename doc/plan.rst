@@ -566,7 +566,7 @@ Floorplan
    * - East
      - release unit in the north half, the calendar's bitmaps, search and drain control in the south half
 
-Each pass-through bit has its north and south pins at the same x, spread evenly along the edges, so that its wires run straight on M5 and M7 over the macros, whose obstructions end at M4. Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 straps over the macros' M4 rails, M6 and M7 straps, and an M8 and M9 mesh that carries the block's supply pins.
+Each pass-through bit has its north and south pins at the same x, spread evenly along the edges, so that its wires run straight on M5 and M7 over the macros, whose obstructions end at M4. Every other signal pin stands at its place in ``signoff/pins.csv``, which the neighbouring blocks follow, so the pins stay where they are when the logic changes. Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 straps over the macros' M4 rails, M6 and M7 straps, and an M8 and M9 mesh that carries the block's supply pins.
 
 The outline is twice as wide as tall at 50% starting utilization. Its derivation from the first synthesis is recorded with the run that made it and summarized in the project README.
 
