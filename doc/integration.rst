@@ -1,9 +1,9 @@
 Gniezno-TWM integration
 =======================
 
-Gniezno-TWM is a traffic meter for one 400GbE transmit port. It is delivered as one flat hard block, ``twm_top``, in ASAP7. The block is 186.84 um wide and 93.42 um tall and contains 11 SRAM macros and 39,687 placed cells in the base revision (39,840 in the early-release revision). It runs on the core clock ``clk`` at 900 MHz and on the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. The function and the registers are described in the Gniezno-TWM specification and the Gniezno-TWM interface description.
+Gniezno-TWM is a traffic meter for one 400GbE transmit port. It is delivered as one flat hard block, ``twm_top``, in ASAP7. The block is 186.84 um wide and 93.42 um tall and contains 11 SRAM macros and 40,799 placed cells in the base revision (40,971 in the early-release revision). It runs on the core clock ``clk`` at 900 MHz and on the AHB-Lite clock ``hclk`` at 500 MHz, which is asynchronous to ``clk``. The function and the registers are described in the Gniezno-TWM specification and the Gniezno-TWM interface description.
 
-The base revision was signed off in run 14 and the early-release revision in run 15. The early-release revision was made on the routed base with the outline, pins, power grid and clock tree frozen, so the placement, pins and supply straps below are those of both. Where the figures of the two revisions differ, a table gives both, the base revision's first.
+The sign-off figures of both revisions are in the project README, with the run that made each. The early-release revision is made on the routed base with the outline, pins, power grid and clock tree frozen, so the placement, pins and supply straps below are those of both. Where the figures of the two revisions differ, a table gives both, the base revision's first.
 
 Placement and neighbours
 ------------------------
@@ -61,7 +61,7 @@ Each hand-off holds two pin-order files, ``pins_west.csv`` and ``pins_east.csv``
    * - ``position_um``
      - centre of the pin, in um from the block's south edge
 
-The neighbour should place its own pins in the same order and at the same heights, so that the wires between the blocks run straight on M4. On the west edge ``clk`` is at 14.508 um and ``hclk`` at 75.852 um, both on M4 in both revisions. The order of all 1,474 signal pins, north and south included, is kept with the sign-off configuration as ``signoff/pins.csv``, and the project's pin check holds every layout to it. On the north and south edges each pass-through bit has its two pins at the same x, so a bus that crosses the block stays on its track (592 bits aligned in both revisions, runs 14 and 15). The pin-order files of the two hand-offs are identical (compared with ``cmp``), so your neighbours need only one set.
+The neighbour should place its own pins in the same order and at the same heights, so that the wires between the blocks run straight on M4. On the west edge ``clk`` is at 14.508 um and ``hclk`` at 75.852 um, both on M4 in both revisions. The order of all 1,474 signal pins, north and south included, is kept with the sign-off configuration as ``signoff/pins.csv``, and the project's pin check holds every layout to it. On the north and south edges each pass-through bit has its two pins at the same x, so a bus that crosses the block stays on its track (592 bits aligned in the final layouts of both revisions). The pin-order files of the two hand-offs are identical (compared with ``cmp``), so your neighbours need only one set.
 
 Clocks and port budgets
 -----------------------
@@ -121,9 +121,9 @@ The block signs off each port against a budget, which is the part of the cycle t
      - 445 in ``func``, 2,000 in ``shift``
      - 445 in ``func``, 2,000 in ``shift``
 
-Sign-off drove every input with a BUFx4_ASAP7_75t_R, loaded every output with 5 fF and derated cells and wires by 5%. The registers on port paths lie within 25.8 ps of the mean arrival at SS, 17.7 ps at TT and 13.2 ps at FF in run 14, and within 25.9 ps, 17.7 ps and 13.3 ps in run 15.
+Sign-off drives every input with a BUFx4_ASAP7_75t_R, loads every output with 5 fF and derates cells and wires by 5%. How far the registers on port paths lie from the mean arrival is a sign-off figure, and the project README gives it with the run that made it.
 
-To meet the budgets, balance your clock tree so that the block's mean register arrival lines up with the registers of its neighbours. The Liberty models carry the insertion delay from an ideal edge at the clock port. Your own driver of the clock port adds to it, which is why the sign-off figures, taken with the BUFx4 driver, are about 22 ps longer at SS.
+To meet the budgets, balance your clock tree so that the block's mean register arrival lines up with the registers of its neighbours. The Liberty models carry the insertion delay from an ideal edge at the clock port. Your own driver of the clock port adds to it, which is why the sign-off figures, taken with the BUFx4 driver, are longer.
 
 .. list-table::
    :header-rows: 1
@@ -131,25 +131,17 @@ To meet the budgets, balance your clock tree so that the block's mean register a
    * - Corner
      - ``clk`` mean insertion in the models (ps)
      - ``hclk`` mean insertion in the models (ps)
-     - ``clk`` register insertion at sign-off (ps)
-     - ``clk`` skew at sign-off (ps)
    * - SS
-     - 235.5, 235.6
-     - 43.7
-     - 232.1 to 274.0, 232.2 to 274.1
-     - 41.8, 42.0
+     - 215.4, 215.5
+     - 43.5
    * - TT
-     - 176.9, 177.0
-     - 33.2
-     - 172.1 to 201.7, 172.1 to 201.8
-     - 29.6, 29.7
+     - 162.2
+     - 33.1
    * - FF
-     - 143.9, 144.0
+     - 132.2
      - 27.2
-     - 138.8 to 162.3
-     - 23.5
 
-The model figures come from the hand-offs of the run 14 and run 15 layouts, and each hand-off prints them again and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The sign-off figures are from the clock reports of runs 14 and 15. The seven flops that the ECO added hang on existing ``clk`` leaves, which moves the ``clk`` figures by 0.2 ps at most. The ``hclk`` tree has 87 registers and 1.1 ps of skew at SS in both revisions. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
+The model figures come from the hand-offs of commit a6cb5c0. Each hand-off prints them in its log and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The register insertion and skew with the BUFx4 driver come from the clock report that each sign-off run makes (``make clock-report``). The seven flops that the ECO adds hang on existing ``clk`` leaves, which moves the ``clk`` figures by 0.1 ps at most. The ``hclk`` tree has 87 registers in both revisions. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
 
 Resets
 ------
@@ -217,36 +209,30 @@ In ``shift`` both clocks run at 100 MHz at most. ``test_mode`` routes the reset 
      - Flops, early release
      - Data at ``scan_out``, base
      - Data at ``scan_out``, early release
-   * - 0
+   * - 0, 2, 6
      - ``clk``
-     - 1,098
-     - 1,098
+     - 1,094 each
+     - 1,094 each
      - as shifted in
      - as shifted in
-   * - 1 to 3
+   * - 1, 3, 7
      - ``clk``
-     - 1,099 each
-     - 1,099 each
+     - 1,095 each
+     - 1,095 each
      - inverted
      - inverted
    * - 4
      - ``clk``
-     - 1,099
-     - 1,105
-     - inverted
-     - inverted
+     - 1,094
+     - 1,098
+     - as shifted in
+     - as shifted in
    * - 5
      - ``clk``
-     - 1,099
-     - 1,100
+     - 1,095
+     - 1,098
      - inverted
      - as shifted in
-   * - 6, 7
-     - ``clk``
-     - 1,099 each
-     - 1,099 each
-     - inverted
-     - inverted
    * - 8
      - ``hclk``
      - 81
@@ -254,7 +240,7 @@ In ``shift`` both clocks run at 100 MHz at most. ``test_mode`` routes the reset 
      - inverted
      - inverted
 
-A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``shift`` cycles as the chain has flops. ASAP7's scan flop has only an inverted output, so whether a chain inverts depends on its stitching. The table gives the chains of runs 14 and 15, which the project's scan shift check traced and flushed with no wrong bit. The ECO put its seven new flops on chains 4 and 5, so those two chains are longer in the early-release revision and chain 5 no longer inverts. Your scan patterns must therefore match the revision that you take. Every flop is on a chain except the synchronizer flops. In a capture cycle the tester may drive a reset low to test the reset logic, changing it at least one test clock period (10 ns) before the capture edge and holding it until after that edge (Gniezno-TWM specification, section Resets). Only ``func`` and ``shift`` are signed off, so capture is not timed.
+A bit shifted in on ``scan_in[n]`` appears on ``scan_out[n]`` after as many ``shift`` cycles as the chain has flops. ASAP7's scan flop has only an inverted output, so whether a chain inverts depends on its stitching. The table gives the chains of the final layouts of commit a6cb5c0, which the project's scan shift check traced and flushed with no wrong bit. The ECO puts four new flops on chain 4 and three on chain 5, so those two chains are longer in the early-release revision and chain 5 does not invert there. Your scan patterns must therefore match the revision that you take. Every flop is on a chain except the synchronizer flops. In a capture cycle the tester may drive a reset low to test the reset logic, changing it at least one test clock period (10 ns) before the capture edge and holding it until after that edge (Gniezno-TWM specification, section Resets). Only ``func`` and ``shift`` are signed off, so capture is not timed.
 
 Supply pins and static drop
 ---------------------------
@@ -268,7 +254,7 @@ Each hand-off also writes a static drop report of its own for both rails. It fee
 Views
 -----
 
-``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and each hand-off takes about 45 s.
+``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and each hand-off takes about 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -307,39 +293,39 @@ Each timing model was written in a session that had only its own corner loaded, 
      - Corner
      - Worst setup slack, base (ps)
      - Worst setup slack, early release (ps)
-     - Worst hold slack, both (ps)
+     - Worst hold slack (ps)
    * - ``func``
      - SS
-     - 15.4
-     - 15.4
-     - 29.1
+     - 9.2
+     - -5.4 (fails, total negative slack -5.4)
+     - 29.4
    * - ``func``
      - TT
-     - 260.6
-     - 230.9
-     - 19.1
+     - 191.9
+     - 150.4
+     - 17.0
    * - ``func``
      - FF
-     - 319.4
-     - 297.5
-     - 9.3
+     - 275.1
+     - 238.0
+     - 10.3
    * - ``shift``
      - SS
-     - 782.0
-     - 782.0
-     - 29.1
+     - 783.5
+     - 783.0
+     - 29.4
    * - ``shift``
      - TT
-     - 859.4
-     - 859.4
-     - 19.1
+     - 860.0
+     - 859.7
+     - 17.0
    * - ``shift``
      - FF
-     - 899.5
-     - 899.5
-     - 9.3
+     - 899.9
+     - 899.6
+     - 10.3
 
-These slacks are from the hand-offs of the run 14 and run 15 layouts, with the flow's own extraction, and the total negative slack is 0 in every mode and corner. Sign-off extracts the layout again and read +52.3 ps in ``func`` and +787.4 ps in ``shift`` at SS and +8.3 ps of hold at FF, in both run 14 and run 15. No path fails in either revision. The early-release revision is slower on the path from the core reset synchronizer to ``rel_valid``. Its sign-off slack at SS falls from 189.1 ps in run 14 to 151.0 ps in run 15. The hand-off finds it the worst ``func`` path at TT and FF in both revisions, so those two slacks are the only ones in the table that differ.
+These slacks are from the hand-offs of commit a6cb5c0, with the flow's own extraction. The early-release revision fails setup in ``func`` at SS by 5.4 ps, on one path from the core reset synchronizer (``u_rst_sync_core.stage2_q``) to ``rel_valid``. On that extraction ``rel_valid`` leaves the outside 549.6 ps at SS instead of its output budget of 555 ps. The same path is slower in the early-release revision at every corner, and the hand-off finds it the worst ``func`` path at TT and FF in both revisions. Every other path meets its constraint, and the total negative slack is 0 in every other mode and corner of both revisions. Sign-off extracts the layout again, and its slacks are in the project README, with the run that made each. The hold slacks are the same in both revisions, and the worst hold path is a scan link in the meter's refill unit. The ``shift`` slacks of the two revisions differ by 0.5 ps at most.
 
 Choosing a revision
 -------------------
@@ -354,13 +340,13 @@ Choosing a revision
    * - Base
      - ``build/handoff/twm``
      - reserved, reads 0 and ignores writes
-     - signed off for release in run 14
+     - sign-off run and figures in the project README
    * - Early release
      - ``build/handoff/twm_eco``
      - ``EARLY_EN``, read and write, 0 after reset
-     - signed off for release in run 15
+     - sign-off run and figures in the project README
 
-The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen. It adds 173 cells, removes 20 and moves none. Both revisions therefore fit the same place in the floorplan, and you can swap one set of views for the other without touching the chip's floorplan or grid. Their abstracts and pin-order files are identical, but their netlists, timing models, parasitics and scan chains differ, so always use the complete set of one revision.
+The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen, so both revisions fit the same place in the floorplan, and you can swap one set of views for the other without touching the chip's floorplan or grid. It adds 189 cells, 26 of them hold buffers, removes 17 and resizes 2. One of the resized cells, the core reset synchronizer's second flop, moves by one site (0.054 um). Their abstracts and pin-order files are identical, but their netlists, timing models, parasitics and scan chains differ, so always use the complete set of one revision.
 
 Software tells the revisions apart by writing 1 to ``CTRL`` bit 0 and reading it back. The base revision returns 0 and the early-release revision returns 1. Write the bit back to 0 afterwards unless you want early release.
 
@@ -382,20 +368,23 @@ The compact derivative ``twm_compact`` is the base revision's function in a die 
      - ``signoff/pins.csv``
      - ``signoff/pins_compact.csv``; pass-through bits at a pitch of 0.287 um, ``clk`` at 13.404 um and ``hclk`` at 73.740 um on the west edge
    * - M9 supply straps
-     - 17 a rail, ``VDD`` at x = 7.68 um + n * 10.8 um
-     - 16 a rail, ``VDD`` at x = 7.68 um + n * 10.8 um and ``VSS`` at 5.08 um + n * 10.8 um, for n from 0 to 15
+     - 33 for ``VDD`` and 34 for ``VSS``, 1.7 um wide at a pitch of 5.4 um (see `Supply pins and static drop`_)
+     - 31 a rail, 1.7 um wide, ``VDD`` centred at x = 7.78 um + n * 5.4 um and ``VSS`` at 5.08 um + n * 5.4 um, for n from 0 to 30
+   * - Feed points for the static drop
+     - nine a rail at y = 46.71 um
+     - eight a rail at y = 43.06 um, ``VDD`` at x = 7.68 um + n * 21.6 um and ``VSS`` at 5.08 um + n * 21.6 um, for n from 0 to 7
    * - Scan chains
      - as in the table above
-     - 1,098 flops on chain 0 and 1,099 on chains 1 to 7, 81 on chain 8; only chain 0 does not invert
+     - 1,094 flops on chains 0, 2, 4 and 6, which do not invert, 1,095 on chains 1, 3, 5 and 7 and 81 on chain 8, which invert
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
      - see the clock table above
-     - 215.4, 162.3 and 132.3 ps
-   * - Static drop, hand-off and sign-off
-     - 1.26% and 0.99% on ``VDD``
-     - 1.36% and 1.18% on ``VDD``, 1.38% and 1.33% on ``VSS``
+     - 202.6, 152.2 and 123.9 ps
+   * - Static drop at TT, hand-off
+     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.16% on ``VDD``, 1.03% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
-     - +9.3 ps, hold +10.0 ps at FF
+     - +29.1 ps, hold +10.4 ps at FF
 
 The derivative's sign-off figures are in the project README, with the run that made each. Its scan chains were stitched by its own placement, so its scan patterns are its own.
 
@@ -424,16 +413,16 @@ The speed grade ``twm_1g`` is the base revision's function with ``clk`` at 1.0 n
      - the same; the layout's pins are compared with that file
    * - Scan chains
      - as in the table above
-     - eight chains on ``clk`` (1,098 flops on chain 0, 1,099 on chains 1 to 7) and 81 flops on ``hclk``, stitched by the grade's own placement, so its scan patterns are its own
+     - eight chains on ``clk`` (1,094 flops on chains 0, 2, 4 and 6, 1,095 on chains 1, 3, 5 and 7) and 81 flops on ``hclk``, stitched by the grade's own placement, so its scan patterns are its own
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
      - see the clock table above
-     - 203.1, 154.9 and 127.9 ps
+     - 215.3, 164.6 and 136.7 ps
    * - Static drop at TT, hand-off
-     - 1.26% on ``VDD``
-     - 1.35% on ``VDD``, 1.67% on ``VSS``
+     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.16% on ``VDD``, 1.40% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
-     - +24.7 ps; hold +10.2 ps at FF
+     - +18.7 ps; hold +9.4 ps at FF
 
 Power rises with the clock: the chip's supply and its own drop budget should allow for the grade's power, which the project README gives against the base's. The grade's sign-off figures are in the project README, with the run that made each.
 
@@ -448,28 +437,30 @@ The low-power revision ``twm_lp`` is the base revision's function at the same cl
    * - Item
      - Base
      - Low-power revision
-   * - Power on the sustained workload at TT (sign-off)
-     - 98.62 mW
-     - see the project README; the macros' share falls from 50.8 to 7.8 mW
+   * - Power on the sustained workload at TT, hand-off (without the locked macro power)
+     - 71.1 mW, of which 52.3 mW in the macros
+     - 29.1 mW, of which 10.0 mW in the macros
    * - Die, pins, supply straps, clocks, budgets
      - ``signoff/pins.csv``
      - the same; the layout's pins are compared with that file
    * - Scan chains
      - as in the table above
-     - eight chains on ``clk`` (1,110 flops on chains 0 to 6, 1,111 on chain 7), 90 spare flops among them, and 81 flops on ``hclk``, stitched by the level's own placement, so its scan patterns are its own
+     - eight chains on ``clk`` (1,105 flops on chains 0 and 4, 1,106 on the others), 90 spare flops among them, and 81 flops on ``hclk``, stitched by the level's own placement, so its scan patterns are its own
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
      - see the clock table above
-     - 221.3, 166.4 and 135.6 ps
+     - 226.1, 170.7 and 139.4 ps
    * - Static drop at TT, hand-off
-     - 1.26% on ``VDD``
-     - 1.19% on ``VDD``, 1.17% on ``VSS``
+     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.49% on ``VDD``, 1.02% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
-     - +47.3 ps; hold +10.6 ps at FF
+     - +32.5 ps; hold +9.4 ps at FF
+
+The revision's sign-off figures are in the project README, with the run that made each.
 
 Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload that parks more descriptors draws more.
 
-On the sustained workload every flow keeps its bucket in the first bucket memory (``u_meter.u_bucket_ram0``), and the second is clocked only by the initialization sweep. Each descriptor reads and writes exactly one bucket memory, chosen by bit 7 of its flow index, so if you spread the flows evenly over both memories, about half of the first memory's 38,109 reads and 38,109 writes move to the second instead of being added to it. At 2.69 pJ on each clock edge (the macros' typical Liberty view, averaged over the run's 43,830 cycles as sign-off averages it), each memory then draws about 2.1 mW, and the two together draw the same 4.20 mW as before. The low-power revision's saving therefore stays at about 42.9 mW and its power at about 55.7 mW. These figures are an estimate from the access counts of ``make LEVEL=lp macro-clocks`` and the Liberty energy, for the same rate of metered descriptors.
+On the sustained workload every flow keeps its bucket in the first bucket memory (``u_meter.u_bucket_ram0``), and the second is clocked only by the initialization sweep. Each descriptor reads and writes exactly one bucket memory, chosen by bit 7 of its flow index, so if you spread the flows evenly over both memories, about half of the first memory's 38,109 reads and 38,109 writes move to the second instead of being added to it. At 2.69 pJ on each clock edge (the macros' typical Liberty view, averaged over the run's 43,830 cycles as sign-off averages it), each memory then draws about 2.1 mW, and the two together draw the same 4.20 mW as before. The low-power revision's saving and power therefore stay as the project README gives them. These figures are an estimate from the access counts of ``make LEVEL=lp macro-clocks`` and the Liberty energy, for the same rate of metered descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -487,16 +478,16 @@ On the sustained workload every flow keeps its bucket in the first bucket memory
      - 4.20 mW
      - 4.20 mW
 
-Spare cells. The layout carries 45 islands of spare cells for a later metal-only change, 648 cells in all, with every logic cell within 20 um of an island (16.8 um at most in the final layout). Each island holds one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1 (with an inverter, a 2:1 multiplexer), AO21x1 and OA21x2, and two SDFHx1 scan flops; islands among the calendar and meter registers hold one more INVx2, NAND2x1 and NOR2x1. Every input is tied to the island's TIELOx1 cell (``spare_<island>_tielo``, net ``spare_<island>_tie``) and every output is open. The spare flops are clocked from the nearest ``clk`` leaf and sit on the scan chains with their data input tied, so a change rewires only their data input and output and the scan flush still covers them. Instance names are ``spare_<island>_<kind>_<n>``. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+Spare cells. The layout carries 45 islands of spare cells for a later metal-only change, 645 cells in all, with every logic cell within 20 um of an island (17.15 um at most in the final layout). Each island holds one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO22x1 (with an inverter, a 2:1 multiplexer), AO21x1 and OA21x2, and two SDFHx1 scan flops; islands among the calendar and meter registers hold one more INVx2, NAND2x1 and NOR2x1. Every input is tied to the island's TIELOx1 cell (``spare_<island>_tielo``, net ``spare_<island>_tie``) and every output is open. The spare flops are clocked from the nearest ``clk`` leaf and sit on the scan chains with their data input tied, so a change rewires only their data input and output and the scan flush still covers them. Instance names are ``spare_<island>_<kind>_<n>``. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 
 .. include:: lp_spares.rst
 
 Metal-only change on the low-power revision
 -------------------------------------------
 
-Order the low-power revision (``twm_lp``) where the early-release feature may come later. The early-release function can then be added by a change of the metal and via masks alone (``twm_lp_eco``), made on the spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-lp-eco``, run 41). Its ports, pins, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0.
+Order the low-power revision (``twm_lp``) where the early-release feature may come later. The early-release function can then be added by a change of the metal and via masks alone (``twm_lp_eco``), made on the spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-lp-eco`` on the final layouts). Its ports, pins, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The ten logic inputs that read ``window_end`` move onto a net of spare gates that gives the highest of the window's end, one past the slot just finished and the drain position, so the drain position (``drain_slot``) is the change's one-cycle loop.
 
-The change uses 146 combinational spares and 7 spare flops and leaves 495. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The bound unit's islands are nearly used up, so a second change in the calendar would have to reach islands 40 um or more away.
+The change uses 183 combinational spares, five of them buffers that repeat long nets, and 7 spare flops, 190 of 645 in all, and leaves 455. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The islands around the calendar's bound unit are nearly used up. Within 40 um of the centre of the registers whose next state or loads the change rewrites there (``limit_end_q[2]`` and ``window_end``), 13 AND-OR and 33 simple gates are left, and within 60 um 31 AND-OR and 68 simple gates, so a second change of this size in the calendar would have to reach islands more than 60 um away.
 
 .. include:: lp_eco_spares.rst
 
@@ -523,36 +514,42 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
    * - Locked macro power for the static drop
      - 32 mW
      - 62 mW (3 mW each 64 x 64 half, 2 mW the 256 x 64 memory)
+   * - M9 supply straps
+     - as in the base
+     - 1.7 um wide at a pitch of 5.4 um, 37 for ``VDD`` centred at x = 7.78 um + n * 5.4 um and 38 for ``VSS`` at 5.08 um + n * 5.4 um
+   * - Feed points for the static drop
+     - nine a rail at y = 46.71 um
+     - ten a rail at y = 51.70 um, ``VDD`` at x = 7.68 um + n * 21.6 um and ``VSS`` at 5.08 um + n * 21.6 um, for n from 0 to 9
    * - Power on the sustained workload at TT (sign-off)
-     - 55.72 mW
-     - 87.18 mW (run 49), goal 105.0 mW
+     - see the project README
+     - see the project README, goal 105.0 mW
    * - Static drop at TT, hand-off
-     - 1.19% on ``VDD``, 1.17% on ``VSS``
-     - 1.80% on ``VDD``, 1.90% on ``VSS``, worst at the bucket memories
+     - 1.49% on ``VDD``, 1.02% on ``VSS``
+     - 1.66% on ``VDD``, 1.78% on ``VSS``, worst at the bucket memories
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
-     - 221.3, 166.4 and 135.6 ps
-     - 218.2, 164.9 and 134.7 ps
+     - 226.1, 170.7 and 139.4 ps
+     - 217.8, 164.3 and 134.1 ps
    * - Setup at SS and hold at FF in ``func`` (hand-off, flow's extraction)
-     - +47.3 ps, +10.6 ps
-     - +20.4 ps, +9.5 ps
+     - +32.5 ps, +9.4 ps
+     - +31.9 ps, +10.9 ps
    * - Scan chains
      - eight on ``clk`` and one on ``hclk``
-     - eight on ``clk`` (1,113 flops on chains 0 to 6, 1,114 on chain 7, the ten memory select registers and 104 spare flops among them) and 81 flops on ``hclk``
+     - eight on ``clk`` (1,109 flops each, the ten memory select registers and 106 spare flops among them) and 81 flops on ``hclk``
 
 Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
 
-Spare cells. The layout carries 52 islands with 729 spare cells, every logic cell within 16.74 um of an island, by the low-power revision's rule and kinds. The islands whose centres lie within 60 um of the centre of the registers that the early-release change rewrites in the calendar's bound unit must hold, class by class, the larger of what that change needs on the low-power layout and on this one: 34 AND-OR gates, 74 simple gates and one flop. They hold 69 AND-OR gates, 157 simple gates and 46 flops (``make LEVEL=rf64 check-spares`` on the layout of run 57). Within 40 um they would hold too few, 27 AND-OR and 63 simple gates. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+Spare cells. The layout carries 53 islands with 747 spare cells, every logic cell within 16.93 um of an island, by the low-power revision's rule and kinds. The islands whose centres lie within 60 um of the centre of the registers whose next state or loads the early-release change rewrites in the calendar's bound unit (``limit_end_q[2]`` and ``window_end``) must hold, class by class, the larger of what that change needs on the low-power layout and on this one: 44 AND-OR gates, 65 simple gates, 2 XOR gates and one flop. They hold 81 AND-OR gates, 183 simple gates, 27 XOR gates and 54 flops (``make LEVEL=rf64 check-spares`` on the final layout). Within 40 um they would hold too few AND-OR gates, 33. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 
 .. include:: rf64_spares.rst
 
 Metal-only change on the register-file derivative
 -------------------------------------------------
 
-Order the register-file derivative (``twm_rf64``) where a chip with that register-file set may take the early-release feature later. The early-release function can then be added by a change of the metal and via masks alone (``twm_rf64_eco``), made on the derivative's spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-rf64-eco``, run 59). Its die and pins are the derivative's (``signoff/pins_rf64.csv``), and its ports, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The supply wiring is identical to the derivative's (run 59), and the clock tree does not change, so the 41 gated macro clock pins keep their slew and each macro's read and write clocks keep their match (clock report at SS, TT and FF in both modes, run 59). ``make handoff-rf64-eco`` writes its views to ``build/rf64_eco/handoff/twm`` from the layout in ``build/rf64_eco/final``.
+Order the register-file derivative (``twm_rf64``) where a chip with that register-file set may take the early-release feature later. The early-release function can then be added by a change of the metal and via masks alone (``twm_rf64_eco``), made on the derivative's spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-rf64-eco`` on the final layouts). Its die and pins are the derivative's (``signoff/pins_rf64.csv``), and its ports, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The supply wiring is identical to the derivative's (``checks/supply_shapes.py`` on the two final layouts), and the clock nets keep their wires, so the 41 gated macro clock pins keep their slew and each macro's read and write clocks keep their match. ``make handoff-rf64-eco`` writes its views to ``build/rf64_eco/handoff/twm`` from the layout in ``build/rf64_eco/final``.
 
-The change uses 131 combinational spares, twelve of them buffers that repeat long nets, and 7 spare flops, 138 of 729 in all, and leaves 591 in 52 islands (run 59). The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
+The change uses 153 combinational spares, one of them a buffer that repeats a long net, and 7 spare flops, 160 of 747 in all, and leaves 587 in 53 islands. The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
 
-The nine islands within 40 um of the centre of the registers that the change rewrites in the calendar's bound unit (i33, i34, i35, i36, i38, i39, i41, i43 and i45) keep 65 of their 126 spares:
+The eleven islands within 40 um of the centre of the registers whose next state or loads the change rewrites in the calendar's bound unit (i30, i32, i34, i36, i37, i39, i40, i41, i42, i45 and i47) keep 81 of their 156 spares:
 
 .. list-table::
    :header-rows: 1
@@ -564,29 +561,29 @@ The nine islands within 40 um of the centre of the registers that the change rew
      - Buffer
      - Flop
    * - Within 40 um, before the change
-     - 9
-     - 27
-     - 63
-     - 9
-     - 18
-   * - Within 40 um, left after the change (run 59)
-     - 9
-     - 4
-     - 36
-     - 4
-     - 12
-   * - Within 60 um, left after the change (run 59)
+     - 11
+     - 33
+     - 79
+     - 11
      - 22
+   * - Within 40 um, left after the change
+     - 10
+     - 4
+     - 41
+     - 10
+     - 16
+   * - Within 60 um, left after the change
+     - 25
      - 32
-     - 101
-     - 18
-     - 40
+     - 105
+     - 26
+     - 48
 
-Only four AND-OR gates are left within 40 um (three in i36, one in i39), and 32 within 60 um against the 34 that this change needed, so a later change of this size in the calendar's bound unit would have to write its AND-OR terms with simple gates or reach islands beyond 60 um. The islands around the release and register units keep most of their spares, as the table shows.
+Only four AND-OR gates are left within 40 um (one each in i30, i34, i39 and i47), and 32 within 60 um against the 44 that this change needs in the bound unit, so a later change of this size in the calendar's bound unit would have to write its AND-OR terms with simple gates or reach islands beyond 60 um. The islands around the release and register units keep most of their spares, as the table shows.
 
 .. include:: rf64_eco_spares.rst
 
 Not covered
 -----------
 
-The macros have only typical timing and power views, so every path, latency and power figure that touches them is an estimate. The kit ships no macro layout, so DRC and LVS treat the macros as black boxes, and the DRC deck ran on 38 of the die's 190 windows (runs 14 and 15). Capture at speed in test mode is not timed.
+The macros have only typical timing and power views, so every path, latency and power figure that touches them is an estimate. The kit ships no macro layout, so DRC and LVS treat the macros as black boxes. How many of the die's windows the sign-off DRC deck reads is in the project README, with the run that made each. Capture at speed in test mode is not timed.
