@@ -672,9 +672,10 @@ for register_bus, net_bus, _changed_bus in substitutions:
         copy_cone(net)
         target = reference(net)
         if pin == "QN":
-            inverter = "%ssubstitute_%s" % (prefix, re.sub(r"\W+", "_", register + "_n").strip("_"))
-            lines.append("gate %s INVx1_ASAP7_75t_R A=%s Y=net:%s" % (inverter, target, inverter))
-            target = "net:%s" % inverter
+            # The inverter and its net take different names, since the parasitics' name map holds both kinds
+            stem = "%ssubstitute_%s" % (prefix, re.sub(r"\W+", "_", register).strip("_"))
+            lines.append("gate %s_inv INVx1_ASAP7_75t_R A=%s Y=net:%s_n" % (stem, target, stem))
+            target = "net:%s_n" % stem
         for load, load_pin in loads:
             lines.append("connect pin:%s/%s %s" % (load, load_pin, target))
             substituted += 1
