@@ -68,3 +68,8 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 66,47f06c9,2026-12-26,eco,0.0424,0.000,0.0107,unknown,0,6633.8,43636,"release 1.7 metal-only change on the register-file derivative (build 10 of run 59, DEF f3d305e9) with --record: SIGNOFF FAIL twm_rf64_eco, electrical: 5 pins at 376 ps of slew at SS (at most 320) on the output of the spare flop of u_release.idle_count_q[4]; 28 passed; own checks pass; whole-die DRC 231 of 231 windows, 0 judged"
 66b,63b4b7a,2026-12-26,eco,0.0416,0.000,0.0108,unknown,0,6633.8,43636,"second record run on build 12 (last repeat pass, DEF d675c9cb) in the same clone and build: SIGNOFF PASS twm_rf64_eco (29 passed, goals: 0 cells moved, 0 resized, die 21387 um2, 87.19 mW); figures recorded (56fc275); own checks pass, masks M1 to M7 and V1 to V6, 138 of 729 spares; whole-die DRC 231 of 231 windows, 0 judged"
 67,56fc275,2026-12-26,eco,0.0416,0.000,0.0108,unknown,0,6633.8,43636,"release 1.7 metal-only change on the register-file derivative with --release in the same clone and build: SIGNOFF PASS twm_rf64_eco (30 passed, record within bands, goals: 0 cells moved, 0 resized, die 21387 of 21400 um2, 87.19 of 105.0 mW); own checks pass, masks M1 to M7 and V1 to V6, 138 of 729 spares; DEF d675c9cb identical to run 66b and the working checkout"
+68,6a15678,2026-12-26,measure,,,,,,,,"static drop from the chip's bump points (nine a rail at mid-height) on the release 1.7 base layout: 5.73% VDD and 4.20% VSS; trial grids of 1.7 um M8 and M9 straps at 5.4 um and M8 placements about the feed row on trial layouts, 2.52% to 4.06% (runs/68_ir_feed.rst)"
+69,a6cb5c0,2026-12-26,eco,0.0055,0.000,0.0103,unknown,0,,,"early-release change on the repaired base with the drain position rule: drain_slot's cone copied 907 gates; window_end's ten loads moved onto the kept net drain_window, 146 copied; a reused inverter closed a loop (equivalence REJECTED) until moved loads left reuse; final 189 cells added, 17 removed, 1 moved and 2 resized by repair; flow's extraction +5.5 ps, hold +10.3 ps; EQUIVALENT"
+70,a6cb5c0,2026-12-26,eco,0.0028,0.000,0.0097,unknown,0,,,"metal-only changes on the repaired low-power layout and derivative, the drain reading the window's end through spares: loop margin 300 ps -423.9 and -186.5 ps, 600 ps +2.8 ps (low-power, 183 spare gates, 7 flops) and +13.6 ps (derivative, 153 and 7); 0 cells added, moved or resized; both EQUIVALENT"
+71,a6cb5c0,2026-12-26,signoff,0.0191,0.000,0.0101,unknown,0,6327.4,40799,"base revision, make signoff SIGNOFF_FLAGS=--record in the working checkout: SIGNOFF PASS twm (28 passed); static drop from nine points a rail 2.69% VDD and 2.47% VSS; 98.69 mW; mutants 29 of 30 and 20 of 20; own checks pass; figures recorded"
+72,a6cb5c0,2026-12-26,signoff,0.0181,,0.0101,unknown,0,6343.6,,"early-release revision in the same make signoff: SIGNOFF FAIL twm_eco (19 passed): each substitution inverter had its net's name, so the netlist reader stopped (gatesim, equiv, rtl, structure, crossings, frozen, power, ir, goals) and the parasitics' name map read ten nets as partly extracted; slack, electrical, bench, coverage, drc and lvs passed; mended in cff01fb"
