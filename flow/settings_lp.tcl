@@ -38,6 +38,9 @@ set flow(spare_island_extra) {
 # the macro's clock pin at SS; both gates of a macro hang on the parent of its
 # nearest leaf, as the base's macro buffer does
 set flow(macro_clock_gates) 1
+# Each macro's gates get a feed buffer of their own, as on the register-file derivative,
+# since without it the gates' clock pins reached 97.6 ps of slew at SS on the repaired layout
+set flow(macro_gate_feed) BUFx6f_ASAP7_75t_L
 set flow(macro_gate_cells) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set flow(macro_gate_slew) 50
 set flow(macro_gate_buffer) BUFx12f_ASAP7_75t_L

@@ -41,7 +41,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # The gates that fed the old next state of limit_end_q[2] and rdata_q[0], and one
 # repair inverter among them, drive nothing after the patch and are removed. make
 # eco prints the removed cells ("eco: removed") and fails when they differ from the
-# generated names listed here. M8 and M9 carry only the supply grid, so they
+# generated names listed here. The ECO's repair resizes the core reset
+# synchronizer's second flop, whose load the new logic raises, and it moves by one site. M8 and M9 carry only the supply grid, so they
 # and their vias are frozen whole. Supply straps and rails on M1 to M7 share
 # their layers with signal wires and are compared by make own-checks-eco.
 [frozen]
@@ -55,8 +56,9 @@ except = [
     "_35144_", "_35148_", "_35152_", "_35153_", "_35154_", "_35155_", "_35156_",
     "_51888_", "_51889_", "_51890_", "_51891_", "_51892_", "_51893_", "_51894_", "_51895_", "_51896_",
     "rebuffer123",
+    "u_rst_sync_core.stage2_q*",
 ]
-reason = "the early-release flops are new sinks on existing clock leaves, and the listed gates of the old next-state logic were left without a load by the patch and removed"
+reason = "the early-release flops are new sinks on existing clock leaves, the listed gates of the old next-state logic were left without a load by the patch and removed, and the ECO's repair resized the core reset synchronizer's second flop, which moved by one site, since the new logic loads the core reset"
 
 # Resets: each port enters a two-flop synchronizer in each domain that it clears
 [[crossing]]
