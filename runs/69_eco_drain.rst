@@ -57,4 +57,4 @@ The first ``drain_window`` compared the window's end with the drain position plu
      - 156, 0, 0
      - 163, 0, 0
 
-Both columns ran on a base layout whose pins the placer had chosen. The final base puts every pin at its recorded place (commit a6cb5c0), and the change on it adds 189 cells, 26 of them hold buffers that its repair adds, removes 17, resizes two and moves one (the core reset synchronizer's second flop, by one site). Its repair found -15.5 ps after routing, on the core reset's tree toward ``rel_valid``, and left +5.5 ps and hold +10.3 ps on the flow's extraction; the due-slot search keeps +50.4 ps there (from ``clear_current``), under its 60 ps reserve, against +99.6 ps in the base. The final patch removes 17 base cells, whose generated names the frozen check lists. Sign-off is run 72.
+Both columns ran on a base layout whose pins the placer had chosen. The final base puts every pin at its recorded place (commit a6cb5c0), and the change on it adds 189 cells, 26 of them hold buffers that its repair adds, removes 17, resizes two and moves one (the core reset synchronizer's second flop, by one site). Its repair found -15.5 ps after routing, on the core reset's tree toward ``rel_valid``, and left +5.5 ps and hold +10.3 ps on the flow's extraction; the due-slot search keeps +50.4 ps there (from ``clear_current``), under its 60 ps reserve, against +99.6 ps in the base. The final patch removes 17 base cells, whose generated names the frozen check lists, with the resized reset flop. Its first sign-off (run 72) stopped at the netlist reader, because each substitution inverter bore its net's name, and its second (run 74) at the frozen check, which did not yet list the resized flop. Run 75 signs it off.
