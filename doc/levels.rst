@@ -96,7 +96,7 @@ The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compa
 Results
 -------
 
-Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs, and release 1.7 repeated all of them with byte-identical layouts and the same figures (runs 61, 62, 60, 65 and 58). Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
+The tables below give the figures of release 1.7's layouts. Every level has since been laid out again with the repaired RTL, the grid for the chip's bump feed and the early-release change made anew, and the project README gives each new layout's sign-off run and figures, level by level. Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs, and release 1.7 repeated all of them with byte-identical layouts and the same figures (runs 61, 62, 60, 65 and 58). Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Each macro's gates hang on the parent of its nearest leaf and are sized to ICGx6
 Metal-only change
 -----------------
 
-The metal-only change (``twm_lp_eco``) closed on its fourth attempt (`run 41 <../runs/41_lp_eco.rst>`__). It wires the early-release function from 146 spare gates and 7 spare flops of the low-power layout, and it moves, resizes, adds or removes no cell. The 15 base masks and V7, M8, V8 and M9 are unchanged, so only masks M1 to M7 and V1 to V6 change. Setup at SS is +51.6 ps, the window-end loop has +74.9 ps on the flow's extraction, hold is +10.5 ps at FF, and power is 55.73 mW against at most 75.0 mW. The equivalence tool proves the changed netlist equal to the changed RTL.
+The metal-only change (``twm_lp_eco``) wires the early-release function from spare gates and 7 spare flops of the low-power layout, and it moves, resizes, adds or removes no cell. The 15 base masks and V7, M8, V8 and M9 are unchanged, so only masks M1 to M7 and V1 to V6 change. The drain position's loop runs through spares with a wire margin of 600 ps (`run 70 <../runs/70_metal_drain.rst>`__; the release 1.7 change closed on its fourth attempt, `run 41 <../runs/41_lp_eco.rst>`__). The equivalence tool proves the changed netlist equal to the changed RTL.
 
 The release clone rebuilt the change byte for byte from an empty folder (DEF ``85da6312...``, runs 47 and 48), and the platform's deck read every window of it with no marker outside the stock rules.
 
@@ -316,7 +316,7 @@ The AND-OR and simple gates within 40 um fall short, so the rule reaches 60 um. 
 Metal-only change on the register-file derivative
 -------------------------------------------------
 
-The metal-only change on the derivative (``twm_rf64_eco``) wires the early-release function from 131 spare gates and 7 spare flops of the derivative's layout, and it moves, resizes, adds or removes no cell (`run 59 <../runs/59_rf64_eco.rst>`__). Only masks M1 to M7 and V1 to V6 change. It is built by the low-power change's stage with the derivative's design file, file list and macro views. The bound unit reaches spares up to 60 um away, because its AND-OR cells fall short within 40 um (21 of 34). The window-end loop's wire margin of 600 ps and the split of a repeater's loads at six were set by trial, and a last repeat pass mends the slew that the first record run failed on (run 66).
+The metal-only change on the derivative (``twm_rf64_eco``) wires the early-release function from 153 spare gates and 7 spare flops of the derivative's layout, and it moves, resizes, adds or removes no cell (`run 70 <../runs/70_metal_drain.rst>`__; release 1.7's change, `run 59 <../runs/59_rf64_eco.rst>`__). Only masks M1 to M7 and V1 to V6 change. It is built by the low-power change's stage with the derivative's design file, file list and macro views. The bound unit reaches spares up to 60 um away, because its AND-OR cells fall short within 40 um (21 of 44). The drain-position loop's wire margin of 600 ps and the split of a repeater's loads at six were set by trial, and a last repeat pass mends the slew that release 1.7's first record run failed on (run 66). The table below gives release 1.7's change; the project README gives the new one's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,7 @@ With ``LEVEL=lp`` the flow targets build the low-power revision in ``build/lp``.
    * - ``make signoff-lp-eco``
      - ``make eco-lp``, ``signoff run signoff/twm_lp_eco.toml`` and ``make own-checks-lp-eco``
    * - ``make own-checks-lp-eco``
-     - the own checks on the changed layout: scan flush, SLVT share, outline, pins, supply wiring against the low-power layout, the spare check for a changed layout and its bad cases, the clock report, the four-state check, the timing report by group with the window-end loop, the macro clock test on the changed sources, and the mask comparison with its bad case
+     - the own checks on the changed layout: scan flush, SLVT share, outline, pins, supply wiring against the low-power layout, the spare check for a changed layout and its bad cases, the clock report, the four-state check, the timing report by group with the drain-position loop, the macro clock test on the changed sources, and the mask comparison with its bad case
    * - ``make masks-lp-eco``, ``eco-lp-equiv``, ``handoff-lp-eco``, ``drc-die-lp-eco``, ``pictures-lp-eco``
      - the masks that change, layer by layer, the equivalence of the changed netlist with the changed RTL, the hand-off views, the whole-die DRC, and the cell picture with the used spares apart
    * - ``make drc-die-lp``, ``handoff-lp``
@@ -471,6 +471,6 @@ With ``LEVEL=rf64`` the flow targets build the register-file derivative in ``bui
    * - ``make signoff-rf64-eco``
      - ``make eco-rf64``, ``signoff run signoff/twm_rf64_eco.toml`` and ``make own-checks-rf64-eco``, the own checks as for the low-power change with the derivative's macro clock test (41 pins)
    * - ``make timing-stages-rf64-eco``
-     - the timing report by group with the window-end loop on the assignment's placement estimate, after the incremental global route and on the final extraction, at SS and FF (``timing-stages-lp-eco`` for the low-power change)
+     - the timing report by group with the drain-position loop on the assignment's placement estimate, after the incremental global route and on the final extraction, at SS and FF (``timing-stages-lp-eco`` for the low-power change)
    * - ``make masks-rf64-eco``, ``eco-rf64-equiv``, ``handoff-rf64-eco``, ``drc-die-rf64-eco``, ``pictures-rf64-eco``, ``ci-rf64-eco``
      - as the same targets for the low-power change; ``ci-rf64-eco`` runs sign-off's design, bench and coverage checks on the patched copy in CI
