@@ -89,10 +89,10 @@ Low-power revision
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-* The metal-only change (``twm_lp_eco``) uses most of the spares around the calendar's bound unit (183 spare gates in all), so a second change there would reach islands 40 um or more away.
+* The metal-only change (``twm_lp_eco``) uses most of the spares around the calendar's bound unit (179 spare gates in all), so a second change there would reach islands 40 um or more away.
 * Its spares are placed by a delay model fitted to one routed change and annealed against it. The routed figures are what is signed off.
 * Its seven new registers take their spare flops' places but their registers' names, which the frozen check lists, because the equivalence tool pairs registers by name.
-* The logic of the drain-position loop is mapped with a wire margin of 600 ps, an empirical bound found by trial (run 70): with 300 ps the mapping chose a ripple of AO21 gates that missed by 424 ps on the routed spares. The feasibility figures bound the margin, at 25 to 115 ps for each island that the loop crosses beyond a placed gate's delay, but do not fix it. The loop meets setup by +2.8 ps on the flow's extraction.
+* The logic of the drain-position loop is mapped with a wire margin of 600 ps, an empirical bound found by trial (run 70): with 300 ps the mapping chose a ripple of AO21 gates that missed by 424 ps on the routed spares. The feasibility figures bound the margin, at 25 to 115 ps for each island that the loop crosses beyond a placed gate's delay, but do not fix it. The loop meets setup by +37.2 ps on the flow's extraction, on the layout with the macro gates' feed buffers, and met it by only +2.8 ps on the layout without them.
 * The step after routing that exchanged spares along the worst path is removed. It never raised the worst slack in its two trials and stopped at once on the released layout, and the changed layout rebuilds byte for byte without it.
 * The spare check pairs a renamed spare flop with its start place by master and place. Two committed bad cases show it failing on a logic register renamed and on a renamed spare flop moved one site (``make LEVEL=lp check-spares-changed-fails`` on the changed layout).
 

@@ -6,7 +6,7 @@ The low-power revision and the register-file derivative were laid out again with
 Loop margin
 -----------
 
-The builds below ran in a scratch checkout on the low-power layout of the same RTL; the last two rows are the final builds at 8 threads, which the working checkout rebuilt byte for byte (DEFs ``e7319e72...`` and ``0e81a10e...``).
+The builds below ran in a scratch checkout on the low-power layout of the same RTL, at 8 threads unless a row says otherwise. The derivative's final build was rebuilt byte for byte in the working checkout (DEF ``0e81a10e...``). The low-power layout then took a feed buffer ahead of each macro's gates (run 73), and the change was made again on it in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,12 @@ The builds below ran in a scratch checkout on the low-power layout of the same R
    * - as above
      - 600 ps
      - +9.2 ps (4 threads)
-   * - as above, final, low-power
+   * - as above, low-power layout of a6cb5c0
      - 600 ps
      - +2.8 ps, hold +9.7 ps
+   * - as above, final, low-power layout with the macro gates' feed buffers (40f7eb8)
+     - 600 ps
+     - +37.2 ps, hold +9.4 ps
    * - as above, final, derivative
      - 600 ps
      - +13.6 ps, hold +11.4 ps
@@ -45,10 +48,10 @@ Final builds
      - Low-power change
      - Derivative's change
    * - Spare gates used (repeaters among them), spare flops
-     - 183 (5), 7
+     - 179 (2), 7
      - 153 (1), 7
    * - Drain-position loop's cells and islands
-     - 85 in 17
+     - 91 in 15
      - 69 in 18
    * - Cells added, removed, moved or resized
      - 0
