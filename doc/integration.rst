@@ -448,17 +448,17 @@ The low-power revision ``twm_lp`` is the base revision's function at the same cl
      - eight chains on ``clk`` (1,105 flops on chains 0 and 4, 1,106 on the others), 90 spare flops among them, and 81 flops on ``hclk``, stitched by the level's own placement, so its scan patterns are its own
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
      - see the clock table above
-     - 226.1, 170.7 and 139.4 ps
+     - 223.9, 169.0 and 138.0 ps
    * - Static drop at TT, hand-off
      - 1.06% on ``VDD``, 1.24% on ``VSS``
-     - 1.49% on ``VDD``, 1.02% on ``VSS``
+     - 1.34% on ``VDD``, 1.02% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
-     - +32.5 ps; hold +9.4 ps at FF
+     - +37.2 ps; hold +9.1 ps at FF
 
-The revision's sign-off figures are in the project README, with the run that made each.
+The hand-off figures come from the hand-offs of commit 40f7eb8. The revision's sign-off figures are in the project README, with the run that made each.
 
-Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload that parks more descriptors draws more.
+Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. Each of the 21 macro clock pins (the read and write clocks of the ten fakeregfile_128x64 macros and the clock of the fakeram_256x64) has a clock gate of its own. The gates of each macro hang on the ``clk`` tree behind a BUFx6f feed buffer of their own (``flow(macro_gate_feed)`` in ``flow/settings_lp.tcl``), which keeps every clock pin within 60 ps of slew at SS. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload that parks more descriptors draws more.
 
 On the sustained workload every flow keeps its bucket in the first bucket memory (``u_meter.u_bucket_ram0``), and the second is clocked only by the initialization sweep. Each descriptor reads and writes exactly one bucket memory, chosen by bit 7 of its flow index, so if you spread the flows evenly over both memories, about half of the first memory's 38,109 reads and 38,109 writes move to the second instead of being added to it. At 2.69 pJ on each clock edge (the macros' typical Liberty view, averaged over the run's 43,830 cycles as sign-off averages it), each memory then draws about 2.1 mW, and the two together draw the same 4.20 mW as before. The low-power revision's saving and power therefore stay as the project README gives them. These figures are an estimate from the access counts of ``make LEVEL=lp macro-clocks`` and the Liberty energy, for the same rate of metered descriptors.
 
@@ -487,7 +487,7 @@ Metal-only change on the low-power revision
 
 Order the low-power revision (``twm_lp``) where the early-release feature may come later. The early-release function can then be added by a change of the metal and via masks alone (``twm_lp_eco``), made on the spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-lp-eco`` on the final layouts). Its ports, pins, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The ten logic inputs that read ``window_end`` move onto a net of spare gates that gives the highest of the window's end, one past the slot just finished and the drain position, so the drain position (``drain_slot``) is the change's one-cycle loop.
 
-The change uses 183 combinational spares, five of them buffers that repeat long nets, and 7 spare flops, 190 of 645 in all, and leaves 455. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The islands around the calendar's bound unit are nearly used up. Within 40 um of the centre of the registers whose next state or loads the change rewrites there (``limit_end_q[2]`` and ``window_end``), 13 AND-OR and 33 simple gates are left, and within 60 um 31 AND-OR and 68 simple gates, so a second change of this size in the calendar would have to reach islands more than 60 um away.
+The change uses 179 combinational spares, two of them buffers that repeat long nets, and 7 spare flops, 186 of 645 in all, and leaves 459. ``make LEVEL=lp check-spares-changed CHECK_DEF=build/lp_eco/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs. The islands around the calendar's bound unit are nearly used up. Within 40 um of the centre of the registers whose next state or loads the change rewrites there (``limit_end_q[2]`` and ``window_end``), 16 AND-OR and 37 simple gates are left, and within 60 um 29 AND-OR and 71 simple gates, so a second change of this size in the calendar would have to reach islands more than 60 um away.
 
 .. include:: lp_eco_spares.rst
 
@@ -524,13 +524,13 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
      - see the project README
      - see the project README, goal 105.0 mW
    * - Static drop at TT, hand-off
-     - 1.49% on ``VDD``, 1.02% on ``VSS``
+     - 1.34% on ``VDD``, 1.02% on ``VSS``
      - 1.66% on ``VDD``, 1.78% on ``VSS``, worst at the bucket memories
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
-     - 226.1, 170.7 and 139.4 ps
+     - 223.9, 169.0 and 138.0 ps
      - 217.8, 164.3 and 134.1 ps
    * - Setup at SS and hold at FF in ``func`` (hand-off, flow's extraction)
-     - +32.5 ps, +9.4 ps
+     - +37.2 ps, +9.1 ps
      - +31.9 ps, +10.9 ps
    * - Scan chains
      - eight on ``clk`` and one on ``hclk``
@@ -538,7 +538,7 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
 
 Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
 
-Spare cells. The layout carries 53 islands with 747 spare cells, every logic cell within 16.93 um of an island, by the low-power revision's rule and kinds. The islands whose centres lie within 60 um of the centre of the registers whose next state or loads the early-release change rewrites in the calendar's bound unit (``limit_end_q[2]`` and ``window_end``) must hold, class by class, the larger of what that change needs on the low-power layout and on this one: 44 AND-OR gates, 65 simple gates, 2 XOR gates and one flop. They hold 81 AND-OR gates, 183 simple gates, 27 XOR gates and 54 flops (``make LEVEL=rf64 check-spares`` on the final layout). Within 40 um they would hold too few AND-OR gates, 33. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
+Spare cells. The layout carries 53 islands with 747 spare cells, every logic cell within 16.93 um of an island, by the low-power revision's rule and kinds. The islands whose centres lie within 60 um of the centre of the registers whose next state or loads the early-release change rewrites in the calendar's bound unit (``limit_end_q[2]`` and ``window_end``) must hold, class by class, the larger of what that change needs on the low-power layout and on this one: 44 AND-OR gates, 72 simple gates, 2 XOR gates and one flop. They hold 81 AND-OR gates, 183 simple gates, 27 XOR gates and 54 flops (``make LEVEL=rf64 check-spares`` on the final layout). Within 40 um they would hold too few AND-OR gates, 33. The table lists each island's centre and cells by kind, as ``checks/spares.py`` read them from the final layout.
 
 .. include:: rf64_spares.rst
 

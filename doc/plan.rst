@@ -974,7 +974,7 @@ The select gate (about 30 ps at SS) falls on the bucket read into the elapsed-ti
 Spare cells
 ~~~~~~~~~~~
 
-The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold, class by class, the larger of what the early-release change there needs on the low-power layout and on this one: 44 AND-OR gates, 65 simple gates, 2 XOR gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``), which hold 69 AND-OR gates, 157 simple gates and 46 flops. Within 40 um the islands hold only 27 AND-OR and 63 simple gates, so the reach is 60 um.
+The spare islands follow the low-power revision's rule: every logic cell within 20 um of an island, with the same kinds. The islands around the calendar's bound unit must also hold, class by class, the larger of what the early-release change there needs on the low-power layout and on this one: 44 AND-OR gates, 72 simple gates, 2 XOR gates and one flop. The spare check (``make LEVEL=rf64 check-spares``) counts the spares by class in the islands whose centres lie within 60 um of the centre of the registers that the change rewrites (``limit_end_q[2]`` and ``window_end``), which hold 69 AND-OR gates, 157 simple gates and 46 flops. Within 40 um the islands hold only 27 AND-OR and 63 simple gates, so the reach is 60 um.
 
 Files of the level
 ~~~~~~~~~~~~~~~~~~
