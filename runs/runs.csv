@@ -75,3 +75,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 72,a6cb5c0,2026-12-26,signoff,0.0181,,0.0101,unknown,0,6343.6,,"early-release revision in the same make signoff: SIGNOFF FAIL twm_eco (19 passed): each substitution inverter had its net's name, so the netlist reader stopped (gatesim, equiv, rtl, structure, crossings, frozen, power, ir, goals) and the parasitics' name map read ten nets as partly extracted; slack, electrical, bench, coverage, drc and lvs passed; mended in cff01fb"
 73,a6cb5c0,2026-12-26,signoff,0.0593,0.000,0.0081,unknown,0,,42338,"low-power revision, make signoff-lp SIGNOFF_FLAGS=--record: SIGNOFF PASS twm_lp (28 passed), 55.84 mW, static drop 2.17%; own clock report FAILED: 46 clock pins over 60 ps at SS, worst 97.6 ps at u_calendar.u_park.u_next_ram.u_wclk_gate.u_icg/CLK, so the level is not signed off; mended in 40f7eb8 by a BUFx6f feed buffer ahead of each macro's gates (58.9 ps)"
 74,cff01fb,2026-12-26,signoff,,,,unknown,,,,"early-release revision again after the inverter names were mended: frozen check FAILED on one placement change (u_rst_sync_core.stage2_q, resized by the ECO's repair and moved one site, not in the list); stopped after 8 checks; the list names it from 40f7eb8"
+75,40f7eb8,2026-12-26,signoff,0.0181,0.000,0.0101,unknown,0,6343.6,40971,"early-release revision, make eco-signoff SIGNOFF_FLAGS=--record and own-checks-eco: SIGNOFF PASS twm_eco (29 passed); 189 cells added, 1 moved; static drop 2.69% and 2.47%; 98.70 mW; own checks pass; figures recorded"

@@ -2,19 +2,19 @@ name,figure,value
 twm,bench_admit_per_cycle,0.9801
 twm,bench_cycles,44120
 twm,bench_release_per_cycle,0.9904
-twm,cell_area_um2,6303.69
+twm,cell_area_um2,6327.36
 twm,core_area_um2,16853.9
 twm,die_area_um2,17454.6
 twm,excepted_endpoints,322
 twm,exceptions,11
-twm,hold_slack_ns,0.008304
+twm,hold_slack_ns,0.010074
 twm,max_delays_ns,1
 twm,period_ns,1.111
-twm,power_mw,98.62
-twm,setup_slack_ns,0.052321
-twm,synth_cells,31318
-twm,timed_endpoints,38867
-twm,wire_length_um,317779
+twm,power_mw,98.689
+twm,setup_slack_ns,0.019099
+twm,synth_cells,32122
+twm,timed_endpoints,38697
+twm,wire_length_um,312618
 twm_1g,bench_admit_per_cycle,0.978
 twm_1g,bench_cycles,45109
 twm_1g,bench_release_per_cycle,0.9885
@@ -50,35 +50,35 @@ twm_compact,wire_length_um,301627
 twm_eco,bench_admit_per_cycle,0.9801
 twm_eco,bench_cycles,44120
 twm_eco,bench_release_per_cycle,0.9904
-twm_eco,cell_area_um2,6320.65
+twm_eco,cell_area_um2,6343.63
 twm_eco,core_area_um2,16853.9
 twm_eco,die_area_um2,17454.6
 twm_eco,excepted_endpoints,324
 twm_eco,exceptions,11
-twm_eco,hold_slack_ns,0.008303
+twm_eco,hold_slack_ns,0.010075
 twm_eco,max_delays_ns,1
 twm_eco,period_ns,1.111
-twm_eco,power_mw,98.638
-twm_eco,setup_slack_ns,0.052286
-twm_eco,synth_cells,31784
-twm_eco,timed_endpoints,38896
-twm_eco,wire_length_um,320736
+twm_eco,power_mw,98.7043
+twm_eco,setup_slack_ns,0.018113
+twm_eco,synth_cells,32489
+twm_eco,timed_endpoints,38726
+twm_eco,wire_length_um,314761
 twm_lp,bench_admit_per_cycle,0.9801
 twm_lp,bench_cycles,44120
 twm_lp,bench_release_per_cycle,0.9904
-twm_lp,cell_area_um2,6495.4
+twm_lp,cell_area_um2,6491.15
 twm_lp,core_area_um2,16853.9
 twm_lp,die_area_um2,17454.6
-twm_lp,excepted_endpoints,320
+twm_lp,excepted_endpoints,322
 twm_lp,exceptions,11
-twm_lp,hold_slack_ns,0.010465
+twm_lp,hold_slack_ns,0.008053
 twm_lp,max_delays_ns,1
 twm_lp,period_ns,1.111
-twm_lp,power_mw,55.7199
-twm_lp,setup_slack_ns,0.051713
-twm_lp,synth_cells,30983
-twm_lp,timed_endpoints,39088
-twm_lp,wire_length_um,321462
+twm_lp,power_mw,55.8395
+twm_lp,setup_slack_ns,0.0593
+twm_lp,synth_cells,32345
+twm_lp,timed_endpoints,38919
+twm_lp,wire_length_um,324483
 twm_lp_eco,bench_admit_per_cycle,0.9801
 twm_lp_eco,bench_cycles,44120
 twm_lp_eco,bench_release_per_cycle,0.9904
