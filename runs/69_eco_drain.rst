@@ -28,13 +28,7 @@ The drain position's next state includes the due-slot search, and the patch step
      - 24
      - 163
 
-The third form is the patch step's ``--substitute`` option (``ECO_SUBSTITUTE`` in the Makefile). Its first build was rejected by the equivalence run:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: REJECTED (exit 3): combinational-loop the candidate alone has a loop of gates, through eco_28377
-
-The copied cone had reused an inverter on ``window_end``'s output, and the substitution then moved that inverter's input onto the cone. The step now keeps the moved loads and all logic after them out of reuse, and the layout proves equal to the changed RTL.
+The third form is the patch step's ``--substitute`` option (``ECO_SUBSTITUTE`` in the Makefile). The equivalence run rejected its first build, because the candidate netlist had a loop of gates (the message stands in ``tools/log_excerpts.txt``). The copied cone had reused an inverter on ``window_end``'s output, and the substitution then moved that inverter's input onto the cone. The step now keeps the moved loads and all logic after them out of reuse, and the layout proves equal to the changed RTL.
 
 Drain-position loop
 -------------------
