@@ -6,10 +6,11 @@ Every released level of Gniezno-TWM passes the sign-off command and the project'
 New layouts
 -----------
 
-Every level is laid out again with the repaired RTL and the grid for the chip's bump feed. The base and early-release revisions pass the sign-off command and the own checks on them (runs 71 and 75). The compact derivative, the speed grade, the low-power revision, the register-file derivative and both metal-only changes are laid out and meet the static drop limit when sign-off measures it alone, but their whole sign-off has not passed on the new layouts, so they are not signed off yet (`runs 71 to 75 <../runs/71_signoff.rst>`__). The whole-die DRC has not run on the new layouts.
+Every level is laid out again with the repaired RTL and the grid for the chip's bump feed. The base and early-release revisions pass the sign-off command and the own checks on them (runs 71 and 75). The compact derivative, the speed grade, the low-power revision, the register-file derivative and both metal-only changes are laid out and meet the static drop limit when sign-off measures it alone, but their whole sign-off has not passed on the new layouts, so they are not signed off yet (`runs 71 to 76 <../runs/71_signoff.rst>`__). The whole-die DRC has not run on the new layouts.
 
 * The early-release revision's due-slot search keeps +50.4 ps on the flow's extraction, under its 60 ps reserve, against +99.6 ps in the base. The ECO's rerouting and repair lengthened the search's path from ``clear_current``. The change meets setup at sign-off (+18.1 ps).
 * The speed grade's static drop is 2.95% on ``VDD``, the level nearest the 3% limit, because it draws the most power in the base's die.
+* The register-file derivative's new layout leaves 20 clock pins over 60 ps at SS (worst 68.1 ps at the input of ``clkbuf_leaf_26_clk``), which fails the project's clock report (run 76). Smaller feed buffers ahead of the macro gates did not cure it (19 pins, 65.5 ps), so the cause lies in the tree above the leaves and is not found yet.
 * The early-release revision's hand-off reports -5.4 ps in ``func`` at SS on the flow's extraction, on the core reset's path to ``rel_valid``, where sign-off's extraction gives +18.1 ps for the worst path.
 
 Pending item

@@ -1,4 +1,4 @@
-Runs 71 to 75: sign-off of the new layouts
+Runs 71 to 76: sign-off of the new layouts
 ==========================================
 
 Every level was laid out again in the working checkout at 8 threads, with the repaired RTL, the M8 and M9 grid for the bump feed and, for the base, its pins at their recorded places. Each whole sign-off ran alone, with ``SIGNOFF_FLAGS=--record``, and the project's own checks after it. Runs that failed stay in the table with their cause.
@@ -31,7 +31,12 @@ Every level was laid out again in the working checkout at 8 threads, with the re
      - early-release revision, ``make eco-signoff`` and ``make own-checks-eco``
      - ``SIGNOFF PASS twm_eco: 29 passed``; setup +18.1 ps, hold +10.1 ps, static drop 2.69% and 2.47%, 98.70 mW, goals 189 cells added (at most 300) and 1 moved (at most 396); own checks pass; 49 minutes beside four static drop runs
 
-The excerpts are ``runs/71_signoff_excerpt.txt`` and ``runs/75_signoff_excerpt.txt``.
+   * - 76
+     - fedf7ef
+     - register-file derivative (layout of a6cb5c0), ``make signoff-rf64``
+     - ``SIGNOFF PASS twm_rf64: 28 passed`` (setup +42.0 ps, hold +9.8 ps, 87.37 mW, die 21,387 um2, static drop 2.57% and 2.61%), but the own clock report failed: 20 clock pins over 60 ps at SS, worst 68.1 ps at ``clkbuf_leaf_26_clk/A``, an input of a leaf buffer on a net that also drives the macro gates' BUFx12f feed buffers. A rebuild with BUFx6f feed buffers left 19 pins over 60 ps (65.5 ps), so the settings were not changed and the cause is open.
+
+The excerpts are ``runs/71_signoff_excerpt.txt``, ``runs/75_signoff_excerpt.txt`` and ``runs/76_signoff_excerpt.txt``.
 
 Static drop beside the runs
 ---------------------------
@@ -63,4 +68,4 @@ Sign-off's ``ir`` check ran alone (``--only ir``) on every other level's final l
      - 2.57%
      - 2.61%
 
-Not run yet in this checkout: the whole sign-off of the compact derivative, the speed grade, the low-power revision's new layout, both metal-only changes and, until run 76 ends, the register-file derivative.
+Not run in this checkout: the whole sign-off of the compact derivative, the speed grade, the low-power revision's mended layout and both metal-only changes.

@@ -98,19 +98,19 @@ twm_lp_eco,wire_length_um,327190
 twm_rf64,bench_admit_per_cycle,0.9801
 twm_rf64,bench_cycles,44120
 twm_rf64,bench_release_per_cycle,0.9904
-twm_rf64,cell_area_um2,6633.78
+twm_rf64,cell_area_um2,6578.79
 twm_rf64,core_area_um2,20721.8
 twm_rf64,die_area_um2,21387.3
-twm_rf64,excepted_endpoints,320
+twm_rf64,excepted_endpoints,322
 twm_rf64,exceptions,11
-twm_rf64,hold_slack_ns,0.010753
+twm_rf64,hold_slack_ns,0.00978
 twm_rf64,max_delays_ns,1
 twm_rf64,period_ns,1.111
-twm_rf64,power_mw,87.1799
-twm_rf64,setup_slack_ns,0.055529
-twm_rf64,synth_cells,32791
-twm_rf64,timed_endpoints,40988
-twm_rf64,wire_length_um,361744
+twm_rf64,power_mw,87.3675
+twm_rf64,setup_slack_ns,0.042047
+twm_rf64,synth_cells,32585
+twm_rf64,timed_endpoints,40823
+twm_rf64,wire_length_um,357135
 twm_rf64_eco,bench_admit_per_cycle,0.9801
 twm_rf64_eco,bench_cycles,44120
 twm_rf64_eco,bench_release_per_cycle,0.9904
