@@ -121,7 +121,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # ---- Floorplan, pins, grid, taps and scan swap ----
-# The speed grade and the low-power revision then put their pins at the base's recorded
+# The base, the speed grade and the low-power revision then put their pins at the recorded
 # places. The level's settings name the macro placement step for its arrangement.
 FP_PINS   := $(if $(filter base 1g lp,$(LEVEL)),flow/pins_recorded.tcl)
 FP_STEPS  := flow/floorplan.tcl flow/macro_procs.tcl flow/macros_rows.tcl flow/macros_pairs.tcl flow/bands.tcl flow/pins.tcl flow/pdn.tcl

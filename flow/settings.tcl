@@ -47,7 +47,8 @@ set flow(macro_pin_sides) {
 set flow(pin_layer_vertical) M5
 set flow(pin_layer_horizontal) M4
 set flow(pin_layer_passthru) M5
-# Pin order to keep, with the die height that it was recorded at; empty lets the placer choose
+# Pin order to keep in another die, with the die height that it was recorded at; empty lets the
+# placer choose, before the recorded places below are applied
 set flow(pin_order_from) ""
 # Pins at their recorded places in the base's die, after the floorplan, for the base, the speed
 # grade and the low-power revision, so that each takes the same place on the chip

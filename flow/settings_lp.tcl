@@ -35,8 +35,8 @@ set flow(spare_island_extra) {
 
 # Clock tree
 # Each macro clock gate is sized, or given a buffer, for the kit's 60 ps bar at
-# the macro's clock pin at SS; both gates of a macro hang on the parent of its
-# nearest leaf, as the base's macro buffer does
+# the macro's clock pin at SS; both gates of a macro hang behind their feed buffer
+# on the parent of its nearest leaf, as the base's macro buffer does
 set flow(macro_clock_gates) 1
 # Each macro's gates get a feed buffer of their own, as on the register-file derivative,
 # since without it the gates' clock pins reached 97.6 ps of slew at SS on the repaired layout
