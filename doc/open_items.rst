@@ -16,7 +16,7 @@ Every level is laid out again with the repaired RTL and the grid for the chip's 
 Pending item
 ------------
 
-``signoff/pending`` holds no row of the sign-off command's checks. It lists two misses of the project's own: the register-file derivative's clock-pin slew (``twm_rf64:clock-report``) and the early-release revision's due-slot search reserve (``twm_eco:search-reserve``), each with its figure and run. Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
+``signoff/pending`` holds no row of the sign-off command's checks. It lists two misses of the project's own: the register-file derivative's clock-pin slew (``own:twm_rf64-clock-slew``) and the early-release revision's due-slot search reserve (``own:twm_eco-search-reserve``), each with its figure and run. Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
 
 The project's whole-die DRC still runs beside the release runs. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco``, ``drc-die-rf64`` and ``drc-die-rf64-eco`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
 
