@@ -234,6 +234,104 @@ if {$flow(macro_clock_gates)} {
     puts "cts: $buffered macro clock gates with a buffer behind them"
 }
 
+# Split each tree net whose input pins pass the level's slew aim at SS, with a
+# copy of its driver beside it that takes the group of loads farther away
+# The tree builder clusters the registers alone, and a net that takes macro
+# feeds or gates on top of its leaves can outgrow its driver; the copy keeps the
+# net's latency, since both drivers hang on the same parent.
+proc split_groups {points} {
+    # Two groups by nearest centre, seeded with the two points farthest apart
+    set seeds {0 1}
+    set widest -1
+    for {set i 0} {$i < [llength $points]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+            lassign [lindex $points $i] xi yi
+            lassign [lindex $points $j] xj yj
+            set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+            if {$distance > $widest} {
+                set widest $distance
+                set seeds [list $i $j]
+            }
+        }
+    }
+    set centres [list [lindex $points [lindex $seeds 0]] [lindex $points [lindex $seeds 1]]]
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [list {} {}]
+        for {set i 0} {$i < [llength $points]} {incr i} {
+            lassign [lindex $points $i] x y
+            set near 0
+            set best inf
+            for {set g 0} {$g < 2} {incr g} {
+                lassign [lindex $centres $g] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set near $g
+                }
+            }
+            lset groups $near [concat [lindex $groups $near] $i]
+        }
+        for {set g 0} {$g < 2} {incr g} {
+            if {![llength [lindex $groups $g]]} continue
+            set sx 0.0
+            set sy 0.0
+            foreach i [lindex $groups $g] {
+                lassign [lindex $points $i] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            lset centres $g [list [expr {$sx / [llength [lindex $groups $g]]}] [expr {$sy / [llength [lindex $groups $g]]}]]
+        }
+    }
+    list $groups $centres
+}
+if {$flow(clock_split_slew) ne ""} {
+    estimate_parasitics -placement
+    set split 0
+    foreach port {clk hclk} {
+        foreach net [fanout_nets [[$block findBTerm $port] getNet] {^(BUF|INV|CKINV|ICG)}] {
+            set driver ""
+            set loads {}
+            set points {}
+            set slew 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+                lappend loads $iterm
+                lassign [$iterm getAvgXY] - x y
+                lappend points [list $x $y]
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            if {$slew <= $flow(clock_split_slew) || [llength $loads] < 4} continue
+            lassign [split_groups $points] groups centres
+            lassign [$driver getLocation] dx dy
+            set far [expr {[tcl::mathop::+ {*}[lmap c [lindex $centres 1] d [list $dx $dy] {expr {abs($c - $d)}}]] >
+                           [tcl::mathop::+ {*}[lmap c [lindex $centres 0] d [list $dx $dy] {expr {abs($c - $d)}}]]}]
+            set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+            set copy_net [odb::dbNet_create $block [$net getName]_split]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$driver findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            $copy setLocation $dx $dy
+            $copy setPlacementStatus PLACED
+            foreach i [lindex $groups $far] { [lindex $loads $i] connect $copy_net }
+            estimate_parasitics -placement
+            set after 0
+            foreach n [list $net $copy_net] {
+                foreach pin [get_pins -of_objects [get_nets [$n getName]]] {
+                    if {[get_property $pin direction] eq "input"} { set after [expr {max($after, [get_property $pin slew_max])}] }
+                }
+            }
+            puts [format "cts: %s split, %d of %d loads to %s, %.1f ps -> %.1f ps" [$net getName] \
+                [llength [lindex $groups $far]] [llength $loads] [$copy getName] $slew $after]
+            incr split
+        }
+    }
+    puts "cts: $split clock nets split"
+}
+
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin)

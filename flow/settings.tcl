@@ -119,6 +119,8 @@ set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 40
 # Buffer long clock wires, since a gated subtree's root drove 199 um and slowed its buffers' inputs
 set flow(clock_buffer_distance) 60
+# Slew at SS on estimated wires above which a tree net is split between its driver and a copy, or empty to split none
+set flow(clock_split_slew) ""
 set flow(setup_margin) 10
 set flow(hold_margin) 10
 

@@ -32,6 +32,10 @@ set flow(pin_order_from) {signoff/pins.csv 93.42}
 # Clock tree
 # The halves of a pair share their nearest leaf, so each macro's gates get a feed buffer
 set flow(macro_gate_feed) BUFx12f_ASAP7_75t_L
+# One parent west of the bucket pair took fifteen leaves, two register gates and
+# three macro feeds (20 loads, 200 um of wire), and left 68 ps at SS on its pins
+# after routing; feeds of BUFx6f left 65 ps, so that net is split
+set flow(clock_split_slew) 60
 
 # Timing report by group of paths at every stage
 # The bucket read and the descriptor read now pass the halves' select gates, and
