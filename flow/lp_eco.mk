@@ -14,7 +14,12 @@ LP_ECO_COMMON   := $(sort flow/settings.tcl flow/settings_lp.tcl $(LEVEL_SETTING
 LP_ECO_WRAPPERS := $(filter-out rtl/%,$(RTL_FILES))
 LP_ECO_FOLDERS  := $(sort $(patsubst %/,%,$(dir $(filter-out rtl/% tb/%,$(shell grep -v '^\#' $(SIM_FILE_LIST) 2>/dev/null)))))
 LP_ECO_OWN      := $(SIM_FILE_LIST) $(filter-out rtl/%,$(shell grep -v '^\#' $(SIM_FILE_LIST) 2>/dev/null))
-LP_ECO_WIRE_MARGIN ?= 150
+# Time kept for the wires between islands on the other outputs, in ps; on the
+# derivative each spare stage of the idle count took 126 to 175 ps routed, against
+# 20 to 45 ps in the mapping, so its mapping keeps room for about three stages
+LP_ECO_WIRE_MARGIN_lp   := 150
+LP_ECO_WIRE_MARGIN_rf64 := 300
+LP_ECO_WIRE_MARGIN ?= $(LP_ECO_WIRE_MARGIN_$(LEVEL))
 LP_ECO_ROUNDS      ?= 20000
 # Time kept for the wires between islands on the drain-position loop, in ps, set
 # by trial on the routed loop (run 70); the island distances bound it but do not
