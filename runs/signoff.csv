@@ -66,19 +66,19 @@ twm_eco,wire_length_um,314761
 twm_lp,bench_admit_per_cycle,0.9801
 twm_lp,bench_cycles,44120
 twm_lp,bench_release_per_cycle,0.9904
-twm_lp,cell_area_um2,6491.15
+twm_lp,cell_area_um2,6496.29
 twm_lp,core_area_um2,16853.9
 twm_lp,die_area_um2,17454.6
 twm_lp,excepted_endpoints,322
 twm_lp,exceptions,11
-twm_lp,hold_slack_ns,0.008053
+twm_lp,hold_slack_ns,0.007706
 twm_lp,max_delays_ns,1
 twm_lp,period_ns,1.111
-twm_lp,power_mw,55.8395
-twm_lp,setup_slack_ns,0.0593
+twm_lp,power_mw,55.8721
+twm_lp,setup_slack_ns,0.05502
 twm_lp,synth_cells,32345
 twm_lp,timed_endpoints,38919
-twm_lp,wire_length_um,324483
+twm_lp,wire_length_um,325099
 twm_lp_eco,bench_admit_per_cycle,0.9801
 twm_lp_eco,bench_cycles,44120
 twm_lp_eco,bench_release_per_cycle,0.9904
