@@ -82,7 +82,8 @@ set flow(scan_chains_ahb) 1
 
 # Placement
 set flow(place_density) 0.62
-set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
+# The kit's AO211x2 layouts break GATE.ACTIVE.S.4 in every flavor, so repair may not pick them
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* AO211x2_ASAP7*}
 
 # Routing layers
 set flow(signal_layers) M2-M7
