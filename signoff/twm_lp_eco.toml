@@ -46,8 +46,8 @@ start = "build/lp/final/twm.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-    "spare_i00_flop_1", "spare_i22_flop_1", "spare_i26_flop_0", "spare_i26_flop_1",
-    "spare_i29_flop_0", "spare_i29_flop_1", "spare_i35_flop_1",
+    "spare_i01_flop_1", "spare_i23_flop_0", "spare_i23_flop_1", "spare_i24_flop_0",
+    "spare_i24_flop_1", "spare_i27_flop_0", "spare_i29_flop_1",
     "u_calendar.early*",
     "u_regs.early_en_q*",
     "u_release.idle_count_q*",

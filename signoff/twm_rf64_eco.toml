@@ -46,8 +46,8 @@ start = "build/rf64/final/twm.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-    "spare_i00_flop_1", "spare_i35_flop_1", "spare_i38_flop_1", "spare_i39_flop_0",
-    "spare_i39_flop_1", "spare_i43_flop_0", "spare_i43_flop_1",
+    "spare_i00_flop_1", "spare_i36_flop_0", "spare_i37_flop_1", "spare_i42_flop_0",
+    "spare_i42_flop_1", "spare_i45_flop_0", "spare_i45_flop_1",
     "u_calendar.early*",
     "u_regs.early_en_q*",
     "u_release.idle_count_q*",
