@@ -78,3 +78,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 75,40f7eb8,2026-12-26,signoff,0.0181,0.000,0.0101,unknown,0,6343.6,40971,"early-release revision, make eco-signoff SIGNOFF_FLAGS=--record and own-checks-eco: SIGNOFF PASS twm_eco (29 passed); 189 cells added, 1 moved; static drop 2.69% and 2.47%; 98.70 mW; own checks pass; figures recorded"
 76,fedf7ef,2026-12-26,signoff,0.0420,0.000,0.0098,unknown,0,,43097,"register-file derivative (layout of a6cb5c0), make signoff-rf64 SIGNOFF_FLAGS=--record: SIGNOFF PASS twm_rf64 (28 passed), 87.37 mW, die 21,387 um2, static drop 2.57% and 2.61%; own clock report FAILED: 20 clock pins over 60 ps at SS, worst 68.1 ps at clkbuf_leaf_26_clk/A behind the BUFx12f feed buffers, so the level is not signed off"
 77,f788f41,2026-12-26,signoff,0.0550,0.000,0.0077,unknown,0,6496.3,42655,"low-power revision (layout of 40f7eb8 with the macro gates' feed buffers), make signoff-lp SIGNOFF_FLAGS=--record: SIGNOFF PASS twm_lp (28 passed), 55.87 mW, static drop 2.06% and 1.65%; own checks pass, worst clock pin 58.9 ps at SS"
+78,3dd4a0d,2026-12-26,signoff,0.0550,0.000,0.0077,unknown,0,6496.3,42655,"metal-only change on the low-power layout, make signoff-lp-eco SIGNOFF_FLAGS=--record: SIGNOFF FAIL twm_lp_eco, 28 passed, frozen failed (the except list named release 1.7's seven spare flops, not the seven that this change uses); own check-spares-changed-fails failed (the open-input case also left another used spare's output unloaded); 55.88 mW, static drop 2.06% and 1.65%; mended in 1e5a97f"
