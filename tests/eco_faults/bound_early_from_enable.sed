@@ -1,0 +1,2 @@
+# Bound unit sees the enable bit
+s/\.early        (early),/.early        (early_en),/
