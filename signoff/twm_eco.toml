@@ -56,9 +56,8 @@ except = [
     "_35144_", "_35148_", "_35152_", "_35153_", "_35154_", "_35155_", "_35156_",
     "_51888_", "_51889_", "_51890_", "_51891_", "_51892_", "_51893_", "_51894_", "_51895_", "_51896_",
     "rebuffer123",
-    "u_rst_sync_core.stage2_q*",
 ]
-reason = "the early-release flops are new sinks on existing clock leaves, the listed gates of the old next-state logic were left without a load by the patch and removed, and the ECO's repair resized the core reset synchronizer's second flop, which moved by one site, since the new logic loads the core reset"
+reason = "the early-release flops are new sinks on existing clock leaves, and the listed gates of the old next-state logic were left without a load by the patch and removed"
 
 # Resets: each port enters a two-flop synchronizer in each domain that it clears
 [[crossing]]
