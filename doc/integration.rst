@@ -132,16 +132,16 @@ To meet the budgets, balance your clock tree so that the block's mean register a
      - ``clk`` mean insertion in the models (ps)
      - ``hclk`` mean insertion in the models (ps)
    * - SS
-     - 215.4, 215.5
+     - 205.6, 205.7
      - 43.5
    * - TT
-     - 162.2
+     - 156.4, 156.5
      - 33.1
    * - FF
-     - 132.2
+     - 129.1, 129.2
      - 27.2
 
-The model figures come from the hand-offs of commit a6cb5c0. Each hand-off prints them in its log and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The register insertion and skew with the BUFx4 driver come from the clock report that each sign-off run makes (``make clock-report``). The seven flops that the ECO adds hang on existing ``clk`` leaves, which moves the ``clk`` figures by 0.1 ps at most. The ``hclk`` tree has 87 registers in both revisions. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
+The model figures come from the hand-offs of commit 4598b06. Each hand-off prints them in its log and keeps the earliest and latest arrival in ``reports/clock_latency_CORNER.rpt``. The register insertion and skew with the BUFx4 driver come from the clock report that each sign-off run makes (``make clock-report``). The seven flops that the ECO adds hang on existing ``clk`` leaves, which moves the ``clk`` figures by 0.1 ps at most. The ``hclk`` tree has 87 registers in both revisions. The macros' clock pins are hung on the register tree, but their latency rests on typical-only timing views and is an estimate.
 
 Resets
 ------
@@ -254,7 +254,7 @@ Each hand-off also writes a static drop report of its own for both rails. It fee
 Views
 -----
 
-``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and each hand-off takes about 40 s.
+``make handoff`` writes the base revision's views to ``build/handoff/twm``, and ``make handoff-eco`` (or ``make handoff REVISION=eco``) writes the early-release revision's to ``build/handoff/twm_eco``. Neither builds a layout. Each reads the final layout of its revision (``build/flow/final`` and ``build/eco/final``) and stops with an error when a file is missing. The three corners run side by side, and each hand-off takes about 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -296,36 +296,36 @@ Each timing model was written in a session that had only its own corner loaded, 
      - Worst hold slack (ps)
    * - ``func``
      - SS
-     - 9.2
-     - -5.4 (fails, total negative slack -5.4)
+     - 38.6
+     - -8.2 (fails, total negative slack -8.2)
      - 29.4
    * - ``func``
      - TT
-     - 191.9
-     - 150.4
-     - 17.0
+     - 192.5
+     - 146.3
+     - 17.1
    * - ``func``
      - FF
-     - 275.1
-     - 238.0
-     - 10.3
+     - 266.7
+     - 233.5
+     - 10.4
    * - ``shift``
      - SS
-     - 783.5
-     - 783.0
+     - 786.1
+     - 786.1
      - 29.4
    * - ``shift``
      - TT
-     - 860.0
-     - 859.7
-     - 17.0
+     - 861.7
+     - 861.7
+     - 17.1
    * - ``shift``
      - FF
-     - 899.9
-     - 899.6
-     - 10.3
+     - 900.7
+     - 900.7
+     - 10.4
 
-These slacks are from the hand-offs of commit a6cb5c0, with the flow's own extraction. The early-release revision fails setup in ``func`` at SS by 5.4 ps, on one path from the core reset synchronizer (``u_rst_sync_core.stage2_q``) to ``rel_valid``. On that extraction ``rel_valid`` leaves the outside 549.6 ps at SS instead of its output budget of 555 ps. The same path is slower in the early-release revision at every corner, and the hand-off finds it the worst ``func`` path at TT and FF in both revisions. Every other path meets its constraint, and the total negative slack is 0 in every other mode and corner of both revisions. Sign-off extracts the layout again, and its slacks are in the project README, with the run that made each. The hold slacks are the same in both revisions, and the worst hold path is a scan link in the meter's refill unit. The ``shift`` slacks of the two revisions differ by 0.5 ps at most.
+These slacks are from the hand-offs of commit 4598b06, with the flow's own extraction. The early-release revision fails setup in ``func`` at SS by 8.2 ps, on one path from the core reset synchronizer (``u_rst_sync_core.stage2_q``) to ``rel_valid``. On that extraction ``rel_valid`` leaves the outside 546.8 ps at SS instead of its output budget of 555 ps. The same path is slower in the early-release revision at every corner, because the ECO adds a NOR2 gate (``eco_34271``) to the synchronizer's output net, which raises the flop's load from under 1 fF to about 9 fF. The hand-off finds this path the worst ``func`` path at TT and FF in both revisions. Every other path meets its constraint, and the total negative slack is 0 in every other mode and corner of both revisions. Sign-off extracts the layout again, and its slacks are in the project README, with the run that made each. The hold slacks are the same in both revisions, and the worst hold path is a scan link in the meter's refill unit. The ``shift`` slacks of the two revisions are the same.
 
 Choosing a revision
 -------------------
@@ -346,7 +346,7 @@ Choosing a revision
      - ``EARLY_EN``, read and write, 0 after reset
      - sign-off run and figures in the project README
 
-The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen, so both revisions fit the same place in the floorplan, and you can swap one set of views for the other without touching the chip's floorplan or grid. It adds 189 cells, 26 of them hold buffers, removes 17 and resizes 2. One of the resized cells, the core reset synchronizer's second flop, moves by one site (0.054 um). Their abstracts and pin-order files are identical, but their netlists, timing models, parasitics and scan chains differ, so always use the complete set of one revision.
+The base revision ships without early release. The early-release revision adds ``EARLY_EN``. When it is set and the release link has been idle for 16 cycles, the calendar may release the next level-0 slot one tick early. The change is made on the routed base with the pins, outline, power grid and clock tree frozen, so both revisions fit the same place in the floorplan, and you can swap one set of views for the other without touching the chip's floorplan or grid. It adds 186 cells, 23 of them by the ECO's timing repair, and removes 17. No other cell of the base is moved or resized. Their abstracts and pin-order files are identical, but their netlists, timing models, parasitics and scan chains differ, so always use the complete set of one revision.
 
 Software tells the revisions apart by writing 1 to ``CTRL`` bit 0 and reading it back. The base revision returns 0 and the early-release revision returns 1. Write the bit back to 0 afterwards unless you want early release.
 
@@ -380,7 +380,7 @@ The compact derivative ``twm_compact`` is the base revision's function in a die 
      - see the clock table above
      - 202.6, 152.2 and 123.9 ps
    * - Static drop at TT, hand-off
-     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.07% on ``VDD``, 1.25% on ``VSS``
      - 1.16% on ``VDD``, 1.03% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
@@ -418,7 +418,7 @@ The speed grade ``twm_1g`` is the base revision's function with ``clk`` at 1.0 n
      - see the clock table above
      - 215.3, 164.6 and 136.7 ps
    * - Static drop at TT, hand-off
-     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.07% on ``VDD``, 1.25% on ``VSS``
      - 1.16% on ``VDD``, 1.40% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
@@ -438,7 +438,7 @@ The low-power revision ``twm_lp`` is the base revision's function at the same cl
      - Base
      - Low-power revision
    * - Power on the sustained workload at TT, hand-off (without the locked macro power)
-     - 71.1 mW, of which 52.3 mW in the macros
+     - 71.2 mW, of which 52.3 mW in the macros
      - 29.1 mW, of which 10.0 mW in the macros
    * - Die, pins, supply straps, clocks, budgets
      - ``signoff/pins.csv``
@@ -450,13 +450,13 @@ The low-power revision ``twm_lp`` is the base revision's function at the same cl
      - see the clock table above
      - 223.9, 169.0 and 138.0 ps
    * - Static drop at TT, hand-off
-     - 1.06% on ``VDD``, 1.24% on ``VSS``
+     - 1.07% on ``VDD``, 1.25% on ``VSS``
      - 1.34% on ``VDD``, 1.02% on ``VSS``
    * - Setup at SS in ``func`` (hand-off, flow's extraction)
      - see the slack table above
      - +37.2 ps; hold +9.1 ps at FF
 
-The hand-off figures come from the hand-offs of commit 40f7eb8. The revision's sign-off figures are in the project README, with the run that made each.
+The low-power revision's hand-off figures come from its hand-off of commit 40f7eb8, and the base's from the base hand-off of commit 4598b06. The revision's sign-off figures are in the project README, with the run that made each.
 
 Power. A macro is clocked only in a cycle that reads or writes it, and its read data holds in between, so the block's function and timing at its ports are the base's. Each of the 21 macro clock pins (the read and write clocks of the ten fakeregfile_128x64 macros and the clock of the fakeram_256x64) has a clock gate of its own. The gates of each macro hang on the ``clk`` tree behind a BUFx6f feed buffer of their own (``flow(macro_gate_feed)`` in ``flow/settings_lp.tcl``), which keeps every clock pin within 60 ps of slew at SS. The saving rests on the macros' Liberty views, which are typical only and charge 2.69 pJ on every clock edge whether or not the macro is accessed. A memory whose own power depends less on its clock edges saves less, and the locked 32 mW and the macros' leakage do not change with gating, so size the chip's supply with that in mind. The saving also depends on the traffic: on the sustained workload the first bucket memory and the configuration memory are accessed in 95% of cycles, the others in 3 to 12%, and a workload that parks more descriptors draws more.
 
@@ -528,13 +528,15 @@ The derivative ``twm_rf64`` is the low-power revision's function and ports for a
      - 1.66% on ``VDD``, 1.78% on ``VSS``, worst at the bucket memories
    * - Mean register clock arrival of ``clk`` at SS, TT and FF (hand-off)
      - 223.9, 169.0 and 138.0 ps
-     - 217.8, 164.3 and 134.1 ps
+     - 218.9, 165.3 and 135.0 ps
    * - Setup at SS and hold at FF in ``func`` (hand-off, flow's extraction)
      - +37.2 ps, +9.1 ps
-     - +31.9 ps, +10.9 ps
+     - +22.9 ps, +11.4 ps
    * - Scan chains
      - eight on ``clk`` and one on ``hclk``
      - eight on ``clk`` (1,109 flops each, the ten memory select registers and 106 spare flops among them) and 81 flops on ``hclk``
+
+The derivative's hand-off figures come from its hand-off of commit 4598b06, and the low-power revision's from its hand-off of commit 40f7eb8.
 
 Memories. Each 128 x 64 memory is a pair of halves, words 0 to 63 in the lower half and 64 to 127 in the upper one. The pairs stand in two rows of five, each half's pin edge facing the other's across a pin channel of 8.5 to 10.8 um, and the configuration memory stands on the west edge as in the base. A read or a write clocks only the half that it addresses, and a register of the read address's bit 6, loaded on each read, selects the read data, so the data holds between reads as one macro's does. The select register has no reset and is undefined until the first read, as the macro's read data is. Its timing views charge each half the 128 x 64 macro's clock energy (1.345 pJ a rising edge), delay (218 ps) and leakage (128.9 uW), and they are typical only, so the figures above that involve the macros are estimates.
 
@@ -547,7 +549,7 @@ Metal-only change on the register-file derivative
 
 Order the register-file derivative (``twm_rf64``) where a chip with that register-file set may take the early-release feature later. The early-release function can then be added by a change of the metal and via masks alone (``twm_rf64_eco``), made on the derivative's spare cells. The change moves no cell and leaves every base mask as it was. It changes masks M1 to M7 and V1 to V6, and leaves V7, M8, V8 and M9 as they were (``make masks-rf64-eco`` on the final layouts). Its die and pins are the derivative's (``signoff/pins_rf64.csv``), and its ports, clocks, budgets and function are the early-release revision's, with ``EARLY_EN`` in ``CTRL`` bit 0. The supply wiring is identical to the derivative's (``checks/supply_shapes.py`` on the two final layouts), and the clock nets keep their wires, so the 41 gated macro clock pins keep their slew and each macro's read and write clocks keep their match. ``make handoff-rf64-eco`` writes its views to ``build/rf64_eco/handoff/twm`` from the layout in ``build/rf64_eco/final``.
 
-The change uses 153 combinational spares, one of them a buffer that repeats a long net, and 7 spare flops, 160 of 747 in all, and leaves 587 in 53 islands. The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
+The change uses 147 combinational spares, three of them buffers that repeat long nets, and 7 spare flops, 154 of 747 in all, and leaves 593 in 53 islands. The seven spare flops keep their clock leaves and scan chains and take the new registers' names (``u_calendar.early``, ``u_regs.early_en_q`` and ``u_release.idle_count_q[4:0]``), so the scan flush covers them. ``make LEVEL=rf64 check-spares-changed CHECK_DEF=build/rf64_eco/final/twm.def SPARES_START=build/rf64/final/twm.def`` writes the islands table with the unused spares left in each island by kind, and lists every used spare with the net on each pin. Unused spares keep their ties and open outputs.
 
 The eleven islands within 40 um of the centre of the registers whose next state or loads the change rewrites in the calendar's bound unit (i30, i32, i34, i36, i37, i39, i40, i41, i42, i45 and i47) keep 81 of their 156 spares:
 
