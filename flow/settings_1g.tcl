@@ -25,3 +25,8 @@ set flow(timing_groups) {
 # The due-slot search keeps this much of the period free at SS on the final layout,
 # as the grade's layout constraints do
 set flow(search_reserve) 60
+
+# Clock tree
+# One tree net of the grade left 69.8 ps at SS on its pins after routing (10 pins),
+# so a net whose estimated slew passes 60 ps is split as on the derivative
+set flow(clock_split_slew) 60
