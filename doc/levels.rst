@@ -59,9 +59,11 @@ Pictures
    * - .. image:: ../runs/twm_rf64_units.png
           :width: 443
           :alt: Cells of the register-file derivative's final layout coloured by unit, with the spare cells, 206.82 x 103.41 um
-     -
+     - .. image:: ../runs/twm_rf64_eco_units.png
+          :width: 443
+          :alt: Cells of the metal-only change on the register-file derivative coloured by unit, with the used spare cells apart from the unused ones, 206.82 x 103.41 um
 
-The pictures show the cells of each final layout coloured by unit, after the clock trees, port buffers and repair. ``make pictures`` draws the compact derivative's and, with ``LEVEL=rf64``, the register-file derivative's. Both are shown at about the same scale as the others. ``make pictures-lp-eco`` draws the metal-only change's with the used spares apart. The text file beside each picture gives its colours and counts.
+The pictures show the cells of each final layout coloured by unit, after the clock trees, port buffers and repair, at about the same scale. ``make pictures`` draws a level's with its ``LEVEL``, and ``make pictures-lp-eco`` and ``pictures-rf64-eco`` draw the metal-only changes' with the used spares apart. The text file beside each picture gives its colours and counts.
 
 .. list-table::
    :header-rows: 1
@@ -71,141 +73,151 @@ The pictures show the cells of each final layout coloured by unit, after the clo
      - Final DEF
      - Colours and counts
    * - compact derivative
-     - 40,300, of which 8,425 tree, port and repair buffers
-     - run 22
+     - 40,601, of which 7,994 tree, port and repair buffers
+     - signed off by run 84
      - ``runs/twm_compact_units.txt``
    * - speed grade
-     - 40,901, of which 8,195 tree, port and repair buffers
-     - signed off by runs 27 and 28
+     - 40,531, of which 9,085 tree, port and repair buffers
+     - run 85 judged the layout before the clock-tree split; the mended layout's sign-off had not finished
      - ``runs/twm_1g_units.txt``
    * - low-power revision
-     - 41,471, with its 45 islands of spare cells in magenta
-     - signed off by run 39
+     - 42,655, with its 45 islands of spare cells and their tie cells in magenta
+     - signed off by run 77
      - ``runs/twm_lp_units.txt``
    * - metal-only change
-     - the 153 spares that it uses in dark teal, the 495 unused spares with the 45 tie cells in magenta
-     - signed off by run 48
+     - the 186 spares that it uses in dark teal, the 459 unused spares with the 45 tie cells in magenta
+     - signed off by run 83
      - ``runs/twm_lp_eco_units.txt``
    * - register-file derivative
-     - 43,636, with its 52 islands of spare cells in magenta
-     - run 49, the working layout
+     - 42,847, with its 53 islands of spare cells and their tie cells in magenta
+     - signed off by run 81
      - ``runs/twm_rf64_units.txt``
+   * - metal-only change on the derivative
+     - the 154 spares that it uses in dark teal, the 593 unused spares with the 53 tie cells in magenta
+     - signed off by run 82
+     - ``runs/twm_rf64_eco_units.txt``
 
 The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compact_routed_small.png``, ``runs/twm_1g_routed_small.png``, ``runs/twm_lp_routed_small.png`` and ``runs/twm_rf64_routed_small.png``. The congestion maps after global routing of the compact derivative, the grade, the low-power revision and the register-file derivative are ``runs/twm_compact_congestion.png``, ``runs/twm_1g_congestion.png``, ``runs/twm_lp_congestion.png`` and ``runs/twm_rf64_congestion.png``. The register-file derivative's placed layout is drawn in ``runs/twm_rf64_placed.png``.
 
 Results
 -------
 
-The tables below give the figures of release 1.7's layouts. Every level has since been laid out again with the repaired RTL, the grid for the chip's bump feed and the early-release change made anew, and the project README gives each new layout's sign-off run and figures, level by level. Each column names the run and commit of its figures, and a cell names its own where it differs. Runs 28, 29, 39, 48 and 57 are release sign-offs, and release 1.7 repeated all of them with byte-identical layouts and the same figures (runs 61, 62, 60, 65 and 58). Releases 1.5 and 1.6 repeated the first four at 6ba5423 and 8868d0c with byte-identical layouts and the same figures (runs 42, 43, 46 and 48, and runs 50, 51, 54 and 55). `Gniezno-TWM releases <releases.rst>`__ lists which run made which figure. The register-file derivative's figures are run 57's, at the release bars, on the layout that run 49 judged in parts. The limits are the base's, given in the README, except where a cell names the level's own. Every power figure is an estimate from the macros' typical-only views.
+The tables below give the figures of this checkout's sign-off runs, each made with ``SIGNOFF_FLAGS=--record`` and followed by the level's own checks. Each column names its run and commit as ``runs/runs.csv`` records them, and a cell names its own source where it differs. The compact derivative, the low-power revision and its metal-only change are byte for byte the layouts of 40f7eb8, so run 77 at f788f41 judged the low-power DEF (``d9007831``) that stands now. The speed grade's run 85 judged its layout of a6cb5c0, which passed sign-off but failed the own clock report (10 clock pins over 60 ps at SS, worst 69.8 ps). Its clock tree now splits that net (781b5c8), and the sign-off of the mended layout had not finished when this table was written, so the grade's column gives the grade's limits and the figures that do not depend on the layout. The register-file derivative and its change were laid out anew at 4598b06. No release has been cut from this checkout, so no run has applied the release bars to these layouts. The limits are the base's, given in the README, except where a cell names the level's own. The static drop is fed at the chip's bump points, one point a rail every 21.6 um along the block's mid-height. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Compact derivative (run 29, d7c5896)
-     - Speed grade 1.0 GHz (run 28, d7c5896)
-     - Low-power revision (run 39, a930ac5)
-     - Metal-only change on the low-power revision (run 48, 03938dc)
-     - Register-file derivative (run 57, aa8f5ca)
+     - Compact derivative (run 84, 12f6760)
+     - Speed grade 1.0 GHz (run 85, f636d92, and its mended layout)
+     - Low-power revision (run 77, f788f41)
+     - Metal-only change on the low-power revision (run 83, 12f6760)
+     - Register-file derivative (run 81, b4a8d2d)
+   * - Sign-off and own checks
+     - ``SIGNOFF PASS twm_compact``, 28 passed. The own checks pass.
+     - run 85: ``SIGNOFF PASS twm_1g``, 28 passed, but the own clock report failed at 69.8 ps. The mended layout's sign-off had not finished.
+     - ``SIGNOFF PASS twm_lp``, 28 passed. The own checks pass.
+     - ``SIGNOFF PASS twm_lp_eco``, 29 passed. The own checks pass.
+     - ``SIGNOFF PASS twm_rf64``, 28 passed. The own checks pass.
    * - Setup, ``clk`` at SS
-     - +57.8 ps in ``func``, +787.8 ps in ``shift``, TNS 0
-     - 1.0 GHz (specification of the grade): +31.2 ps in ``func``, +782.9 ps in ``shift``, TNS 0
-     - +51.7 ps in ``func``, +784.6 ps in ``shift``, TNS 0
-     - +51.6 ps in ``func``, +784.3 ps in ``shift``, TNS 0. The window-end loop has +74.9 ps on the flow's extraction.
-     - +55.5 ps in ``func``, +782.7 ps in ``shift``, TNS 0, on sign-off's extraction. The flow's extraction gives +20.4 ps (hand-off).
+     - +38.7 ps in ``func``, +778.2 ps in ``shift``, TNS 0. The flow's extraction gives +29.1 ps.
+     - at 1.0 GHz (specification of the grade)
+     - +55.0 ps in ``func``, +790.3 ps in ``shift``, TNS 0. The flow's extraction gives +37.2 ps.
+     - +55.0 ps in ``func``, +790.3 ps in ``shift``, TNS 0. On the flow's extraction the worst path has +37.2 ps and the drain-position loop +79.7 ps.
+     - +60.7 ps in ``func``, +781.6 ps in ``shift``, TNS 0, on sign-off's extraction. The flow's extraction gives +22.9 ps.
    * - Hold, every mode
-     - +10.1 ps (FF)
-     - +10.6 ps (FF)
-     - +10.5 ps (FF)
-     - +10.5 ps (FF)
-     - +10.8 ps (FF), +9.5 ps on the flow's extraction (hand-off)
+     - +9.9 ps (FF)
+     -
+     - +7.7 ps (FF)
+     - +7.7 ps (FF)
+     - +10.6 ps (FF), +11.4 ps on the flow's extraction
    * - ``hclk``, scan shift, port budgets
      - met in both modes
-     - met in both modes, the port budgets in the base's picoseconds
+     - the port budgets in the base's picoseconds
      - met in both modes
      - met in both modes
      - met in both modes
    * - Due-slot search slack at SS, routed
-     - 142.9 ps
-     - 104.5 ps at 1.0 ns (``make LEVEL=1g timing-groups``)
-     - 150.1 ps (``make LEVEL=lp timing-groups``)
-     - 148.3 ps (run 41, ``make LEVEL=lp timing-groups FLOW_LEVEL=lp_eco``, on the layout that run 48 signed off)
-     - 110.1 ps (``make LEVEL=rf64 timing-stages``)
+     - 134.2 ps (the final stage's loop report on the flow's extraction, since the level's own checks have no timing report by group)
+     - at 1.0 ns (``make LEVEL=1g timing-groups``)
+     - 141.5 ps (``make LEVEL=lp timing-groups``)
+     - 102.5 ps (``make own-checks-lp-eco``)
+     - 129.2 ps (``make LEVEL=rf64 timing-groups``)
    * - Clock-pin slew, every corner
-     - 51.8 ps at SS
-     - 54.5 ps at SS
-     - 54.3 ps at SS, the gated macro clock pins included. Each macro's read and write clocks are within 1.8 ps of each other at every corner, against 10 ps (own checks).
-     - 54.3 ps at SS. Each macro's read and write clocks are within 1.8 ps of each other, as in the low-power layout (own checks).
-     - 53.3 ps at SS, the 41 gated macro clock pins included. Each half's read and write clocks are within 2.9 ps of each other at every corner (own checks).
+     - 54.7 ps at SS (own checks)
+     -
+     - 58.9 ps at SS, the gated macro clock pins behind their feed buffers included. Each macro's read and write clocks are within 3.0 ps of each other at every corner, against 10 ps (own checks).
+     - 59.0 ps at SS. Each macro's read and write clocks are within 3.0 ps of each other, as in the low-power layout (own checks).
+     - 55.0 ps at SS, at a macro feed buffer's input, the 41 gated macro clock pins included. Each half's read and write clocks are within 2.9 ps of each other at every corner (own checks).
    * - Port registers' clock arrival at SS
-     - within 18.8 ps
-     - within 24.8 ps, against 50 ps (5% of 1.0 ns)
-     - within 23.6 ps
-     - within 23.7 ps (own checks)
-     - within 16.0 ps, and 16.2 ps in the own checks' clock report
+     - within 7.9 ps, and 8.3 ps in the own checks' clock report
+     - against 50 ps (5% of 1.0 ns)
+     - within 16.1 ps, and 16.2 ps in the own checks' clock report
+     - within 16.2 ps, and 16.5 ps in the own checks' clock report
+     - within 36.7 ps, and 37.3 ps in the own checks' clock report
    * - Slew, capacitance and fanout
      - met
+     -
      - met
-     - met
-     - met, with two spare buffers repeating nets longer than 100 um or with more than four loads behind an x1 spare
+     - met, with two spare buffers repeating nets of about 120 um behind an x1 spare. The worst slew is 295.5 ps at a spare gate's input, against 320 ps.
      - met
    * - Static IR drop per rail
-     - 1.18% ``VDD``, 1.33% ``VSS``
-     - 1.04% ``VDD``, 1.26% ``VSS``
-     - 0.90% ``VDD``, 0.91% ``VSS``
-     - 0.90% ``VDD``, 0.91% ``VSS``
-     - 1.38% ``VDD``, 1.36% ``VSS``, both worst at bucket memory 0's lower half. The hand-off's own drop is 1.80% ``VDD`` and 1.90% ``VSS``, with 62 mW of locked macro power (``make handoff-rf64`` on run 49's layout, whose netlist and parasitics are identical to run 57's).
+     - 2.74% ``VDD``, 2.54% ``VSS``
+     -
+     - 2.06% ``VDD``, 1.65% ``VSS``
+     - 2.06% ``VDD``, 1.65% ``VSS``
+     - 2.57% ``VDD``, 2.61% ``VSS``, both worst at bucket memory 0's lower half
    * - Outline
-     - 172.26 x 86.13 um, 14,836.7 um2 against at most 14,837 um2, 2:1, 58.9% starting utilization as planned
-     - the base's outline, 49.9% starting utilization as planned, 58.4% routed
-     - the base's outline, 49.8% starting utilization as planned, 59.4% routed
+     - 172.26 x 86.13 um, 14,836.75 um2 against at most 14,837 um2, 2:1, 58.8% starting utilization as planned, 68.7% routed
+     -
+     - the base's outline, 50.0% starting utilization as planned, 59.4% routed
      - the low-power revision's outline, frozen with its base layers (sign-off's frozen check)
-     - 206.82 x 103.41 um, 21,387 um2 against at most 21,400 um2 (the level's goal), 2:1, 375 rows frozen, 50.0% starting utilization
+     - 206.82 x 103.41 um, 21,387 um2 against at most 21,400 um2 (the level's goal), 2:1, 375 rows frozen, 49.9% starting utilization, 57.6% routed
    * - Cells, with ``L0_SLOTS`` = 384
-     - 31,318 synthesized, 40,300 placed after the tree and repair
-     - 32,203 synthesized, 40,901 placed after the tree and repair
-     - 30,983 synthesized, 41,471 placed after the tree and repair, of which 648 spares and 45 tie cells
-     - 41,471 placed, none added, removed, moved or resized. 146 spare gates and 7 spare flops are wired.
-     - 32,791 synthesized, 43,636 placed after the tree and repair, of which 729 spares
+     - 32,122 synthesized, 40,601 placed after the tree and repair
+     -
+     - 32,345 synthesized, 42,655 placed after the tree and repair, of which 645 spares and 45 tie cells
+     - 42,655 placed, none added, removed, moved or resized. 179 spare gates and 7 spare flops are wired.
+     - 32,585 synthesized, 42,847 placed after the tree and repair, of which 747 spares and 53 tie cells
    * - Change size
      - (not applicable)
+     -
      - (not applicable)
-     - (not applicable)
-     - at most 0 cells moved and 0 resized (the level's goals): 0 and 0. 153 of 648 spares are used, and 279 nets were routed again by sign-off's count.
+     - at most 0 cells moved and 0 resized (the level's goals): 0 and 0. 186 of 645 spares are used, and the router routed 281 nets again.
      - (not applicable)
    * - Signal layers
      - M2 to M7 used, M8 and M9 supply only
-     - M2 to M7 used, M8 and M9 supply only
+     -
      - M2 to M7 used, M8 and M9 supply only
      - M1 to M7 and V1 to V6 change. V7, M8, V8, M9 and the 15 base masks are identical (``make masks-lp-eco``).
      - the base's signal layers M2 to M7, with M8 and M9 for supply only
    * - SLVT share (own checks)
-     - 5.4% of 40,300 cells
-     - 5.3% of 40,901 cells
-     - 6.5% of 41,471 cells
-     - 6.5% of 41,471 cells, the low-power layout's
-     - 3.4% of 43,636 cells
+     - 8.7% of 40,601 cells
+     -
+     - 6.7% of 42,655 cells
+     - 6.7% of 42,655 cells, the low-power layout's
+     - 5.3% of 42,847 cells
    * - Pin edges and order
-     - 1,474 pins on their edges, in the base's order along every edge (own checks)
-     - 1,474 pins at the base's places and layers in ``signoff/pins.csv`` (own checks)
+     - 1,474 pins on their edges, in the base's order along every edge, at the places of ``signoff/pins_compact.csv`` (own checks)
+     -
      - 1,474 pins at the base's places and layers in ``signoff/pins.csv`` (own checks)
      - 1,474 pins frozen at the low-power layout's places (sign-off's frozen check and own checks)
      - 1,474 pins in the base's order along every edge, at places scaled to its die in ``signoff/pins_rf64.csv`` (own checks)
    * - Scan chains (own checks)
-     - 8 chains of 1,098 or 1,099 on ``clk``, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
-     - 8 chains of 1,098 or 1,099 on ``clk``, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
-     - 8 chains of 1,110 or 1,111 on ``clk`` with the 90 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
+     - 8 chains of 1,094 or 1,095 on ``clk``, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
+     -
+     - 8 chains of 1,105 or 1,106 on ``clk`` with the 90 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
      - the low-power layout's 9 chains with the 7 used spare flops in them, 0 wrong bits in a full flush
-     - 8 chains of 1,113 or 1,114 on ``clk`` with the ten select registers and 104 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
+     - 8 chains of 1,109 on ``clk`` with the ten select registers and 106 spare flops among them, 1 of 81 on ``hclk``, 0 wrong bits in a full flush
    * - Spare cells for a metal-only change (own checks), the low-power revision's goal: islands within about 20 um of every logic cell, for about 40 gates and 8 flops in any one unit
      - (not applicable)
-     - (not applicable)
-     - 648 in 45 islands, every logic cell within 16.84 um of one, and at least 108 gates and 18 flops within 20 um of each unit
-     - 495 of 648 left in 45 islands, every unused one on its tie with an open output. The islands around the bound unit are used up (``check-spares-changed``).
-     - 729 in 52 islands, every logic cell within 16.74 um of one. The islands within 60 um of the bound unit's changed registers meet the level's rule by class (see Register-file derivative below).
+     -
+     - 645 in 45 islands, every logic cell within 17.15 um of one, and at least 69 gates and 12 flops within 20 um of each unit
+     - 459 of 645 left in 45 islands, every unused one on its tie with an open output, and every logic cell within 17.15 um of an island with unused spares (``check-spares-changed``)
+     - 747 in 53 islands, every logic cell within 16.93 um of one. The islands within 60 um of the bound unit's changed registers meet the level's rule by class (see Register-file derivative below).
    * - Throughput, sustained workload
      - 0.980 and 0.990
-     - 0.978 and 0.989 at 64 cycles a tick
+     -
      - 0.980 and 0.990
      - 0.980 and 0.990
      - 0.980 and 0.990
@@ -216,50 +228,65 @@ The tables below give the figures of release 1.7's layouts. Every level has sinc
      - within 10 cycles, checked on every descriptor by the early-release bench
      - within 10 cycles, checked on every descriptor by the bench
    * - Power, sustained workload, TT
-     - 98.61 mW, with 5% less wire and 36 um2 more cells than the base
-     - 105.95 mW, +7.3 mW on the base. Of this, 7.29 mW comes from the clock rate (the macros' Liberty power 5.69 mW, the cells' 1.59 mW) and 0.04 mW from added cells and SLVT leakage. The macros' locked 32 mW do not scale.
-     - at most 75.0 mW (the level's goal): 55.72 mW, 42.90 mW below the base, of which 43.05 mW comes from the macros' clock pins (`run 33 <../runs/33_low_power.rst>`__)
-     - at most 75.0 mW (the level's goal): 55.73 mW
-     - at most 105.0 mW (the level's goal): 87.18 mW, of which 62 mW is the macros' locked power. The ten added halves add 30 mW of it and 1.29 mW of leakage (`run 49 <../runs/49_rf64.rst>`__).
+     - 98.41 mW, 0.32 mW below the base's (run 79), with 7% less wire and 38 um2 less cell area
+     -
+     - at most 75.0 mW (the level's goal): 55.87 mW, 42.86 mW below the base's 98.73 mW (run 79)
+     - at most 75.0 mW (the level's goal): 55.88 mW
+     - at most 105.0 mW (the level's goal): 87.37 mW, of which 62 mW is the macros' locked power. The ten added halves bring 30 mW of it and 1.29 mW of leakage.
    * - Function (bench, coverage, mutants)
-     - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.08% of lines and 98.93% of branches, mutants 29 of 30 and 20 of 20 in control logic. It has the base's RTL and bench, so ``make starts`` holds for it.
-     - 16 of 16 bench items at 1.0 ns, 99.08% of lines and 98.93% of branches, mutants 29 of 30 and 20 of 20 in control logic with the cascade hold steps in the bench, mutant 22 caught (run 42, 6ba5423, against 28 of 30 in run 28). Every bench run from 0 ns and from below the wrap passes at 1.0 ns (``make LEVEL=1g starts``, 24 of 24 at d14a05e).
-     - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.08% of lines and 98.13% of branches, mutants 29 of 30 and 20 of 20 in control logic. Mutant 4, a macro clock gate's enable stuck at 1, which sign-off judges equivalent, is caught by ``make LEVEL=lp macro-clocks``.
-     - 16 of 16 bench items with the early-release steps, 99.10% of lines and 98.19% of branches, mutants 29 of 30 and 20 of 20 in control logic
-     - sign-off's bench, coverage and mutant checks pass. Three mutants fall in the wrapper and the macro model and are caught, and the base's mutant 12 (``u_ahb.can_take``) is the only survivor. The wrapper test and the macro clock test on all 41 pins pass (own checks).
+     - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.06% of lines and 98.91% of branches, mutants 29 of 30 and 20 of 20 in control logic. It has the base's RTL and bench, so ``make starts`` holds for it.
+     -
+     - 16 of 16 bench items, ``horizon`` from a zero timestamp, 99.06% of lines and 98.09% of branches, mutants 29 of 30 and 20 of 20 in control logic. Mutant 4, a macro clock gate's enable stuck at 1, which sign-off judges equivalent, is caught by ``make LEVEL=lp macro-clocks`` (own checks).
+     - 16 of 16 bench items with the early-release steps, 99.08% of lines and 98.16% of branches, mutants 29 of 30 and 20 of 20 in control logic
+     - 16 of 16 bench items, 99.07% of lines and 98.11% of branches, mutants 29 of 30 and 20 of 20 in control logic. Three mutants fall in the wrapper and the macro model and are caught, and the base's ``u_ahb.can_take`` mutant is the only survivor. The wrapper test and the macro clock test on all 41 pins pass (own checks).
    * - Equivalence
      - sign-off's equiv and rtl checks pass
+     -
      - sign-off's equiv and rtl checks pass
-     - sign-off's equiv and rtl checks pass
-     - sign-off's equiv and rtl checks pass, and the equivalence tool proves the changed netlist from the reset (``make eco-lp-equiv``)
+     - sign-off's equiv and rtl checks pass, and the equivalence tool proves the changed netlist equal to the changed RTL from the reset (``make eco-lp-equiv``)
      - sign-off's equiv and rtl checks pass
    * - Routing, DRC, LVS
-     - 0 router violations, DRC on 36 drawn windows of 162 and LVS pass. The platform's deck read all 162 windows (run 19).
-     - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 28, ``make drc-die-1g``).
-     - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows (run 39, ``make drc-die-lp``).
-     - 0 router violations, DRC on sign-off's drawn windows and LVS pass. The platform's deck read all 190 windows with 0 judged (``make drc-die-lp-eco``).
-     - sign-off's routing, DRC and LVS checks pass. The whole-die DRC (``make drc-die-rf64``) read all 231 windows with no marker judged (beside runs 56 and 57).
+     - 0 router violations, DRC on 36 drawn windows of 162 and LVS pass. The whole-die DRC (``make drc-die-compact``) read all 162 windows with no marker judged.
+     - The whole-die DRC (``make drc-die-1g``) read all 190 windows with no marker judged.
+     - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp``) read all 190 windows with no marker judged.
+     - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp-eco``) read all 190 windows with no marker judged.
+     - 0 router violations, DRC on 47 drawn windows of 231 and LVS pass. The whole-die DRC (``make drc-die-rf64``) read all 231 windows with no marker judged.
 
 Low-power revision
 ------------------
 
-The low-power revision met its power goal on the first attempt, a clock gate on each of the 21 macro clock pins (run 33). It draws 55.72 mW against at most 75.0 mW and the base's 98.62 mW, and it meets every other target of the base at 900 MHz in the base's die and pins. The macros' Liberty power falls from 50.82 to 7.77 mW, so the second and third steps of the plan were not needed.
+The low-power revision met its power goal on the first attempt, a clock gate on each of the 21 macro clock pins (`run 33 <../runs/33_low_power.rst>`__), in which the macros' Liberty power fell from 50.82 to 7.77 mW, so the second and third steps of the plan were not needed. On this checkout's layout it meets that goal and every other target of the base at 900 MHz in the base's die and pins.
 
-Each macro's gates hang on the parent of its nearest leaf and are sized to ICGx6p67DC, and its read and write clocks arrive within 1.8 ps of each other. The bucket read into the elapsed-time subtraction keeps +49.0 ps (base +72.6 ps), and hold at the macro inputs keeps +15.9 ps at FF (base +17.0 ps). No multicycle or false path was added and no bound was widened. The 648 spare cells in 45 islands lie within 16.84 um of every logic cell, with at least 108 gates and 18 flops within 20 um of each unit.
+Each macro's two gates are ICGx6p67DC cells behind a feed buffer of their own (BUFx6f), which hangs on the parent of the macro's nearest leaf, so that the gates' clock pins stay within 60 ps of slew at SS. On the flow's extraction at SS the bucket read into the elapsed-time subtraction keeps +61.6 ps, the token loop +77.0 ps and the drain loop +430.3 ps. No multicycle or false path was added and no bound was widened. The `integration notes <integration.rst>`__ list the spare cells by island.
 
 Metal-only change
 -----------------
 
-The metal-only change (``twm_lp_eco``) wires the early-release function from spare gates and 7 spare flops of the low-power layout, and it moves, resizes, adds or removes no cell. The 15 base masks and V7, M8, V8 and M9 are unchanged, so only masks M1 to M7 and V1 to V6 change. The drain position's loop runs through spares with a wire margin of 600 ps (`run 70 <../runs/70_metal_drain.rst>`__; the release 1.7 change closed on its fourth attempt, `run 41 <../runs/41_lp_eco.rst>`__). The equivalence tool proves the changed netlist equal to the changed RTL.
-
-The release clone rebuilt the change byte for byte from an empty folder (DEF ``85da6312...``, runs 47 and 48), and the platform's deck read every window of it with no marker outside the stock rules.
+The metal-only change (``twm_lp_eco``) wires the early-release function from 179 spare gates, 2 of them repeaters, and 7 spare flops of the low-power layout, and it moves, resizes, adds or removes no cell. The 15 base masks and V7, M8, V8 and M9 are unchanged, so only masks M1 to M7 and V1 to V6 change. The change's logic gives the drain the highest of the window's end, one past the slot just finished and its own position, so the drain position feeds its own compare and select in one cycle. The mapping keeps 600 ps for the wires on that loop and 150 ps on the other outputs (`run 70 <../runs/70_metal_drain.rst>`__). The equivalence tool proves the changed netlist equal to the changed RTL from the reset (``make eco-lp-equiv``).
 
 Register-file derivative
 ------------------------
 
-The register-file derivative (``twm_rf64``) is the low-power revision for a chip whose register-file set has no 128-word macro. Each 128 x 64 register file is a pair of fakeregfile_64x64 halves behind the low-power revision's wrapper ports. Address bit 6 chooses the half, and each half's read and write clocks are gated by its own share of the enables, so the level's 21 macros have 41 gated clock pins. The pairs stand in two rows of five, with the pin edges of each pair facing one shared pin channel, in a die of 206.82 x 103.41 um (21,387 um2 against at most 21,400 um2). The level draws 87.18 mW against its goal of at most 105.0 mW. Each access clocks one half, so the macros' Liberty power stays at the low-power revision's, and the ten added halves bring 30 mW of locked power and 1.29 mW of leakage.
+The register-file derivative (``twm_rf64``) is the low-power revision for a chip whose register-file set has no 128-word macro. Each 128 x 64 register file is a pair of fakeregfile_64x64 halves behind the low-power revision's wrapper ports. Address bit 6 chooses the half, and each half's read and write clocks are gated by its own share of the enables, so the level's 21 macros have 41 gated clock pins. The pairs stand in two rows of five, with the pin edges of each pair facing one shared pin channel, in a die of 206.82 x 103.41 um. Each access clocks one half, so the macros' Liberty power stays at the low-power revision's, and the ten added halves bring only their locked power and leakage.
 
-With the low-power revision's settings the gated clock-tree step hung up to six gates on one parent net, because the halves of a pair share their nearest leaf, and the gates' clock pins reached 79.7 ps of slew. The level's settings put a clock buffer (BUFx12f) ahead of each macro's gates, which gives 53.3 ps at SS (`run 49 <../runs/49_rf64.rst>`__). The read data select adds one gate to the memory read paths. The bucket read into the elapsed-time subtraction kept +65.2 ps at placement, well above the plan's +10 ps, so none of the plan's further fixes was needed. No multicycle or false path was added and no bound was widened. The timing report by group gives, at SS on the final layout with the flow's extraction:
+The halves of a pair share their nearest leaf, so the level's settings put a clock buffer (BUFx12f) ahead of each macro's gates. The clock-tree step then splits each tree net whose estimated slew at SS passes 60 ps once the macros are hung (``flow(clock_split_slew)``, set by this level alone). A copy of the net's driver is placed beside it on the same parent and takes the group of loads farther from the driver. On this layout two nets are split (`runs 77 to 85 <../runs/77_levels.rst>`__):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads, and those moved to the copy
+     - Estimated slew at SS, before and after
+   * - ``clknet_leaf_3_clk``
+     - 20, 6
+     - 84.6 ps, 57.1 ps
+   * - ``clknet_5_2__f_clk``
+     - 13, 4
+     - 62.7 ps, 42.2 ps
+
+The split branches arrive earlier than the rest of the tree, which widens the skew over the registers to 52.8 ps at SS. No limit binds that skew, and the port registers keep within their bound.
+
+The read data select adds one gate to the memory read paths. No multicycle or false path was added and no bound was widened. The timing report by group (``make LEVEL=rf64 timing-groups``, in run 81's own checks) gives, at SS on the final layout with the flow's extraction, besides the due-slot search and the worst path in the table above:
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +294,15 @@ With the low-power revision's settings the gated clock-tree step hung up to six 
    * - Group
      - Slack
    * - Bucket read into the elapsed-time subtraction
-     - +61.0 ps
+     - +62.0 ps
    * - Descriptor read toward the release unit
-     - +485.1 ps
+     - +487.6 ps
    * - Drain loop, to the next-pointer memory's address and gate enables
-     - +367.9 ps
+     - +412.7 ps
    * - Token loop
-     - +71.7 ps
-   * - Due-slot search, against its 60 ps reserve
-     - 110.1 ps
-   * - Worst setup, all paths
-     - +20.4 ps
-   * - Hold at the macro inputs, at FF
-     - +15.2 ps
+     - +60.9 ps
 
-The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The spare check counts by class the spares in the islands around the centre of the registers that the early-release change rewrites in the calendar's bound unit:
+The spare check counts by class the spares in the islands around the centre of the registers that the early-release change rewrites in the calendar's bound unit (``limit_end_q[2]`` and ``window_end``). The level's rule asks, class by class, for the larger of what that change needs on the low-power layout and on this one. The 60 um row is run 81's, and the 40 um row is the same check on the same layout with its reach set to 40 um:
 
 .. list-table::
    :header-rows: 1
@@ -293,54 +314,62 @@ The 729 spare cells in 52 islands lie within 16.74 um of every logic cell. The s
      - Buffer
      - Flop
    * - 40 um
-     - 9
-     - 27
-     - 63
-     - 9
-     - 18
+     - 11
+     - 33
+     - 79
+     - 11
+     - 22
    * - 60 um, the level's rule
-     - 23
-     - 69
-     - 157
-     - 23
-     - 46
-   * - Needed, as the bound unit's change used on the low-power layout
-     - (none)
-     - 34
-     - 74
+     - 27
+     - 81
+     - 183
+     - 27
+     - 54
+   * - Needed
+     - 2
+     - 44
+     - 72
      - (none)
      - 1
 
-The AND-OR and simple gates within 40 um fall short, so the rule reaches 60 um. Run 57 signed it off at the release bars (``SIGNOFF PASS twm_rf64: 29 passed``), against the figures that run 56 recorded from an empty build, and run 58 again in release 1.7 with one set of constraints and the shared steps, on the same layout. Its departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
+The AND-OR gates within 40 um fall short, so the rule reaches 60 um. The level's departures from the plan and the base's files are listed in `Gniezno-TWM open items <open_items.rst>`__.
 
 Metal-only change on the register-file derivative
 -------------------------------------------------
 
-The metal-only change on the derivative (``twm_rf64_eco``) wires the early-release function from 153 spare gates and 7 spare flops of the derivative's layout, and it moves, resizes, adds or removes no cell (`run 70 <../runs/70_metal_drain.rst>`__; release 1.7's change, `run 59 <../runs/59_rf64_eco.rst>`__). Only masks M1 to M7 and V1 to V6 change. It is built by the low-power change's stage with the derivative's design file, file list and macro views. The bound unit reaches spares up to 60 um away, because its AND-OR cells fall short within 40 um (21 of 44). The drain-position loop's wire margin of 600 ps and the split of a repeater's loads at six were set by trial, and a last repeat pass mends the slew that release 1.7's first record run failed on (run 66). The table below gives release 1.7's change; the project README gives the new one's sign-off.
+The metal-only change on the derivative (``twm_rf64_eco``) wires the early-release function from 147 spare gates, 3 of them repeaters, and 7 spare flops of the derivative's layout, and it moves, resizes, adds or removes no cell. Only masks M1 to M7 and V1 to V6 change. It is built by the low-power change's stage with the derivative's design file, file list and macro views. The bound unit reaches spares up to 60 um away, because its AND-OR cells fall short within 40 um. The drain-position loop's wire margin of 600 ps (`run 70 <../runs/70_metal_drain.rst>`__) and the split of a repeater's loads at six (`run 59 <../runs/59_rf64_eco.rst>`__) were set by trial. On this derivative the mapping keeps 300 ps for the wires on the other outputs (``LP_ECO_WIRE_MARGIN_rf64``), room for about three spare stages, against the low-power change's 150 ps, because its spare stages took 126 to 175 ps each once routed (`runs 77 to 85 <../runs/77_levels.rst>`__). A last repeat pass after the refinement keeps the spare flops' outputs within the slew limit.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Result (run 66b, 63b4b7a, and release run 67)
+     - Result (run 82, 56e80dc)
+   * - Sign-off and own checks
+     - ``SIGNOFF PASS twm_rf64_eco``, 29 passed. The own checks pass.
    * - Setup at SS, 33 ps uncertainty, 5% OCV
-     - +41.6 ps on sign-off's extraction, TNS 0; +18.7 ps on the flow's. Window-end loop +161.4 ps, due-slot search +110.0 ps against its 60 ps reserve, token loop +71.2 ps, drain loop +368.0 ps, bucket read +61.0 ps (flow's extraction)
+     - +57.8 ps in ``func``, +781.5 ps in ``shift``, TNS 0, on sign-off's extraction. On the flow's extraction the worst path has +23.0 ps, the drain-position loop +47.1 ps, the due-slot search 98.8 ps against its 60 ps reserve, the token loop +60.9 ps, the drain loop +412.1 ps, the bucket read +61.9 ps and the descriptor read +487.6 ps.
    * - Hold at every corner, 8 ps uncertainty
-     - +10.8 ps (FF); +15.2 ps at the macro inputs
+     - +10.6 ps (FF), +11.4 ps on the flow's extraction
    * - Cells added, moved or resized
-     - 0, 0 and 0 (goals ``cells_moved`` and ``cells_resized``)
+     - 0, 0 and 0 (goals ``cells_moved`` and ``cells_resized``). Sign-off's frozen check finds the base layers, clock tree, pin order, outline and V7 to M9 unchanged.
+   * - Clock-pin slew and port registers at SS
+     - 55.1 ps, and each half's read and write clocks within 2.9 ps of each other. The port registers' clock arrives within 36.8 ps of the mean (37.4 ps in the own checks' clock report).
+   * - Static IR drop per rail
+     - 2.57% ``VDD``, 2.61% ``VSS``
    * - Masks
-     - M1 to M7 and V1 to V6 change, the base masks and V7 to M9 identical to the derivative's; the base layout fails the comparison
+     - M1 to M7 and V1 to V6 change, and the 15 base masks and V7 to V9 are identical to the derivative's (``make masks-rf64-eco``). The base layout fails the comparison.
    * - Equivalence
-     - the equivalence tool gives EQUIVALENT from the reset, and sign-off's equiv and rtl checks pass
+     - sign-off's equiv and rtl checks pass against the changed RTL. The equivalence tool gives EQUIVALENT from the reset on this build (``make eco-rf64-equiv``).
    * - Die, power
-     - 206.82 x 103.41 um (21,387 um2, at most 21,400); 87.19 mW against at most 105.0 mW
+     - 206.82 x 103.41 um (21,387 um2, at most 21,400); 87.38 mW against at most 105.0 mW
+   * - Function (bench, coverage, mutants)
+     - 16 of 16 bench items with the early-release steps, 99.08% of lines and 98.18% of branches, mutants 29 of 30 and 20 of 20 in control logic
    * - Spares
-     - 138 of 729 used, 591 left in 52 islands; the islands around the bound unit keep 4 AND-OR gates within 40 um and 32 within 60 um
+     - 154 of 747 used, 593 left in 53 islands. The islands around the bound unit keep 6 AND-OR gates within 40 um and 33 within 60 um.
    * - Own checks
-     - scan flush with the used spare flops, SLVT 3.4%, outline, pins and order, supply wiring identical to the derivative's, clock report, four-state check, macro clock test on 41 pins, spare check on the changed layout and its five bad cases
+     - scan flush with the used spare flops (0 wrong bits), SLVT 5.3%, outline, pins and order, supply wiring identical to the derivative's, spare check on the changed layout and its bad cases, clock report, four-state check, timing report by group, macro clock test on 41 pins, and the mask comparison with its bad case
    * - Whole-die DRC
-     - 231 of 231 windows, 0 markers judged (beside run 66b)
+     - 231 of 231 windows, 0 markers judged (``make drc-die-rf64-eco``)
 
 Make targets
 ------------
@@ -455,7 +484,7 @@ With ``LEVEL=rf64`` the flow targets build the register-file derivative in ``bui
    * - ``make LEVEL=rf64 macro-clocks``, ``macro-clocks-fails``
      - every edge of the 41 macro clock pins against an access on the sustained workload. The second holds the upper halves' read clock gates open and must fail.
    * - ``make LEVEL=rf64 check-spares``, ``check-spares-fails``
-     - the low-power revision's spare check, with at least 34 AND-OR gates, 74 simple gates and 1 flop in the islands within 60 um of the bound unit's changed registers. The second adds two layouts to the bad cases, one without those islands and one without their simple gates.
+     - the low-power revision's spare check, with at least 44 AND-OR gates, 72 simple gates, 2 XOR gates and 1 flop in the islands within 60 um of the bound unit's changed registers. The second adds two layouts to the bad cases, one without those islands and one without their simple gates.
    * - ``make LEVEL=rf64 power-groups``
      - sign-off's power of the low-power revision and the derivative by group, each with its own locked macro power
    * - ``make LEVEL=rf64 pictures``

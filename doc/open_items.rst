@@ -6,17 +6,18 @@ Every released level of Gniezno-TWM passes the sign-off command and the project'
 New layouts
 -----------
 
-Every level is laid out again with the repaired RTL and the grid for the chip's bump feed. The base and early-release revisions pass the sign-off command and the own checks on them (runs 71 and 75). The compact derivative, the speed grade, the low-power revision, the register-file derivative and both metal-only changes are laid out and meet the static drop limit when sign-off measures it alone, but their whole sign-off has not passed on the new layouts, so they are not signed off yet (`runs 71 to 76 <../runs/71_signoff.rst>`__). The whole-die DRC has not run on the new layouts.
+Every level is laid out again with the repaired RTL and the grid for the chip's bump feed, and each but the speed grade passes the sign-off command and the project's own checks on its final layout (`runs 77 to 85 <../runs/77_levels.rst>`__). The speed grade passed the sign-off command in run 85 but failed the project's clock report (10 clock pins over 60 ps at SS, worst 69.8 ps at ``clkbuf_leaf_0__09586_/A``). Its clock tree now splits that net (59.0 ps on the flow's extraction), and the sign-off of the mended layout had not finished when this was written, so the grade is not signed off. No release has been cut from these layouts, so no run has applied the release bars to them.
 
-* The early-release revision's due-slot search keeps +50.4 ps on the flow's extraction, under its 60 ps reserve, against +99.6 ps in the base. The ECO's rerouting and repair lengthened the search's path from ``clear_current``. The change meets setup at sign-off (+18.1 ps).
+* The kit's AO211x2 cells break GATE.ACTIVE.S.4 inside their own layout, in every flavor. Repair had put one in the base, and sign-off's drc check, which draws 38 of the base's 190 windows, did not see it. The layout's don't-use list now holds AO211x2, and only the whole-die DRC reads every window, so another cell with a fault of its own would again be found only there.
+* The early-release revision's due-slot search keeps 49.5 ps on the flow's extraction, against 97.2 ps in the base. The base's 60 ps reserve is held for this change, which took 47.7 ps of it, so a further change of the same kind on the early-release layout would start below the reserve.
+* The early-release revision's hand-off reports -8.2 ps in ``func`` at SS on the flow's extraction, on the core reset's path to ``rel_valid``, where sign-off's extraction gives +28.7 ps for the worst path (run 80).
 * The speed grade's static drop is 2.95% on ``VDD``, the level nearest the 3% limit, because it draws the most power in the base's die.
-* The register-file derivative's new layout leaves 20 clock pins over 60 ps at SS (worst 68.1 ps at the input of ``clkbuf_leaf_26_clk``), which fails the project's clock report (run 76). Smaller feed buffers ahead of the macro gates did not cure it (19 pins, 65.5 ps), so the cause lies in the tree above the leaves and is not found yet.
-* The early-release revision's hand-off reports -5.4 ps in ``func`` at SS on the flow's extraction, on the core reset's path to ``rel_valid``, where sign-off's extraction gives +18.1 ps for the worst path.
+* The register-file derivative's clock tree splits one parent net and one upper net with a copy of the driver. The split branches arrive earlier, so the ``clk`` skew over the registers rose from 36.8 to 52.8 ps at SS and the port registers lie within 37.3 ps of the mean, against 55.6 ps.
 
 Pending item
 ------------
 
-``signoff/pending`` holds no row of the sign-off command's checks. It lists two misses of the project's own: the register-file derivative's clock-pin slew (``own:twm_rf64-clock-slew``) and the early-release revision's due-slot search reserve (``own:twm_eco-search-reserve``), each with its figure and run. Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
+``signoff/pending`` holds one miss of the project's own checks, the speed grade's clock-pin slew in run 85 (``twm_1g-clock-slew``). Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
 
 The project's whole-die DRC still runs beside the release runs. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco``, ``drc-die-rf64`` and ``drc-die-rf64-eco`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
 
@@ -25,30 +26,33 @@ The project's whole-die DRC still runs beside the release runs. ``make drc-die``
 
    * - Layout
      - Windows read
-     - Run
-   * - base
-     - 190
-     - 19
+     - Markers judged
+   * - base (layout of 4598b06)
+     - 190 of 190
+     - 0
    * - early release
-     - 190
-     - 19
+     - 190 of 190
+     - 0
    * - compact derivative
-     - 162
-     - 19
+     - 162 of 162
+     - 0
    * - speed grade
-     - 190
-     - 28
+     - 190 of 190
+     - 0
    * - low-power revision
-     - 190
-     - 39
-   * - metal-only change
-     - 190 of 190, 0 judged
-     - beside run 48
+     - 190 of 190
+     - 0
+   * - its metal-only change
+     - 190 of 190
+     - 0
    * - register-file derivative
-     - 231 of 231, 0 judged
-     - beside runs 56 and 57
+     - 231 of 231
+     - 0
+   * - its metal-only change
+     - 231 of 231
+     - 0
 
-It passed on all seven layouts with no marker outside the rules that sign-off counts as stock (`run 19 <../runs/19_drc_die.rst>`__, and `runs 50 to 57 <../runs/50_release.rst>`__ for the register-file derivative). No sign-off check fails.
+These runs read the final layouts of this checkout, beside its sign-off runs (`runs 77 to 85 <../runs/77_levels.rst>`__). The base's first layout of the repaired RTL failed with one marker inside an AO211x2 cell, and so did the early-release layout built on it; both were laid out again without that cell. No sign-off check fails.
 
 Estimates
 ---------
@@ -82,7 +86,7 @@ Clock tree and supply
 Testbench and mutants
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Mutant 12 survives in every revision and in the register-file derivative, whose sign-off run numbers it 11, and a hand-written fault of the early step's page-end term survives in the early-release revision. The `testbench <../tb/README.rst>`__ description argues that no port or register can tell either from the design.
+* Mutant 12 survives in every revision and in the register-file derivative, whose sign-off run numbers it 11. Of the fourteen hand-written faults of the early-release change (``tests/eco_faults``), two survive: the early step's page-end term, which no port or register can tell from the design, and ``early`` held one edge longer after a write that clears ``EARLY_EN``, which the interface description's bound on the write's execute edge cannot tell apart. The `testbench <../tb/README.rst>`__ description gives the reasoning.
 * Sign-off's mutant 22 in the speed grade (``u_calendar.cascade_busy`` ending ``STATUS.CASCADE`` and the ingress hold with the page stop) survived the bench until release 1.4 (runs 27, 28 and 34), because ``model_cases`` reads ``STATUS`` at a phase locked to the tick at 1.0 ns. The bench now runs the cascade hold steps at the end of ``page_change`` and alone as ``+test=cascade_hold``. Sign-off allows twelve runs, and every level's list already has twelve. Sign-off's mutant check on the grade now catches it, with 29 of 30 caught and mutant 12 the only survivor (run 42). ``make cascade-hold`` keeps the same test as a testbench of its own, with the mutant as its bad case.
 
 Speed grade
@@ -123,7 +127,8 @@ Metal-only change on the register-file derivative
 
 * The change was signed off in run 67 against the figures that run 66b recorded. Run 66, on build 10, failed sign-off's electrical check on slew (376 ps at one spare flop's output, at most 320). The flow's own reports did not catch it, because the stage checks timing but not slew on its extraction; build 12 adds a last repeat pass, and the open point is that the stage still has no slew check of its own.
 * The drain-position loop's wire margin of 600 ps and the split of a repeater's loads at six are empirical bounds, set by trial on routed loops (runs 59 and 70). The island distances bound the margin only loosely, and the margin does not act alone, because each margin gives another mapping and the annealing settles it in other places (520 ps did worse than 480 ps in run 59). Another layout or another change would need its own trials.
-* The annealing's delay model was pessimistic on this derivative's earlier layout, by about 60 to 180 ps (run 59). The routed figures are what is signed off.
+* The annealing's delay model was pessimistic on this derivative's earlier layout, by about 60 to 180 ps (run 59), and optimistic on the idle count of the present one, where six spare stages took 126 to 175 ps each. The routed figures are what is signed off.
+* The mapping keeps 300 ps of wire time on the change's outputs off the drain-position loop on this derivative, against 150 ps on the low-power layout. It is an empirical bound from two builds (`runs 77 to 85 <../runs/77_levels.rst>`__).
 * The change leaves few spares around the calendar's bound unit. A later change there would write its AND-OR terms with simple gates or reach further.
 
 Repeated code
