@@ -78,7 +78,7 @@ The pictures show the cells of each final layout coloured by unit, after the clo
      - ``runs/twm_compact_units.txt``
    * - speed grade
      - 40,531, of which 9,085 tree, port and repair buffers
-     - run 85 judged the layout before the clock-tree split; the mended layout's sign-off had not finished
+     - run 85 judged the layout before the clock-tree split and run 86 the mended one
      - ``runs/twm_1g_units.txt``
    * - low-power revision
      - 42,655, with its 45 islands of spare cells and their tie cells in magenta
@@ -102,7 +102,7 @@ The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compa
 Results
 -------
 
-The tables below give the figures of this checkout's sign-off runs, each made with ``SIGNOFF_FLAGS=--record`` and followed by the level's own checks. Each column names its run and commit as ``runs/runs.csv`` records them, and a cell names its own source where it differs. The compact derivative, the low-power revision and its metal-only change are byte for byte the layouts of 40f7eb8, so run 77 at f788f41 judged the low-power DEF (``d9007831``) that stands now. The speed grade's run 85 judged its layout of a6cb5c0, which passed sign-off but failed the own clock report (10 clock pins over 60 ps at SS, worst 69.8 ps). Its clock tree now splits that net (781b5c8), and the sign-off of the mended layout had not finished when this table was written, so the grade's column gives the grade's limits and the figures that do not depend on the layout. The register-file derivative and its change were laid out anew at 4598b06. No release has been cut from this checkout, so no run has applied the release bars to these layouts. The limits are the base's, given in the README, except where a cell names the level's own. The static drop is fed at the chip's bump points, one point a rail every 21.6 um along the block's mid-height. Every power figure is an estimate from the macros' typical-only views.
+The tables below give the figures of this checkout's sign-off runs, each made with ``SIGNOFF_FLAGS=--record`` and followed by the level's own checks. Each column names its run and commit as ``runs/runs.csv`` records them, and a cell names its own source where it differs. The compact derivative, the low-power revision and its metal-only change are byte for byte the layouts of 40f7eb8, so run 77 at f788f41 judged the low-power DEF (``d9007831``) that stands now. The speed grade's run 85 judged its layout of a6cb5c0, which passed sign-off but failed the own clock report (10 clock pins over 60 ps at SS, worst 69.8 ps). Its clock tree now splits that net (781b5c8), and run 86 at 781b5c8 signed off the mended layout (``SIGNOFF PASS twm_1g`` (28 passed, setup +35.5 ps at 1.0 ns, 105.96 mW), own checks pass, worst clock pin 59.0 ps at SS, static drop 2.98% and 2.63%). The grade's other cells give its limits and the figures that do not depend on the layout. The register-file derivative and its change were laid out anew at 4598b06. No release has been cut from this checkout, so no run has applied the release bars to these layouts. The limits are the base's, given in the README, except where a cell names the level's own. The static drop is fed at the chip's bump points, one point a rail every 21.6 um along the block's mid-height. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The tables below give the figures of this checkout's sign-off runs, each made wi
      - Register-file derivative (run 81, b4a8d2d)
    * - Sign-off and own checks
      - ``SIGNOFF PASS twm_compact``, 28 passed. The own checks pass.
-     - run 85: ``SIGNOFF PASS twm_1g``, 28 passed, but the own clock report failed at 69.8 ps. The mended layout's sign-off had not finished.
+     - run 85: ``SIGNOFF PASS twm_1g``, 28 passed, but the own clock report failed at 69.8 ps. Run 86 on the mended layout: ``SIGNOFF PASS twm_1g`` (28 passed, setup +35.5 ps at 1.0 ns, 105.96 mW). The own checks pass.
      - ``SIGNOFF PASS twm_lp``, 28 passed. The own checks pass.
      - ``SIGNOFF PASS twm_lp_eco``, 29 passed. The own checks pass.
      - ``SIGNOFF PASS twm_rf64``, 28 passed. The own checks pass.

@@ -6,18 +6,18 @@ Every released level of Gniezno-TWM passes the sign-off command and the project'
 New layouts
 -----------
 
-Every level is laid out again with the repaired RTL and the grid for the chip's bump feed, and each but the speed grade passes the sign-off command and the project's own checks on its final layout (`runs 77 to 85 <../runs/77_levels.rst>`__). The speed grade passed the sign-off command in run 85 but failed the project's clock report (10 clock pins over 60 ps at SS, worst 69.8 ps at ``clkbuf_leaf_0__09586_/A``). Its clock tree now splits that net (59.0 ps on the flow's extraction), and the sign-off of the mended layout had not finished when this was written, so the grade is not signed off. No release has been cut from these layouts, so no run has applied the release bars to them.
+Every level is laid out again with the repaired RTL and the grid for the chip's bump feed, and each passes the sign-off command and the project's own checks on its final layout (`runs 77 to 86 <../runs/77_levels.rst>`__). The speed grade's run 85 failed the project's clock report (10 clock pins over 60 ps at SS, worst 69.8 ps at ``clkbuf_leaf_0__09586_/A``), and its clock tree now splits that net; run 86 signed off the mended layout. No release has been cut from these layouts, so no run has applied the release bars to them.
 
 * The kit's AO211x2 cells break GATE.ACTIVE.S.4 inside their own layout, in every flavor. Repair had put one in the base, and sign-off's drc check, which draws 38 of the base's 190 windows, did not see it. The layout's don't-use list now holds AO211x2, and only the whole-die DRC reads every window, so another cell with a fault of its own would again be found only there.
 * The early-release revision's due-slot search keeps 49.5 ps on the flow's extraction, against 97.2 ps in the base. The base's 60 ps reserve is held for this change, which took 47.7 ps of it, so a further change of the same kind on the early-release layout would start below the reserve.
 * The early-release revision's hand-off reports -8.2 ps in ``func`` at SS on the flow's extraction, on the core reset's path to ``rel_valid``, where sign-off's extraction gives +28.7 ps for the worst path (run 80).
-* The speed grade's static drop is 2.95% on ``VDD``, the level nearest the 3% limit, because it draws the most power in the base's die.
+* The speed grade's static drop is 2.98% on ``VDD`` (run 86), the level nearest the 3% limit, because it draws the most power in the base's die.
 * The register-file derivative's clock tree splits one parent net and one upper net with a copy of the driver. The split branches arrive earlier, so the ``clk`` skew over the registers rose from 36.8 to 52.8 ps at SS and the port registers lie within 37.3 ps of the mean, against 55.6 ps.
 
 Pending item
 ------------
 
-``signoff/pending`` holds one miss of the project's own checks, the speed grade's clock-pin slew in run 85 (``twm_1g-clock-slew``). Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
+``signoff/pending`` is empty. Until release 1.6 it held the DRC coverage of sign-off's own reports (``twm*:drc:coverage``), because the drc check read only 36 to 47 of a die's windows and did not name them. Sign-off 1.6d noted in runs 57, 58 and 60 to 64 that nothing fails under that row, so it was removed at 5a18114.
 
 The project's whole-die DRC still runs beside the release runs. ``make drc-die``, ``drc-die-eco``, ``drc-die-compact``, ``drc-die-1g``, ``drc-die-lp``, ``drc-die-lp-eco``, ``drc-die-rf64`` and ``drc-die-rf64-eco`` run the platform's DRC deck over every 10 um window of each layout, each window on a clip of its own, and fail on any marker in a rule that sign-off does not count as stock (see `Project checks <../checks/README.rst>`__). ``make drc-die-fails`` shows it failing on a planted spacing error. It runs outside continuous integration.
 

@@ -45,7 +45,11 @@ Each level was signed off alone in the working checkout with ``SIGNOFF_FLAGS=--r
    * - 85
      - f636d92
      - speed grade (layout of a6cb5c0, byte for byte), ``make signoff-1g``
-     - ``SIGNOFF PASS twm_1g: 28 passed``; setup +36.0 ps at 1.0 ns, hold +8.9 ps, 105.95 mW; the own clock report failed: 10 clock pins over 60 ps at SS, worst 69.8 ps at ``clkbuf_leaf_0__09586_/A``. Mended in 781b5c8 by splitting that net; the sign-off of the mended layout (run 86) had not finished when this record was written.
+     - ``SIGNOFF PASS twm_1g: 28 passed``; setup +36.0 ps at 1.0 ns, hold +8.9 ps, 105.95 mW; the own clock report failed: 10 clock pins over 60 ps at SS, worst 69.8 ps at ``clkbuf_leaf_0__09586_/A``. Mended in 781b5c8 by splitting that net.
+   * - 86
+     - 781b5c8
+     - speed grade with the split clock tree (781b5c8), ``make signoff-1g``
+     - ``SIGNOFF PASS twm_1g: 28 passed``; setup +35.5 ps at 1.0 ns, hold +10.5 ps, 105.96 mW, static drop 2.98% and 2.63%; own checks pass, worst clock pin 59.0 ps at SS
 
 The excerpts are ``runs/NN_signoff_excerpt.txt`` for each run.
 

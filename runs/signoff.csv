@@ -18,19 +18,19 @@ twm,wire_length_um,313296
 twm_1g,bench_admit_per_cycle,0.978
 twm_1g,bench_cycles,45109
 twm_1g,bench_release_per_cycle,0.9885
-twm_1g,cell_area_um2,6378.79
+twm_1g,cell_area_um2,6354.18
 twm_1g,core_area_um2,16853.9
 twm_1g,die_area_um2,17454.6
 twm_1g,excepted_endpoints,322
 twm_1g,exceptions,11
-twm_1g,hold_slack_ns,0.008936
+twm_1g,hold_slack_ns,0.010504
 twm_1g,max_delays_ns,1
 twm_1g,period_ns,1
 twm_1g,power_mw,105.955
-twm_1g,setup_slack_ns,0.036033
+twm_1g,setup_slack_ns,0.035461
 twm_1g,synth_cells,30854
 twm_1g,timed_endpoints,38697
-twm_1g,wire_length_um,305525
+twm_1g,wire_length_um,304820
 twm_compact,bench_admit_per_cycle,0.9801
 twm_compact,bench_cycles,44120
 twm_compact,bench_release_per_cycle,0.9904
