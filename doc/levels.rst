@@ -77,8 +77,8 @@ The pictures show the cells of each final layout coloured by unit, after the clo
      - signed off by run 84
      - ``runs/twm_compact_units.txt``
    * - speed grade
-     - 40,531, of which 9,085 tree, port and repair buffers
-     - run 85 judged the layout before the clock-tree split and run 86 the mended one
+     - 40,315, of which 8,883 tree, port and repair buffers
+     - signed off by run 86
      - ``runs/twm_1g_units.txt``
    * - low-power revision
      - 42,655, with its 45 islands of spare cells and their tie cells in magenta
