@@ -171,10 +171,9 @@ SPARES_CASES := spares_input_on_logic spares_output_to_logic spares_island_remov
 # The register-file derivative also holds the islands around the registers whose
 # next state or loads the early-release change rewrites in the calendar's bound
 # unit to the larger of what that unit's change needs on the low-power layout and
-# on its own, by class of spare (and-or 43 and 44, simple 72 and 62, xor 1 and 2,
-# one flop). Within 40 um the and-or and simple classes fall short (21 and 50), so
-# the reach is the feasibility table's next step, which the change's assignment
-# takes for the unit.
+# on its own, by class of spare (BOUND_NEEDS). Within 40 um the and-or class falls
+# short on the derivative's layout, so the reach is the feasibility table's next
+# step, which the change's assignment takes for the unit.
 BOUND_CHANGE := '^u_calendar\.u_bound\.(limit_end_q\[2\]|window_end)'
 BOUND_REACH  := 60
 BOUND_NEEDS  := and-or=44,simple=72,xor=2,flop=1
