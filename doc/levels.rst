@@ -102,20 +102,20 @@ The routed layouts are drawn in ``runs/twm_routed.png`` (base), ``runs/twm_compa
 Results
 -------
 
-The tables below give the figures of this checkout's sign-off runs, each made with ``SIGNOFF_FLAGS=--record`` and followed by the level's own checks. Each column names its run and commit as ``runs/runs.csv`` records them, and a cell names its own source where it differs. The compact derivative, the low-power revision and its metal-only change are byte for byte the layouts of 40f7eb8, so run 77 at f788f41 judged the low-power DEF (``d9007831``) that stands now. The speed grade's run 85 judged its layout of a6cb5c0, which passed sign-off but failed the own clock report (10 clock pins over 60 ps at SS, worst 69.8 ps). Its clock tree now splits that net (781b5c8), and run 86 at 781b5c8 signed off the mended layout (``SIGNOFF PASS twm_1g`` (28 passed, setup +35.5 ps at 1.0 ns, 105.96 mW), own checks pass, worst clock pin 59.0 ps at SS, static drop 2.98% and 2.63%). The grade's other cells give its limits and the figures that do not depend on the layout. The register-file derivative and its change were laid out anew at 4598b06. No release has been cut from this checkout, so no run has applied the release bars to these layouts. The limits are the base's, given in the README, except where a cell names the level's own. The static drop is fed at the chip's bump points, one point a rail every 21.6 um along the block's mid-height. Every power figure is an estimate from the macros' typical-only views.
+The tables below give the figures of this checkout's sign-off runs, each made with ``SIGNOFF_FLAGS=--record`` and followed by the level's own checks. Each column names its run and commit as ``runs/runs.csv`` records them, and a cell names its own source where it differs. The compact derivative, the low-power revision and its metal-only change are byte for byte the layouts of 40f7eb8, so run 77 at f788f41 judged the low-power DEF (``d9007831``) that stands now. The speed grade's layout is that of 781b5c8, whose clock tree splits a net that outgrew its driver; run 86 signed it off (setup +35.5 ps at 1.0 ns, hold +10.5 ps, 105.96 mW, worst clock pin 59.0 ps at SS, static drop 2.98% and 2.63%). The grade's other cells give its limits and the figures that do not depend on the layout. The register-file derivative and its change were laid out anew at 4598b06. No release has been cut from this checkout, so no run has applied the release bars to these layouts. The limits are the base's, given in the README, except where a cell names the level's own. The static drop is fed at the chip's bump points, one point a rail every 21.6 um along the block's mid-height. Every power figure is an estimate from the macros' typical-only views.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Compact derivative (run 84, 12f6760)
-     - Speed grade 1.0 GHz (run 85, f636d92, and its mended layout)
+     - Speed grade 1.0 GHz (run 86, 781b5c8)
      - Low-power revision (run 77, f788f41)
      - Metal-only change on the low-power revision (run 83, 12f6760)
      - Register-file derivative (run 81, b4a8d2d)
    * - Sign-off and own checks
      - ``SIGNOFF PASS twm_compact``, 28 passed. The own checks pass.
-     - run 85: ``SIGNOFF PASS twm_1g``, 28 passed, but the own clock report failed at 69.8 ps. Run 86 on the mended layout: ``SIGNOFF PASS twm_1g`` (28 passed, setup +35.5 ps at 1.0 ns, 105.96 mW). The own checks pass.
+     - ``SIGNOFF PASS twm_1g``, 28 passed. The own checks pass.
      - ``SIGNOFF PASS twm_lp``, 28 passed. The own checks pass.
      - ``SIGNOFF PASS twm_lp_eco``, 29 passed. The own checks pass.
      - ``SIGNOFF PASS twm_rf64``, 28 passed. The own checks pass.
@@ -247,7 +247,7 @@ The tables below give the figures of this checkout's sign-off runs, each made wi
      - sign-off's equiv and rtl checks pass
    * - Routing, DRC, LVS
      - 0 router violations, DRC on 36 drawn windows of 162 and LVS pass. The whole-die DRC (``make drc-die-compact``) read all 162 windows with no marker judged.
-     - The whole-die DRC (``make drc-die-1g``) read all 190 windows with no marker judged.
+     - The whole-die DRC (``make drc-die-1g``) of the split layout read all 190 windows with no marker judged (run 87).
      - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp``) read all 190 windows with no marker judged.
      - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp-eco``) read all 190 windows with no marker judged.
      - 0 router violations, DRC on 47 drawn windows of 231 and LVS pass. The whole-die DRC (``make drc-die-rf64``) read all 231 windows with no marker judged.

@@ -180,7 +180,7 @@ Whole-die DRC of the final layouts
      - 162 of 162
      - 0
      - 22 minutes
-   * - speed grade
+   * - speed grade (layout of a6cb5c0; the split layout's is run 87)
      - 190 of 190
      - 0
      - 30 minutes

@@ -1,0 +1,25 @@
+Run 87: the speed grade rebuilt from the committed files and signed off again
+=============================================================================
+
+The whole-die DRC of the speed grade's split layout (781b5c8) had not run, and the build folder that held runs 77 to 86 was gone. In a new working checkout of 355cb78 with an empty build, ``make LEVEL=1g THREADS=8 final`` rebuilt the grade from synthesis to GDS in about six minutes. Its final DEF is the layout that run 86 judged, and sign-off's record check found every recorded figure of the level again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level and command
+     - Verdict
+   * - 87
+     - 355cb78
+     - speed grade, ``make signoff-1g SIGNOFF_FLAGS='-j 6'``, without ``--record``, beside the continuous-integration run
+     - ``SIGNOFF PASS twm_1g: 29 passed`` (the record check compared 18 of 18 figures with run 86's); setup +35.5 ps at 1.0 ns, hold +10.5 ps, 105.96 mW; own checks pass, worst clock pin 59.0 ps at SS, due-slot search 106.3 ps against its 60 ps reserve
+
+The excerpt is ``runs/87_signoff_excerpt.txt``. The mutant draw is the one that `Testbench <../tb/README.rst>`__ describes for the grade: 29 of its 30 faults caught, fault 12 the only survivor.
+
+Whole-die DRC of the split layout
+---------------------------------
+
+``make drc-die-1g`` read all 190 windows (``runs/87_drc_die_excerpt.txt``). With run 87 as the only sign-off output in the build, the judgement took 13 stock rules from it and failed on 23 markers in two rules, ``M4.S.4`` (11) and ``V1.S.4`` (12), which run 87's draw of 38 windows had not met. Both rules stand among the stock rules of every whole-die run in `run 19 <19_drc_die.rst>`__, and run 16 met ``V1.S.4`` in sign-off's own seeded draws. Sign-off's drc check alone on the same layout with ``--seed 1`` to ``4`` (``signoff run signoff/twm_1g.toml --only drc --seed N -j 3 --out build/signoff/twm_1g_drc_seedN``) drew other windows, met 19 of the 23 markers, passed each time, and listed both rules among the markers it does not judge. The same clips judged again with those four runs beside run 87 (15 stock rules from 5 sign-off runs) gave 0 judged markers of 177,364.
+
+So the whole-die DRC's verdict depends on which sign-off runs stand in the build: a rule that stock blocks break is judged until some sign-off run has met it. The earlier whole-die runs had eight sign-off runs in the build. The project checks' description now says so.
