@@ -23,3 +23,8 @@ Whole-die DRC of the split layout
 ``make drc-die-1g`` read all 190 windows (``runs/87_drc_die_excerpt.txt``). With run 87 as the only sign-off output in the build, the judgement took 13 stock rules from it and failed on 23 markers in two rules, ``M4.S.4`` (11) and ``V1.S.4`` (12), which run 87's draw of 38 windows had not met. Both rules stand among the stock rules of every whole-die run in `run 19 <19_drc_die.rst>`__, and run 16 met ``V1.S.4`` in sign-off's own seeded draws. Sign-off's drc check alone on the same layout with ``--seed 1`` to ``4`` (``signoff run signoff/twm_1g.toml --only drc --seed N -j 3 --out build/signoff/twm_1g_drc_seedN``) drew other windows, met 19 of the 23 markers, passed each time, and listed both rules among the markers it does not judge. The same clips judged again with those four runs beside run 87 (15 stock rules from 5 sign-off runs) gave 0 judged markers of 177,364.
 
 So the whole-die DRC's verdict depends on which sign-off runs stand in the build: a rule that stock blocks break is judged until some sign-off run has met it. The earlier whole-die runs had eight sign-off runs in the build. The project checks' description now says so.
+
+Mutant draws of the other levels
+--------------------------------
+
+The testbench notes name faults of the early-release revision's, the low-power revision's, its change's and the register-file derivative's draws by number and line. To read those draws on the repaired RTL, sign-off's mutant check ran alone on each level's sources (``signoff run signoff/LEVEL.toml --only mutants -j 3 --out build/signoff/LEVEL_mutants``, after ``make eco-rtl`` and ``make LEVEL=lp change-rtl``), four side by side, 13 to 15 minutes each. Each passed, 29 of its 30 drawn faults caught and 20 of 20 in control logic. The survivor is the AHB-Lite fault in each (12 in the early-release revision, 13 in the low-power revision and its change, 11 in the derivative). Faults 0 and 23 of the early-release revision and of the low-power change (``twm_calendar.v:420`` and ``:422``) are caught by ``config``, fault 4 of the low-power draws is proved equivalent, and the derivative's faults 13, 16 and 93 are caught by ``workload``, ``config`` and ``config``, as the notes say. These runs are checks alone, not sign-off runs, and recorded no figures.
