@@ -1,5 +1,5 @@
-Run 87: the speed grade rebuilt from the committed files and signed off again
-=============================================================================
+Runs 87 to 89: levels rebuilt from the committed files and signed off again
+===========================================================================
 
 The whole-die DRC of the speed grade's split layout (781b5c8) had not run, and the build folder that held runs 77 to 86 was gone. In a new working checkout of 355cb78 with an empty build, ``make LEVEL=1g THREADS=8 final`` rebuilt the grade from synthesis to GDS in about six minutes. Its final DEF is the layout that run 86 judged, and sign-off's record check found every recorded figure of the level again.
 
@@ -28,3 +28,26 @@ Mutant draws of the other levels
 --------------------------------
 
 The testbench notes name faults of the early-release revision's, the low-power revision's, its change's and the register-file derivative's draws by number and line. To read those draws on the repaired RTL, sign-off's mutant check ran alone on each level's sources (``signoff run signoff/LEVEL.toml --only mutants -j 3 --out build/signoff/LEVEL_mutants``, after ``make eco-rtl`` and ``make LEVEL=lp change-rtl``), four side by side, 13 to 15 minutes each. Each passed, 29 of its 30 drawn faults caught and 20 of 20 in control logic. The survivor is the AHB-Lite fault in each (12 in the early-release revision, 13 in the low-power revision and its change, 11 in the derivative). Faults 0 and 23 of the early-release revision and of the low-power change (``twm_calendar.v:420`` and ``:422``) are caught by ``config``, fault 4 of the low-power draws is proved equivalent, and the derivative's faults 13, 16 and 93 are caught by ``workload``, ``config`` and ``config``, as the notes say. These runs are checks alone, not sign-off runs, and recorded no figures.
+
+Base and early-release revisions
+--------------------------------
+
+In the same checkout and build, ``make THREADS=8 final`` rebuilt the base with the flow's figures of its record (setup +38.6 ps at SS, due-slot search 97.2 ps), and ``make LEVEL=lp THREADS=8 final`` rebuilt the low-power layout byte for byte (DEF ``d9007831``, run 77). ``make signoff`` then signed off both released revisions, the early-release ECO made again on the rebuilt base, beside the continuous-integration run. Neither run wrote figures, and sign-off's record check compared each with the figures of runs 79 and 80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level and command
+     - Verdict
+   * - 88
+     - 62fbc37
+     - base revision, ``make signoff SIGNOFF_FLAGS='-j 6'``
+     - ``SIGNOFF PASS twm: 29 passed`` (record check 18 of 18); setup +49.8 ps, hold +10.1 ps, 98.73 mW; own checks pass
+   * - 89
+     - 62fbc37
+     - early-release revision in the same ``make signoff``
+     - ``SIGNOFF PASS twm_eco: 30 passed`` (record check 18 of 18); setup +28.7 ps, hold +10.1 ps, 98.75 mW, 186 cells added, 17 removed, 0 moved; own checks pass, due-slot search 49.5 ps on the flow's extraction
+
+The excerpts are ``runs/88_signoff_excerpt.txt`` and ``runs/89_signoff_excerpt.txt``.
