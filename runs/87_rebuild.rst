@@ -1,4 +1,4 @@
-Runs 87 to 89: levels rebuilt from the committed files and signed off again
+Runs 87 to 90: levels rebuilt from the committed files and signed off again
 ===========================================================================
 
 The whole-die DRC of the speed grade's split layout (781b5c8) had not run, and the build folder that held runs 77 to 86 was gone. In a new working checkout of 355cb78 with an empty build, ``make LEVEL=1g THREADS=8 final`` rebuilt the grade from synthesis to GDS in about six minutes. Its final DEF is the layout that run 86 judged, and sign-off's record check found every recorded figure of the level again.
@@ -51,3 +51,27 @@ In the same checkout and build, ``make THREADS=8 final`` rebuilt the base with t
      - ``SIGNOFF PASS twm_eco: 30 passed`` (record check 18 of 18); setup +28.7 ps, hold +10.1 ps, 98.75 mW, 186 cells added, 17 removed, 0 moved; own checks pass, due-slot search 49.5 ps on the flow's extraction
 
 The excerpts are ``runs/88_signoff_excerpt.txt`` and ``runs/89_signoff_excerpt.txt``.
+
+Register-file derivative's metal-only change
+--------------------------------------------
+
+``make LEVEL=rf64 THREADS=8 final`` rebuilt the derivative with the flow's recorded figures (setup +22.9 ps at SS, hold +11.4 ps), and ``make LEVEL=rf64 eco-rf64`` made its metal-only change again (+23.0 ps on the flow's extraction, 147 combinational spares and 7 spare flops, 0 cells added, removed, moved or resized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level and command
+     - Verdict
+   * - 90
+     - 6505d8c
+     - metal-only change on the derivative, ``make LEVEL=rf64 signoff-rf64-eco SIGNOFF_FLAGS='-j 8'``
+     - ``SIGNOFF PASS twm_rf64_eco: 30 passed`` (record check 18 of 18, frozen 11 of 11, goals 6 of 6); setup +57.8 ps, hold +10.6 ps, 87.38 mW; own checks pass, 154 of 747 spares used, supply wiring unchanged, masks M1 to M7 and V1 to V6 only
+
+The excerpt is ``runs/90_signoff_excerpt.txt``.
+
+Equivalence of the changed netlists
+-----------------------------------
+
+On these builds the equivalence tool proved each changed netlist equal to its changed RTL: ``make eco-equiv`` (early-release ECO), ``make LEVEL=rf64 eco-rf64-equiv`` and, after ``make LEVEL=lp THREADS=4 eco-lp``, ``make LEVEL=lp eco-lp-equiv``, each EQUIVALENT with exit 0. The low-power change was built at four threads for this check alone; its layout was not compared with the one that run 83 judged, and it was not signed off again.

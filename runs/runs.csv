@@ -90,3 +90,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 87,355cb78,2026-12-27,signoff,0.0355,0.000,0.0105,unknown,0,6354.2,40315,"speed grade rebuilt from the committed files in a new checkout and build (layout of 781b5c8), make signoff-1g SIGNOFF_FLAGS='-j 6': SIGNOFF PASS twm_1g (29 passed, record check 18 of 18), setup +35.5 ps at 1.0 ns, 105.96 mW; own checks pass; whole-die DRC 190 of 190 windows, 0 judged once sign-off's drc check with seeds 1 to 4 stood beside it (23 judged in M4.S.4 and V1.S.4 with run 87 alone)"
 88,62fbc37,2026-12-27,signoff,0.0498,0.000,0.0101,unknown,0,6340.6,40988,"base rebuilt from the committed files in a new checkout and build, make signoff SIGNOFF_FLAGS='-j 6': SIGNOFF PASS twm (29 passed, record check 18 of 18), setup +49.8 ps, 98.73 mW; own checks pass"
 89,62fbc37,2026-12-27,signoff,0.0287,0.000,0.0101,unknown,0,6356.6,41157,"early-release ECO made again on that base, same make signoff: SIGNOFF PASS twm_eco (30 passed, record check 18 of 18), setup +28.7 ps, 98.75 mW, 186 cells added, 0 moved; own checks pass"
+90,6505d8c,2026-12-27,signoff,0.0578,0.000,0.0106,unknown,0,6552.9,42847,"derivative and its metal-only change rebuilt from the committed files in a new checkout and build, make LEVEL=rf64 signoff-rf64-eco SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_rf64_eco (30 passed, record check 18 of 18), setup +57.8 ps, 87.38 mW, 154 of 747 spares, 0 cells moved or resized; own checks pass"
