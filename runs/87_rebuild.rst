@@ -1,4 +1,4 @@
-Runs 87 to 90: levels rebuilt from the committed files and signed off again
+Runs 87 to 92: levels rebuilt from the committed files and signed off again
 ===========================================================================
 
 The whole-die DRC of the speed grade's split layout (781b5c8) had not run, and the build folder that held runs 77 to 86 was gone. In a new working checkout of 355cb78 with an empty build, ``make LEVEL=1g THREADS=8 final`` rebuilt the grade from synthesis to GDS in about six minutes. Its final DEF is the layout that run 86 judged, and sign-off's record check found every recorded figure of the level again.
@@ -74,4 +74,42 @@ The excerpt is ``runs/90_signoff_excerpt.txt``.
 Equivalence of the changed netlists
 -----------------------------------
 
-On these builds the equivalence tool proved each changed netlist equal to its changed RTL: ``make eco-equiv`` (early-release ECO), ``make LEVEL=rf64 eco-rf64-equiv`` and, after ``make LEVEL=lp THREADS=4 eco-lp``, ``make LEVEL=lp eco-lp-equiv``, each EQUIVALENT with exit 0. The low-power change was built at four threads for this check alone; its layout was not compared with the one that run 83 judged, and it was not signed off again.
+On these builds the equivalence tool proved each changed netlist equal to its changed RTL: ``make eco-equiv`` (early-release ECO), ``make LEVEL=rf64 eco-rf64-equiv`` and ``make LEVEL=lp eco-lp-equiv``, each EQUIVALENT with exit 0. The low-power change was first made with ``THREADS=4``; the thread count is among the inputs of its stage, so the equivalence target, run at the default of eight, made the change again at eight threads before it proved it, and run 91 signed off that build.
+
+Low-power revision's metal-only change
+--------------------------------------
+
+The low-power layout had come out byte for byte (run 77's DEF ``d9007831``), and its change, made again at eight threads, gave the flow's recorded figures (+37.2 ps on the flow's extraction, 179 combinational spares and 7 spare flops, 0 cells added, removed, moved or resized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level and command
+     - Verdict
+   * - 91
+     - 0b775ee
+     - metal-only change on the low-power revision, ``make LEVEL=lp signoff-lp-eco SIGNOFF_FLAGS='-j 8'``
+     - ``SIGNOFF PASS twm_lp_eco: 30 passed`` (record check 18 of 18, frozen 11 of 11, goals 6 of 6); setup +55.0 ps, hold +7.7 ps, 55.88 mW; own checks pass, 186 of 645 spares used, masks M1 to M7 and V1 to V6 only
+
+The excerpt is ``runs/91_signoff_excerpt.txt``.
+
+Compact derivative
+------------------
+
+``make LEVEL=compact THREADS=8 final`` rebuilt the derivative with the flow's recorded figures (+29.1 ps at SS, hold +10.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level and command
+     - Verdict
+   * - 92
+     - 0b775ee
+     - compact derivative, ``make signoff-compact SIGNOFF_FLAGS='-j 8'``
+     - ``SIGNOFF PASS twm_compact: 29 passed`` (record check 18 of 18); setup +38.7 ps, hold +9.9 ps, 98.41 mW, die 14,837 um2; own checks pass
+
+The excerpt is ``runs/92_signoff_excerpt.txt``. Of the eight levels, the low-power revision and the register-file derivative were rebuilt but not signed off alone again; each stands under its metal-only change's run (91 and 90), whose frozen check compared the change with the rebuilt layout.

@@ -91,3 +91,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 88,62fbc37,2026-12-27,signoff,0.0498,0.000,0.0101,unknown,0,6340.6,40988,"base rebuilt from the committed files in a new checkout and build, make signoff SIGNOFF_FLAGS='-j 6': SIGNOFF PASS twm (29 passed, record check 18 of 18), setup +49.8 ps, 98.73 mW; own checks pass"
 89,62fbc37,2026-12-27,signoff,0.0287,0.000,0.0101,unknown,0,6356.6,41157,"early-release ECO made again on that base, same make signoff: SIGNOFF PASS twm_eco (30 passed, record check 18 of 18), setup +28.7 ps, 98.75 mW, 186 cells added, 0 moved; own checks pass"
 90,6505d8c,2026-12-27,signoff,0.0578,0.000,0.0106,unknown,0,6552.9,42847,"derivative and its metal-only change rebuilt from the committed files in a new checkout and build, make LEVEL=rf64 signoff-rf64-eco SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_rf64_eco (30 passed, record check 18 of 18), setup +57.8 ps, 87.38 mW, 154 of 747 spares, 0 cells moved or resized; own checks pass"
+91,0b775ee,2026-12-27,signoff,0.0550,0.000,0.0077,unknown,0,6496.3,42655,"low-power revision and its metal-only change rebuilt from the committed files in a new checkout and build, make LEVEL=lp signoff-lp-eco SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_lp_eco (30 passed, record check 18 of 18), setup +55.0 ps, 55.88 mW, 186 of 645 spares, 0 cells moved or resized; own checks pass"
+92,0b775ee,2026-12-27,signoff,0.0387,0.000,0.0099,unknown,0,6302.6,40601,"compact derivative rebuilt from the committed files in a new checkout and build, make signoff-compact SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_compact (29 passed, record check 18 of 18), setup +38.7 ps, 98.41 mW; own checks pass"
