@@ -54,7 +54,7 @@ The project's whole-die DRC still runs beside the release runs. ``make drc-die``
 
 These runs read the final layouts of this checkout, beside its sign-off runs (`runs 77 to 86 <../runs/77_levels.rst>`__, and for the speed grade's split layout `run 87 <../runs/87_rebuild.rst>`__). No sign-off check fails.
 
-The judgement's stock rules are those that the sign-off runs in the build folder listed, and each sign-off run lists only the rules that its own draw of windows met. With one sign-off run in the build, a rule that stock blocks break can therefore be judged: the speed grade's run failed on 23 markers in ``M4.S.4`` and ``V1.S.4`` with run 87 alone, and passed once sign-off's drc check had run on the same layout with four other seeds, which met 19 of those markers and passed. The check does not itself run those seeds.
+The judgement's stock rules are those that sign-off's drc check listed in the runs under ``build/signoff`` and ``build/drc_windows``, and each run lists only the rules that its own draw of windows met. Each whole-die run therefore first runs that check on the same layout with four seeds of its own. A rule that stock blocks break but that none of those draws meets would still be judged, which fails the run rather than passing a marker.
 
 Estimates
 ---------

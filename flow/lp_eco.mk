@@ -186,7 +186,7 @@ change-signoff:
 
 change-drc-die:
 	$(CHANGE_ONLY)
-	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(LP_ECO_FINAL)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/$(LEVEL)_eco
+	@$(MAKE) --no-print-directory drc-die DRC_DIE_GDS=$(LP_ECO_FINAL)/$(DESIGN).gds DRC_DIE_OUT=build/drc_die/$(LEVEL)_eco DRC_CONFIG=signoff/twm_$(LEVEL)_eco.toml
 
 # The changed layout's cells by unit, with the used spares apart from the unused ones
 change-pictures: $(LP_ECO_FINAL)/$(DESIGN).odb
