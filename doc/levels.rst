@@ -247,7 +247,7 @@ The tables below give the figures of this checkout's sign-off runs, each made wi
      - sign-off's equiv and rtl checks pass
    * - Routing, DRC, LVS
      - 0 router violations, DRC on 36 drawn windows of 162 and LVS pass. The whole-die DRC (``make drc-die-compact``) read all 162 windows with no marker judged.
-     - The whole-die DRC (``make drc-die-1g``) of the split layout read all 190 windows with no marker judged (run 87).
+     - The whole-die DRC (``make drc-die-1g``) of the split layout read all 190 windows with no marker judged (run 93).
      - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp``) read all 190 windows with no marker judged.
      - 0 router violations, DRC on 38 drawn windows of 190 and LVS pass. The whole-die DRC (``make drc-die-lp-eco``) read all 190 windows with no marker judged.
      - 0 router violations, DRC on 47 drawn windows of 231 and LVS pass. The whole-die DRC (``make drc-die-rf64``) read all 231 windows with no marker judged.

@@ -36,7 +36,7 @@ The project's whole-die DRC still runs beside the release runs. ``make drc-die``
    * - compact derivative
      - 162 of 162
      - 0
-   * - speed grade (layout of 781b5c8, run 87)
+   * - speed grade (layout of 781b5c8, run 93)
      - 190 of 190
      - 0
    * - low-power revision
@@ -52,7 +52,7 @@ The project's whole-die DRC still runs beside the release runs. ``make drc-die``
      - 231 of 231
      - 0
 
-These runs read the final layouts of this checkout, beside its sign-off runs (`runs 77 to 86 <../runs/77_levels.rst>`__, and for the speed grade's split layout `run 87 <../runs/87_rebuild.rst>`__). No sign-off check fails.
+These runs read the final layouts of this checkout, beside its sign-off runs (`runs 77 to 86 <../runs/77_levels.rst>`__, and for the speed grade's split layout `run 93 <../runs/87_rebuild.rst>`__). No sign-off check fails.
 
 The judgement's stock rules are those that sign-off's drc check listed in the runs under ``build/signoff`` and ``build/drc_windows``, and each run lists only the rules that its own draw of windows met. Each whole-die run therefore first runs that check on the same layout with four seeds of its own. A rule that stock blocks break but that none of those draws meets would still be judged, which fails the run rather than passing a marker.
 

@@ -1,4 +1,4 @@
-Runs 87 to 92: levels rebuilt from the committed files and signed off again
+Runs 87 to 93: levels rebuilt from the committed files and signed off again
 ===========================================================================
 
 The whole-die DRC of the speed grade's split layout (781b5c8) had not run, and the build folder that held runs 77 to 86 was gone. In a new working checkout of 355cb78 with an empty build, ``make LEVEL=1g THREADS=8 final`` rebuilt the grade from synthesis to GDS in about six minutes. Its final DEF is the layout that run 86 judged, and sign-off's record check found every recorded figure of the level again.
@@ -22,7 +22,7 @@ Whole-die DRC of the split layout
 
 ``make drc-die-1g`` read all 190 windows (``runs/87_drc_die_excerpt.txt``). With run 87 as the only sign-off output in the build, the judgement took 13 stock rules from it and failed on 23 markers in two rules, ``M4.S.4`` (11) and ``V1.S.4`` (12), which run 87's draw of 38 windows had not met. Both rules stand among the stock rules of every whole-die run in `run 19 <19_drc_die.rst>`__, and run 16 met ``V1.S.4`` in sign-off's own seeded draws. Sign-off's drc check alone on the same layout with ``--seed 1`` to ``4`` (``signoff run signoff/twm_1g.toml --only drc --seed N -j 3 --out build/signoff/twm_1g_drc_seedN``) drew other windows, met 19 of the 23 markers, passed each time, and listed both rules among the markers it does not judge. The same clips judged again with those four runs beside run 87 (15 stock rules from 5 sign-off runs) gave 0 judged markers of 177,364.
 
-So the whole-die DRC's verdict depends on which sign-off runs stand in the build: a rule that stock blocks break is judged until some sign-off run has met it. The earlier whole-die runs had eight sign-off runs in the build. The project checks' description now says so.
+So the whole-die DRC's verdict depends on which sign-off runs stand in the build: a rule that stock blocks break is judged until some sign-off run has met it. The earlier whole-die runs had eight sign-off runs in the build. Since 6ea8b2b each whole-die run first makes four seeded sign-off draws of its own (run 93 below).
 
 Mutant draws of the other levels
 --------------------------------
@@ -113,3 +113,8 @@ Compact derivative
      - ``SIGNOFF PASS twm_compact: 29 passed`` (record check 18 of 18); setup +38.7 ps, hold +9.9 ps, 98.41 mW, die 14,837 um2; own checks pass
 
 The excerpt is ``runs/92_signoff_excerpt.txt``. Of the eight levels, the low-power revision and the register-file derivative were rebuilt but not signed off alone again; each stands under its metal-only change's run (91 and 90), whose frozen check compared the change with the rebuilt layout.
+
+Whole-die DRC with its own draws
+--------------------------------
+
+``make drc-die`` and its level targets now run sign-off's drc check on the same layout with seeds 1 to 4, four side by side, before they judge, and fail when one of those draws does not pass. Run 93 is ``make drc-die-1g`` at 6ea8b2b on the speed grade's split layout, with run 87's hand-made seeded folders removed from the build: the four draws passed (452 to 512 s each), the judgement took 15 stock rules from 10 sign-off runs, and 0 of 177,364 markers were judged. The deck took 1,616 s beside a continuous-integration run. The excerpt is ``runs/93_drc_die_excerpt.txt``.

@@ -93,3 +93,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 90,6505d8c,2026-12-27,signoff,0.0578,0.000,0.0106,unknown,0,6552.9,42847,"derivative and its metal-only change rebuilt from the committed files in a new checkout and build, make LEVEL=rf64 signoff-rf64-eco SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_rf64_eco (30 passed, record check 18 of 18), setup +57.8 ps, 87.38 mW, 154 of 747 spares, 0 cells moved or resized; own checks pass"
 91,0b775ee,2026-12-27,signoff,0.0550,0.000,0.0077,unknown,0,6496.3,42655,"low-power revision and its metal-only change rebuilt from the committed files in a new checkout and build, make LEVEL=lp signoff-lp-eco SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_lp_eco (30 passed, record check 18 of 18), setup +55.0 ps, 55.88 mW, 186 of 645 spares, 0 cells moved or resized; own checks pass"
 92,0b775ee,2026-12-27,signoff,0.0387,0.000,0.0099,unknown,0,6302.6,40601,"compact derivative rebuilt from the committed files in a new checkout and build, make signoff-compact SIGNOFF_FLAGS='-j 8': SIGNOFF PASS twm_compact (29 passed, record check 18 of 18), setup +38.7 ps, 98.41 mW; own checks pass"
+93,6ea8b2b,2026-12-27,drc-die,,,,,0,,,"make drc-die-1g with its own four seeded sign-off DRC draws, on the speed grade's split layout: 190 of 190 windows, 177,364 markers in 15 stock rules, 0 judged; the four draws passed"
