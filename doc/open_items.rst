@@ -54,7 +54,7 @@ The project's whole-die DRC still runs beside the release runs. ``make drc-die``
 
 These runs read the final layouts of this checkout, beside its sign-off runs (`runs 77 to 86 <../runs/77_levels.rst>`__, and for the speed grade's split layout `run 93 <../runs/87_rebuild.rst>`__). No sign-off check fails.
 
-The judgement's stock rules are those that sign-off's drc check listed in the runs under ``build/signoff`` and ``build/drc_windows``, and each run lists only the rules that its own draw of windows met. Each whole-die run therefore first runs that check on the same layout with four seeds of its own. A rule that stock blocks break but that none of those draws meets would still be judged, which fails the run rather than passing a marker.
+The judgement's stock rules are those that sign-off's drc check listed in the runs under ``build/signoff`` and ``build/drc_windows``, and each run lists only the rules that its own draw of windows met. Each whole-die run therefore first runs that check on the same layout with four seeds of its own. A rule that stock blocks break but that none of those draws meets would still be judged, which fails the run rather than passing a marker. Only the speed grade's row comes from a run with those draws (run 93); the other rows come from the runs beside runs 77 to 86, which judged against the eight sign-off runs then in the build.
 
 Estimates
 ---------
